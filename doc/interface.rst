@@ -209,14 +209,16 @@ port                   width  dir    meaning
 
 The top forwards every vector beat to the front end, malformed packets
 included, and the front end applies the same packet rule as the top, so both
-discard the same packets. ``vec_ready`` is registered. While it is 1 the top
-may send one beat a cycle, and the front end takes every beat that arrives up
-to 8 cycles after it falls.
+discard the same packets. SRAM 0 takes one 64-bit word a cycle, so the top
+sends at most one vector beat every four cycles. ``vec_ready`` is registered.
+While it is 1 the top may send beats at that rate, and the front end takes
+every beat that arrives up to 8 cycles after it falls.
 
 ``issue_credit`` is a level. The front end starts a vector only while it is
 1, and pulses ``issue_taken`` for one cycle when it starts. The packer lowers
-``issue_credit`` within 4 cycles of that pulse when it has no room for a
-further vector.
+``issue_credit`` when it has no room for a further vector. The front end starts
+at most one vector in 16 P cycles, so the credit loop across the unit may take
+up to that long.
 
 Stage ports (``rvq_stage``)
 ---------------------------
