@@ -14,13 +14,13 @@ interface manual.
 Levels
 ------
 
-================  ===========================  ==================  ===========
-level             instances                    macros              cells
-================  ===========================  ==================  ===========
-``rvq_top``       the unit                     the five partitions  25,000 own
-``rvq_front``     ``u_front``                  2 x 128 x 64 2-port  22,000
-``rvq_stage``     ``u_stage1`` to ``u_stage4`` 4 x 256 x 64 1-port  60,000 each
-================  ===========================  ==================  ===========
+==============  ==============================  ======================  ============
+level           instances                       macros                  planned cells
+==============  ==============================  ======================  ============
+``rvq_top``     the unit                        the five partitions     25,000 own
+``rvq_front``   ``u_front``                     2 x 128 x 64 two-port   22,000
+``rvq_stage``   ``u_stage1`` to ``u_stage4``    4 x 256 x 64 one-port   60,000 each
+==============  ==============================  ======================  ============
 
 The top's own logic is ``u_ingress`` (input port, beat decoder, codebook write
 sequencer, in-flight counters), ``u_broadcast`` (the registers of the codebook
@@ -61,7 +61,7 @@ Y_k lies in [-524160, 524160] (20 bits signed).
 Scale
 ~~~~~
 
-A = max over k of |Y_k|. The scale is the BF16 value of
+A is the largest magnitude of Y_k over k. The scale is the BF16 value of
 A x 2^(E - 138), rounded toward zero:
 
 - A = 0 gives scale 0x0000.
@@ -77,7 +77,7 @@ INT8 rounding
 
 With A > 0, the reciprocal R = floor(127 x 2^24 / A) (at most 31 bits), and
 
-    q_k = sign(Y_k) x min(127, floor((|Y_k| x R + 2^23) / 2^24))
+    q_k = sign(Y_k) x min(127, floor((abs(Y_k) x R + 2^23) / 2^24))
 
 With A = 0 every q_k is 0. q_k lies in [-127, 127]. Subvector j (0 to 15) is
 q_8j to q_8j+7, element t of it in bits [8t+7:8t] of a 64-bit word.
@@ -196,6 +196,50 @@ codebooks undefined.
 Latency
 -------
 
-With the unit idle and credit available, the first output beat is valid a fixed
-number of cycles after the edge that accepts a vector's eighth beat. Each stage
-adds 1024 / LANES + 9 cycles.
+A stage adds 1024 / LANES + 9 cycles, 137 at eight lanes, from its start
+register to the start register of the next stage or of the packer. The
+end-to-end latency counts clock edges from the edge that accepts a vector's
+eighth beat on ``s_axis`` to the first edge at which ``m_axis_tvalid`` is
+sampled 1 for the vector's first output beat. It is exact under these
+conditions:
+
+- the unit holds no vector, result or waiting beat, as after reset,
+- the packer has credit for the vector,
+- the vector's eight beats are offered back to back, with ``s_axis_tvalid``
+  held at 1 from the first beat until the eighth is accepted.
+
+The latency is then 3,709 cycles:
+
+=======================  ===================================================  ======
+part                     from the end of the part before to                   cycles
+=======================  ===================================================  ======
+input and front end      the edge at which stage 1 samples ``in_start`` for   3,155
+                         subvector 15
+stages 1 to 4            the edge at which the packer samples stage 4's       548
+                         ``out_start`` for subvector 15
+packer                   the first edge at which ``m_axis_tvalid`` is         6
+                         sampled 1
+=======================  ===================================================  ======
+
+The input and front end part is made of three spans:
+
+=====================  =====================================================  ======
+span                   ends at                                                cycles
+=====================  =====================================================  ======
+input queue            the edge at which the front end samples the eighth     16
+                       beat (``vec_valid`` and ``vec_last`` at 1)
+front end              the edge at which stage 1 samples ``in_start`` for     1,159
+                       subvector 0
+issue                  the edge at which stage 1 samples ``in_start`` for     1,980
+                       subvector 15, 15 x 132 cycles later
+=====================  =====================================================  ======
+
+The second span is the front end's own latency. It holds the writes of the
+last beat into SRAM 0, the conversion of the vector and the read of subvector
+0 from SRAM 1.
+
+In a burst, beats 5 to 7 are still in the input queue when the eighth beat is
+accepted, because vector beats leave the queue one every four cycles. A vector
+whose beats are each accepted at least four cycles after the one before finds
+the queue empty, so its input queue span is 3 cycles and its latency 3,696
+cycles.
