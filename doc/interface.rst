@@ -164,19 +164,24 @@ consecutive rising edges. Let edge 0 be the first edge at which it is sampled
 =======================================  =====================================
 signal                                   behaviour
 =======================================  =====================================
-``s_axis_tready``                        0 after edge 2 up to and including
-                                         edge F + 5, then 1
-``m_axis_tvalid``                        0 after edge 2 until a new result
-                                         exists
+``s_axis_tready``                        0 from edge 2 on; back to 1 at edge
+                                         F + 6, so the first beat can be
+                                         transferred at edge F + 7
+``m_axis_tvalid``                        0 from edge 2 on, until a new
+                                         result exists
 beats transferred at edges 0 to 2        discarded
 vectors, results and held beats          discarded
 active set                               A
-codebook contents                        undefined
+codebook contents                        unchanged by reset; undefined for
+                                         the host, since a reset can cut a
+                                         load
 =======================================  =====================================
 
 Both streams are reset with the unit: the KV writer and the write queue must be
 reset by the same ``rst_n``. A beat accepted in the first cycle after
-``s_axis_tready`` rises is processed normally.
+``s_axis_tready`` rises is processed normally. Here "from edge k" means that
+the registered port holds the value in the cycle that follows edge k, so the
+partner samples it at edge k + 1.
 
 Front end ports (``rvq_front``)
 -------------------------------

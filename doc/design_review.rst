@@ -1,0 +1,139 @@
+Parula-RVQ design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases for one kind of failure.
+A second set of cases came later from a reading of the plan and the
+requirements. Each row gives the failing case, its severity, the fix or the
+reason for none, and the bench run or flow run that covers it. A run named
+``test=NAME`` is a run of the top-level testbench; its status is in the run
+table under ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The handoff of subvector i is formed after subvector i + 1 has loaded
+       the input registers, so the sideband left each stage one subvector
+       late, and with no subvector following, the bank still held the
+       parents of the one before.
+     - At its last read the stage copies its whole current bank into a
+       handoff bank on its own count; the handoff reads only that bank.
+     - ``test=gap`` (a vector followed by an idle gap, and a key-to-value
+       boundary), checked against the model
+   * - R2
+     - high
+     - ``kv`` and ``set`` arrived with ``valid`` in handoff cycle 3, but the
+       address register for pair 0 loads in cycle 1, so pairs 0 to 2 were read
+       from the wrong half or set.
+     - ``start``, ``first``, ``kv`` and ``set`` lead ``valid`` by three
+       cycles and are held for the subvector's reads; the front end drives
+       stage 1 the same way.
+     - ``test=kvswap`` (alternating halves with a swap, best codeword among
+       0 to 5); the latency check of ``test=workload``
+   * - R3
+     - high
+     - A swap and a codebook beat between two beats of a vector hung the
+       stream, since the vector was counted in flight at its first beat.
+     - A vector takes its set and is counted in flight at its last beat;
+       configuration beats between its beats act as if they came before it.
+     - ``test=between`` (a swap and a load after each of beats 0 to 6)
+   * - R4
+     - medium
+     - A codebook beat that started at an odd codeword needed half writes, and
+       one at codeword 254 wrapped.
+     - ``tuser`` carries a beat index m; the beat is codewords 4m to 4m + 3,
+       written as pairs 2m and 2m + 1.
+     - ``test=loads`` (full loads of every stage and half, read back through
+       encodes)
+   * - R5
+     - medium
+     - Ties resolved by lane 2 x beam + odd chose differently at four and
+       eight lanes.
+     - Lanes are numbered 4 x odd + beam; ties resolve by error, then
+       codeword, then beam.
+     - model unit test of planted ties; ``test=ties``
+   * - R6
+     - medium
+     - A lane clock gate that closed when issue stopped froze the tail of a
+       subvector in the adder tree.
+     - Each pipeline level is gated by its own valid bit, delayed one cycle a
+       level.
+     - ``test=kvswap`` (best codeword among 248 to 255); mutants on the gate
+       enables
+   * - R7
+     - medium
+     - The registered stream ports could not clear before the reset pipeline
+       reached them, so a reset in mid-packet cut or merged packets.
+     - ``rst_n`` resets both stream interfaces; a reset register beside each
+       port holds ``s_axis_tready`` and ``m_axis_tvalid`` low from the second
+       edge after reset is sampled.
+     - ``test=reset`` (reset in each beat of an input and an output packet,
+       and a transfer in the first cycle after reset)
+   * - R8
+     - medium
+     - Reset in mid-load made a half-written set active, or reverted to an
+       older model.
+     - Reset makes set A active and leaves both sets undefined; the host
+       loads set B and swaps first.
+     - ``test=reset`` (reset in mid-load, reload, swap, check codes)
+   * - B1
+     - high
+     - Partition origins off the kit's track grids put the stage's pins and
+       the M6 corridors off track in some slots.
+     - Origins on a 1.728 um grid in x and 8.64 um in y; south strip
+       8.64 um; channels 10.368 um.
+     - the floorplan check in CI; the top's route of the broadcast
+   * - B2
+     - medium
+     - The macro power added by sign-off came on top of the Liberty files'
+       own clock energy, so each macro was charged 8.8 or 11.5 mW.
+     - ``macro_mw`` is the estimate less the mean Liberty power of the
+       macro's instances at the workload; idle SRAM clocks are gated.
+     - the power run at each level
+   * - B3
+     - medium
+     - The front end at 32 um was over the 62% starting figure.
+     - Utilization is the project's figure; outlines are set from the
+       synthesized counts.
+     - the utilization check in CI at every level
+   * - B4
+     - medium
+     - SRAMs block M1 to M4, and M6 between tracks reserved one in three takes
+       only single wires, so the planned straps and pins did not fit.
+     - SRAMs in a row along the stage's north edge with shared pin channels;
+       the reservation is grouped into corridors of 45 of every 135 tracks.
+     - the floorplan check in CI; partition routing with no violations
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - medium
+     - A power workload that runs on one set only leaves the two macros of
+       the other set gated, so with one ``macro_mw`` for every 256 x 64
+       macro the busy pair carries about 6.9 mW and the idle pair 3.1 mW in
+       the IR run. The required 5 mW at the idle pair's places is never
+       checked.
+     - The workload alternates the active set, so each macro's Liberty
+       power is near the mean and every macro carries about 5 mW.
+     - the per-instance macro power check on the power run
