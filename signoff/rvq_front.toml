@@ -6,6 +6,33 @@ synth = "build/rvq_front/synth.v"
 def = "build/rvq_front/final.def"
 gds = "build/rvq_front/final.gds"
 
+# port budgets
+# each crossing gives 40% of the period to each partition and 20% to the channel,
+# so 60% (428.4 ps) lies outside every partition port; shift mode keeps them
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4284]
+output_ns = [0.0, 0.4284]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4284]
+output_ns = [0.0, 0.4284]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rvq_front.func.sdc"]

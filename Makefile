@@ -1,0 +1,125 @@
+LEVEL ?= rvq_stage
+PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/platform.mk
+include flow/$(LEVEL).mk
+include tools/equiv.mk
+
+# the RTL files are those of the level's design description
+DESIGN := designs/$(LEVEL).json
+RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+
+BUILD := build/$(LEVEL)
+LOGS := $(BUILD)/logs
+SDC_FUNC := constraints/$(LEVEL).func.sdc
+SDC_SHIFT := constraints/$(LEVEL).shift.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(LEVEL).sdc
+
+.PHONY: all synth floorplan place picture views partitions FORCE
+.DELETE_ON_ERROR:
+
+# every level through placement; the top brings its partitions up to date itself
+all:
+	@$(MAKE) --no-print-directory place LEVEL=rvq_top
+
+# stamps
+# a stamp holds the hash of a stage's input files and settings, and is rewritten only when that hash
+# changes, so a stage runs again only when the content of its inputs changes
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sha=) changed"; fi
+endef
+
+# environment of every stage
+export LEVEL TOP THREADS PLATFORM_DIR
+export SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RC_SCRIPT RC_RULES TRACKS_SCRIPT
+export DONT_USE CLOCK_GATE SITE TAP_CELL
+export SDC_FUNC SDC_SHIFT
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION MACRO_HALO TAP_DISTANCE SCAN_CHAINS SCAN_FIRST_CHAIN PLACE_DENSITY
+export BUILD_DIR := $(BUILD)
+
+# synthesis
+SYNTH_SETTINGS = $(TOP) $(BLACKBOXES) $(PARAMETERS) $(DONT_USE) $(CLOCK_GATE) $(SLOW_LIBS) $(MACRO_LIBS)
+
+$(BUILD)/synth.sha: $(PARTITIONS) FORCE
+	$(call stamp,$(DESIGN) $(RTL) $(SDC_ALL) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sha
+	@mkdir -p $(LOGS)
+	@echo synthesis of $(LEVEL)
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES)" \
+	SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
+	SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	$(call SYNTH,$(BUILD)) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@$(PYTHON) flow/cells.py $(BUILD)/synth.v $(CELL_LEFS) $(MACRO_LEFS) > $(BUILD)/synth.counts.txt
+	@cat $(BUILD)/synth.counts.txt
+
+synth: $(BUILD)/synth.v
+
+# floorplan geometry and pin places
+FLOORPLAN_PY := flow/floorplan.py flow/pins.py flow/unit.py flow/cells.py
+FLOORPLAN_SETTINGS = $(UTILIZATION) $(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(SCAN_CHAINS)
+
+$(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v $(FLOORPLAN_PY) $(MACRO_LEFS) $(PARTITION_PLANS),$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/floorplan/pins.tcl: $(BUILD)/floorplan.sha
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/floorplan.py --level $(LEVEL) --netlist $(BUILD)/synth.v --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	  --utilization $(UTILIZATION) --halo $(MACRO_HALO) --tap-cell $(TAP_CELL) --tap-distance $(TAP_DISTANCE) --partitions $(PARTITION_PLANS) --out $(@D)
+	@$(PYTHON) flow/pins.py --level $(LEVEL) --top $(TOP) --netlist $(BUILD)/synth.v \
+	  --floorplan $(@D)/floorplan.json --chains $(SCAN_CHAINS) --partition-pins $(PARTITION_PINS) --out $(@D)
+	@cat $(@D)/floorplan.rpt
+
+# layout stages
+# each stage reads the database of the one before and writes its own, with a DEF beside it
+LAYOUT_COMMON := flow/libraries.tcl flow/timing.tcl $(SDC_ALL) tools/tools.mk
+
+define layout_stage
+$(BUILD)/$(1).sha: $(2) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(4) $(LAYOUT_COMMON),$(5))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sha
+	@mkdir -p $(LOGS)
+	@echo layout stage $(1) of $(LEVEL)
+	@$$(call PNR,flow/$(3).tcl,$(LOGS)/$(1).log) > /dev/null || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(BUILD)/synth.v $(BUILD)/floorplan/pins.tcl,floorplan,$(BUILD)/floorplan/floorplan.tcl,$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call layout_stage,2_2_pins,$(BUILD)/2_1_floorplan.odb,pins,$(BUILD)/floorplan/pins.tcl,))
+$(eval $(call layout_stage,2_3_power,$(BUILD)/2_2_pins.odb,$(POWER_SCRIPT),,))
+$(eval $(call layout_stage,2_4_scan,$(BUILD)/2_3_power.odb,scan_swap,,))
+$(eval $(call layout_stage,3_1_global,$(BUILD)/2_4_scan.odb,global_place,flow/scan_stitch.tcl,$(PLACE_DENSITY) $(SCAN_CHAINS)))
+$(eval $(call layout_stage,3_2_place,$(BUILD)/3_1_global.odb,place,flow/report.tcl,$(PLACE_DENSITY)))
+
+floorplan: $(BUILD)/2_4_scan.odb
+
+# views of a placed partition for the top
+# each corner is written in a session of its own, from the constraints without drivers
+$(BUILD)/views.sha: $(BUILD)/3_2_place.odb FORCE
+	$(call stamp,$(BUILD)/3_2_place.odb flow/abstract.tcl flow/abstract.py $(LAYOUT_COMMON),$(MACRO_LIBS))
+
+$(BUILD)/views/$(TOP).lef: $(BUILD)/views.sha
+	@mkdir -p $(@D)
+	@echo timing views and abstract of $(LEVEL)
+	@VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" $(call PNR,flow/abstract.tcl,$(LOGS)/views_slow.log) > /dev/null
+	@VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS)" $(call PNR,flow/abstract.tcl,$(LOGS)/views_typical.log) > /dev/null
+	@VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(call PNR,flow/abstract.tcl,$(LOGS)/views_fast.log) > /dev/null
+	@$(PYTHON) flow/abstract.py --raw $(BUILD)/views/$(TOP).raw.lef --floorplan $(BUILD)/floorplan/floorplan.json --out $@
+
+views: $(BUILD)/views/$(TOP).lef
+
+place: $(BUILD)/3_2_place.odb
+	@cat $(BUILD)/reports/place.summary.txt
+
+# picture of the placed level, for the run records
+picture: $(BUILD)/3_2_place.odb
+	@$(PYTHON_EXE) flow/picture.py --def $(BUILD)/3_2_place.def --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --png runs/$(LEVEL)_place.png
+
+FORCE:

@@ -1,0 +1,16 @@
+# clk
+create_clock -name clk -period 714 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# functional and capture timing run with the scan chains closed
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] rvq_front.sdc]
+
+# scan ports
+# the chain ends keep the crossing budget, so the same pins serve both modes
+set_input_delay {*}$outside -max $crossing [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $crossing [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,3 @@
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}

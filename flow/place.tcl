@@ -1,0 +1,23 @@
+set build $::env(BUILD_DIR)
+
+source flow/libraries.tcl
+read_db $build/3_1_global.odb
+source flow/timing.tcl
+
+# global placement
+# it starts from the first placement, now with the chains stitched
+global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db $build/3_2_place.odb
+write_def $build/3_2_place.def
+
+source flow/report.tcl

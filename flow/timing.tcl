@@ -1,0 +1,5 @@
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_SCRIPT)
+set_extraction_rules_file $::env(RC_RULES)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
