@@ -1,0 +1,139 @@
+CHECK_BUILD := build/checks
+CHECK_LEVELS ?= rvq_stage rvq_front rvq_top
+
+# targets of the plan that the flow's settings do not carry
+# origin grid in x and y (um), M6 corridor tracks per band, widest channel (um), unit aspect ratio and tolerance
+CHECK_GRID := 1.728 8.64
+CHECK_CORRIDOR := 45 135
+CHECK_CHANNEL_MAX := 12
+CHECK_ASPECT := 3 0.05
+CHECK_SLVT_MAX := 0.28
+CHECK_CHAIN_MAX := 800
+CHECK_SCAN_FLOP := SDFH*
+
+# the specification's minimum reset length, and the idle cycles checked after it
+CHECK_RESET_CYCLES := 8
+CHECK_AFTER_RESET := 64
+
+# inputs of one level
+CHECK_PLACED = build/$(LEVEL)/3_2_place
+CHECK_DIR = $(CHECK_BUILD)/$(LEVEL)
+CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CHECK_MACRO_MODELS = $(wildcard tb/macros/*.sv)
+CHECK_NETLISTS = $(CHECK_DIR)/netlist.v $(if $(filter rvq_top,$(LEVEL)),$(foreach level,$(BLACKBOXES),$(CHECK_BUILD)/$(level)/netlist.v))
+
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECK_KINDS := check-floorplan check-scan check-reset
+
+.PHONY: checks check-floorplan check-scan check-reset check-faults FORCE
+
+# every level
+# each level runs in its own make call, which reads that level's settings
+checks:
+	@passed=0; failed=0; for level in $(CHECK_LEVELS); do for check in $(CHECK_KINDS); do \
+	  if $(CHECK_MAKE) $$check LEVEL=$$level; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; done; echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# floorplan and scan targets
+CHECK_FLOORPLAN_ARGS = --level $(LEVEL) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --libs $(SLOW_LIBS) \
+  --floorplan build/$(LEVEL)/floorplan/floorplan.tcl --limits signoff/$(LEVEL).limits.toml \
+  --utilization "$(UTILIZATION)" --chains "$(SCAN_CHAINS)" --routing-layers "$(MIN_ROUTING_LAYER)" "$(MAX_ROUTING_LAYER)" \
+  --grid $(CHECK_GRID) --corridor-tracks $(CHECK_CORRIDOR) --channel-max $(CHECK_CHANNEL_MAX) --aspect $(CHECK_ASPECT) \
+  --slvt-max $(CHECK_SLVT_MAX) --chain-max $(CHECK_CHAIN_MAX) --scan-flop '$(CHECK_SCAN_FLOP)' \
+  $(if $(filter rvq_front,$(LEVEL)),--stage-def build/rvq_stage/3_2_place.def) \
+  $(if $(filter-out rvq_top,$(LEVEL)),$(addprefix --abstract ,$(wildcard build/$(LEVEL)/views/$(LEVEL).lef))) \
+  $(if $(filter rvq_top,$(LEVEL)),--partition-floorplans $(foreach level,$(BLACKBOXES),$(level)=build/$(level)/floorplan/floorplan.tcl))
+
+# the check runs in OpenROAD's Python, which reads DEF and LEF into its database
+OPENROAD_EXE ?= openroad
+CHECK_ODB_PYTHON = $(OPENROAD_EXE) -python -no_splash -exit
+
+check-floorplan:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_ODB_PYTHON) checks/floorplan_targets.py --def $(CHECK_PLACED).def $(CHECK_FLOORPLAN_ARGS) \
+	  > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; grep -v '^\[INFO\|ORD-0039' $(CHECK_DIR)/floorplan.log; exit $$status
+
+# netlist of a placed level
+# the placed database is read as the flow left it; the checks never run a flow stage themselves
+$(CHECK_BUILD)/%/netlist.v: FORCE
+	@test -f build/$*/3_2_place.odb || { echo "FAIL no placed database build/$*/3_2_place.odb"; exit 1; }
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ] || [ build/$*/3_2_place.odb -nt $@ ]; then \
+	  CHECK_DATABASE=build/$*/3_2_place.odb CHECK_NETLIST=$@ $(call PNR,checks/write_netlist.tcl,$(@D)/netlist.log) \
+	    > /dev/null || { tail -20 $(@D)/netlist.log; rm -f $@; echo "FAIL no netlist from build/$*/3_2_place.odb"; exit 1; }; \
+	fi
+
+# scan shift and reset state in gate-level simulation
+CHECK_SIM_ARGS = --level $(LEVEL) --netlists $(CHECK_NETLISTS) --cell-models $(CHECK_CELL_MODELS) \
+  --macro-models $(CHECK_MACRO_MODELS) --simulator '$(GATE_SIM)'
+
+check-scan: $(CHECK_NETLISTS)
+	@$(PYTHON) checks/scan_shift.py $(CHECK_SIM_ARGS) --scan-flop '$(CHECK_SCAN_FLOP)' --chain-max $(CHECK_CHAIN_MAX) \
+	  --work $(CHECK_DIR)/scan
+
+check-reset: $(CHECK_NETLISTS)
+	@$(PYTHON) checks/reset_state.py $(CHECK_SIM_ARGS) --reset-cycles $(CHECK_RESET_CYCLES) \
+	  --check-cycles $(CHECK_AFTER_RESET) --work $(CHECK_DIR)/reset
+
+# fault cases
+# each case makes a bad copy of a stage input under build/checks/faults, and the check must fail on it
+# with the line that names the fault; a copy equal to the good input means the case no longer applies
+CHECK_FAULTS := floorplan_macro_flipped floorplan_pin_moved floorplan_corridor_wire floorplan_scan_link_cut \
+  scan_input_cut scan_inputs_swapped reset_removed
+FAULT_DIR := $(CHECK_BUILD)/faults
+FAULT_STAGE_DEF := build/rvq_stage/3_2_place.def
+FAULT_STAGE_NETLIST := $(CHECK_BUILD)/rvq_stage/netlist.v
+
+fault_floorplan = sed -f tests/faults/$(1).sed $(FAULT_STAGE_DEF) > $(FAULT_DIR)/$(1).def
+check_floorplan_fault = $(CHECK_MAKE) check-floorplan LEVEL=rvq_stage CHECK_PLACED=$(FAULT_DIR)/$(1) \
+  CHECK_DIR=$(FAULT_DIR)/$(1)
+fault_scan = sed -f tests/faults/$(1).sed $(FAULT_STAGE_NETLIST) > $(FAULT_DIR)/$(1).v
+check_netlist_fault = $(CHECK_MAKE) check-$(2) LEVEL=rvq_stage CHECK_NETLISTS=$(FAULT_DIR)/$(1).v \
+  CHECK_DIR=$(FAULT_DIR)/$(1)
+
+FAULT_MAKE_floorplan_macro_flipped = $(call fault_floorplan,floorplan_macro_flipped)
+FAULT_CHECK_floorplan_macro_flipped = $(call check_floorplan_fault,floorplan_macro_flipped)
+FAULT_EXPECT_floorplan_macro_flipped = u_codebook.u_even_a.u_ram is R0, expected MY
+
+FAULT_MAKE_floorplan_pin_moved = $(call fault_floorplan,floorplan_pin_moved)
+FAULT_CHECK_floorplan_pin_moved = $(call check_floorplan_fault,floorplan_pin_moved)
+FAULT_EXPECT_floorplan_pin_moved = handoff pin alignment: out_valid at y 50.028 um
+
+FAULT_MAKE_floorplan_corridor_wire = $(call fault_floorplan,floorplan_corridor_wire)
+FAULT_CHECK_floorplan_corridor_wire = $(call check_floorplan_fault,floorplan_corridor_wire)
+FAULT_EXPECT_floorplan_corridor_wire = no partition metal in the M6 corridors: net scan_in\[3\] has M6 metal
+
+FAULT_MAKE_floorplan_scan_link_cut = $(call fault_floorplan,floorplan_scan_link_cut)
+FAULT_CHECK_floorplan_scan_link_cut = $(call check_floorplan_fault,floorplan_scan_link_cut)
+FAULT_EXPECT_floorplan_scan_link_cut = scan chains: chain from scan_in\[3\] ends after 0 flops
+
+FAULT_MAKE_scan_input_cut = $(call fault_scan,scan_input_cut)
+FAULT_CHECK_scan_input_cut = $(call check_netlist_fault,scan_input_cut,scan)
+FAULT_EXPECT_scan_input_cut = chain 3: scan_out\[3\] does not return the pattern
+
+FAULT_MAKE_scan_inputs_swapped = $(call fault_scan,scan_inputs_swapped)
+FAULT_CHECK_scan_inputs_swapped = $(call check_netlist_fault,scan_inputs_swapped,scan)
+FAULT_EXPECT_scan_inputs_swapped = chain 4: scan_out\[4\] does not return the pattern
+
+FAULT_MAKE_reset_removed = $(PYTHON) tests/faults/reset_removed.py $(FAULT_STAGE_NETLIST) $(FAULT_DIR)/reset_removed.v \
+  --register 'u_sequencer.valid[1]'
+FAULT_CHECK_reset_removed = $(call check_netlist_fault,reset_removed,reset)
+FAULT_EXPECT_reset_removed = out_valid is unknown
+
+check-faults:
+	@failed=0; for fault in $(CHECK_FAULTS); do \
+	  $(CHECK_MAKE) check-fault-$$fault || failed=$$((failed + 1)); \
+	done; \
+	total=$(words $(CHECK_FAULTS)); echo "fault cases: $$((total - failed)) passed, $$failed failed"; test $$failed -eq 0
+
+check-fault-%: $(FAULT_STAGE_NETLIST) FORCE
+	@mkdir -p $(FAULT_DIR)
+	@$(FAULT_MAKE_$*) || { echo "fault $*: FAIL (no bad input)"; exit 1; }
+	@if cmp -s $(FAULT_DIR)/$*.def $(FAULT_STAGE_DEF) 2>/dev/null || cmp -s $(FAULT_DIR)/$*.v $(FAULT_STAGE_NETLIST) 2>/dev/null; \
+	  then echo "fault $*: FAIL (the bad input equals the good one)"; exit 1; fi
+	@if $(FAULT_CHECK_$*) > $(FAULT_DIR)/$*.log 2>&1; then \
+	  echo "fault $*: FAIL (the check passed the bad input, log $(FAULT_DIR)/$*.log)"; exit 1; fi
+	@grep -q '$(FAULT_EXPECT_$*)' $(FAULT_DIR)/$*.log \
+	  || { echo "fault $*: FAIL (the check failed for another reason, log $(FAULT_DIR)/$*.log)"; exit 1; }
+	@grep -m 1 '$(FAULT_EXPECT_$*)' $(FAULT_DIR)/$*.log
+	@echo "fault $*: PASS (the check failed on the bad input)"
