@@ -29,8 +29,8 @@ Plan review
        parents of the one before.
      - At its last read the stage copies its whole current bank into a
        handoff bank on its own count; the handoff reads only that bank.
-     - ``test=gap`` (a vector followed by an idle gap, and a key-to-value
-       boundary), checked against the model
+     - ``test=gap_boundary`` (a vector followed by an idle gap, and a
+       key-to-value boundary), checked against the model
    * - R2
      - high
      - ``kv`` and ``set`` arrived with ``valid`` in handoff cycle 3, but the
@@ -39,7 +39,7 @@ Plan review
      - ``start``, ``first``, ``kv`` and ``set`` lead ``valid`` by three
        cycles and are held for the subvector's reads; the front end drives
        stage 1 the same way.
-     - ``test=kvswap`` (alternating halves with a swap, best codeword among
+     - ``test=kv_swap`` (alternating halves with a swap, best codeword among
        0 to 5); the latency check of ``test=workload``
    * - R3
      - high
@@ -47,15 +47,16 @@ Plan review
        stream, since the vector was counted in flight at its first beat.
      - A vector takes its set and is counted in flight at its last beat;
        configuration beats between its beats act as if they came before it.
-     - ``test=between`` (a swap and a load after each of beats 0 to 6)
+     - ``test=config_in_vector`` (a swap and a load after each of beats 0
+       to 6)
    * - R4
      - medium
      - A codebook beat that started at an odd codeword needed half writes, and
        one at codeword 254 wrapped.
      - ``tuser`` carries a beat index m; the beat is codewords 4m to 4m + 3,
        written as pairs 2m and 2m + 1.
-     - ``test=loads`` (full loads of every stage and half, read back through
-       encodes)
+     - ``test=codebook_load`` (full loads of every stage and half, read
+       back through encodes)
    * - R5
      - medium
      - Ties resolved by lane 2 x beam + odd chose differently at four and
@@ -69,7 +70,7 @@ Plan review
        subvector in the adder tree.
      - Each pipeline level is gated by its own valid bit, delayed one cycle a
        level.
-     - ``test=kvswap`` (best codeword among 248 to 255); mutants on the gate
+     - ``test=kv_swap`` (best codeword among 248 to 255); mutants on the gate
        enables
    * - R7
      - medium
@@ -78,15 +79,17 @@ Plan review
      - ``rst_n`` resets both stream interfaces; a reset register beside each
        port holds ``s_axis_tready`` and ``m_axis_tvalid`` low from the second
        edge after reset is sampled.
-     - ``test=reset`` (reset in each beat of an input and an output packet,
-       and a transfer in the first cycle after reset)
+     - ``test=reset_traffic`` (reset in each beat of an input and an output
+       packet, and a transfer in the first cycle after reset)
    * - R8
      - medium
      - Reset in mid-load made a half-written set active, or reverted to an
        older model.
-     - Reset makes set A active and leaves both sets undefined; the host
-       loads set B and swaps first.
-     - ``test=reset`` (reset in mid-load, reload, swap, check codes)
+     - Reset makes set A active and does not change the SRAMs; the host
+       treats both sets as undefined, loads set B and swaps first.
+     - ``test=reset_state`` (reset in mid-load, reload, swap, check codes;
+       encodes from set A after a reset with no load; a reset that cuts a
+       load leaves the other set's codebooks)
    * - B1
      - high
      - Partition origins off the kit's track grids put the stage's pins and
@@ -136,4 +139,6 @@ Second review
        checked.
      - The workload alternates the active set, so each macro's Liberty
        power is near the mean and every macro carries about 5 mW.
-     - the per-instance macro power check on the power run
+     - ``test=workload`` (the sets alternate vector by vector over an even
+       number of vectors); the per-instance macro power check on the power
+       run

@@ -36,6 +36,7 @@ OP_READY = 6
 OP_WAIT_OUTPUT = 7
 OP_HEADER = 8
 OP_MEASURE = 9
+OP_LATENCY = 10
 
 READY_ON = 0
 READY_OFF = 1
@@ -138,6 +139,7 @@ class Case:
 
     def drain(self):
         self.record(OP_DRAIN)
+        self.unit.drained()
         self.budget += DRAIN_CYCLES
 
     def reset(self, length=MINIMUM_RESET, junk=()):
@@ -159,6 +161,9 @@ class Case:
 
     def measure(self, skip):
         self.record(OP_MEASURE, skip)
+
+    def expect_latency(self, count):
+        self.record(OP_LATENCY, count)
 
     def finish(self):
         self.drain()
@@ -284,6 +289,50 @@ def plant(destinations, subvector, rng, magnitudes=(24, 8, 3)):
         residual = following
 
 
+def place(book, codeword, allocator, level):
+    same = np.flatnonzero((book == codeword).all(axis=1))
+    if len(same):
+        return int(same[0])
+    code = allocator.take(level, 6, 248)
+    book[code] = codeword
+    return code
+
+
+def plant_saturation(books, subvector, allocator, rng, stage, negative, element, rank=0):
+    # One residual element leaves level `stage` one step past the INT8 range, and the
+    # next level holds the saturated value and its neighbour, so a wrong clamp takes
+    # the neighbour. That step costs at least 129 squared, so the book must hold no
+    # other codeword near the planted residuals. In the first stage, `rank` closer
+    # decoys put the saturated beam in that place of the handoff.
+    residual = np.array(subvector, dtype=np.int64)
+    sign = -1 if negative else 1
+    if stage == 0 and sign * residual[element] < (2 if negative else 1):
+        return None
+    codes = []
+    for level in range(STAGES):
+        following = np.zeros(8, dtype=np.int64)
+        if level < stage:
+            following = bounded_residual(rng, residual, 3)
+        if level == stage - 1:
+            following[element] = 60 * sign
+            if not -128 <= residual[element] - following[element] <= 127:
+                return None
+        if level == stage:
+            following[element] = -128 if negative else 127
+            for _ in range(rank if stage == 0 else 0):
+                place(books[level], residual - bounded_residual(rng, residual, 3), allocator, level)
+        codeword = residual - following
+        if level == stage:
+            codeword[element] = residual[element] - 129 * sign
+        if level == stage + 1:
+            neighbour = codeword.copy()
+            neighbour[element] -= sign
+            place(books[level], neighbour, allocator, level)
+        codes.append(place(books[level], codeword, allocator, level))
+        residual = following
+    return codes
+
+
 def plant_path(books, subvector, codes, rng):
     plant([(books[stage], codes[stage]) for stage in range(STAGES)], subvector, rng)
 
@@ -298,14 +347,25 @@ def check_path(result, subvector, codes, label):
 
 def run_workload():
     case = Case("workload", 101)
-    books = trained_pair(case.rng)
+    rng = case.rng
+    books = {SET_B: trained_pair(rng), SET_A: trained_pair(rng)}
     case.reset()
-    case.load_set(books)
+    case.load_set(books[SET_B])
     case.swap()
+    case.load_set(books[SET_A])
+    case.idle(64)
+    case.expect_latency(1)
     case.measure(2)
-    for _ in range(24):
-        case.vector(random_elements(case.rng), int(case.rng.integers(0, 2)))
+
+    # the sets alternate vector by vector, so every SRAM macro of a stage is read half the time
+    results = []
+    for number in range(24):
+        if number:
+            case.swap()
+        results.append(case.vector(random_elements(rng), int(rng.integers(0, 2))))
     case.finish()
+    if [result.codebook_set for result in results] != [SET_B, SET_A] * 12:
+        raise AssertionError("workload: the vectors do not alternate between the sets")
     return case
 
 
@@ -535,6 +595,60 @@ def plant_boundary(books, subvector, rng, allocator):
     books[3][allocator.take(3)] = 0
 
 
+def match_subvectors(front, wanted):
+    # each planted step needs its own subvector with the right sign at its element
+    def fits(subvector, stage, negative, element):
+        value = int(front.subvector(subvector)[element])
+        return stage > 0 or (value <= -2 if negative else value >= 1)
+
+    owner = {}
+
+    def assign(position, seen):
+        for subvector in range(SUBVECTORS):
+            if subvector in seen or not fits(subvector, *wanted[position][:3]):
+                continue
+            seen.add(subvector)
+            if subvector not in owner or assign(owner[subvector], seen):
+                owner[subvector] = position
+                return True
+        return False
+
+    for position in range(len(wanted)):
+        if not assign(position, set()):
+            return None
+    return {position: subvector for subvector, position in owner.items()}
+
+
+def saturation_round(case, wanted):
+    rng = case.rng
+    books = {}
+    vectors = {}
+    plants = {}
+    for kv in wanted:
+        for _ in range(200):
+            vectors[kv] = random_elements(rng)
+            front = front_end(vectors[kv])
+            chosen = match_subvectors(front, wanted[kv])
+            if chosen is None:
+                continue
+            books[kv] = np.full((STAGES, CODEWORDS, 8), 127, dtype=np.int64)
+            allocator = CodeAllocator(rng)
+            plants[kv] = []
+            for position, (stage, negative, element, rank) in enumerate(wanted[kv]):
+                subvector = chosen[position]
+                codes = plant_saturation(books[kv], front.subvector(subvector), allocator, rng, stage, negative, element, rank)
+                plants[kv].append((subvector, codes))
+            if all(codes is not None and path_codes(encode_subvector(front.subvector(subvector), books[kv])[0]) == codes
+                   for subvector, codes in plants[kv]):
+                break
+        else:
+            raise AssertionError("no vector takes the planted saturations")
+    case.load_set(books)
+    case.swap()
+    results = {kv: case.vector(vectors[kv], kv) for kv in wanted}
+    return results, plants
+
+
 def run_ties():
     case = Case("ties", 606)
     rng = case.rng
@@ -554,10 +668,28 @@ def run_ties():
     for number in range(3):
         case.vector(key_vectors[number], TYPE_KEY)
         case.vector(value_vectors[number], TYPE_VALUE)
+    tie_results = list(case.results)
+
+    # saturated residuals, one set at a time, in books whose other codewords are all far:
+    # every element and handoff place at stage 1, fewer to a vector where more decoys are
+    # needed, then stages 2 and 3
+    groups = []
+    for rank in range(4):
+        for negative in (True, False):
+            steps = [(0, negative, element, rank) for element in range(8)]
+            groups.extend([steps] if rank < 2 else [steps[:4], steps[4:]])
+    checks = [saturation_round(case, {TYPE_KEY: groups[number], TYPE_VALUE: groups[number + 1]})
+              for number in range(0, len(groups), 2)]
+    checks.append(saturation_round(case, {TYPE_KEY: [(1, True, 6, 0), (2, False, 1, 0)],
+                                          TYPE_VALUE: [(1, False, 5, 0), (2, True, 3, 0)]}))
     case.finish()
+    for results, plants in checks:
+        for kv, result in results.items():
+            for subvector, codes in plants[kv]:
+                check_path(result, subvector, codes, "ties saturation, half %d" % kv)
     for order in TIE_ORDERS[1:]:
         differs = False
-        for result in case.results:
+        for result in tie_results:
             books = key_books if result.kv == TYPE_KEY else value_books
             for subvector in range(SUBVECTORS):
                 path, _ = encode_subvector(result.front.subvector(subvector), books, order)
@@ -691,6 +823,44 @@ def run_reset_traffic():
     return case
 
 
+def used_beats(elements, kv, books, subvectors):
+    front = front_end(elements)
+    beats = []
+    for subvector in subvectors:
+        path, _ = encode_subvector(front.subvector(subvector), books[kv])
+        for stage, code in enumerate(path_codes(path)):
+            if (kv, stage, code // 4) not in beats:
+                beats.append((kv, stage, code // 4))
+    return beats
+
+
+def cut_load(case, books, elements, kv, reading_books, count=40):
+    # The beats still queued when reset comes, and the ones offered during it, hold the
+    # codewords that the next vector takes from the other set, so a cut write that
+    # lands in the wrong set changes its codes.
+    queued = used_beats(elements, kv, reading_books, (0, 1))
+    offered = [beat for beat in used_beats(elements, kv, reading_books, (2, 3)) if beat not in queued][:3]
+    spread = [(int(half), int(stage), int(index)) for half, stage, index in
+              zip(case.rng.integers(0, 2, count), case.rng.integers(0, STAGES, count), case.rng.integers(0, 64, count))]
+    for half, stage, index in spread + queued:
+        case.codebook(half, stage, index, books[half][stage][4 * index:4 * index + 4])
+    junk = []
+    for half, stage, index in offered:
+        codewords = books[half][stage][4 * index:4 * index + 4]
+        junk.append((user_field(TYPE_CODEBOOK, half, stage, index), 0, codebook_beat(codewords)))
+    case.reset(MINIMUM_RESET, junk)
+
+
+def check_set(result, codebook_set, other_books, label):
+    if result.codebook_set != codebook_set:
+        raise AssertionError("%s: the vector used the wrong set" % label)
+    for subvector in range(SUBVECTORS):
+        path, _ = encode_subvector(result.front.subvector(subvector), other_books[result.kv])
+        if path != result.paths[subvector]:
+            return
+    raise AssertionError("%s: the other set gives the same codes" % label)
+
+
 def run_reset_state():
     case = Case("reset_state", 1010)
     rng = case.rng
@@ -733,6 +903,40 @@ def run_reset_state():
         case.swap()
     case.vector(random_elements(rng), TYPE_KEY)
     case.vector(random_elements(rng), TYPE_VALUE)
+
+    # both sets survive a reset, which makes set A active
+    kept = {SET_B: trained_pair(rng), SET_A: trained_pair(rng)}
+    case.reset()
+    case.load_set(kept[SET_B])
+    case.swap()
+    case.load_set(kept[SET_A])
+    case.vector(random_elements(rng), TYPE_KEY)
+    case.vector(random_elements(rng), TYPE_VALUE)
+    case.drain()
+    case.reset()
+    for kv in (TYPE_KEY, TYPE_VALUE):
+        result = case.vector(random_elements(rng), kv)
+        check_set(result, SET_A, kept[SET_B], "reset_state, set A after reset")
+    case.drain()
+
+    # a reset that cuts a load of set B leaves set A as it was
+    elements = random_elements(rng)
+    cut_load(case, trained_pair(rng), elements, TYPE_VALUE, kept[SET_A])
+    result = case.vector(elements, TYPE_VALUE)
+    check_set(result, SET_A, kept[SET_B], "reset_state, set A after a cut load of set B")
+    case.drain()
+
+    # a reset that cuts a load of set A leaves set B as it was
+    fresh = trained_pair(rng)
+    case.load_set(fresh)
+    case.swap()
+    case.vector(random_elements(rng), TYPE_KEY)
+    case.drain()
+    elements = random_elements(rng)
+    cut_load(case, trained_pair(rng), elements, TYPE_KEY, fresh)
+    case.swap()
+    result = case.vector(elements, TYPE_KEY)
+    check_set(result, SET_B, kept[SET_A], "reset_state, set B after a cut load of set A")
     case.finish()
     return case
 

@@ -285,13 +285,23 @@ class RvqUnit:
     def __init__(self):
         self.words = np.zeros((2, 2, STAGES, CODEWORDS, SUBVECTOR_ELEMENTS), dtype=np.int64)
         self.defined = np.zeros((2, 2, STAGES, CODEWORDS), dtype=bool)
+        self.pending = np.zeros_like(self.defined)
+        self.covered = np.zeros_like(self.defined)
         self.reset()
 
+    # Reset leaves the SRAMs alone but can cut writes still in flight. A write has
+    # surely landed once a vector accepted after it has returned its result.
     def reset(self):
         self.active_set = SET_A
-        self.defined[:] = False
+        self.defined &= ~self.pending
+        self.pending[:] = False
+        self.covered[:] = False
         self.packet = []
         self.discarding = False
+
+    def drained(self):
+        self.pending &= ~self.covered
+        self.covered[:] = False
 
     @property
     def standby_set(self):
@@ -316,6 +326,8 @@ class RvqUnit:
         for slot, codeword in enumerate(beat_codewords(data)):
             self.words[self.standby_set, kv, stage, 4 * index + slot] = codeword
             self.defined[self.standby_set, kv, stage, 4 * index + slot] = True
+            self.pending[self.standby_set, kv, stage, 4 * index + slot] = True
+            self.covered[self.standby_set, kv, stage, 4 * index + slot] = False
 
     def vector_beat(self, beat_type, last, data):
         if self.discarding:
@@ -342,6 +354,7 @@ class RvqUnit:
     def encode(self, beats, kv):
         codebook_set = self.active_set
         codebooks = self.codebooks(codebook_set, kv)
+        self.covered |= self.pending
         front = front_end(beats_to_elements(beats))
         paths = []
         for index in range(SUBVECTORS):

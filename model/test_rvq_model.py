@@ -310,6 +310,30 @@ class UnitTest(unittest.TestCase):
         with self.assertRaises(model.UndefinedCodebook):
             self.vector(unit, 0, 3)
 
+    def test_reset_keeps_landed_writes(self):
+        unit, books = self.loaded_unit()
+        self.assertIsNotNone(self.vector(unit, 0, 4))
+        unit.drained()
+        unit.reset()
+        unit.accept(model.TYPE_SWAP, 0, 0)
+        result = self.vector(unit, 1, 5)
+        self.assertEqual(result.codebook_set, model.SET_B)
+        path, _ = model.encode_subvector(result.front.subvector(7), books[1])
+        self.assertEqual(result.paths[7], path)
+
+    def test_reset_drops_writes_in_flight(self):
+        unit, books = self.loaded_unit()
+        self.assertIsNotNone(self.vector(unit, 0, 4))
+        user = model.user_field(model.TYPE_CODEBOOK, 1, 2, 9)
+        unit.accept(model.TYPE_SWAP, 0, 0)
+        unit.accept(user, 0, model.codebook_beat(books[1, 2, 36:40]))
+        unit.drained()
+        unit.reset()
+        unit.accept(model.TYPE_SWAP, 0, 0)
+        self.assertIsNotNone(self.vector(unit, 0, 6))
+        with self.assertRaises(model.UndefinedCodebook):
+            self.vector(unit, 1, 7)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -49,6 +49,17 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# unread handoff bits
+[[allow]]
+what = "unread_input"
+names = ["in_beams[108]", "in_beams[109]", "in_beams[110]", "in_beams[111]", "in_beams[112]", "in_beams[113]", "in_beams[114]", "in_beams[115]", "in_beams[224]", "in_beams[225]", "in_beams[226]", "in_beams[227]", "in_beams[228]", "in_beams[229]", "in_beams[230]", "in_beams[231]", "in_beams[340]", "in_beams[341]", "in_beams[342]", "in_beams[343]", "in_beams[344]", "in_beams[345]", "in_beams[346]", "in_beams[347]", "in_beams[456]", "in_beams[457]", "in_beams[458]", "in_beams[459]", "in_beams[460]", "in_beams[461]", "in_beams[462]", "in_beams[463]"]
+reason = "a stage shifts its code into the low end of each path, so bits 31 to 24 of every incoming path leave it unread; they are 0 at every stage, whose input paths hold at most three codes"
+
+[power]
+macro_mw.fakeram_256x64 = 3.1
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
