@@ -7,6 +7,8 @@ include tools/tools.mk
 include flow/platform.mk
 include flow/$(LEVEL).mk
 include tools/equiv.mk
+include tools/sim.mk
+include checks/checks.mk
 
 # the RTL files are those of the level's design description
 DESIGN := designs/$(LEVEL).json
@@ -18,12 +20,12 @@ SDC_FUNC := constraints/$(LEVEL).func.sdc
 SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(LEVEL).sdc
 
-.PHONY: all synth floorplan place picture views partitions FORCE
+.PHONY: all synth floorplan place cts route final views gds handoff picture picture-route partitions FORCE
 .DELETE_ON_ERROR:
 
-# every level through placement; the top brings its partitions up to date itself
+# every level to its hand-off views; the top brings its partitions up to date itself
 all:
-	@$(MAKE) --no-print-directory place LEVEL=rvq_top
+	@$(MAKE) --no-print-directory handoff LEVEL=rvq_top
 
 # stamps
 # a stamp holds the hash of a stage's input files and settings, and is rewritten only when that hash
@@ -36,9 +38,11 @@ endef
 
 # environment of every stage
 export LEVEL TOP THREADS PLATFORM_DIR
-export SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RC_SCRIPT RC_RULES TRACKS_SCRIPT
+export SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TYPICAL_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RC_SCRIPT RC_RULES TRACKS_SCRIPT
 export DONT_USE CLOCK_GATE SITE TAP_CELL
 export SDC_FUNC SDC_SHIFT
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export ROUTING_ADJUSTMENT FILL_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION MACRO_HALO TAP_DISTANCE SCAN_CHAINS SCAN_FIRST_CHAIN PLACE_DENSITY
 export BUILD_DIR := $(BUILD)
 
@@ -78,7 +82,7 @@ $(BUILD)/floorplan/pins.tcl: $(BUILD)/floorplan.sha
 
 # layout stages
 # each stage reads the database of the one before and writes its own, with a DEF beside it
-LAYOUT_COMMON := flow/libraries.tcl flow/timing.tcl $(SDC_ALL) tools/tools.mk
+LAYOUT_COMMON := flow/libraries.tcl flow/timing.tcl $(SDC_ALL) tools/tools.mk $(sort $(MACRO_LIBS) $(MACRO_TYPICAL_LIBS) $(MACRO_FAST_LIBS))
 
 define layout_stage
 $(BUILD)/$(1).sha: $(2) FORCE
@@ -90,36 +94,75 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sha
 	@$$(call PNR,flow/$(3).tcl,$(LOGS)/$(1).log) > /dev/null || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,$(BUILD)/synth.v $(BUILD)/floorplan/pins.tcl,floorplan,$(BUILD)/floorplan/floorplan.tcl,$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call layout_stage,2_1_floorplan,$(BUILD)/synth.v $(BUILD)/floorplan/pins.tcl,floorplan,$(BUILD)/floorplan/floorplan.tcl $(MACRO_LEFS),$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call layout_stage,2_2_pins,$(BUILD)/2_1_floorplan.odb,pins,$(BUILD)/floorplan/pins.tcl,))
 $(eval $(call layout_stage,2_3_power,$(BUILD)/2_2_pins.odb,$(POWER_SCRIPT),,))
 $(eval $(call layout_stage,2_4_scan,$(BUILD)/2_3_power.odb,scan_swap,,))
 $(eval $(call layout_stage,3_1_global,$(BUILD)/2_4_scan.odb,global_place,flow/scan_stitch.tcl,$(PLACE_DENSITY) $(SCAN_CHAINS)))
 $(eval $(call layout_stage,3_2_place,$(BUILD)/3_1_global.odb,place,flow/report.tcl,$(PLACE_DENSITY)))
 
+# clock tree, routing and fill
+CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)
+TIMED_STAGE := flow/corners.tcl flow/report.tcl flow/clock_report.tcl
+
+$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_2_place.odb,cts,$(TIMED_STAGE),$(CTS_SETTINGS) $(MACRO_FAST_LIBS)))
+$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,global_route,$(TIMED_STAGE),$(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call layout_stage,5_2_route,$(BUILD)/5_1_grt.odb,detail_route,,))
+$(eval $(call layout_stage,6_1_fill,$(BUILD)/5_2_route.odb,fill,,$(FILL_CELLS)))
+$(eval $(call layout_stage,6_final,$(BUILD)/6_1_fill.odb,final,$(TIMED_STAGE),$(MACRO_TYPICAL_LIBS)))
+
 floorplan: $(BUILD)/2_4_scan.odb
 
-# views of a placed partition for the top
+# views of a routed partition for the top
 # each corner is written in a session of its own, from the constraints without drivers
-$(BUILD)/views.sha: $(BUILD)/3_2_place.odb FORCE
-	$(call stamp,$(BUILD)/3_2_place.odb flow/abstract.tcl flow/abstract.py $(LAYOUT_COMMON),$(MACRO_LIBS))
+$(BUILD)/views.sha: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/final.spef flow/abstract.tcl flow/abstract.py $(LAYOUT_COMMON),$(MACRO_LIBS))
 
 $(BUILD)/views/$(TOP).lef: $(BUILD)/views.sha
 	@mkdir -p $(@D)
 	@echo timing views and abstract of $(LEVEL)
-	@VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" $(call PNR,flow/abstract.tcl,$(LOGS)/views_slow.log) > /dev/null
-	@VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS)" $(call PNR,flow/abstract.tcl,$(LOGS)/views_typical.log) > /dev/null
-	@VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(call PNR,flow/abstract.tcl,$(LOGS)/views_fast.log) > /dev/null
+	@VIEW_CORNER=slow $(call PNR,flow/abstract.tcl,$(LOGS)/views_slow.log) > /dev/null
+	@VIEW_CORNER=typical $(call PNR,flow/abstract.tcl,$(LOGS)/views_typical.log) > /dev/null
+	@VIEW_CORNER=fast $(call PNR,flow/abstract.tcl,$(LOGS)/views_fast.log) > /dev/null
 	@$(PYTHON) flow/abstract.py --raw $(BUILD)/views/$(TOP).raw.lef --floorplan $(BUILD)/floorplan/floorplan.json --out $@
 
 views: $(BUILD)/views/$(TOP).lef
 
+# layout stream
+# the cells and memories keep their own names as instances, and partitions come in from their own streams
+GDS_LIBRARIES = $(CELL_GDS) $(foreach level,$(BLACKBOXES),build/$(level)/final.gds)
+
+$(BUILD)/final.gds: $(BUILD)/6_final.odb flow/gds.py $(GDS_LIBRARIES)
+	@echo layout stream of $(LEVEL)
+	@$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --top $(TOP) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --layer-map $(LAYER_MAP) --libraries $(GDS_LIBRARIES) --black-boxes $(SRAM_1P) $(SRAM_2P) --out $@ \
+	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+gds: $(BUILD)/final.gds
+
+# hand-off set of the level
+# the final stage writes the netlist, the parasitics of each corner and the constraints of each mode
+cts: $(BUILD)/4_1_cts.odb
+	@cat $(BUILD)/reports/cts.summary.txt $(BUILD)/reports/cts.clock.txt
+
+route: $(BUILD)/5_2_route.odb
+
+final: $(BUILD)/6_final.odb
+	@cat $(BUILD)/reports/final.summary.txt $(BUILD)/reports/final.clock.txt
+
+handoff: final gds $(if $(PARTITIONS),,views)
+
 place: $(BUILD)/3_2_place.odb
 	@cat $(BUILD)/reports/place.summary.txt
 
-# picture of the placed level, for the run records
+# pictures of the placed and the routed level, for the run records
 picture: $(BUILD)/3_2_place.odb
 	@$(PYTHON_EXE) flow/picture.py --def $(BUILD)/3_2_place.def --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --png runs/$(LEVEL)_place.png
 
+picture-route: $(BUILD)/final.gds
+	@$(PYTHON_EXE) flow/route_picture.py --gds $< --top $(TOP) --png runs/$(LEVEL)_route.png
+
 FORCE:
+
+include ci.mk

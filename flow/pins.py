@@ -15,7 +15,9 @@ HANDOFF_FIRST_Y = 4.32
 HANDOFF_STEP = 2
 BROADCAST_GAP = 3.0
 BROADCAST_STEP = 2
-FRONT_INPUT_STEP = 4
+# the stream and vector pins spread over most of the partition height, so the top's ingress and
+# packer logic beside them spreads too rather than crowding the corner above the south strip
+FRONT_INPUT_STEP = 6
 
 
 def read_ports(netlist_path, top):

@@ -8,9 +8,12 @@ source flow/timing.tcl
 # it starts from the first placement, now with the chains stitched
 global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# electrical repair
+# port buffers and electrical repair
+# scan_en is held by case analysis in both modes, so buffer_ports passes it by and repair_design
+# is asked to build its tree
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs
+repair_design -case_ports
 
 # legal placement
 detailed_placement
@@ -20,4 +23,5 @@ check_placement -verbose
 write_db $build/3_2_place.odb
 write_def $build/3_2_place.def
 
+set stage place
 source flow/report.tcl

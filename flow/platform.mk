@@ -22,6 +22,8 @@ TYPICAL_LIBS := $(strip $(call corner_libs,TT))
 
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
 RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS_SCRIPT := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -47,3 +49,12 @@ TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 TIE_HIGH := TIEHIx1_ASAP7_75t_L H
 TIE_LOW := TIELOx1_ASAP7_75t_L L
+
+# clock tree cells, of the first flavour
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# row fill
+# each flavour has its own implant, so a gap takes the fillers of its neighbours' flavour; decaps are left
+# out, since after routing their M1 can break spacing to the wires
+FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -1,13 +1,20 @@
-# placed timing at the slow corner
-# the constraints carry the uncertainty and the derates; clocks are still ideal
+# timing of the stage at each corner
+# the caller names the stage in $stage and, in a session with corners, lists them in $corners
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
-estimate_parasitics -placement
+if {![info exists corners]} {
+  set corners {}
+}
+set scenes [expr {[llength $corners] ? $corners : {{}}}]
 
-report_checks -path_delay max -group_path_count 50 -fields {slew cap fanout} -digits 1 > $reports/place.setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/place.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place.electrical.rpt
-report_tns -digits 1 > $reports/place.tns.rpt
+foreach corner $scenes {
+  set which [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set name [expr {$corner eq "" ? $stage : "$stage.$corner"}]
+  report_checks -path_delay max -group_path_count 50 -fields {slew cap fanout} -digits 1 {*}$which > $reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 20 -digits 1 {*}$which > $reports/$name.hold.rpt
+  report_tns -digits 1 > $reports/$name.tns.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
 
 # cells by kind and threshold
 # utilization is the project's figure: cells and taps over the core outside macros and their halos
@@ -18,7 +25,7 @@ set halo_y [expr {$::env(MACRO_HALO) / 2.0 * $units}]
 set core [$block getCoreArea]
 set blocked 0.0
 set cell_area 0.0
-array set count {cells 0 flops 0 gates 0 buffers 0 taps 0 L 0 R 0 SL 0}
+array set count {cells 0 flops 0 gates 0 buffers 0 taps 0 fillers 0 L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
@@ -29,8 +36,12 @@ foreach inst [$block getInsts] {
     set blocked [expr {$blocked + double($width) * $height}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set name [$master getName]
+  if {[string match FILLER* $name]} {
+    incr count(fillers)
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
   if {[string match TAPCELL* $name]} {
     incr count(taps)
     continue
@@ -38,18 +49,23 @@ foreach inst [$block getInsts] {
   incr count(cells)
   if {[string match SDFH* $name]} { incr count(flops) }
   if {[string match ICG* $name]} { incr count(gates) }
-  if {[regexp {^(BUF|INV|HB)} $name]} { incr count(buffers) }
+  if {[regexp {^(BUF|INV|HB|CKINV)} $name]} { incr count(buffers) }
   regexp {_(L|R|SL)$} $name -> flavour
   incr count($flavour)
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
 
-set wns [worst_slack -max]
-set tns [total_negative_slack -max]
-set hold [worst_slack -min]
-set summary [open $reports/place.summary.txt w]
-puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (ideal clocks)" $wns $tns $hold]
+set summary [open $reports/$stage.summary.txt w]
+if {[llength $corners]} {
+  set setup_corner [lindex $corners 0]
+  puts $summary [format "setup WNS %.1f ps, TNS %.1f ps at %s" [worst_slack -max -corner $setup_corner] \
+    [total_negative_slack -max -corner $setup_corner] $setup_corner]
+  puts $summary "hold WNS [join [lmap corner $corners { format {%.1f ps at %s} [worst_slack -min -corner $corner] $corner }] {, }]"
+} else {
+  puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (ideal clocks)" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
 puts $summary [format "cells %d (flops %d, clock gates %d, buffers and inverters %d), taps %d" \
   $count(cells) $count(flops) $count(gates) $count(buffers) $count(taps)]
 puts $summary [format "LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" \

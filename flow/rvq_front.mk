@@ -6,6 +6,9 @@ PARTITIONS :=
 PARTITION_PLANS :=
 PARTITION_PINS :=
 MACRO_LIBS := $(LIB_DIR)/$(SRAM_2P).lib
+MACRO_SLOW_LIBS := $(MACRO_LIBS)
+MACRO_TYPICAL_LIBS := $(MACRO_LIBS)
+MACRO_FAST_LIBS := $(MACRO_LIBS)
 
 # floorplan
 POWER_SCRIPT := power
@@ -20,3 +23,13 @@ SCAN_CHAINS := 8
 
 # placement
 PLACE_DENSITY := 0.70
+
+# clock tree and repair
+# hold keeps a few ps inside the partition, since flat timing reads hold a little worse than the block alone
+CTS_MAX_SKEW := 25
+CTS_MAX_SLEW := 55
+SETUP_MARGIN := 0
+HOLD_MARGIN := 5
+
+# routing
+ROUTING_ADJUSTMENT := 0.20

@@ -18,9 +18,9 @@ CORRIDOR_FIRST_TRACK = 45
 CORRIDOR_TRACKS = 45
 TRACKS_PER_BAND = 135
 
-# partition height: 14 bands, the least at which the stage stays at or under 62% utilization
-# at the width of its memory row (derived in the floorplan report)
-PARTITION_BANDS = 14
+# partition height: 16 bands, which brings the unit to about 3:1; the memory row still sets the
+# stage's width, so the stage sits near 52% utilization (derived in the floorplan report)
+PARTITION_BANDS = 16
 PARTITION_HEIGHT = round(PARTITION_BANDS * GRID_Y, 4)
 
 # top-level strips and channels

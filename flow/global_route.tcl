@@ -1,0 +1,33 @@
+set build $::env(BUILD_DIR)
+
+set corners {slow fast}
+source flow/corners.tcl
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# first global route
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route
+
+# repair on routed estimates at both corners
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# final global route
+# the repaired netlist is routed afresh, so the detailed router's guides and the overflow figure
+# are those of the cells that it will wire
+set reports $build/reports
+file mkdir $reports
+global_route -verbose -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+
+write_db $build/5_1_grt.odb
+write_def $build/5_1_grt.def
+
+set stage grt
+source flow/report.tcl
