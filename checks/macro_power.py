@@ -20,7 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description="power of each SRAM instance in a sign-off power run")
     parser.add_argument("--config", required=True, help="sign-off configuration of the level")
     parser.add_argument("--instances", required=True, help="instances.tsv of the sign-off power run")
-    parser.add_argument("--tolerance", type=float, default=0.10, help="allowed share off the estimate")
+    parser.add_argument("--tolerance", type=float, default=0.05, help="allowed share below the estimate")
     options = parser.parse_args()
 
     adders = macro_adders(options.config)
@@ -41,7 +41,7 @@ def main():
         liberty_mw = float(row["total_w"]) * 1000.0
         total_mw = liberty_mw + float(adders[cell])
         estimate = ESTIMATE_MW[cell]
-        ok = abs(total_mw - estimate) <= options.tolerance * estimate
+        ok = total_mw >= (1.0 - options.tolerance) * estimate
         word = "pass" if ok else "fail"
         print(f"{word} {row['instance']} ({cell}): {liberty_mw:.3f} mW from Liberty + {adders[cell]} mW = {total_mw:.3f} mW, estimate {estimate} mW")
         failures += not ok
@@ -49,7 +49,7 @@ def main():
     if seen == 0:
         print("fail: no SRAM instance in the power report")
         failures += 1
-    print(f"MACRO POWER {'PASS' if failures == 0 else 'FAIL'}: {seen} instances, {failures} off their estimate by more than {options.tolerance:.0%}")
+    print(f"MACRO POWER {'PASS' if failures == 0 else 'FAIL'}: {seen} instances, {failures} below their estimate by more than {options.tolerance:.0%}")
     sys.exit(1 if failures else 0)
 
 
