@@ -9,6 +9,7 @@ include flow/$(LEVEL).mk
 include tools/equiv.mk
 include tools/sim.mk
 include checks/checks.mk
+include flow/flat.mk
 
 # the RTL files are those of the level's design description
 DESIGN := designs/$(LEVEL).json

@@ -66,6 +66,10 @@ input_ns = [0.0, 0.357]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10
 
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
