@@ -3,7 +3,7 @@
 
 CI_DIR := build/ci
 SIGNOFF ?= signoff
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,routing,slack
 CI_SUBMAKE = $(MAKE) --no-print-directory
 

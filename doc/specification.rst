@@ -51,145 +51,6 @@ smaller than planned throughout, because ASAP7 cells are larger than the plan's
 reach a size. The plan's sizes are replaced by these counts, and the outlines
 below are derived from them.
 
-
-Clocks and constraints
-----------------------
-
-The unit has one functional clock, ``clk``, at 1.4 GHz, a quarter of the
-5.6 Gb/s HBM3 pin rate. Its period is 714 ps. Scan shift runs on the same root
-at 100 MHz. There are no asynchronous domains.
-
-=========  ===========  ========  ==============================================
-mode       clock        period    case analysis
-=========  ===========  ========  ==============================================
-``func``   ``clk``      714 ps    ``scan_en`` = 0; capture runs in this mode
-``shift``  ``clk``      10 ns     ``scan_en`` = 1
-=========  ===========  ========  ==============================================
-
-Uncertainty is 20 ps for setup and 8 ps for hold. Setup and hold are timed at
-the slow corner (SS, 0.63 V, 100 C) and hold also at the fast corner, with
-5% on-chip-variation derates, early and late, on cells and nets. Constraints
-are written in ps and fF.
-
-Port budgets
-~~~~~~~~~~~~
-
-Port delays count from the mean clock arrival at the registers.
-
-================================  ==========  ===========  ===================
-ports                             outside     inside       note
-================================  ==========  ===========  ===================
-``s_axis_*`` inputs               300 ps      394 ps       west edge
-``s_axis_tready``                 300 ps      394 ps       from a register
-``m_axis_*`` outputs              360 ps      334 ps       east edge
-``m_axis_tready``                 360 ps      334 ps       into a register
-``rst_n``                         357 ps      337 ps       half the period
-``scan_*`` (shift mode)           5 ns        4.98 ns      south edge
-================================  ==========  ===========  ===================
-
-The inside figure is the period less the outside delay and the setup
-uncertainty. The stream inputs are driven by a ``BUFx4f_ASAP7_75t_R``; the
-input stream's ports are loaded with 10 fF and the output stream's with 20 fF.
-
-Every partition port is registered inside the partition. A crossing between
-two partitions, or between a partition and the top's own registers, is split
-40/20/40: each partition keeps 40% of the period (286 ps) at its ports and the
-channel gets 20% (143 ps). A partition is therefore constrained with 428 ps
-(60%) outside each input and each output, and with zero minimum delay outside
-for hold. The stage has one set of budgets, which holds in all four slots
-because the slots are identical and every crossing is a straight wire across a
-channel of the same width.
-
-Floorplan
----------
-
-The unit is a row of five partitions on a south strip, with data flowing west
-to east. Every partition is placed R0, and every partition origin lies on a
-grid of 1.728 um in x and 8.64 um in y. These are the least common multiples of
-the kit's site, row and routing pitches (0.054, 0.048 and 0.064 um in x; 0.27,
-0.048 and 0.064 um in y), so each slot sees the same sites, rows and tracks,
-and the stage's pins are on track in all four.
-
-==============  ==============  ==================  =========================
-region          origin (um)     size (um)           contents
-==============  ==============  ==================  =========================
-west strip      0, 8.64         13.824 x 138.24     ``u_ingress``, input port
-``u_front``     13.824, 8.64    27.648 x 138.24     SRAM 0 and SRAM 1
-channel         41.472, 8.64    10.368 x 138.24     broadcast registers
-``u_stage1``    51.84, 8.64     86.4 x 138.24
-``u_stage2``    148.608, 8.64   86.4 x 138.24
-``u_stage3``    245.376, 8.64   86.4 x 138.24
-``u_stage4``    342.144, 8.64   86.4 x 138.24
-east strip      428.544, 8.64   22.464 x 138.24     ``u_packer``, output port
-south strip     0, 0            451.008 x 8.64      clock trunk, reset, scan
-==============  ==============  ==================  =========================
-
-The unit is 451.008 x 146.88 um, 3.07:1. The channels between partitions are
-10.368 um wide (six steps of the x grid), below the 12 um limit.
-
-Outlines
-~~~~~~~~
-
-Utilization is the project's own figure: standard-cell area, taps included,
-over the core area outside the macros and their halos. It differs from
-sign-off's utilisation_pct, which counts macros too. The starting figure is
-62%.
-
-The stage's width is set by its SRAM row along the north edge: four macros of
-16.72 um, two pin channels of 8.64 um and the halos between the back-to-back
-pairs give 86.32 um, which is 86.4 um on the x grid. At that width the logic
-needs 120.96 um (14 bands of 8.64 um) to stay under 62%. The partitions are
-made 16 bands high (138.24 um) instead, because 14 bands make the unit 3.49:1
-and the unit must be about 3:1. The front end takes the same height and the
-least width on the x grid that keeps it under 62% with its two regfiles side
-by side.
-
-==============  =================  ==============  ============  ===========
-level           outline (um)       synthesized     cell area     utilization
-                                   cells           (um2)
-==============  =================  ==============  ============  ===========
-``rvq_stage``   86.4 x 138.24      23,880          4,274         49.1%
-``rvq_front``   27.648 x 138.24    8,756           1,665         53.8%
-``rvq_top``     451.008 x 146.88   9,787 own       2,008         17.0%
-==============  =================  ==============  ============  ===========
-
-The cell areas include the scan flops; the utilizations are the floorplan's
-estimate before placement. Placement, the clock tree and repair add buffers,
-which the run records give.
-
-Stage
-~~~~~
-
-The four SRAMs form a row along the north edge, in pairs whose pin edges face
-each other across a pin channel 8.64 um wide: ``u_even_a`` (MY) and
-``u_even_b`` (R0) share the west channel, ``u_odd_a`` (MY) and ``u_odd_b``
-(R0) the east one. The pin channels are open to standard cells,
-so the SRAM address, write and codeword registers are placed beside the SRAM
-pins. The lanes lie south of the
-row, and the data moves east through the pre-sort, the best-four list and the
-handoff registers at the east edge.
-
-Pins
-~~~~
-
-The stage's ``in_*`` and ``cb_*`` pins are on the west edge and ``out_*`` on
-the east edge, on M4. Bit i of ``out_*`` lies at the same y and layer as bit i
-of ``in_*``, and the front end's ``out_*`` lie at the stage's ``in_*``
-positions, so every handoff crosses its channel as a straight wire. ``clk``,
-``rst_n`` and the scan pins are on the south edge, on M5. No pin lies in an M6
-corridor.
-
-Layers and corridors
-~~~~~~~~~~~~~~~~~~~~
-
-Partitions route M1 to M6 and the top M1 to M7; M8 and M9 carry power. In each
-8.64 um of a partition's height, M6 tracks 45 to 89 of the 135 are reserved for
-the top as one corridor. The top runs the codebook broadcast, the credit and the
-in-flight signals east in these corridors. A wire at a one-in-three spacing
-would fit only single 32 nm wires between reserved tracks, which is why the
-reservation is grouped. No partition metal lies in a corridor, and the
-partition abstract shows the corridors free.
-
 Front end
 ---------
 
@@ -339,22 +200,6 @@ channel before it enters the next stage. ``u_packer`` takes beam 0's path of
 each subvector from stage 4, queues two vectors and sends each as three beats;
 its free entries are the front end's credits.
 
-Reset
------
-
-``rst_n`` is synchronous and active low. It is registered at the pin, piped to
-each partition and registered again at the partition's boundary. A reset
-register beside each stream port holds ``s_axis_tready`` and
-``m_axis_tvalid`` at 0 from the second edge after ``rst_n`` is first sampled
-low. The minimum reset length is 8 cycles. That covers the reset pipeline
-(three registers from the pin to a partition's logic) and the deepest
-registered path between partitions (the four handoff cycles), so that no
-partition still out of reset can pass stale data to one that has left it.
-Reset discards every vector and result, drops codebook beats that have not
-been written yet, and makes set A active. It does not change the SRAM
-contents, but since a reset can cut a load, the host treats both sets as
-undefined after a reset and loads set B and swaps before its first vector.
-
 Latency
 -------
 
@@ -405,3 +250,215 @@ accepted, because vector beats leave the queue one every four cycles. A vector
 whose beats are each accepted at least four cycles after the one before finds
 the queue empty, so its input queue span is 3 cycles and its latency 3,696
 cycles.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the pin, piped to
+each partition and registered again at the partition's boundary. A reset
+register beside each stream port holds ``s_axis_tready`` and
+``m_axis_tvalid`` at 0 from the second edge after ``rst_n`` is first sampled
+low. The minimum reset length is 8 cycles. That covers the reset pipeline
+(three registers from the pin to a partition's logic) and the deepest
+registered path between partitions (the four handoff cycles), so that no
+partition still out of reset can pass stale data to one that has left it.
+Reset discards every vector and result, drops codebook beats that have not
+been written yet, and makes set A active. It does not change the SRAM
+contents, but since a reset can cut a load, the host treats both sets as
+undefined after a reset and loads set B and swaps before its first vector.
+
+Clocks and constraints
+----------------------
+
+The unit has one functional clock, ``clk``, at 1.4 GHz, a quarter of the
+5.6 Gb/s HBM3 pin rate. Its period is 714 ps. Scan shift runs on the same root
+at 100 MHz. There are no asynchronous domains.
+
+=========  ===========  ========  ==============================================
+mode       clock        period    case analysis
+=========  ===========  ========  ==============================================
+``func``   ``clk``      714 ps    ``scan_en`` = 0; capture runs in this mode
+``shift``  ``clk``      10 ns     ``scan_en`` = 1
+=========  ===========  ========  ==============================================
+
+Uncertainty is 20 ps for setup and 8 ps for hold. Setup and hold are timed at
+the slow corner (SS, 0.63 V, 100 C) and hold also at the fast corner, with
+5% on-chip-variation derates, early and late, on cells and nets. Constraints
+are written in ps and fF.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers.
+
+================================  ==========  ===========  ===================
+ports                             outside     inside       note
+================================  ==========  ===========  ===================
+``s_axis_*`` inputs               300 ps      394 ps       west edge
+``s_axis_tready``                 300 ps      394 ps       from a register
+``m_axis_*`` outputs              360 ps      334 ps       east edge
+``m_axis_tready``                 360 ps      334 ps       into a register
+``rst_n``                         357 ps      337 ps       half the period
+``scan_*`` (shift mode)           5 ns        4.98 ns      south edge
+================================  ==========  ===========  ===================
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. The stream inputs are driven by a ``BUFx4f_ASAP7_75t_R``; the
+input stream's ports are loaded with 10 fF and the output stream's with 20 fF.
+
+Every partition port is registered inside the partition. A crossing between
+two partitions, or between a partition and the top's own registers, is split
+40/20/40: each partition keeps 40% of the period (286 ps) at its ports and the
+channel gets 20% (143 ps). A partition is therefore constrained with 428 ps
+(60%) outside each input and each output, and with zero minimum delay outside
+for hold. The stage has one set of budgets, which holds in all four slots
+because the slots are identical and every crossing is a straight wire across a
+channel of the same width.
+
+Floorplan
+---------
+
+The unit is a row of five partitions on a south strip, with data flowing west
+to east. Every partition is placed R0, and every partition origin lies on a
+grid of 1.728 um in x and 8.64 um in y. These are the least common multiples of
+the kit's site, row and routing pitches (0.054, 0.048 and 0.064 um in x; 0.27,
+0.048 and 0.064 um in y), so each slot sees the same sites, rows and tracks,
+and the stage's pins are on track in all four.
+
+==============  ==============  ==================  =========================
+region          origin (um)     size (um)           contents
+==============  ==============  ==================  =========================
+west strip      0, 8.64         13.824 x 138.24     ``u_ingress``, input port
+``u_front``     13.824, 8.64    27.648 x 138.24     SRAM 0 and SRAM 1
+channel         41.472, 8.64    10.368 x 138.24     broadcast registers
+``u_stage1``    51.84, 8.64     86.4 x 138.24
+``u_stage2``    148.608, 8.64   86.4 x 138.24
+``u_stage3``    245.376, 8.64   86.4 x 138.24
+``u_stage4``    342.144, 8.64   86.4 x 138.24
+east strip      428.544, 8.64   22.464 x 138.24     ``u_packer``, output port
+south strip     0, 0            451.008 x 8.64      clock trunk, reset, scan
+==============  ==============  ==================  =========================
+
+The unit is 451.008 x 146.88 um, 3.07:1. The channels between partitions are
+10.368 um wide (six steps of the x grid), below the 12 um limit.
+
+Outlines
+~~~~~~~~
+
+Utilization is the project's own figure: standard-cell area, taps included,
+over the core area outside the macros and their halos. It differs from
+sign-off's utilisation_pct, which counts macros too. The starting figure is
+62%.
+
+The stage's width is set by its SRAM row along the north edge: four macros of
+16.72 um, two pin channels of 8.64 um and the halos between the back-to-back
+pairs give 86.32 um, which is 86.4 um on the x grid. At that width the logic
+needs 120.96 um (14 bands of 8.64 um) to stay under 62%. The partitions are
+made 16 bands high (138.24 um) instead, because 14 bands make the unit 3.49:1
+and the unit must be about 3:1. The front end takes the same height and the
+least width on the x grid that keeps it under 62% with its two regfiles side
+by side.
+
+==============  =================  ==============  ============  ===========
+level           outline (um)       synthesized     cell area     utilization
+                                   cells           (um2)
+==============  =================  ==============  ============  ===========
+``rvq_stage``   86.4 x 138.24      23,880          4,274         49.1%
+``rvq_front``   27.648 x 138.24    8,756           1,665         53.8%
+``rvq_top``     451.008 x 146.88   9,787 own       2,008         17.0%
+==============  =================  ==============  ============  ===========
+
+The cell areas include the scan flops; the utilizations are the floorplan's
+estimate before placement. Placement, the clock tree and repair add buffers,
+which the run records give.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the outlines above: ``rvq_stage`` 86.4 x 138.24 um,
+``rvq_front`` 27.648 x 138.24 um, and the unit 451.008 x 146.88 um with
+10.368 um channels, each die equal to its core, on the 1.728 um and 8.64 um
+grids. The outlines do not grow. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+Stage
+~~~~~
+
+The four SRAMs form a row along the north edge, in pairs whose pin edges face
+each other across a pin channel 8.64 um wide: ``u_even_a`` (MY) and
+``u_even_b`` (R0) share the west channel, ``u_odd_a`` (MY) and ``u_odd_b``
+(R0) the east one. The pin channels are open to standard cells,
+so the SRAM address, write and codeword registers are placed beside the SRAM
+pins. The lanes lie south of the
+row, and the data moves east through the pre-sort, the best-four list and the
+handoff registers at the east edge.
+
+Pins
+~~~~
+
+The stage's ``in_*`` and ``cb_*`` pins are on the west edge and ``out_*`` on
+the east edge, on M4. Bit i of ``out_*`` lies at the same y and layer as bit i
+of ``in_*``, and the front end's ``out_*`` lie at the stage's ``in_*``
+positions, so every handoff crosses its channel as a straight wire. ``clk``,
+``rst_n`` and the scan pins are on the south edge, on M5. No pin lies in an M6
+corridor.
+
+Layers and corridors
+~~~~~~~~~~~~~~~~~~~~
+
+Partitions route M1 to M6 and the top M1 to M7; M8 and M9 carry power. In each
+8.64 um of a partition's height, M6 tracks 45 to 89 of the 135 are reserved for
+the top as one corridor. The top runs the codebook broadcast, the credit and the
+in-flight signals east in these corridors. A wire at a one-in-three spacing
+would fit only single 32 nm wires between reserved tracks, which is why the
+reservation is grouped. No partition metal lies in a corridor, and the
+partition abstract shows the corridors free.
+
+Power and IR drop
+-----------------
+
+Static IR drop is limited to 3% of the supply on each rail, shared as 1%
+inside a partition and 2% at the top, since the drops add. Partitions have M1
+and M2 rails, M5 straps (also over the SRAMs' M4 supply pins) and M6 straps
+outside the corridors, which are their supply pins. The top's grid is M7, M8
+and M9. M9 straps 1.6 um wide run north to south every 21.6 um for each rail
+(VSS at x = 4.0 + 21.6 k um, VDD at x = 7.2 + 21.6 k um, k = 0 to 20).
+
+The unit is fed from a staggered bump array on those straps, which IR drop is
+computed against. Bumps lie in four rows at y = 18.36, 55.08, 91.8 and
+128.52 um. In row r, a rail has a bump on each of its straps with k + r even,
+so the bumps of one rail are 43.2 um apart along a row and 36.72 um apart
+between rows, with 42 bumps for each rail.
+
+SRAM power is estimated at 5 mW for each 256 x 64 macro and 4 mW for each
+two-port macro. The macros' Liberty files already charge 1.345 pJ on every
+edge of each clock pin (3.8 mW for a pin clocked every cycle at 1.4 GHz), and
+sign-off adds ``macro_mw`` to that. ``macro_mw`` is therefore the estimate
+less the macro's Liberty power at the workload:
+
+- The workload swaps sets before every vector, so every 256 x 64 macro is
+  read in about half the cycles and draws 1.96 mW from Liberty (run
+  ``rvq_stage_full2``). ``macro_mw`` is 3.1 mW, and each macro carries
+  5.06 mW.
+- The front end's two regfiles differ by design: SRAM 0 is read twice for
+  every vector and draws 2.95 mW, SRAM 1 draws 0.20 mW. ``macro_mw`` is
+  3.8 mW, so the less busy one carries its 4 mW and the other 6.7 mW, which
+  errs on the safe side for IR drop.
+
+The project's macro power check holds every SRAM instance of a sign-off power
+run to at least its estimate less 5%.
+
+Test and clock gating
+---------------------
+
+Every flop is an ASAP7 SDFH scan flop with a synchronous reset. Scan flops
+have only QN, so the chains invert. Each level stitches its own chains by
+location after a first global placement: sixteen in a stage, eight in the
+front end and eight for the top's own flops, at most about 800 flops a chain.
+All 80 chains reach the unit's ``scan_in`` and ``scan_out`` pins on the south
+edge. ``scan_en`` drives the test enable of every clock gate.
+
+Clock gates are ``ICGx1_ASAP7_75t_R``. The SRAM wrappers gate each macro's
+clock by its own enable, so an idle macro sees no clock edge. Synthesis infers
+a gate for every enabled register bank, which gates each lane level of the
+stage by its own valid bit. SLVT cells are kept to at most 28% of the cells.

@@ -1,17 +1,24 @@
 Runs
 ====
 
-Placement runs at SS, with scan flops, clock gates, 5% derates and 20 ps of
-setup uncertainty, on ideal clocks. Area is that of the standard cells and
-taps. No level has been routed yet, so no DRC count is given.
+Each row is the last run of its kind at the level. Timing is at SS with 5%
+derates and 20 ps of setup uncertainty; hold is the worst of SS and FF.
+Placement rows are on ideal clocks. Routed rows are the flow's final reports
+on extracted parasitics. Overflow is global routing's last count of
+overflowing tracks. Area is that of the standard cells and taps.
 
-==========  ==========  ========  ========  =========  ========  ==========  ===========
-level       reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC         area (um2)
-==========  ==========  ========  ========  =========  ========  ==========  ===========
-rvq_stage   placement   -3.1      -3.1      -12.8      0.099     not routed  4,387
-rvq_front   placement   +34.9     0.0       -12.0      0.099     not routed  1,723
-rvq_top     placement   +141.9    0.0       -12.6      0.099     not routed  2,435
-==========  ==========  ========  ========  =========  ========  ==========  ===========
+==========  ===========  ========  ========  =========  ========  ==========  ==========
+level       reached      WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC         area (um2)
+==========  ===========  ========  ========  =========  ========  ==========  ==========
+rvq_stage   placement    -3.1      -3.1      -12.8      --        not routed  4,387
+rvq_front   placement    +34.9     0.0       -12.0      --        not routed  1,723
+rvq_top     placement    +141.9    0.0       -12.6      --        not routed  2,435
+rvq_stage   final        +6.9      0.0       +6.6       1         0           4,913
+rvq_front   final        +16.5     0.0       +7.4       1         0           1,971
+rvq_top     final        +54.6     0.0       +7.9       4         0           3,156
+unit flat   final        -3.7      -16.5     +6.6       --        --          --
+==========  ===========  ========  ========  =========  ========  ==========  ==========
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
-``rvq_top_place.rst``.
+``rvq_top_place.rst`` (first placements), ``route.rst`` (routing and the first
+sign-off runs), ``flat_timing.rst`` (flat timing of the unit).
