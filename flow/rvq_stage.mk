@@ -28,7 +28,10 @@ PLACE_DENSITY := 0.70
 # hold keeps a few ps inside the partition, since flat timing reads hold a little worse than the block alone
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
-SETUP_MARGIN := 0
+# setup margin
+# in the unit a stage's clock pin can see a slower edge than alone, which cost one lane path
+# 23 ps in flat timing, so the stage is repaired with 15 ps to spare
+SETUP_MARGIN := 15
 HOLD_MARGIN := 5
 
 # routing
