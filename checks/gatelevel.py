@@ -29,6 +29,27 @@ class Module:
         return 0
 
 
+def add_netlist_arguments(parser):
+    parser.add_argument("--netlists", nargs="+", required=True, help="the level's netlist, and its partitions' at the top")
+    parser.add_argument("--cell-models", nargs="+", required=True)
+    parser.add_argument("--macro-models", nargs="*", default=[])
+    parser.add_argument("--simulator", required=True, help="command with {top} and {files} to fill in")
+
+
+def inputs_present(options, check):
+    """Print the inputs, or each missing one and the check's failure."""
+    print(f"level {options.level}")
+    missing = [path for path in options.netlists + options.cell_models + options.macro_models if not Path(path).is_file()]
+    for path in missing:
+        print(f"FAIL  input: no file {path}")
+    if missing:
+        print(f"{options.level} {check}: FAIL (inputs missing)")
+        return False
+    for path in options.netlists:
+        print(f"  netlist {path}")
+    return True
+
+
 def read_modules(paths):
     modules = {}
     for path in paths:

@@ -18,24 +18,14 @@ CONTROLS = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(CONTROLS))
-    parser.add_argument("--netlists", nargs="+", required=True, help="the level's netlist, and its partitions' at the top")
-    parser.add_argument("--cell-models", nargs="+", required=True)
-    parser.add_argument("--macro-models", nargs="*", default=[])
-    parser.add_argument("--simulator", required=True, help="command with {top} and {files} to fill in")
+    gatelevel.add_netlist_arguments(parser)
     parser.add_argument("--reset-cycles", type=int, required=True)
     parser.add_argument("--check-cycles", type=int, required=True)
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
 
-    print(f"level {options.level}")
-    missing = [path for path in options.netlists + options.cell_models + options.macro_models if not Path(path).is_file()]
-    if missing:
-        for path in missing:
-            print(f"FAIL  input: no file {path}")
-        print(f"{options.level} reset state: FAIL (inputs missing)")
+    if not gatelevel.inputs_present(options, "reset state"):
         return 1
-    for path in options.netlists:
-        print(f"  netlist {path}")
 
     modules = gatelevel.read_modules(options.netlists)
     level = modules.get(options.level)

@@ -180,6 +180,25 @@ The idle latency check holds the four-cycle handoff at every stage boundary,
 since one cycle more at any boundary adds to the 3,709 cycles that it
 requires.
 
+Fix
+---
+
+The stage is now repaired with 15 ps of setup margin, so that its paths keep
+the slack that a slower clock edge in the unit takes. The stage then closes
+at +17.6 ps alone, and flat timing passes in every mode and corner:
+
+==========================  ==========  ==========
+figure (ps)                 before      after
+==========================  ==========  ==========
+func, SS setup WNS          -3.72       +4.25
+func, SS setup TNS          -16.54      0.00
+func, FF hold WNS           +6.61       +6.02
+shift, SS setup WNS         +4692.84    +4695.26
+==========================  ==========  ==========
+
+The cause, the weaker leaf that drives ``u_stage1``'s clock pin, is still in
+the top's tree; the margin covers it rather than removing it.
+
 Not checked
 -----------
 

@@ -29,7 +29,7 @@ timing of the whole unit (runs/flat_timing.rst).
 |---|---|---|---|
 | clock | 1.4 GHz (714 ps), SS with 5% OCV | stage setup +12.0 ps, hold +6.5 ps | sign-off `rvq_stage_full2` |
 | | | front end setup +21.6 ps, hold +7.6 ps | sign-off `rvq_front_full` |
-| | | unit flat, func/SS: setup -3.7 ps (in u_stage1), hold +15.6 ps; FF hold +6.6 ps | `flat` |
+| | | unit flat, func/SS: setup +4.3 ps, hold +13.0 ps; FF hold +6.0 ps | `flat` |
 | throughput | 2,112 cycles per vector | 2,112 (RTL and flat netlist) | bench `test=workload`, `make flat-bench` |
 | handoff | at most 4 cycles | 4 cycles; idle latency 3,709 cycles as specified | bench and flat bench latency checks |
 | function | bench passes | 11 of 11 runs pass at every level | sign-off `bench` |
