@@ -1,9 +1,31 @@
 name,figure,value
+rvq_front,bench_cycles_per_vector,2112
+rvq_front,bench_power_from_ns,7192
+rvq_front,bench_power_to_ns,19255
 rvq_front,cell_area_um2,1935.03
 rvq_front,core_area_um2,3822.06
 rvq_front,die_area_um2,3822.06
+rvq_front,excepted_endpoints,0
+rvq_front,exceptions,2
 rvq_front,hold_slack_ns,0.00764
 rvq_front,period_ns,0.714
 rvq_front,power_mw,15.9509
 rvq_front,setup_slack_ns,0.021591
+rvq_front,synth_cells,8756
+rvq_front,timed_endpoints,12152
 rvq_front,wire_length_um,62093.2
+rvq_stage,bench_cycles_per_vector,2112
+rvq_stage,bench_power_from_ns,7192
+rvq_stage,bench_power_to_ns,19255
+rvq_stage,cell_area_um2,4855.42
+rvq_stage,core_area_um2,11943.9
+rvq_stage,die_area_um2,11943.9
+rvq_stage,excepted_endpoints,0
+rvq_stage,exceptions,2
+rvq_stage,hold_slack_ns,0.005862
+rvq_stage,period_ns,0.714
+rvq_stage,power_mw,48.4659
+rvq_stage,setup_slack_ns,0.020597
+rvq_stage,synth_cells,23880
+rvq_stage,timed_endpoints,28518
+rvq_stage,wire_length_um,180014
