@@ -38,4 +38,5 @@ SETUP_MARGIN := 0
 HOLD_MARGIN := 2
 
 # routing
-ROUTING_ADJUSTMENT := 0.15
+# the top's rows hold a quarter of its core, so global routing keeps only 10% of the tracks in hand
+ROUTING_ADJUSTMENT := 0.10

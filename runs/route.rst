@@ -58,6 +58,17 @@ mutants (all, control)      97%, 80%          97%, 90%
 
 Both runs failed only ``record`` (no recorded figures yet); the front end also
 failed ``structure`` on its 400 tied handoff bits, now listed, after which the
-check passes. The figures were then recorded with ``--record``.
+check passes.
+
+After the stage's repair margin was raised to 15 ps (see the flat timing
+record), both partitions were run again in full with ``--record``:
+
+::
+
+    SIGNOFF PASS rvq_stage: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS rvq_front: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The stage's setup slack is then +20.6 ps and its hold slack +5.9 ps, with
+IR drop 0.57% and 48.5 mW at the workload.
 
 Not run here: IR drop of the unit at bump positions.

@@ -14,11 +14,18 @@ rvq_stage   placement    -3.1      -3.1      -12.8      --        not routed  4,
 rvq_front   placement    +34.9     0.0       -12.0      --        not routed  1,723
 rvq_top     placement    +141.9    0.0       -12.6      --        not routed  2,435
 rvq_stage   final        +6.9      0.0       +6.6       1         0           4,913
+rvq_stage   final, 15ps  +17.6     0.0       +6.0       2         0           4,910
 rvq_front   final        +16.5     0.0       +7.4       1         0           1,971
 rvq_top     final        +54.6     0.0       +7.9       4         0           3,156
 unit flat   final        -3.7      -16.5     +6.6       --        --          --
+rvq_top     final, 15ps  +48.3     0.0       +8.0       1         0           3,147
+unit flat   final, 15ps  +4.3      0.0       +6.0       --        --          --
 ==========  ===========  ========  ========  =========  ========  ==========  ==========
+
+Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
+timing record explains.
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
 ``rvq_top_place.rst`` (first placements), ``route.rst`` (routing and the first
-sign-off runs), ``flat_timing.rst`` (flat timing of the unit).
+sign-off runs), ``rvq_top_route.rst`` (the unit's pin access and congestion),
+``flat_timing.rst`` (flat timing of the unit).

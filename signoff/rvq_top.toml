@@ -25,11 +25,13 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rvq_stage"
 lef = "build/rvq_stage/views/rvq_stage.lef"
+gds = "build/rvq_stage/final.gds"
 lib = { slow = "build/rvq_stage/views/rvq_stage_slow.lib", typical = "build/rvq_stage/views/rvq_stage_typical.lib", fast = "build/rvq_stage/views/rvq_stage_fast.lib" }
 
 [[macro]]
 name = "rvq_front"
 lef = "build/rvq_front/views/rvq_front.lef"
+gds = "build/rvq_front/final.gds"
 lib = { slow = "build/rvq_front/views/rvq_front_slow.lib", typical = "build/rvq_front/views/rvq_front_typical.lib", fast = "build/rvq_front/views/rvq_front_fast.lib" }
 
 # port budgets
