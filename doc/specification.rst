@@ -428,7 +428,11 @@ The unit is fed from a staggered bump array on those straps, which IR drop is
 computed against. Bumps lie in four rows at y = 18.36, 55.08, 91.8 and
 128.52 um. In row r, a rail has a bump on each of its straps with k + r even,
 so the bumps of one rail are 43.2 um apart along a row and 36.72 um apart
-between rows, with 42 bumps for each rail.
+between rows, with 42 bumps for each rail. A bump's pad is 16 um across and
+lands on its strap over that length, so IR drop feeds each bump at five points
+4 um apart along the strap. Fed at a single point a bump, the unit dropped
+3.16% on VDD, over the top's 2%; fed over its pad, 1.60% on VDD and 1.64% on
+VSS (the top's sign-off runs before and after, in the run records).
 
 SRAM power is estimated at 5 mW for each 256 x 64 macro and 4 mW for each
 two-port macro. The macros' Liberty files already charge 1.345 pJ on every

@@ -72,3 +72,30 @@ The stage's setup slack is then +20.6 ps and its hold slack +5.9 ps, with
 IR drop 0.57% and 48.5 mW at the workload.
 
 Not run here: IR drop of the unit at bump positions.
+
+IR drop of the unit
+-------------------
+
+The first full run of the top fed each rail at 42 single points, one at the
+centre of each bump of the staggered array that the specification gives, and
+failed:
+
+::
+
+    fail drop/VDD: 3.1579 % (at most 2), 22.1 mV at clkbuf_leaf_78_clk (333.396, 30.51)
+    fail drop/VSS: 2.6446 % (at most 2), 18.5 mV at u_stage2 (191.808, 57.959)
+
+A single point crowds the whole bump's current into one spot of a 1.6 um M9
+strap, while a bump's 16 um pad lands on the strap over its whole length. Each
+bump is now fed at five points 4 um apart along its strap, which is what the
+pad does. The unit's power at the workload is 213.6 mW.
+
+==============  ==========  ==========
+rail            before      after
+==============  ==========  ==========
+VDD             3.16%       1.60%
+VSS             2.64%       1.64%
+==============  ==========  ==========
+
+The partitions' own drop (0.57% and 0.89%) comes on top, within the 3% that
+the requirements give each rail.

@@ -36,7 +36,7 @@ timing of the whole unit (runs/flat_timing.rst).
 | function | bench passes | 11 of 11 runs pass at every level | sign-off `bench` |
 | coverage, mutants | 90% lines and branches; 85% and 70% mutants | stage 100/100%, 97/80%; front 100/99.4%, 97/90%; top 100/99.7%, 87/85% | sign-off `coverage`, `mutants` |
 | SLVT share | at most 28% | stage 7.4%, front end 6.0%, top 3.7% | flow final reports |
-| IR drop | 3% per rail (1% partition, 2% top) | stage 0.57%, front end 0.89% | sign-off `ir` |
+| IR drop | 3% per rail (1% partition, 2% top) | stage 0.57%, front end 0.89%, top 1.64% at its bump array | sign-off `ir` |
 | SRAM power | 5 mW per 256x64, 4 mW per two-port | 5.06 mW each 256x64; regfiles 4.0 and 6.7 mW | `checks/macro_power.py` on the sign-off power runs |
 | unit outline | about 3:1 | 3.07:1 | floorplan check |
 | channels | at most 12 um | 10.368 um | floorplan check |
