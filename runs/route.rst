@@ -99,3 +99,24 @@ VSS             2.64%       1.64%
 
 The partitions' own drop (0.57% and 0.89%) comes on top, within the 3% that
 the requirements give each rail.
+
+Sign-off of the unit
+--------------------
+
+With the bumps fed over their pads, the top's full run failed only DRC::
+
+    fail rule/V6.S.1-2-3: 33046 of 'Min. spacing between V6 : 45nm' at (13.31, 5.13) in rvq_top, ...
+
+The markers lay in the via stacks that join the top's M2 rails to its M7
+straps in the strips and channels, where pdngen's default array puts V6 cuts
+closer than 45 nm. That stack now uses a 78 nm cut pitch, as the M6-M7
+connection to the partitions already did. The top was rebuilt and run again:
+
+::
+
+    SIGNOFF PASS rvq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its setup slack is +41.3 ps and hold +7.8 ps on the partitions' views, IR
+drop 1.64%, 213.2 mW at the workload, and 113,583 synthesized cells over all
+levels. Flat timing after the rebuild reads +4.2 ps setup at func/SS and
++6.0 ps hold at FF, and all eleven bench runs pass on the flat netlist.

@@ -15,9 +15,12 @@ The unit is 451.0 x 146.9 um, with the front end at the west, the four stages
 in a row and the packer at the east. The RTL is frozen at these outlines
 (specification, Floorplan).
 
-**It is not signed off as a unit yet.** Both partitions give SIGNOFF PASS
-(runs `rvq_stage` and `rvq_front`); the top level's full run and its open
-items are in `signoff/pending`.
+Every level gives SIGNOFF PASS on the builds of this commit (sign-off runs
+`rvq_stage`, `rvq_front` and `rvq_top`, the top with its `levels` check tied to
+the partitions' runs), and the project's own scripts pass: floorplan, scan and
+reset checks, equivalence, per-macro power, flat timing and the bench on the
+flat netlist. These ran level by level; one `make signoff` from a clean
+checkout was not run in one piece.
 
 ## Targets and results
 
@@ -29,8 +32,9 @@ timing of the whole unit (runs/flat_timing.rst).
 | target | required | measured | run |
 |---|---|---|---|
 | clock | 1.4 GHz (714 ps), SS with 5% OCV | stage setup +20.6 ps, hold +5.9 ps | sign-off `rvq_stage` |
+| | | top setup +41.3 ps, hold +7.8 ps (partitions by their views) | sign-off `rvq_top` |
 | | | front end setup +21.6 ps, hold +7.6 ps | sign-off `rvq_front` |
-| | | unit flat, func/SS: setup +4.3 ps, hold +13.0 ps; FF hold +6.0 ps | `flat` |
+| | | unit flat, func/SS: setup +4.2 ps, hold +13.0 ps; FF hold +6.0 ps | `flat` |
 | throughput | 2,112 cycles per vector | 2,112 (RTL and flat netlist) | bench `test=workload`, `make flat-bench` |
 | handoff | at most 4 cycles | 4 cycles; idle latency 3,709 cycles as specified | bench and flat bench latency checks |
 | function | bench passes | 11 of 11 runs pass at every level | sign-off `bench` |
@@ -46,10 +50,12 @@ timing of the whole unit (runs/flat_timing.rst).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The flat timing of the
-unit closes only because the stage is repaired with 15 ps of setup margin:
-the top's clock tree still drives `u_stage1` from a weaker leaf than the
-other stages (runs/flat_timing.rst).
+Nothing stands in `signoff/pending`. The flat timing of the unit closes only
+because the stage is repaired with 15 ps of setup margin: the top's clock
+tree still drives `u_stage1` from a weaker leaf than the other stages
+(runs/flat_timing.rst). The top-level mutant score is 26 of 30, exactly at
+its bar. The design is far smaller than the plan's 290,000 cells: 113,583
+synthesized cells over all levels (specification, Sizing).
 
 ## Using it
 
