@@ -51,6 +51,12 @@ smaller than planned throughout, because ASAP7 cells are larger than the plan's
 reach a size. The plan's sizes are replaced by these counts, and the outlines
 below are derived from them.
 
+The sign-off limits follow from these counts. Each level is planned at twice
+its synthesized cells (48,000 for the stage, 18,000 for the front end and
+20,000 for the top's own logic), and the sign-off ceiling is 1.5 times that
+plan. Each level's die area is held at its frozen outline (Floorplan, RTL
+freeze).
+
 Front end
 ---------
 
