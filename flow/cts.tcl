@@ -4,11 +4,17 @@ set corners {slow fast}
 source flow/corners.tcl
 read_db $build/3_2_place.odb
 source flow/timing.tcl
+source flow/contexts.tcl
 
 # clock wires
 # the tree runs on M5 and above, so it is estimated with M5's values rather than the platform's mean
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# partition clock pins
+if {[info exists ::env(PARTITION_CLOCK_DRIVER)] && $::env(PARTITION_CLOCK_DRIVER) ne ""} {
+  source flow/clock_partitions.tcl
+}
 
 # tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -25,6 +31,7 @@ estimate_parasitics -placement
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_contexts
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@ source flow/corners.tcl
 read_db $build/4_1_cts.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/contexts.tcl
 
 # first global route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
@@ -12,8 +13,14 @@ global_route
 
 # repair on routed estimates at both corners
 estimate_parasitics -global_routing
+if {[info exists ::env(PORT_CLOCK_DELAY)] && $::env(PORT_CLOCK_DELAY) ne ""} {
+  source flow/clock_ports.tcl
+  global_route
+  estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_contexts
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

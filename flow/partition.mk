@@ -23,6 +23,11 @@ SCAN_FIRST_CHAIN := 0
 PLACE_DENSITY := 0.70
 
 # clock tree and repair
+PARTITION_CLOCK_DRIVER :=
+PORT_CLOCK_DELAY :=
+PORT_CLOCK_EARLY :=
+PARTITION_CLOCK_EARLY :=
+REPAIR_CONTEXTS ?=
 # hold keeps a few ps inside the partition, since flat timing reads hold a little worse than the block alone
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
@@ -30,4 +35,5 @@ SETUP_MARGIN ?= 0
 HOLD_MARGIN := 5
 
 # routing
+CLOCK_ROUTING_LAYERS :=
 ROUTING_ADJUSTMENT := 0.20

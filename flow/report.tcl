@@ -61,6 +61,12 @@ if {[llength $corners]} {
   set setup_corner [lindex $corners 0]
   puts $summary [format "setup WNS %.1f ps, TNS %.1f ps at %s" [worst_slack -max -corner $setup_corner] \
     [total_negative_slack -max -corner $setup_corner] $setup_corner]
+  foreach context $::env(REPAIR_CONTEXTS) {
+    source $context
+    puts $summary [format "setup WNS %.1f ps at %s with %s" [worst_slack -max -corner $setup_corner] $setup_corner [file tail $context]]
+    unset_case_analysis [all_inputs]
+    read_sdc $::env(SDC_FUNC)
+  }
   puts $summary "hold WNS [join [lmap corner $corners { format {%.1f ps at %s} [worst_slack -min -corner $corner] $corner }] {, }]"
 } else {
   puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (ideal clocks)" \

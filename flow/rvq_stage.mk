@@ -2,9 +2,11 @@ TOP := rvq_stage
 SRAM := $(SRAM_1P)
 SCAN_CHAINS := 16
 
-# setup margin
-# in the unit a stage's clock pin can see a slower edge than alone, which cost one lane path
-# 23 ps in flat timing, so the stage is repaired with 15 ps to spare
-SETUP_MARGIN := 15
+# slots
+# the first slot's inputs from the front end hold constants that slow its pre-sort gates, so repair
+# meets setup in that context too; no other difference between a slot and the stage alone was measured,
+# so the stage keeps no setup margin of its own (specification, Clocks and constraints)
+REPAIR_CONTEXTS := constraints/rvq_stage.slot1.sdc
+SETUP_MARGIN := 0
 
 include flow/partition.mk

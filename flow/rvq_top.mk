@@ -32,11 +32,21 @@ SCAN_CHAINS := 8
 PLACE_DENSITY := 0.50
 
 # clock tree and repair
+# each partition clock pin gets a driver of this one cell right under it (specification, Clocks and constraints)
+PARTITION_CLOCK_DRIVER := BUFx12_ASAP7_75t_L
+# at global route, port registers more than 15 ps ahead of the mean arrival, and partition clock pins
+# more than 10 ps ahead of the latest one, get this buffer ahead of their clock pins
+PORT_CLOCK_DELAY := BUFx2_ASAP7_75t_L
+PORT_CLOCK_EARLY := 15
+PARTITION_CLOCK_EARLY := 10
+REPAIR_CONTEXTS :=
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
 SETUP_MARGIN := 0
 HOLD_MARGIN := 2
 
 # routing
+# the clock's arms run 225 um from the pin, on the upper layers that the tree was estimated on
+CLOCK_ROUTING_LAYERS := M5-M7
 # the top's rows hold a quarter of its core, so global routing keeps only 10% of the tracks in hand
 ROUTING_ADJUSTMENT := 0.10
