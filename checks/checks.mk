@@ -75,11 +75,28 @@ check-reset: $(CHECK_NETLISTS)
 	@$(PYTHON) checks/reset_state.py $(CHECK_SIM_ARGS) --reset-cycles $(CHECK_RESET_CYCLES) \
 	  --check-cycles $(CHECK_AFTER_RESET) --work $(CHECK_DIR)/reset
 
+# clock at the partition clock pins and the top's port registers, on the routed unit
+# the specification's targets (Clocks and constraints, Clock distribution): spread between partition
+# clock pins, slew at a partition clock pin at SS, offset of a port register from the mean arrival
+CHECK_CLOCK_SPREAD := 14
+CHECK_CLOCK_SLEW := 30
+CHECK_CLOCK_PORT_OFFSET := 20
+CHECK_CLOCK_DATABASE ?= build/rvq_top/6_final.odb
+CHECK_CLOCK_DIR ?= $(CHECK_BUILD)/rvq_top/clock
+
+check-clock:
+	@test -f $(CHECK_CLOCK_DATABASE) || { echo "FAIL no routed database $(CHECK_CLOCK_DATABASE)"; exit 1; }
+	@mkdir -p $(CHECK_CLOCK_DIR)
+	@rm -f $(CHECK_CLOCK_DIR)/clock_pins.tsv
+	@CLOCK_DATABASE=$(CHECK_CLOCK_DATABASE) CLOCK_SPEF=build/rvq_top/final_CORNER.spef CLOCK_REPORT=$(CHECK_CLOCK_DIR)/clock_pins.tsv 	  $(call PNR,checks/clock_pins.tcl,$(CHECK_CLOCK_DIR)/clock_pins.log) > /dev/null 	  || { tail -20 $(CHECK_CLOCK_DIR)/clock_pins.log; echo "FAIL clock measurement did not finish"; exit 1; }
+	@$(PYTHON) checks/clock_pins.py --report $(CHECK_CLOCK_DIR)/clock_pins.tsv --corners slow fast --partitions 5 \
+	  --max-spread $(CHECK_CLOCK_SPREAD) --max-slew $(CHECK_CLOCK_SLEW) --max-port-offset $(CHECK_CLOCK_PORT_OFFSET)
+
 # fault cases
 # each case makes a bad copy of a stage input under build/checks/faults, and the check must fail on it
 # with the line that names the fault; a copy equal to the good input means the case no longer applies
 CHECK_FAULTS := floorplan_macro_flipped floorplan_pin_moved floorplan_corridor_wire floorplan_scan_link_cut \
-  scan_input_cut scan_inputs_swapped reset_removed
+  scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak
 FAULT_DIR := $(CHECK_BUILD)/faults
 FAULT_STAGE_DEF := build/rvq_stage/3_2_place.def
 FAULT_STAGE_NETLIST := $(CHECK_BUILD)/rvq_stage/netlist.v
@@ -119,6 +136,12 @@ FAULT_MAKE_reset_removed = $(PYTHON) tests/faults/reset_removed.py $(FAULT_STAGE
   --register 'u_sequencer.valid[1]'
 FAULT_CHECK_reset_removed = $(call check_netlist_fault,reset_removed,reset)
 FAULT_EXPECT_reset_removed = out_valid is unknown
+
+FAULT_MAKE_clock_driver_weak = CLOCK_DATABASE=build/rvq_top/6_final.odb CLOCK_FAULT_DATABASE=$(FAULT_DIR)/clock_driver_weak.odb \
+  $(call PNR,tests/faults/clock_driver_weak.tcl,$(FAULT_DIR)/clock_driver_weak.make.log) > /dev/null
+FAULT_CHECK_clock_driver_weak = $(CHECK_MAKE) check-clock CHECK_CLOCK_DATABASE=$(FAULT_DIR)/clock_driver_weak.odb \
+  CHECK_CLOCK_DIR=$(FAULT_DIR)/clock_driver_weak
+FAULT_EXPECT_clock_driver_weak = partition clock pins driven by BUFx12_ASAP7_75t_L, BUFx4_ASAP7_75t_L, not one cell
 
 check-faults:
 	@failed=0; for fault in $(CHECK_FAULTS); do \

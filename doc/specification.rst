@@ -321,6 +321,51 @@ for hold. The stage has one set of budgets, which holds in all four slots
 because the slots are identical and every crossing is a straight wire across a
 channel of the same width.
 
+The slots differ in one respect. In the first slot the front end drives beam 0
+with error 0 and path 0 and beams 1 to 3 with residual 0, error all ones and
+path 0 (interface manual, Handoff bus), so those 400 inputs are constants there.
+The lanes of beams 1 to 3 then compute equal distances, and the timer counts
+the pre-sort gates that compare them as gates whose inputs switch together,
+which slows them by up to 10 ps each. The stage is therefore repaired for setup
+twice, with its own constraints and with these inputs held at their first-slot
+values, and the setup repair keeps no margin beyond that. The margin is the
+largest difference between a slot's worst setup slack in flat timing and the
+stage's own (the stage alone for slots 2 to 4, the stage with the first-slot
+constants for slot 1). Before the two-context repair it was 13.4 ps in slot 1
+and 0.0 ps in the others, and with it 0.0 ps in every slot, so the margin is
+0 ps. Hold keeps 5 ps inside the partitions.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge, and the top's tree runs from
+there in the south strip and on M5 to M7. Each partition clock pin has a driver
+of its own, a ``BUFx12_ASAP7_75t_L`` placed in the south strip under the pin, so
+that every partition pin sees the same cell, the same short wire and the same
+edge. The tree balances the drivers' inputs with the top's own registers. After
+the first global route, a partition pin that arrives more than 10 ps ahead of
+the latest one, and a port register more than 15 ps ahead of the mean arrival,
+get a ``BUFx2_ASAP7_75t_L`` ahead of their clock pin.
+
+==================================  ==========  =================================
+figure                              target      reason
+==================================  ==========  =================================
+spread between partition clock      14 ps       a tenth of the channel's 20% of
+pins, SS and FF                                 the period (143 ps)
+slew at a partition clock pin, SS   30 ps       three quarters of the 41 ps with
+                                                which the partitions are signed
+                                                off (their clock port driven by a
+                                                ``BUFx4f_ASAP7_75t_R``)
+port register from the mean         20 ps       two thirds of the 30 ps that
+arrival, SS and FF                              sign-off allows
+==================================  ==========  =================================
+
+A crossing between two partitions spends the channel's share on the wire, the
+top's registers in the channel and the skew between the two clock pins, so the
+clock takes a tenth of it. The four stages share one master, whose internal
+tree is the same in every slot, and the front end's tree has the same mean
+insertion delay within 4 ps, so matched pins give matched registers.
+
 Floorplan
 ---------
 
