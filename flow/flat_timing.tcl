@@ -222,6 +222,9 @@ foreach kind {setup hold} {
   }
 }
 
+# hand-off reports
+source flow/handoff_flat.tcl
+
 # verdict
 set failures {}
 if {$setup_wns < 0} {
