@@ -10,6 +10,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include checks/checks.mk
 include flow/flat.mk
+include checks/bench.mk
 include flow/handoff.mk
 
 # the RTL files are those of the level's design description
