@@ -51,12 +51,18 @@ ci-layout-%:
 	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$*.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff/$*.layout -j 3)
 
 ci-top: ci-layout-rvq_top
+	$(call ci_step,clock-rvq_top,$(CI_SUBMAKE) check-clock LEVEL=rvq_top)
+	$(call ci_step,flat-timing,$(CI_SUBMAKE) flat-timing LEVEL=rvq_top)
+	$(call ci_step,handoff-unit,$(CI_SUBMAKE) handoff-unit handoff-load-check LEVEL=rvq_top)
+	$(call ci_step,bench-checks-rtl,$(CI_SUBMAKE) bench-checks-rtl LEVEL=rvq_top)
 
 # each project check fails on its bad input
 ci-faults:
 	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults)
 	$(call ci_step,equiv-fault,$(CI_SUBMAKE) equiv-fault LEVEL=rvq_stage)
 	$(call ci_step,macro-power-fault,mkdir -p $(CI_DIR) && $(CI_SUBMAKE) check-macro-power-fault)
+	$(call ci_step,bench-faults,$(CI_SUBMAKE) bench-faults LEVEL=rvq_top)
+	$(call ci_step,handoff-faults,$(CI_SUBMAKE) handoff-faults LEVEL=rvq_top)
 
 ci-summary:
 	@passed=$$(ls $(CI_DIR)/*.pass 2>/dev/null | wc -l); failed=$$(ls $(CI_DIR)/*.fail 2>/dev/null | wc -l); \
@@ -65,19 +71,32 @@ ci-summary:
 
 # full sign-off
 # every level from its RTL to GDS and views, the sign-off command in full, then the project's own
-# scripts: floorplan, scan and reset checks, equivalence, per-macro power, flat timing and the
-# bench on the flat netlist
+# scripts: floorplan, scan and reset checks, equivalence, per-macro power, the unit's clock, flat
+# timing, the bench and its handoff checks on the flat netlist, and the hand-off package
 SIGNOFF_LEVELS := rvq_stage rvq_front rvq_top
+SIGNOFF_STEPS := build/signoff/steps
 
-.PHONY: signoff signoff-% check-macro-power
+.PHONY: signoff signoff-steps signoff-% check-macro-power
 
-signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
-	@$(CI_SUBMAKE) flat-timing flat-bench LEVEL=rvq_top
+# each step is recorded as in CI, so one failure does not stop the rest, and the summary fails after all ran
+signoff:
+	@rm -rf $(SIGNOFF_STEPS)
+	@$(CI_SUBMAKE) signoff-steps CI_DIR=$(SIGNOFF_STEPS)
+	@$(CI_SUBMAKE) ci-summary CI_DIR=$(SIGNOFF_STEPS)
+
+signoff-steps: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	$(call ci_step,clock,$(CI_SUBMAKE) check-clock LEVEL=rvq_top)
+	$(call ci_step,flat-timing,$(CI_SUBMAKE) flat-timing LEVEL=rvq_top)
+	$(call ci_step,flat-bench,$(CI_SUBMAKE) flat-bench LEVEL=rvq_top)
+	$(call ci_step,bench-checks,$(CI_SUBMAKE) bench-checks LEVEL=rvq_top)
+	$(call ci_step,handoff-unit,$(CI_SUBMAKE) handoff-unit handoff-load-check LEVEL=rvq_top)
 
 signoff-%:
-	@$(CI_SUBMAKE) handoff LEVEL=$*
-	$(SIGNOFF) run signoff/$*.toml -j 4 --out build/signoff/$*
-	@$(CI_SUBMAKE) check-floorplan check-scan check-reset equiv check-macro-power LEVEL=$*
+	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
+	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.toml -j 4 --out build/signoff/$*)
+	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
+	$(call ci_step,equiv-$*,$(CI_SUBMAKE) equiv LEVEL=$*)
+	$(call ci_step,macro-power-$*,$(CI_SUBMAKE) check-macro-power LEVEL=$*)
 
 # each SRAM of the level's sign-off power run against the specification's estimate
 check-macro-power:
