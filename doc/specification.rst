@@ -317,9 +317,13 @@ two partitions, or between a partition and the top's own registers, is split
 40/20/40: each partition keeps 40% of the period (286 ps) at its ports and the
 channel gets 20% (143 ps). A partition is therefore constrained with 428 ps
 (60%) outside each input and each output, and with zero minimum delay outside
-for hold. The stage has one set of budgets, which holds in all four slots
-because the slots are identical and every crossing is a straight wire across a
-channel of the same width.
+for hold. The stage has one set of budgets for all four slots, because the
+slots are identical and every handoff is a straight wire across a channel of
+the same width. Two port groups use more than their share in some slots, and
+their paths are timed in full by the unit's flat timing instead. The codebook
+broadcast (``cb_*``) runs east in the M6 corridors and arrives up to 54 ps
+later than the 428 ps outside delay (``u_stage3``), and ``scan_in`` arrives up
+to 4 ps earlier than the zero minimum.
 
 The slots differ in one respect. In the first slot the front end drives beam 0
 with error 0 and path 0 and beams 1 to 3 with residual 0, error all ones and
