@@ -164,7 +164,8 @@ picture: $(BUILD)/3_2_place.odb
 	  --png runs/$(LEVEL)_place.png
 
 picture-route: $(BUILD)/final.gds
-	@$(PYTHON_EXE) flow/route_picture.py --gds $< --top $(TOP) --png runs/$(LEVEL)_route.png
+	@$(PYTHON_EXE) flow/route_picture.py --gds $< --top $(TOP) --png runs/$(LEVEL)_route.png \
+	  --def $(BUILD)/final.def --partitions $(BLACKBOXES) --skip-layers M8 M9
 
 FORCE:
 
