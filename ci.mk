@@ -75,6 +75,8 @@ ci-summary:
 # timing, the bench and its handoff checks on the flat netlist, and the hand-off package
 SIGNOFF_LEVELS := rvq_stage rvq_front rvq_top
 SIGNOFF_STEPS := build/signoff/steps
+# --record, where the figures have moved on purpose, renews runs/signoff.csv for the commit that follows
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-steps signoff-% check-macro-power
 
@@ -93,7 +95,7 @@ signoff-steps: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
-	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.toml -j 4 --out build/signoff/$*)
+	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*)
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) equiv LEVEL=$*)
 	$(call ci_step,macro-power-$*,$(CI_SUBMAKE) check-macro-power LEVEL=$*)

@@ -1,0 +1,332 @@
+Parula-RVQ integration notes
+============================
+
+Parula-RVQ is one encoder unit for one HBM3 stack, 451.008 x 146.88 um in
+ASAP7, on a single clock at 1.4 GHz. It takes key and value vectors from the
+KV writer on a 256-bit AXI4-Stream input at its west edge and sends codes to
+the HBM write queue on a 256-bit AXI4-Stream output at its east edge. Clock,
+reset and scan pins are on the south edge. Inside, the front-end partition and
+four placements of the stage partition stand in a row on a south strip
+(specification, Floorplan). The unit is handed to the chip as a package of
+GDS, flat netlist, parasitics, constraints and flat timing reports, together
+with the partitions' abstracts and timing views. Beat formats, handshakes and
+reset behaviour are specified in the Parula-RVQ interface manual.
+
+The figures below come from the following runs, which are named where they
+are used. The design and flow of commit ``d85f156`` are those of commit
+``1d042c1``, from which the routed builds were made.
+
+==================  ==========================================================
+run                 what was run
+==================  ==========================================================
+routed builds       the layout flow of every level, design and flow of commit
+                    ``d85f156``, with the stage and front end routed at 15:55
+                    and the top at 15:58 UTC on 23 December
+clock check         ``make check-clock`` on the routed unit, 15:58 UTC
+flat timing         ``make flat-timing`` on the routed builds, 16:06 UTC
+package             ``make handoff-unit`` and ``make handoff-load-check`` on
+                    the routed builds, 16:07 UTC (``manifest.txt``)
+scan, reset checks  ``make check-scan`` and ``make check-reset`` on the placed
+                    unit of 08:50 UTC, whose flop counts the routed builds
+                    keep
+sign-off runs       ``signoff run`` of ``rvq_stage`` and ``rvq_front`` (12:17
+                    UTC) and ``rvq_top`` (13:22 UTC), recorded with commit
+                    ``3fb8d10``, on the routed databases before the rebuild
+==================  ==========================================================
+
+Ports and budgets
+-----------------
+
+Port delays count from the mean clock arrival at the top's registers (see
+Clock below). The budgets are those of the specification (Clocks and
+constraints, Port budgets) and of the top's locked limits. The inside figure
+is the period less the outside delay and the 20 ps setup uncertainty. Pin
+places are from the package's ``rvq_top/rvq_top.pins.tsv``.
+
+======================  =========  ==============  ========  =====  ======  ======================
+ports                   edge       pins (um)       outside   min    inside  driver or load
+                                                   (ps)      (ps)   (ps)
+======================  =========  ==============  ========  =====  ======  ======================
+``s_axis_*`` inputs     west, M4   y 12.97 to      300       0      394     ``BUFx4f_ASAP7_75t_R``
+                                   90.73
+``s_axis_tready``       west, M4   y 13.26         300       0      394     10 fF
+``m_axis_*`` outputs    east, M4   y 12.97 to      360       0      334     20 fF
+                                   87.28
+``m_axis_tready``       east, M4   y 13.26         360       0      334     ``BUFx4f_ASAP7_75t_R``
+``rst_n``               south, M5  x 226.52        357       0      337     ``BUFx4f_ASAP7_75t_R``
+``scan_*``, functional  south, M5  x 1.16 to       357       0      337     ``BUFx4f_ASAP7_75t_R``,
+                                   448.81                                   10 fF
+``scan_*``, shift       south, M5  x 1.16 to       5,000     0      4,980   as above
+                                   448.81
+======================  =========  ==============  ========  =====  ======  ======================
+
+In shift mode the stream ports and ``rst_n`` keep their functional budgets.
+``scan_en`` is held by case analysis (0 in the functional mode, 1 in shift)
+and is not timed as a path. Pins on the west and east edges are 0.288 um
+apart, with ``tvalid`` lowest.
+
+The partitions have one set of budgets each, written to the package as plain
+SDC (``rvq_stage/rvq_stage.func.sdc`` and ``.shift.sdc``, the same for
+``rvq_front``). Every partition port has 428.4 ps outside (60% of the period,
+the far partition's 40% and the channel's 20%) and zero minimum delay, with a
+``BUFx4f_ASAP7_75t_R`` driver and 10 fF loads. The scan ports have 5 ns in
+shift mode. The use of these budgets in every slot is tabled in
+``rvq_stage/rvq_stage.budgets.txt`` and ``rvq_front/rvq_front.budgets.txt``
+(package), and the rows that exceed them are open items.
+
+Clock
+-----
+
+``clk`` is an M5 pin at the middle of the south edge (x = 225.516 um). The
+top's tree runs from it in the south strip on M5 to M7, and each partition
+clock pin has its own ``BUFx12_ASAP7_75t_L`` in the strip below it
+(specification, Clocks and constraints, Clock distribution).
+
+==========================================  ==============  ==============
+figure (ps)                                 SS              FF
+==========================================  ==============  ==============
+mean arrival at the top's registers         362.1           212.1
+spread of the top's registers               44.1            31.3
+port registers from that mean               14.7            11.5
+largest slew at a top register clock pin    61.3            30.9
+partition clock pins, latency               140.8 to 149.6  83.8 to 88.5
+partition clock pins, spread                8.7             4.7
+partition clock pins, slew                  18.8 to 20.8    10.6 to 12.1
+mean insertion inside the stage             233.5           132.4
+mean insertion inside the front end         237.4           132.9
+==========================================  ==============  ==============
+
+The top's figures and the partitions' own insertion are from the final
+reports of the routed builds, and the partition pins from the clock check.
+The partitions' insertion is measured from their own clock pin, driven as in
+their sign-off.
+
+The unit was signed off with ``clk`` driven by a ``BUFx4f_ASAP7_75t_R`` and
+no source latency (the top's locked limits name that driver on ``clk``). The
+chip's clock must arrive at the pin with an edge at least as fast as that
+cell gives. The stream budgets count from the mean arrival at the top's
+registers, so the chip must clock the KV writer's and the write queue's port
+registers 362.1 ps (SS) and 212.1 ps (FF) after the edge at ``clk``, or take
+any difference out of the 300 ps and 360 ps outside delays. Uncertainty is
+20 ps for setup and 8 ps for hold in both modes, with 5% derates on cells and
+nets, and the chip clock's jitter must fit within it.
+
+Scan shift runs at 100 MHz (10 ns) on the same root and the same pin. There
+is no separate test clock and no asynchronous domain.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be 0 for at least 8
+consecutive rising edges. It is timed with 357 ps outside, so the chip drives
+it from a register on the same clock. It is registered at the pin, piped to
+each partition and registered again at the partition's boundary. The KV
+writer and the write queue must be reset by the same ``rst_n``, because both
+stream interfaces are reset with the unit (interface manual, Reset).
+
+=======================  =====================================================
+signal                   behaviour (edge 0 samples ``rst_n`` low first, edge F
+                         samples it high first)
+=======================  =====================================================
+``s_axis_tready``        0 from edge 2 and 1 again at edge F + 6, so the first
+                         beat can be transferred at edge F + 7
+``m_axis_tvalid``        0 from edge 2 until a new result exists
+beats at edges 0 to 2    discarded
+codebooks                undefined for the host, which loads set B and swaps
+                         before its first vector
+=======================  =====================================================
+
+The reset check holds ``rst_n`` low for 8 cycles from an all-unknown state and
+finds ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` at 0 at the
+last edge of reset (scan and reset checks).
+
+Scan
+----
+
+The unit has 80 chains, all with their own ``scan_in`` and ``scan_out`` pin on
+the south edge. Every flop is an SDFH scan flop, which has only QN, so a chain
+may come out inverted. The lengths are those of the scan check, which shifted
+all 31,608 scan flops of the unit through their pins.
+
+============  =========  ===================  =================================
+chains        level      flops per chain      inverted chains
+============  =========  ===================  =================================
+0 to 63       stages     388, last of each    15, 31, 47, 63
+              (16 each)  stage 389
+64 to 71      front end  344 or 345           66, 69, 71
+72 to 79      top        502, chain 79 503    79
+============  =========  ===================  =================================
+
+Shift runs with ``scan_en`` at 1 and the clock at 100 MHz. ``scan_en`` drives
+the scan enable of every flop and the test enable of every clock gate, so all
+gated clocks run during shift. The two-port SRAMs' write pin is held off while
+``scan_en`` is 1. The stage SRAMs' enables and write enables are scan flops,
+so a shift can write the codebooks, and the host must reload them after test,
+as after any reset. ``scan_out`` is 0 in the RTL. The chains exist only in the
+routed netlist (``rvq_top/rvq_top.v`` in the package).
+
+Power
+-----
+
+The unit has two rails, VDD and VSS. Its grid is M7, M8 and M9, and its supply
+pins are M9 straps 1.6 um wide that run north to south every 21.6 um for each
+rail, VSS at x = 4.0 + 21.6 k um and VDD at x = 7.2 + 21.6 k um (k = 0 to 20).
+IR drop was computed against a staggered bump array on these straps
+(specification, Power and IR drop), and its figures hold only for that array.
+
+================  ===========================================================
+item              bump array of the IR figures
+================  ===========================================================
+rows              y = 18.36, 55.08, 91.8 and 128.52 um
+bumps in row r    on each strap of the rail with k + r even, 43.2 um apart
+                  along a row and 36.72 um between rows
+count             42 per rail
+pad               16 um, fed at five points 4 um apart along its strap
+================  ===========================================================
+
+Static IR drop is limited to 3% per rail, 2% at the top and 1% inside each
+partition, because the drops add. The sign-off runs give the top 1.60% on VDD
+and 1.64% on VSS (11.5 mV at 0.7 V), the stage 0.57% and the front end 0.89%,
+so the largest drops add up to 2.53%. The unit draws 213.2 mW at the
+workload (sign-off run ``rvq_top``).
+
+SRAM power is estimated, at 5 mW per 256 x 64 macro and 4 mW per two-port
+macro. Sign-off adds a fixed ``macro_mw`` to each macro's Liberty power at the
+workload (sign-off runs, held by the project's macro power check):
+
+=======================  =====  ===========  ==========  ==========  =========
+macro                    count  Liberty      added       carried     estimate
+                                (mW)         (mW)        (mW)        (mW)
+=======================  =====  ===========  ==========  ==========  =========
+``fakeram_256x64``       16     1.96         3.1         5.06        5
+SRAM 0, two-port         1      2.95         3.8         6.75        4
+SRAM 1, two-port         1      0.20         3.8         4.00        4
+=======================  =====  ===========  ==========  ==========  =========
+
+SRAM 0 of the front end stages every input beat and is read twice per vector,
+so it is checked at 6.75 mW against its 4 mW estimate, which errs on the safe
+side for IR drop.
+
+Layers and keep-outs
+--------------------
+
+Signals are routed from M2 up to M7 at the top and up to M6 in the
+partitions, and M1 and M2 also carry the standard-cell rails. M8 and M9 carry
+power only. The top's M7 also holds supply straps 0.544 um wide every 5.4 um.
+The SRAMs block M1 to M4. Chip routing over the unit was neither planned nor
+checked.
+
+In each 8.64 um band of a partition's height, M6 tracks 45 to 89 of the 135
+belong to the top as one corridor, 2.848 um wide. In the unit the corridors
+lie at y = 11.52 + 8.64 n to 14.368 + 8.64 n um (n = 0 to 15) over every
+partition. The top runs the codebook broadcast, the credit and the in-flight
+signals east in them. No partition metal lies in a corridor, and the partition
+abstracts show them free. The partitions' M6 supply straps lie between the
+corridors. Each SRAM keeps a halo of 1.08 um in x and 0.54 um in y free of
+cells, and the top keeps the same halo around each partition.
+
+Hand-off package
+----------------
+
+The package is built into ``build/package`` after every level is routed and
+the unit is timed flat:
+
+#. ``make handoff LEVEL=rvq_top`` routes every level and writes the partition
+   views (the top brings its partitions up to date first).
+#. ``make flat-timing`` times the unit flat in both modes at three corners.
+#. ``make handoff-unit`` copies and derives the views. It fails if the top was
+   routed before the partitions' current views, or if a source changes while
+   the package is made.
+#. ``make handoff-load-check`` loads the package alone with the kit's Liberty
+   in four sessions (functional and shift, SS and FF) and must reproduce the
+   flat slack within 0.5 ps.
+
+========================================  ====================================
+file                                      contents
+========================================  ====================================
+``manifest.txt``                          commit, sources with times and
+                                          sizes, and each file's size and
+                                          SHA-256
+``rvq_top/rvq_top.gds``                   GDS of the unit, partition streams
+                                          merged
+``rvq_top/rvq_top.v``                     flat netlist, the top and each
+                                          partition module once
+``rvq_top/rvq_top_CORNER.spef``           parasitics of the top's own nets
+``rvq_top/rvq_top.MODE_CORNER.sdc``       unit constraints as plain SDC, as
+                                          the flat timing read them
+``rvq_top/rvq_top.pins.tsv``              unit pins (port, direction, edge,
+                                          layer, x, y)
+``rvq_top/rvq_top.partitions.tsv``        partition instances with their pins
+                                          and nets
+``rvq_top/pin_check.txt``                 handoff pin alignment of the stage
+                                          and of the four channels
+``LEVEL/LEVEL.lef``                       partition abstract
+``LEVEL/LEVEL.v``                         partition netlist
+``LEVEL/LEVEL_CORNER.lib``                partition timing view
+``LEVEL/LEVEL_CORNER.spef``               partition parasitics
+``LEVEL/LEVEL.MODE.sdc``                  partition port budgets, plain SDC
+``LEVEL/LEVEL.pins.tsv``                  partition pins
+``LEVEL/LEVEL.budgets.txt``               port budgets and their use in each
+                                          slot
+``timing/flat_timing.rpt``                flat totals, crossings and clock
+                                          pins of every session
+``timing/crossings.txt``                  worst paths of each crossing
+``timing/MODE_CORNER/``                   summary, worst paths, paths inside
+                                          each level and through each
+                                          boundary, annotation report
+========================================  ====================================
+
+LEVEL is ``rvq_stage`` or ``rvq_front``, MODE is ``func`` or ``shift``, and
+CORNER is ``slow``, ``typical`` or ``fast``. The kit has one set of extraction
+rules, so the three SPEF files of a level hold the same values. The package of
+16:07 passed its pin check and its load check, which reproduced every flat
+slack with an offset of 0.00 ps. Flat timing passed in both modes at every
+corner, with 5.60 ps of setup at SS and 6.16 ps of hold at FF in the
+functional mode (flat timing run, and the run record "Flat timing and the
+unit's clock").
+
+Estimates
+---------
+
+The SRAM models have a typical view only. The constraints derate their delays
+by 10%, early and late, at every corner. The following figures rest on them
+and are estimates:
+
+- Setup and hold of every path that starts or ends at an SRAM, in the level
+  timing, the flat timing and the sign-off runs.
+- SRAM power, which is the estimate of 5 mW and 4 mW per macro and not a
+  characterized figure, and the unit's power and IR drop, which include it.
+
+Open items
+----------
+
+The integrator extends this list and refreshes the figures above after the
+final sign-off run.
+
+#. The stage has one set of port budgets, and two groups exceed it in some
+   slots. The broadcast inputs ``cb_*`` arrive late by 36.5 ps at
+   ``u_stage2``, 53.6 ps at ``u_stage3`` and 8.4 ps at ``u_stage4``, and
+   ``scan_in`` arrives up to 4.0 ps before the zero minimum (``u_stage2``).
+   The front end's ``scan_in`` is 17.6 ps late and 4.3 ps early. Flat timing
+   closes these paths, with 60.5 ps of setup on the broadcast and 16.0 ps of
+   hold on the partitions' scan ports (package, ``LEVEL.budgets.txt``).
+#. The sign-off command has not been run on the routed builds. Its last runs
+   were on the databases before the stage's first-slot repair and the
+   partition clock drivers, so the sign-off, IR drop and power figures above
+   are from those databases.
+#. The flat timing is the project's own script, not part of the sign-off
+   command. Slew, capacitance and fanout were not judged flat, and the bench
+   on the flat netlist runs without delays.
+#. Hold repair adds buffers. The stage grows from 8,286 buffers and inverters
+   at placement to 12,002 routed, of 29,574 cells (routed builds), and hold
+   keeps 5 ps of margin inside the partitions.
+#. The design is far below the plan's cell count, with 113,583 synthesized
+   cells over all levels against about 290,000 (specification, Sizing, and
+   sign-off run ``rvq_top``).
+#. The top-level mutant score is at its bar, 26 of 30 with a bar of 26 (run
+   record "Bench checks inside the unit").
+#. The package holds no abstract or timing view of the unit itself, only of
+   its partitions.
+#. No test patterns were generated, and the scan check covers shift only.
+#. The package of 16:07 was made from commit ``b08c641`` with the hand-off
+   scripts not yet committed, and must be made again from a clean checkout.
