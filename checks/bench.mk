@@ -85,25 +85,21 @@ bench-faults:
 	  $(MAKE) --no-print-directory bench-fault-$$fault || failed=$$((failed + 1)); \
 	done; echo "bench fault cases: $$(( $(words $(BENCH_FAULTS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
-# a beat stored over the hold register, planted once after reset: the first check fires, once
-bench-fault-front_input_overlap:
-	@$(call bench_list,$(BENCH_FAULT_DIR)/front_input_overlap.f,$(bench_rtl_files) tests/faults/front_input_plant.sv)
-	@$(call bench_fault_run,front_input_overlap,+plant=overlap)
-	@log=$(BENCH_FAULT_DIR)/front_input_overlap.log; \
-	if test $$(cat $(BENCH_FAULT_DIR)/front_input_overlap.code) -ne 0 && grep -q '^plant: overlap' $$log \
-	  && test $$(grep -c '$(BENCH_STORE)' $$log) -eq 1 && grep -q '$(BENCH_OVERLAP)' $$log; then \
-	  grep -m 1 '$(BENCH_OVERLAP)' $$log; echo "fault front_input_overlap: PASS (the check fired once on the planted state)"; \
-	else echo "fault front_input_overlap: FAIL (log $$log)"; exit 1; fi
+# a bad state planted once after reset: a beat stored over the hold register (overlap) or into a
+# full store (full); the matching check fires, once
+BENCH_PLANT_front_input_overlap := overlap
+BENCH_PLANT_front_input_full := full
+BENCH_SAYS_front_input_overlap := $(BENCH_OVERLAP)
+BENCH_SAYS_front_input_full := $(BENCH_FULL)
 
-# a beat stored into a full store, planted once after reset: the second check fires, once
-bench-fault-front_input_full:
-	@$(call bench_list,$(BENCH_FAULT_DIR)/front_input_full.f,$(bench_rtl_files) tests/faults/front_input_plant.sv)
-	@$(call bench_fault_run,front_input_full,+plant=full)
-	@log=$(BENCH_FAULT_DIR)/front_input_full.log; \
-	if test $$(cat $(BENCH_FAULT_DIR)/front_input_full.code) -ne 0 && grep -q '^plant: full' $$log \
-	  && test $$(grep -c '$(BENCH_STORE)' $$log) -eq 1 && grep -q '$(BENCH_FULL)' $$log; then \
-	  grep -m 1 '$(BENCH_FULL)' $$log; echo "fault front_input_full: PASS (the check fired once on the planted state)"; \
-	else echo "fault front_input_full: FAIL (log $$log)"; exit 1; fi
+bench-fault-front_input_overlap bench-fault-front_input_full: bench-fault-%:
+	@$(call bench_list,$(BENCH_FAULT_DIR)/$*.f,$(bench_rtl_files) tests/faults/front_input_plant.sv)
+	@$(call bench_fault_run,$*,+plant=$(BENCH_PLANT_$*))
+	@log=$(BENCH_FAULT_DIR)/$*.log; \
+	if test $$(cat $(BENCH_FAULT_DIR)/$*.code) -ne 0 && grep -q '^plant: $(BENCH_PLANT_$*)' $$log \
+	  && test $$(grep -c '$(BENCH_STORE)' $$log) -eq 1 && grep -q '$(BENCH_SAYS_$*)' $$log; then \
+	  grep -m 1 '$(BENCH_SAYS_$*)' $$log; echo "fault $*: PASS (the check fired once on the planted state)"; \
+	else echo "fault $*: FAIL (log $$log)"; exit 1; fi
 
 # both bad states planted before reset reaches the front end: the checks stay quiet and the run
 # passes, while a copy of the checks without the wait for reset fires on the same run

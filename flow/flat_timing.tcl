@@ -201,20 +201,21 @@ foreach kind {setup hold} {
 }
 
 # inside each partition, and the top's own logic
+proc owner_of {name partitions} {
+  foreach instance $partitions {
+    if {[string first $instance/ $name] == 0} {
+      return $instance
+    }
+  }
+  return top
+}
+
 set leaves [dict create]
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} {
     continue
   }
-  set name [get_full_name $cell]
-  set owner top
-  foreach instance $partitions {
-    if {[string first $instance/ $name] == 0} {
-      set owner $instance
-      break
-    }
-  }
-  dict lappend leaves $owner $cell
+  dict lappend leaves [owner_of [get_full_name $cell] $partitions] $cell
 }
 foreach kind {setup hold} {
   dict for {owner cells} $leaves {

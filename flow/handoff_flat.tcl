@@ -11,15 +11,7 @@ foreach instance $partitions {
   dict set owned $instance {}
 }
 foreach cell [all_registers -cells] {
-  set name [get_full_name $cell]
-  set owner top
-  foreach instance $partitions {
-    if {[string first $instance/ $name] == 0} {
-      set owner $instance
-      break
-    }
-  }
-  dict lappend owned $owner $cell
+  dict lappend owned [owner_of [get_full_name $cell] $partitions] $cell
 }
 
 # handoff chain

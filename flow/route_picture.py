@@ -18,24 +18,11 @@ LAYERS = [
 OUTLINE = (1000, 0)
 
 
-def partitions(def_path, masters):
-    """(name, master, x, y) of each placed instance of a partition master, in um"""
+def read_def(def_path, masters):
+    """the die area and the placed instances of the partition masters, as (name, master, x, y), in um"""
     units = 1000.0
-    found = []
-    with open(def_path) as file:
-        for line in file:
-            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = float(match.group(1))
-            match = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
-            if match and match.group(2) in masters:
-                found.append((match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units))
-    return found
-
-
-def die_box(def_path):
-    """the die area of a DEF, in um"""
-    units = 1000.0
+    die = None
+    placed = []
     with open(def_path) as file:
         for line in file:
             match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
@@ -43,9 +30,13 @@ def die_box(def_path):
                 units = float(match.group(1))
             match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if match:
-                x1, y1, x2, y2 = (int(value) / units for value in match.groups())
-                return db.DBox(x1, y1, x2, y2)
-    raise SystemExit(f"no DIEAREA in {def_path}")
+                die = db.DBox(*(int(value) / units for value in match.groups()))
+            match = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+            if match and match.group(2) in masters:
+                placed.append((match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units))
+    if die is None:
+        raise SystemExit(f"no DIEAREA in {def_path}")
+    return die, placed
 
 
 def main():
@@ -92,7 +83,7 @@ def main():
 
     # partition outlines, sized from each master's own cell in the stream
     if options.def_path:
-        placed = partitions(options.def_path, options.partitions)
+        die, placed = read_def(options.def_path, options.partitions)
         if len(placed) == 0 and options.partitions:
             raise SystemExit(f"no instance of {', '.join(options.partitions)} in {options.def_path}")
         outline = layout.layer(*OUTLINE)
@@ -115,7 +106,7 @@ def main():
         view.insert_layer(view.end_layers(), properties)
 
     view.max_hier()
-    box = top.dbbox_per_layer(layout.layer(*LAYERS[0][:2])) if options.def_path is None else die_box(options.def_path)
+    box = die if options.def_path else top.dbbox()
     view.zoom_box(box)
     height = int(options.width * box.height() / box.width())
     view.save_image(options.png, options.width, max(height, 200))
