@@ -77,6 +77,8 @@ SIGNOFF_LEVELS := rvq_stage rvq_front rvq_top
 SIGNOFF_STEPS := build/signoff/steps
 # --record, where the figures have moved on purpose, renews runs/signoff.csv for the commit that follows
 SIGNOFF_FLAGS ?=
+# the SRAMs stand in the partitions, so the top's power run has none of its own to check
+MACRO_POWER_LEVELS := rvq_stage rvq_front
 
 .PHONY: signoff signoff-steps signoff-% check-macro-power
 
@@ -98,7 +100,7 @@ signoff-%:
 	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*)
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) equiv LEVEL=$*)
-	$(call ci_step,macro-power-$*,$(CI_SUBMAKE) check-macro-power LEVEL=$*)
+	$(if $(filter $*,$(MACRO_POWER_LEVELS)),$(call ci_step,macro-power-$*,$(CI_SUBMAKE) check-macro-power LEVEL=$*))
 
 # each SRAM of the level's sign-off power run against the specification's estimate
 check-macro-power:

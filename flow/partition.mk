@@ -27,11 +27,9 @@ PARTITION_CLOCK_DRIVER :=
 PORT_CLOCK_DELAY :=
 PORT_CLOCK_EARLY :=
 PARTITION_CLOCK_EARLY :=
-REPAIR_CONTEXTS ?=
 # hold keeps a few ps inside the partition, since flat timing reads hold a little worse than the block alone
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
-SETUP_MARGIN ?= 0
 HOLD_MARGIN := 5
 
 # routing
