@@ -12,26 +12,24 @@ GDS, flat netlist, parasitics, constraints and flat timing reports, together
 with the partitions' abstracts and timing views. Beat formats, handshakes and
 reset behaviour are specified in the Parula-RVQ interface manual.
 
-The figures below come from the following runs, which are named where they
-are used. The design and flow of commit ``d85f156`` are those of commit
-``1d042c1``, from which the routed builds were made.
+The figures below come from the sign-off run, one ``make signoff`` on a clean
+checkout of commit ``889b613`` (18:12 to 19:26 UTC on 23 December), which
+built every level, ran the sign-off command at each and then the project's
+own scripts. Its steps are named where their figures are used.
 
 ==================  ==========================================================
-run                 what was run
+step                what was run
 ==================  ==========================================================
-routed builds       the layout flow of every level, design and flow of commit
-                    ``d85f156``, with the stage and front end routed at 15:55
-                    and the top at 15:58 UTC on 23 December
-clock check         ``make check-clock`` on the routed unit, 15:58 UTC
-flat timing         ``make flat-timing`` on the routed builds, 16:06 UTC
-package             ``make handoff-unit`` and ``make handoff-load-check`` on
-                    the routed builds, 16:07 UTC (``manifest.txt``)
-scan, reset checks  ``make check-scan`` and ``make check-reset`` on the placed
-                    unit of 08:50 UTC, whose flop counts the routed builds
-                    keep
-sign-off runs       ``signoff run`` of ``rvq_stage`` and ``rvq_front`` (12:17
-                    UTC) and ``rvq_top`` (13:22 UTC), recorded with commit
-                    ``3fb8d10``, on the routed databases before the rebuild
+routed builds       the layout flow of every level, stage routed at 18:13,
+                    front end at 18:41 and top at 18:51 UTC
+sign-off runs       ``signoff run`` of ``rvq_stage``, ``rvq_front`` and
+                    ``rvq_top``, each SIGNOFF PASS, the top with its levels
+                    tied to the partitions' runs
+clock check         ``make check-clock`` on the routed unit
+flat timing         ``make flat-timing`` on the routed builds
+scan, reset checks  ``make check-scan`` and ``make check-reset`` at every
+                    level
+package             ``make handoff-unit`` and ``make handoff-load-check``
 ==================  ==========================================================
 
 Ports and budgets
@@ -186,8 +184,8 @@ pad               16 um, fed at five points 4 um apart along its strap
 
 Static IR drop is limited to 3% per rail, 2% at the top and 1% inside each
 partition, because the drops add. The sign-off runs give the top 1.60% on VDD
-and 1.64% on VSS (11.5 mV at 0.7 V), the stage 0.57% and the front end 0.89%,
-so the largest drops add up to 2.53%. The unit draws 213.2 mW at the
+and 1.64% on VSS (11.5 mV at 0.7 V), the stage 0.56% and the front end 0.89%,
+so the largest drops add up to 2.53%. The unit draws 212.9 mW at the
 workload (sign-off run ``rvq_top``).
 
 SRAM power is estimated, at 5 mW per 256 x 64 macro and 4 mW per two-port
@@ -279,8 +277,8 @@ file                                      contents
 LEVEL is ``rvq_stage`` or ``rvq_front``, MODE is ``func`` or ``shift``, and
 CORNER is ``slow``, ``typical`` or ``fast``. The kit has one set of extraction
 rules, so the three SPEF files of a level hold the same values. The package of
-16:07 passed its pin check and its load check, which reproduced every flat
-slack with an offset of 0.00 ps. Flat timing passed in both modes at every
+the sign-off run passed its pin check and its load check, which reproduced
+every flat slack with an offset of 0.00 ps. Flat timing passed in both modes at every
 corner, with 5.60 ps of setup at SS and 6.16 ps of hold at FF in the
 functional mode (flat timing run, and the run record "Flat timing and the
 unit's clock").
@@ -300,9 +298,6 @@ and are estimates:
 Open items
 ----------
 
-The integrator extends this list and refreshes the figures above after the
-final sign-off run.
-
 #. The stage has one set of port budgets, and two groups exceed it in some
    slots. The broadcast inputs ``cb_*`` arrive late by 36.5 ps at
    ``u_stage2``, 53.6 ps at ``u_stage3`` and 8.4 ps at ``u_stage4``, and
@@ -310,10 +305,6 @@ final sign-off run.
    The front end's ``scan_in`` is 17.6 ps late and 4.3 ps early. Flat timing
    closes these paths, with 60.5 ps of setup on the broadcast and 16.0 ps of
    hold on the partitions' scan ports (package, ``LEVEL.budgets.txt``).
-#. The sign-off command has not been run on the routed builds. Its last runs
-   were on the databases before the stage's first-slot repair and the
-   partition clock drivers, so the sign-off, IR drop and power figures above
-   are from those databases.
 #. The flat timing is the project's own script, not part of the sign-off
    command. Slew, capacitance and fanout were not judged flat, and the bench
    on the flat netlist runs without delays.
@@ -328,5 +319,3 @@ final sign-off run.
 #. The package holds no abstract or timing view of the unit itself, only of
    its partitions.
 #. No test patterns were generated, and the scan check covers shift only.
-#. The package of 16:07 was made from commit ``b08c641`` with the hand-off
-   scripts not yet committed, and must be made again from a clean checkout.

@@ -20,12 +20,20 @@ rvq_top     final        +54.6     0.0       +7.9       4         0           3,
 unit flat   final        -3.7      -16.5     +6.6       --        --          --
 rvq_top     final, 15ps  +48.3     0.0       +8.0       1         0           3,147
 unit flat   final, 15ps  +4.3      0.0       +6.0       --        --          --
+rvq_stage   final, slot  +5.6      0.0       +6.2       1         0           4,916
+rvq_front   final, slot  +16.5     0.0       +7.4       0         0           1,971
+rvq_top     final, clk   +29.6     0.0       +8.0       3         0           3,095
+unit flat   final, slot  +5.60     0.0       +6.16      --        --          --
 ==========  ===========  ========  ========  =========  ========  ==========  ==========
 
 Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
-timing record explains.
+timing record explains. Rows marked slot and clk are the builds of the sign-off
+run (commit ``889b613``): the stage repaired in its first-slot context without
+margin, and the top with a driver of its own at every partition clock pin.
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
 ``rvq_top_place.rst`` (first placements), ``route.rst`` (routing and the first
 sign-off runs), ``rvq_top_route.rst`` (the unit's pin access and congestion),
-``flat_timing.rst`` (flat timing of the unit).
+``flat_timing.rst`` (flat timing of the unit and its clock),
+``bench_checks.rst`` (checks inside the unit on the bench), ``signoff.rst``
+(the sign-off run and the release runs).

@@ -17,30 +17,30 @@ rvq_front,wire_length_um,62093.2
 rvq_stage,bench_cycles_per_vector,2112
 rvq_stage,bench_power_from_ns,7192
 rvq_stage,bench_power_to_ns,19255
-rvq_stage,cell_area_um2,4855.42
+rvq_stage,cell_area_um2,4860.97
 rvq_stage,core_area_um2,11943.9
 rvq_stage,die_area_um2,11943.9
 rvq_stage,excepted_endpoints,0
 rvq_stage,exceptions,2
-rvq_stage,hold_slack_ns,0.005862
+rvq_stage,hold_slack_ns,0.006133
 rvq_stage,period_ns,0.714
-rvq_stage,power_mw,48.4659
-rvq_stage,setup_slack_ns,0.020597
+rvq_stage,power_mw,48.3812
+rvq_stage,setup_slack_ns,0.009155
 rvq_stage,synth_cells,23880
 rvq_stage,timed_endpoints,28518
-rvq_stage,wire_length_um,180014
+rvq_stage,wire_length_um,180495
 rvq_top,bench_cycles_per_vector,2112
 rvq_top,bench_power_from_ns,7192
 rvq_top,bench_power_to_ns,19255
-rvq_top,cell_area_um2,2939.3
+rvq_top,cell_area_um2,2905.08
 rvq_top,core_area_um2,66244.1
 rvq_top,die_area_um2,66244.1
 rvq_top,excepted_endpoints,0
 rvq_top,exceptions,4
-rvq_top,hold_slack_ns,0.007848
+rvq_top,hold_slack_ns,0.007859
 rvq_top,period_ns,0.714
-rvq_top,power_mw,213.243
-rvq_top,setup_slack_ns,0.041325
-rvq_top,synth_cells,9794
+rvq_top,power_mw,212.932
+rvq_top,setup_slack_ns,0.039147
+rvq_top,synth_cells,9791
 rvq_top,timed_endpoints,22668
-rvq_top,wire_length_um,201829
+rvq_top,wire_length_um,194400

@@ -15,47 +15,76 @@ The unit is 451.0 x 146.9 um, with the front end at the west, the four stages
 in a row and the packer at the east. The RTL is frozen at these outlines
 (specification, Floorplan).
 
-Every level gives SIGNOFF PASS on the builds of this commit (sign-off runs
-`rvq_stage`, `rvq_front` and `rvq_top`, the top with its `levels` check tied to
-the partitions' runs), and the project's own scripts pass: floorplan, scan and
-reset checks, equivalence, per-macro power, flat timing and the bench on the
-flat netlist. These ran level by level; one `make signoff` from a clean
-checkout was not run in one piece.
+The design is signed off. One `make signoff` from a clean checkout of commit
+`889b613` gave SIGNOFF PASS at `rvq_stage`, `rvq_front` and `rvq_top`, the
+top with its `levels` check tied to the partitions' runs, and the project's
+own scripts passed: floorplan, scan and reset checks, equivalence, per-macro
+power, the unit's clock distribution, flat timing at SS and FF in both modes,
+the bench and its handoff checks on the flat netlist, and the hand-off
+package with its load check ([runs/signoff.rst](runs/signoff.rst)).
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from the builds of the commit that carries this README; each
-names its run.
-Sign-off runs are `signoff run` at the level; `flat` is the project's flat
-timing of the whole unit (runs/flat_timing.rst).
+Every figure is from that sign-off run. Sign-off rows name the check of
+`signoff run` at the level, and `flat` is the project's flat timing of the
+whole unit ([runs/flat_timing.rst](runs/flat_timing.rst)).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.4 GHz (714 ps), SS with 5% OCV | stage setup +20.6 ps, hold +5.9 ps | sign-off `rvq_stage` |
-| | | top setup +41.3 ps, hold +7.8 ps (partitions by their views) | sign-off `rvq_top` |
+| clock | 1.4 GHz (714 ps), SS with 5% OCV | stage setup +9.2 ps, hold +6.1 ps | sign-off `rvq_stage` |
 | | | front end setup +21.6 ps, hold +7.6 ps | sign-off `rvq_front` |
-| | | unit flat, func/SS: setup +4.2 ps, hold +13.0 ps; FF hold +6.0 ps | `flat` |
+| | | top setup +39.1 ps, hold +7.9 ps (partitions by their views) | sign-off `rvq_top` |
+| | | unit flat, func: setup +5.60 ps at SS, hold +6.16 ps at FF; shift passes | `flat` |
+| clock distribution | partition pins within 14 ps, slew under 30 ps, port registers within 20 ps of the mean | 8.7 ps (SS), 4.7 ps (FF); 20.8 ps; 14.7 ps | `make check-clock` |
 | throughput | 2,112 cycles per vector | 2,112 (RTL and flat netlist) | bench `test=workload`, `make flat-bench` |
-| handoff | at most 4 cycles | 4 cycles; idle latency 3,709 cycles as specified | bench and flat bench latency checks |
-| function | bench passes | 11 of 11 runs pass at every level | sign-off `bench` |
-| coverage, mutants | 90% lines and branches; 85% and 70% mutants | stage 100/100%, 97/80%; front 100/99.4%, 97/90%; top 100/99.7%, 87/85% | sign-off `coverage`, `mutants` |
-| SLVT share | at most 28% | stage 7.4%, front end 6.0%, top 3.7% | flow final reports |
-| IR drop | 3% per rail (1% partition, 2% top) | stage 0.57%, front end 0.89%, top 1.64% at its bump array | sign-off `ir` |
-| SRAM power | 5 mW per 256x64, 4 mW per two-port | 5.06 mW each 256x64; regfiles 4.0 and 6.7 mW | `checks/macro_power.py` on the sign-off power runs |
-| unit outline | about 3:1 | 3.07:1 | floorplan check |
+| handoff | 4 cycles at every boundary | 4 at all five boundaries, RTL and flat netlist; idle latency 3,709 cycles | `make bench-checks` |
+| function | bench passes | 11 of 11 runs at every level and on the flat netlist | sign-off `bench`, `make flat-bench` |
+| coverage, mutants | 90% lines and branches; 85% and 70% mutants | stage 100/100%, 96.7/80%; front 100/99.4%, 96.7/90%; top 100/99.7%, 86.7/85% | sign-off `coverage`, `mutants` |
+| SLVT share | at most 28% | stage 7.1%, front end 7.2%, top 3.1% | flow final reports |
+| IR drop | 3% per rail (1% partition, 2% top) | stage 0.56%, front end 0.89%, top 1.64% at its bump array | sign-off `ir` |
+| SRAM power | 5 mW per 256x64, 4 mW per two-port | 5.06 mW each 256x64; two-port 4.0 and 6.75 mW | `make check-macro-power` |
+| unit outline | about 3:1, frozen | 451.008 x 146.88 um, 3.07:1 | floorplan check, sign-off `goals` |
 | channels | at most 12 um | 10.368 um | floorplan check |
 | utilization | 62% starting figure | stage 55.7%, front end 62.0% after routing | flow final reports |
-| DRC, LVS | no class beyond a stock block's | 0 router and 0 deck violations; LVS passes | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS | no class beyond a stock block's | 0 router violations; deck markers only in rules that stock blocks break too; LVS passes | sign-off `drc`, `lvs`, `routing` |
 | equivalence | last netlist equals the RTL | proved at every level | `make equiv` |
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The flat timing of the unit closes only
-because the stage is repaired with 15 ps of setup margin: the top's clock
-tree still drives `u_stage1` from a weaker leaf than the other stages
-(runs/flat_timing.rst). The top-level mutant score is 26 of 30, exactly at
-its bar. The design is far smaller than the plan's 290,000 cells: 113,583
-synthesized cells over all levels (specification, Sizing).
+Nothing stands in `signoff/pending`, and nothing below fails a check.
+
+- The stage has one set of port budgets for its four slots. The broadcast
+  inputs `cb_*` arrive up to 54 ps later than that budget (`u_stage3`), and
+  `scan_in` up to 4 ps earlier than its zero minimum; the front end's
+  `scan_in` is 17.6 ps late and 4.3 ps early. Flat timing times these paths in
+  full and passes (specification, Port budgets; the package's budget tables).
+- The top-level mutant score is 26 of 30, exactly at its bar. The four
+  survivors are argued unobservable at the unit's ports in
+  [runs/bench_checks.rst](runs/bench_checks.rst).
+- The input store's two assertions and the handoff checks run in the
+  project's bench checks, not in sign-off's bench, whose design check refuses
+  a bench that reaches inside the design.
+- The design is far smaller than the plan's 290,000 cells: 113,583
+  synthesized cells over all levels (specification, Sizing).
+- SRAM power and every path through an SRAM rest on typical-only models and
+  are estimates. SRAM 0 is checked at 6.75 mW against its 4 mW estimate.
+
+## Release 1.0
+
+Release 1.0 is not yet tagged: `signoff run --release` passed at `rvq_front`
+and was still running at `rvq_stage` and `rvq_top` when this was written. Its
+figures come from the sign-off run above, on commit `889b613`.
+
+The hand-off package holds the unit GDS with both partitions merged, the flat
+netlist, each partition's LEF abstract, Liberty at slow, typical and fast,
+netlist and SPEF of each corner, pin and budget files, the unit's plain SDC
+for `func` and `shift`, the flat timing reports at SS and FF with the worst
+path of every crossing, and a manifest. `make handoff-unit` builds it into
+`build/package` from the routed databases and the flat timing, and
+`make handoff-load-check` loads it alone into the timer and gets the flat
+slack back. The integration notes ([doc/integration.rst](doc/integration.rst))
+describe it for the chip team. The open items above stay open in 1.0.
 
 ## Using it
 
@@ -66,10 +95,14 @@ OpenROAD-flow-scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, and every fault case |
+| `make ci` | the test command: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the hand-off package, the bench checks and every fault case |
 | `make handoff LEVEL=rvq_stage` | one level to GDS, netlist, SPEF, SDC and (partitions) LEF and Liberty views |
-| `make signoff` | every level from a clean checkout, the sign-off command in full, and the project's own scripts |
+| `make signoff` | every level from a clean checkout, the sign-off command in full, and the project's own scripts; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make flat-timing`, `make flat-bench` | flat timing of the unit and the bench on the flat netlist |
+| `make check-clock` | latency and slew at every partition clock pin and the top's port registers, SS and FF |
+| `make bench-checks` | the bench with the input store's assertions and the handoff checks, on the RTL and the flat netlist |
+| `make handoff-unit`, `make handoff-load-check` | the hand-off package and its load into the timer |
 
 The documents are in doc/: the specification (with floorplan and clocking),
-the interface manual and the design review. Run records are in runs/.
+the interface manual, the design review and the integration notes. Run
+records are in runs/.
