@@ -61,6 +61,39 @@ hand-off package and load check     package built in 16 s; the load gives every 
                                     an offset of 0.00 ps
 ==================================  ===============================================================
 
+Flat timing excerpt
+-------------------
+
+The worst setup and hold path of every crossing in the functional mode at SS
+and FF, from the package's ``timing/crossings.txt`` of this run (setup and
+hold slack in ps; stages 1 to 3 have no path to the top's registers)::
+
+    crossing             mode   corner       setup     hold  setup path; hold path
+    whole unit           func   slow          5.60    15.17  verdict PASS
+    u_front>u_stage1     func   slow        331.37   128.54  u_front/u_issue.residual[34]$_DFFE_PP_ -> u_stage1/bank_residual[34]$_DFFE_PP_; u_front/u_issue.residual[3]$_DFFE_PP_ -> u_stage1/bank_residual[3]$_DFFE_PP_
+    u_stage1>u_stage2    func   slow        318.81   130.96  u_stage1/u_handoff.out_beams[339]$_DFFE_PP_ -> u_stage2/bank_path[71]$_DFFE_PP_; u_stage1/u_handoff.out_set$_DFFE_PP_ -> u_stage2/subvector_set$_DFFE_PP_
+    u_stage2>u_stage3    func   slow        327.21   132.97  u_stage2/u_handoff.out_beams[339]$_DFFE_PP_ -> u_stage3/bank_path[71]$_DFFE_PP_; u_stage2/u_handoff.out_set$_DFFE_PP_ -> u_stage3/subvector_set$_DFFE_PP_
+    u_stage3>u_stage4    func   slow        315.39   145.31  u_stage3/u_handoff.out_beams[339]$_DFFE_PP_ -> u_stage4/bank_path[71]$_DFFE_PP_; u_stage3/u_handoff.out_set$_DFFE_PP_ -> u_stage4/subvector_set$_DFFE_PP_
+    top>u_front          func   slow        103.77   116.25  u_credit_relay.hop[3]$_DFF_P_ -> u_front/credit$_SDFF_PP0_; u_ingress.vec_data[219]$_DFFE_PP_ -> u_front/beat_data[219]$_DFF_P_
+    u_front>top          func   slow        194.18   136.00  u_front/u_issue.issue_taken$_SDFF_PP0_ -> u_taken_relay.hop[0]$_DFF_P_; u_front/u_input.vec_ready$_DFF_P_ -> u_ingress.ready_seen$_DFF_P_
+    top>u_stage1         func   slow        145.99   134.28  u_broadcast.cb_even[41]$_DFFE_PP_ -> u_stage1/write_even[41]$_DFFE_PP_; u_broadcast.cb_odd[38]$_DFFE_PP_ -> u_stage1/write_odd[38]$_DFFE_PP_
+    top>u_stage2         func   slow         70.16   136.51  u_broadcast.cb_odd[92]$_DFFE_PP_ -> u_stage2/write_odd[28]$_DFFE_PP_; u_broadcast.cb_set[1]$_DFFE_PP_ -> u_stage2/write_set$_DFFE_PP_
+    top>u_stage3         func   slow         60.52   122.67  u_broadcast.cb_even[157]$_DFFE_PP_ -> u_stage3/write_even[29]$_DFFE_PP_; u_broadcast.cb_odd[159]$_DFFE_PP_ -> u_stage3/write_odd[31]$_DFFE_PP_
+    top>u_stage4         func   slow        104.73   119.04  u_broadcast.hop_write[15]$_DFF_P_ -> u_stage4/write$_SDFF_PP0_; u_broadcast.cb_even[195]$_DFFE_PP_ -> u_stage4/write_even[3]$_DFFE_PP_
+    u_stage4>top         func   slow        412.18   100.42  u_stage4/u_handoff.out_beams[84]$_DFFE_PP_ -> u_packer.path_seen[0]$_DFF_P_; u_stage4/u_handoff.out_beams[107]$_DFFE_PP_ -> u_packer.path_seen[23]$_DFF_P_
+    whole unit           func   fast        176.95     6.16  verdict PASS
+    u_front>u_stage1     func   fast        508.49    55.86  u_front/u_issue.residual[34]$_DFFE_PP_ -> u_stage1/bank_residual[34]$_DFFE_PP_; u_front/u_issue.out_scale[3]$_DFFE_PP_ -> u_stage1/bank_scale[3]$_DFFE_PP_
+    u_stage1>u_stage2    func   fast        505.35    56.76  u_stage1/u_handoff.out_beams[335]$_DFFE_PP_ -> u_stage2/bank_path[67]$_DFFE_PP_; u_stage1/u_handoff.out_beams[211]$_DFFE_PP_ -> u_stage2/bank_path[35]$_DFFE_PP_
+    u_stage2>u_stage3    func   fast        505.61    63.76  u_stage2/u_handoff.out_beams[335]$_DFFE_PP_ -> u_stage3/bank_path[67]$_DFFE_PP_; u_stage2/u_handoff.out_beams[211]$_DFFE_PP_ -> u_stage3/bank_path[35]$_DFFE_PP_
+    u_stage3>u_stage4    func   fast        508.86    60.81  u_stage3/u_handoff.out_beams[335]$_DFFE_PP_ -> u_stage4/bank_path[67]$_DFFE_PP_; u_stage3/u_handoff.out_beams[211]$_DFFE_PP_ -> u_stage4/bank_path[35]$_DFFE_PP_
+    top>u_front          func   fast        379.22    42.18  u_credit_relay.hop[3]$_DFF_P_ -> u_front/credit$_SDFF_PP0_; u_ingress.vec_data[192]$_DFFE_PP_ -> u_front/beat_data[192]$_DFF_P_
+    u_front>top          func   fast        433.70    60.53  u_front/u_issue.issue_taken$_SDFF_PP0_ -> u_taken_relay.hop[0]$_DFF_P_; u_front/u_input.vec_ready$_DFF_P_ -> u_ingress.ready_seen$_DFF_P_
+    top>u_stage1         func   fast        423.40    59.57  u_broadcast.cb_even[41]$_DFFE_PP_ -> u_stage1/write_even[41]$_DFFE_PP_; u_broadcast.cb_odd[38]$_DFFE_PP_ -> u_stage1/write_odd[38]$_DFFE_PP_
+    top>u_stage2         func   fast        372.81    57.00  u_broadcast.cb_odd[109]$_DFFE_PP_ -> u_stage2/write_odd[45]$_DFFE_PP_; u_broadcast.cb_set[1]$_DFFE_PP_ -> u_stage2/write_set$_DFFE_PP_
+    top>u_stage3         func   fast        367.87    52.10  u_broadcast.cb_even[157]$_DFFE_PP_ -> u_stage3/write_even[29]$_DFFE_PP_; u_broadcast.cb_odd[159]$_DFFE_PP_ -> u_stage3/write_odd[31]$_DFFE_PP_
+    top>u_stage4         func   fast        376.83    47.63  u_broadcast.hop_write[15]$_DFF_P_ -> u_stage4/write$_SDFF_PP0_; u_broadcast.cb_even[195]$_DFFE_PP_ -> u_stage4/write_even[3]$_DFFE_PP_
+    u_stage4>top         func   fast        552.64    43.23  u_stage4/u_handoff.out_beams[106]$_DFFE_PP_ -> u_packer.path_seen[22]$_DFF_P_; u_stage4/u_handoff.out_kv$_DFFE_PP_ -> u_packer.kv_seen$_DFF_P_
+
 Failures and fixes
 ------------------
 
