@@ -137,15 +137,19 @@ Release runs
 ------------
 
 ``signoff run --release`` was then run at each level on the same build, each
-with its own ``--out``.
+with its own ``--out``, from 18:51 to 19:49 UTC. Each compared its figures
+with those that the sign-off run had recorded, and the ``record`` check
+passed at every level.
 
 ==========================  ================================================================
 level                       verdict line
 ==========================  ================================================================
-``rvq_stage``               running; its verdict is not yet recorded
+``rvq_stage``               ``SIGNOFF PASS rvq_stage: 29 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults``
 ``rvq_front``               ``SIGNOFF PASS rvq_front: 29 passed; not applicable: frozen,
                             antenna, rebuilt, levels, faults``
-``rvq_top``                 running; its verdict is not yet recorded
+``rvq_top``                 ``SIGNOFF PASS rvq_top: 30 passed; not applicable: frozen,
+                            antenna, rebuilt, faults``
 ==========================  ================================================================
 
 Not run

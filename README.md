@@ -72,9 +72,11 @@ Nothing stands in `signoff/pending`, and nothing below fails a check.
 
 ## Release 1.0
 
-Release 1.0 is not yet tagged: `signoff run --release` passed at `rvq_front`
-and was still running at `rvq_stage` and `rvq_top` when this was written. Its
-figures come from the sign-off run above, on commit `889b613`.
+Release 1.0 is the commit tagged `v1.0`, which carries this README. Its
+figures come from the sign-off run above, on commit `889b613`; the commits
+after it add records and documents only. `signoff run --release` gave SIGNOFF
+PASS at every level on that build (verdict lines in
+[runs/signoff.rst](runs/signoff.rst)).
 
 The hand-off package holds the unit GDS with both partitions merged, the flat
 netlist, each partition's LEF abstract, Liberty at slow, typical and fast,
