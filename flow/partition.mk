@@ -21,11 +21,15 @@ SCAN_FIRST_CHAIN := 0
 
 # placement
 PLACE_DENSITY := 0.70
+PLACE_REGIONS :=
+BROADCAST_WINDOW :=
+BROADCAST_BUFFER :=
 
 # clock tree and repair
 PARTITION_CLOCK_DRIVER :=
 PORT_CLOCK_DELAY :=
 PORT_CLOCK_EARLY :=
+PORT_CLOCK_LATE :=
 PARTITION_CLOCK_EARLY :=
 # hold keeps a few ps inside the partition, since flat timing reads hold a little worse than the block alone
 CTS_MAX_SKEW := 25

@@ -30,15 +30,27 @@ SCAN_CHAINS := 8
 
 # placement
 PLACE_DENSITY := 0.50
+# each hop of the broadcast stands in the channel west of its stage, within this many um of the stage's
+# cb_* pins (specification, Floorplan)
+PLACE_REGIONS := flow/broadcast_channels.tcl
+BROADCAST_WINDOW := 12
+# the broadcast's loads away from the stage, the next hop among them, hang behind a buffer of this cell
+BROADCAST_BUFFER := BUFx4_ASAP7_75t_R
 
 # clock tree and repair
 # each partition clock pin gets a driver of this one cell right under it (specification, Clocks and constraints)
 PARTITION_CLOCK_DRIVER := BUFx12_ASAP7_75t_L
-# at global route, port registers more than 15 ps ahead of the mean arrival, and partition clock pins
-# more than 10 ps ahead of the latest one, get this buffer ahead of their clock pins
-PORT_CLOCK_DELAY := BUFx2_ASAP7_75t_L
-PORT_CLOCK_EARLY := 15
-PARTITION_CLOCK_EARLY := 10
+# at global route, port registers more than 10 ps ahead of the mean, and partition clock pins more
+# than 5 ps ahead of the latest one, get one of these buffers ahead of their clock pins, the flavor
+# that brings them nearest (slowest first; they add about 20, 11 and 7 ps at SS). A port register
+# more than 10 ps after the mean that hangs on a tree buffer behind a clock gate is moved onto the
+# gate. The routed layout moves port registers by up to 5 ps against the mean of this estimate,
+# which the 20 ps target must hold (specification, Clock distribution).
+PORT_CLOCK_DELAY := BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+PORT_CLOCK_EARLY := 10
+PORT_CLOCK_LATE := 10
+PARTITION_CLOCK_EARLY := 5
+PARTITION_CLOCK_EARLY := 5
 REPAIR_CONTEXTS :=
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
