@@ -179,8 +179,72 @@ after is ``signoff run signoff/rvq_top.toml --only design,bench,mutants``
 (``build/signoff/tb_top``), which drew the same mutants and left the same
 survivors. The bench passed on the RTL at all three levels (``--only
 design,bench`` into ``build/signoff/tb_top``, ``tb_stage`` and ``tb_front``).
-The score stays exactly at its bar. The control survivors (96, 98,
-108) were not examined.
+The score stays exactly at its bar.
+
+The control draw left three survivors, 96, 98 and 108. None of them reaches
+a port either, and sign-off's proof left each undecided within its time
+limit. They were found in ``signoff run signoff/rvq_top.toml --only
+design,bench,mutants`` on the release 1.0 RTL (design and bench 14 of 14,
+the same four survivors of the all-modules draw, control 17 of 20).
+
+``96``, ``u_packer.current_set`` loaded when ``start_seen`` is 0
+  ``current_set`` is read only into ``done_set``, at the edge that ends a
+  cycle with ``valid_seen`` and index 15, and only ``done_set`` goes on to the
+  ports, through the in-flight counters of ``u_ingress``. Stage 4 changes
+  ``out_set`` only at the edge that raises ``out_start``, so ``set_seen`` takes
+  a new value only together with ``start_seen``. Counting the cycle in which
+  ``start_seen`` is 1 as cycle 0, the RTL holds the new set from cycle 1 and
+  the mutant from cycle 2, and ``valid_seen`` of the same subvector is 1 in
+  cycle 3. Both then hold that set until the next start, at least 132 cycles
+  later. After a reset the mutant follows ``set_seen`` while the RTL keeps its
+  old value. Stage 4 and the packer leave reset at the same edge, and stage 4
+  clears the shift register that gives both its ``out_start`` and its
+  ``out_valid``, so every later ``valid_seen`` has its own ``start_seen``
+  three cycles before it.
+
+``98``, ``u_stage4.u_codebook.enable_even_a`` set to 1 in reset
+  While the stage's reset register is 0, for at least 8 cycles, the mutant
+  enables ``u_even_a`` of set A. The same reset clears ``write_enable_a`` at
+  the same edge, so the macro is clocked at each of these edges and at the
+  first edge after the reset, and every one of those edges is a read of
+  ``address_a``. The SRAM contents are unchanged and only ``word_even_a`` can
+  differ. The reset also clears the sequencer, so no read request falls in
+  these cycles, and the first edge after the reset loads ``enable_even_a``
+  with 0 again. ``word_even_a`` is read only by the codeword register at
+  ``fetch`` (``valid[2]``), two cycles after the request whose read produced
+  the word. ``subvector_set`` cannot change in between, because the last
+  fetch of a subvector comes 129 cycles after its start register and the next
+  start register at least 132 cycles after it. Every fetch of set A after a
+  reset therefore takes a word that its own request read.
+
+``108``, ``u_front.beat_valid`` without its reset
+  ``beat_valid`` then copies ``vec_valid`` in every cycle. The reset registers
+  of the front end and of ``u_ingress`` are both the third register from the
+  pin, so they are 0 at the same edges, and ``u_ingress`` clears
+  ``vec_valid`` at the first of them. The mutant can therefore differ only in
+  the cycle after that edge, where it may pass on a beat that the ingress
+  sent just before the reset. That beat reaches ``rvq_front_input`` at the
+  second reset edge, where every control register takes its reset value.
+  ``complete`` needs ``position`` at 7, which the first edge cleared, so the
+  beat only loads ``hold`` and ``hold_base``. ``write_enable`` stays 0, so
+  SRAM 0 sees the changed address and data only while its write clock is
+  gated, and every later store reloads both registers at the edge that raises
+  ``write_enable``.
+
+The mutated unit that the mutant run writes was simulated beside the RTL on
+the eleven cases, with every port compared in every cycle from 12 cycles
+after the first reset, once from a start of all ones and once from all zeros.
+None of 96, 98 and 108 differed from the RTL in the 425,853 cycles of either
+start, while the caught mutants 100 and 107 differed in all eleven cases. A
+copy of the RTL with each change written in by hand showed that the changes
+take effect inside. For 96, ``current_set`` differed in 2,768 to 19,511
+cycles of each case, but ``done_set`` never differed in a cycle with
+``done_valid``. For 98, ``enable_even_a`` differed in 92 cycles of
+``reset_traffic`` and 64 of ``reset_state``, and ``word_even_a`` in 5,653,
+but the codeword register never did. For 108, ``beat_valid`` differed in 9
+cycles, but ``write_enable`` and the slot states never did. Both comparisons
+were run once and are not part of the project, so no test was added for
+these three.
 
 Not checked
 -----------
