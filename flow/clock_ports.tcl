@@ -13,6 +13,7 @@ foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
 # one buffer in three flavors gives steps of a few ps; each delayed pin keeps the flavor, or no
 # buffer at all, that brings it nearest its aim
 set block [ord::get_db_block]
+source flow/clock_delay.tcl
 
 proc clock_at {pin} {
   with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
@@ -26,18 +27,6 @@ proc miss {pins aim} {
   tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([clock_at $pin] - $aim)} }]
 }
 
-proc remove_clock_buffer {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
 
 # loads: the pins that the buffer drives; measured: the clock pins whose miss from the aim counts
 proc delay_clock {loads measured aim name} {

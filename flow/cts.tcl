@@ -20,6 +20,10 @@ if {[info exists ::env(PARTITION_CLOCK_DRIVER)] && $::env(PARTITION_CLOCK_DRIVER
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_INSERTION)] && $::env(CLOCK_INSERTION) ne ""} {
+  set ::clock_tree_built 1
+  source flow/clock_insertion.tcl
+}
 
 # port budgets after the tree
 # the constraints place every port delay at the mean clock arrival of the registers, which is only

@@ -53,6 +53,8 @@ TIE_LOW := TIELOx1_ASAP7_75t_L L
 # clock tree cells, of the first flavour
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# clock delay buffers, one cell in three flavors, slowest first; they add about 20, 11 and 7 ps at SS
+CLOCK_DELAY_CELLS := BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 
 # row fill
 # each flavour has its own implant, so a gap takes the fillers of its neighbours' flavour; decaps are left

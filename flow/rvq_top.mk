@@ -30,23 +30,25 @@ SCAN_CHAINS := 8
 
 # placement
 PLACE_DENSITY := 0.50
-# each hop of the broadcast stands in the channel west of its stage, within this many um of the stage's
-# cb_* pins (specification, Floorplan)
-PLACE_REGIONS := flow/broadcast_channels.tcl
-BROADCAST_WINDOW := 12
-# the broadcast's loads away from the stage, the next hop among them, hang behind a buffer of this cell
-BROADCAST_BUFFER := BUFx4_ASAP7_75t_R
+# the top registers that feed partition pins (each hop of the broadcast, the credit relay's last hop)
+# stand within this many um of those pins (specification, Floorplan), and their loads away from the
+# pins, the next hop among them, hang behind a buffer of this cell
+PLACE_REGIONS := flow/feed_registers.tcl
+FEED_WINDOW := 12
+FEED_BUFFER := BUFx4_ASAP7_75t_R
 
 # clock tree and repair
 # each partition clock pin gets a driver of this one cell right under it (specification, Clocks and constraints)
 PARTITION_CLOCK_DRIVER := BUFx12_ASAP7_75t_L
 # at global route, port registers more than 10 ps ahead of the mean, and partition clock pins more
-# than 5 ps ahead of the latest one, get one of these buffers ahead of their clock pins, the flavor
-# that brings them nearest (slowest first; they add about 20, 11 and 7 ps at SS). A port register
+# than 5 ps ahead of the latest one, get a clock delay buffer ahead of their clock pins, in the
+# flavor that brings them nearest. A port register
 # more than 10 ps after the mean that hangs on a tree buffer behind a clock gate is moved onto the
 # gate. The routed layout moves port registers by up to 5 ps against the mean of this estimate,
 # which the 20 ps target must hold (specification, Clock distribution).
-PORT_CLOCK_DELAY := BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+PORT_CLOCK_DELAY := $(CLOCK_DELAY_CELLS)
+CLOCK_INSERTION :=
+CLOCK_INSERTION_CELLS :=
 PORT_CLOCK_EARLY := 10
 PORT_CLOCK_LATE := 10
 PARTITION_CLOCK_EARLY := 5
