@@ -53,6 +53,7 @@ ci-layout-%:
 ci-top: ci-layout-rvq_top
 	$(call ci_step,clock-rvq_top,$(CI_SUBMAKE) check-clock LEVEL=rvq_top)
 	$(call ci_step,flat-timing,$(CI_SUBMAKE) flat-timing LEVEL=rvq_top)
+	$(call ci_step,budgets,$(CI_SUBMAKE) check-budgets LEVEL=rvq_top)
 	$(call ci_step,handoff-unit,$(CI_SUBMAKE) handoff-unit handoff-load-check LEVEL=rvq_top)
 	$(call ci_step,bench-checks-rtl,$(CI_SUBMAKE) bench-checks-rtl LEVEL=rvq_top)
 
@@ -72,7 +73,8 @@ ci-summary:
 # full sign-off
 # every level from its RTL to GDS and views, the sign-off command in full, then the project's own
 # scripts: floorplan, scan and reset checks, equivalence, per-macro power, the unit's clock, flat
-# timing, the bench and its handoff checks on the flat netlist, and the hand-off package
+# timing and the port budgets, the bench and its handoff checks on the flat netlist, and the
+# hand-off package
 SIGNOFF_LEVELS := rvq_stage rvq_front rvq_top
 SIGNOFF_STEPS := build/signoff/steps
 # --record, where the figures have moved on purpose, renews runs/signoff.csv for the commit that follows
@@ -91,6 +93,7 @@ signoff:
 signoff-steps: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(call ci_step,clock,$(CI_SUBMAKE) check-clock LEVEL=rvq_top)
 	$(call ci_step,flat-timing,$(CI_SUBMAKE) flat-timing LEVEL=rvq_top)
+	$(call ci_step,budgets,$(CI_SUBMAKE) check-budgets LEVEL=rvq_top)
 	$(call ci_step,flat-bench,$(CI_SUBMAKE) flat-bench LEVEL=rvq_top)
 	$(call ci_step,bench-checks,$(CI_SUBMAKE) bench-checks LEVEL=rvq_top)
 	$(call ci_step,handoff-unit,$(CI_SUBMAKE) handoff-unit handoff-load-check LEVEL=rvq_top)

@@ -25,7 +25,7 @@ CHECK_NETLISTS = $(CHECK_DIR)/netlist.v $(if $(filter rvq_top,$(LEVEL)),$(foreac
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_KINDS := check-floorplan check-scan check-reset
 
-.PHONY: checks check-floorplan check-scan check-reset check-faults FORCE
+.PHONY: checks check-floorplan check-scan check-reset check-budgets check-faults FORCE
 
 # every level
 # each level runs in its own make call, which reads that level's settings
@@ -92,11 +92,28 @@ check-clock:
 	@$(PYTHON) checks/clock_pins.py --report $(CHECK_CLOCK_DIR)/clock_pins.tsv --corners slow fast --partitions 5 \
 	  --max-spread $(CHECK_CLOCK_SPREAD) --max-slew $(CHECK_CLOCK_SLEW) --max-port-offset $(CHECK_CLOCK_PORT_OFFSET)
 
+# port budgets
+# every arrival at a partition pin in each flat timing session against that partition's budget
+CHECK_BUDGET_DIR ?= $(CHECK_BUILD)/budgets
+CHECK_BUDGET_FLAT ?= $(FLAT_BUILD)/timing
+CHECK_BUDGET_TABLES ?= $(CHECK_BUDGET_DIR)
+BUDGET_INSTANCES_rvq_stage := u_stage1 u_stage2 u_stage3 u_stage4
+BUDGET_INSTANCES_rvq_front := u_front
+
+check_budget = $(PYTHON) checks/port_budgets.py --level $(1) --instances $(BUDGET_INSTANCES_$(1)) \
+  --sdc $(foreach mode,$(FLAT_MODES),$(mode)=$(CHECK_BUDGET_DIR)/$(1).$(mode).sdc) --flat $(CHECK_BUDGET_FLAT) \
+  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --table $(CHECK_BUDGET_TABLES)/$(1).budgets.txt
+
+check-budgets:
+	@$(CHECK_MAKE) budget-sdc BUDGET_SDC_DIR=$(CHECK_BUDGET_DIR)
+	@mkdir -p $(CHECK_BUDGET_TABLES)
+	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(call check_budget,$(level)) || failed=1;) test $$failed -eq 0
+
 # fault cases
 # each case makes a bad copy of a stage input under build/checks/faults, and the check must fail on it
 # with the line that names the fault; a copy equal to the good input means the case no longer applies
 CHECK_FAULTS := floorplan_macro_flipped floorplan_pin_moved floorplan_corridor_wire floorplan_scan_link_cut \
-  scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak
+  scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak budget_late_arrival
 FAULT_DIR := $(CHECK_BUILD)/faults
 FAULT_STAGE_DEF := build/rvq_stage/3_2_place.def
 FAULT_STAGE_NETLIST := $(CHECK_BUILD)/rvq_stage/netlist.v
@@ -142,6 +159,15 @@ FAULT_MAKE_clock_driver_weak = CLOCK_DATABASE=build/rvq_top/6_final.odb CLOCK_FA
 FAULT_CHECK_clock_driver_weak = $(CHECK_MAKE) check-clock CHECK_CLOCK_DATABASE=$(FAULT_DIR)/clock_driver_weak.odb \
   CHECK_CLOCK_DIR=$(FAULT_DIR)/clock_driver_weak
 FAULT_EXPECT_clock_driver_weak = partition clock pins driven by BUFx12_ASAP7_75t_L, BUFx4_ASAP7_75t_L, not one cell
+
+FAULT_MAKE_budget_late_arrival = rm -rf $(FAULT_DIR)/budget_late_arrival && mkdir -p $(FAULT_DIR)/budget_late_arrival && \
+  cp -r $(FLAT_BUILD)/timing $(FAULT_DIR)/budget_late_arrival/timing && \
+  sed -f tests/faults/budget_late_arrival.sed $(FLAT_BUILD)/timing/func_slow/handoff_budget.txt \
+    > $(FAULT_DIR)/budget_late_arrival/timing/func_slow/handoff_budget.txt && \
+  ! cmp -s $(FLAT_BUILD)/timing/func_slow/handoff_budget.txt $(FAULT_DIR)/budget_late_arrival/timing/func_slow/handoff_budget.txt
+FAULT_CHECK_budget_late_arrival = $(CHECK_MAKE) check-budgets CHECK_BUDGET_FLAT=$(FAULT_DIR)/budget_late_arrival/timing \
+  CHECK_BUDGET_TABLES=$(FAULT_DIR)/budget_late_arrival
+FAULT_EXPECT_budget_late_arrival = FAIL u_stage3 cb_even\[5\] func slow: late 999.00 ps
 
 check-faults:
 	@failed=0; for fault in $(CHECK_FAULTS); do \

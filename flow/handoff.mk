@@ -22,7 +22,7 @@ define handoff_session
 $(call PNR,$(1),$(2)) > /dev/null || { tail -20 $(2); exit 1; }
 endef
 
-.PHONY: handoff-unit handoff-load-check handoff-pins-fault handoff-load-fault handoff-faults
+.PHONY: handoff-unit budget-sdc handoff-load-check handoff-pins-fault handoff-load-fault handoff-faults
 
 # hand-off package of the unit
 # every file comes from the routed databases and the flat timing sessions; the sources must not
@@ -60,17 +60,12 @@ handoff-unit:
 	  --front $(PACKAGE_DIR)/rvq_front/rvq_front.pins.tsv --instances $(PACKAGE_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).partitions.tsv \
 	  --out $(PACKAGE_DIR)/$(HANDOFF_TOP)/pin_check.txt
 	@echo "port budgets"
-	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),HANDOFF_BUILD=build/$(level) \
-	  HANDOFF_SDC=constraints/$(level).$(mode).sdc HANDOFF_OUT=$(PACKAGE_DIR)/$(level)/$(level).$(mode).sdc $(HANDOFF_MEMORY_LIBS) \
-	  $(call handoff_session,flow/handoff_budget.tcl,$(HANDOFF_WORK)/budget_$(level)_$(mode).log) &&)) true
-	@$(PYTHON) flow/handoff_package.py budget --level rvq_stage \
-	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(PACKAGE_DIR)/rvq_stage/rvq_stage.$(mode).sdc) \
-	  --late $(PACKAGE_DIR)/timing/func_slow/handoff_budget.txt --early $(PACKAGE_DIR)/timing/func_fast/handoff_budget.txt \
-	  --instances $(HANDOFF_STAGES) --out $(PACKAGE_DIR)/rvq_stage/rvq_stage.budgets.txt
-	@$(PYTHON) flow/handoff_package.py budget --level rvq_front \
-	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(PACKAGE_DIR)/rvq_front/rvq_front.$(mode).sdc) \
-	  --late $(PACKAGE_DIR)/timing/func_slow/handoff_budget.txt --early $(PACKAGE_DIR)/timing/func_fast/handoff_budget.txt \
-	  --instances u_front --out $(PACKAGE_DIR)/rvq_front/rvq_front.budgets.txt
+	@$(CHECK_MAKE) budget-sdc BUDGET_SDC_DIR=$(HANDOFF_WORK)/budgets
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	  cp $(HANDOFF_WORK)/budgets/$(level).$(mode).sdc $(PACKAGE_DIR)/$(level)/ &&)) true
+	@$(CHECK_MAKE) check-budgets CHECK_BUDGET_DIR=$(HANDOFF_WORK)/budgets CHECK_BUDGET_FLAT=$(PACKAGE_DIR)/timing \
+	  CHECK_BUDGET_TABLES=$(HANDOFF_WORK)/budgets || echo "the package's budget tables name the arrivals outside the budget"
+	@$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_WORK)/budgets/$(level).budgets.txt $(PACKAGE_DIR)/$(level)/ &&) true
 	@stat -c '%n %Y %s' $(HANDOFF_SOURCES) > $(HANDOFF_WORK)/sources.end
 	@cmp -s $(HANDOFF_WORK)/sources.start $(HANDOFF_WORK)/sources.end || { diff $(HANDOFF_WORK)/sources.start \
 	  $(HANDOFF_WORK)/sources.end; echo "FAIL a routed database changed while the package was made"; exit 1; }
@@ -82,6 +77,15 @@ handoff-unit:
 	    $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level)_$(corner).spef) \
 	    $(foreach mode,$(HANDOFF_MODES),$(level)/$(level).$(mode).sdc))
 	@echo "hand-off package $(PACKAGE_DIR) in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+
+# plain budget constraints of each partition and mode, as its sign-off reads them on the routed layout
+BUDGET_SDC_DIR ?= build/budgets
+
+budget-sdc:
+	@mkdir -p $(BUDGET_SDC_DIR)
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),HANDOFF_BUILD=build/$(level) \
+	  HANDOFF_SDC=constraints/$(level).$(mode).sdc HANDOFF_OUT=$(BUDGET_SDC_DIR)/$(level).$(mode).sdc $(HANDOFF_MEMORY_LIBS) \
+	  $(call handoff_session,flow/handoff_budget.tcl,$(BUDGET_SDC_DIR)/$(level)_$(mode).log) &&)) true
 
 # load check
 # the package alone, with the kit's Liberty, must give the flat run's slack in each session

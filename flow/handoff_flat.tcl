@@ -83,31 +83,56 @@ foreach instance $partitions {
   set times [dict get $latency $instance]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts $file [format "mean %s %.2f %d" $instance $mean [llength $times]]
-  set groups [dict create]
   foreach pin [get_pins $instance/*] {
     set port [lindex [split [get_full_name $pin] /] end]
     set direction [get_property $pin direction]
-    regsub {\[\d+\]$} $port {} group
-    regsub {^(in|out|cb|vec)_.*} $group {\1_*} group
     set late [arrival $pin max]
     set early [arrival $pin min]
-    if {![llength $late] || ![llength $early]} {
-      dict lappend groups "$group $direction" none
+    if {[llength $late] && [llength $early]} {
+      puts $file [format "port %s %s %s %.2f %.2f" $instance $port $direction \
+        [expr {[tcl::mathfunc::max {*}$late] - $mean}] [expr {[tcl::mathfunc::min {*}$early] - $mean}]]
       continue
     }
-    set used [list [expr {[tcl::mathfunc::max {*}$late] - $mean}] [expr {[tcl::mathfunc::min {*}$early] - $mean}]]
-    dict lappend groups "$group $direction" $used
-  }
-  dict for {key values} $groups {
-    set timed [lsearch -all -inline -not -exact $values none]
-    set untimed [expr {[llength $values] - [llength $timed]}]
-    if {![llength $timed]} {
-      puts $file "use $instance $key none [llength $values] $untimed"
-      continue
+
+    # a pin without an arrival is held by case analysis, open (its flat net lacks a driver or
+    # a load), or left untimed; the timer keeps logic values on leaf pins, so those are asked
+    set value X
+    set drivers 0
+    set loads 0
+    set outer [get_nets -quiet -of_objects $pin]
+    foreach other [get_pins -quiet -of_objects $outer] {
+      set leaves [list $other]
+      if {[get_property $other is_hierarchical]} {
+        set leaves [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $other]]]
+      }
+      foreach leaf $leaves {
+        if {[get_property $leaf is_hierarchical]} {
+          continue
+        }
+        if {[sta::pin_sim_logic_value $leaf] in {0 1}} {
+          set value [sta::pin_sim_logic_value $leaf]
+        }
+        if {[get_property $leaf direction] eq "output"} {
+          incr drivers
+        } else {
+          incr loads
+        }
+      }
     }
-    set late [tcl::mathfunc::max {*}[lmap value $timed { lindex $value 0 }]]
-    set early [tcl::mathfunc::min {*}[lmap value $timed { lindex $value 1 }]]
-    puts $file [format "use %s %s %.2f %.2f %d %d" $instance $key $late $early [llength $values] $untimed]
+    foreach top_port [get_ports -quiet -of_objects $outer] {
+      if {[get_property $top_port direction] eq "input"} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    if {$value in {0 1}} {
+      puts $file "port $instance $port $direction constant $value"
+    } elseif {!$drivers || !$loads} {
+      puts $file "port $instance $port $direction open $drivers/$loads"
+    } else {
+      puts $file "port $instance $port $direction none none"
+    }
   }
 }
 close $file

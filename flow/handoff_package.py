@@ -1,4 +1,4 @@
-"""Steps of the unit's hand-off package that read files: flat netlist, flat timing, budget tables and manifest."""
+"""Steps of the unit's hand-off package that read files: flat netlist, flat timing and manifest."""
 
 import argparse
 import hashlib
@@ -10,9 +10,6 @@ import sys
 import time
 from pathlib import Path
 
-# a crossing gives each partition 40% of the functional period and the channel 20%
-PARTITION_SHARE = 0.4
-CHANNEL_SHARE = 0.2
 TIMING_FILES = ("summary.txt", "handoff.txt", "handoff_budget.txt", "unit.sdc", "worst.rpt", "crossing.rpt",
                 "handoff_crossing.rpt", "inside.rpt", "annotation.rpt")
 
@@ -132,157 +129,6 @@ def timing(options):
     print(f"flat timing: {len(rows)} sessions, {len(options.crossings)} crossings each, from {flat}")
 
 
-# port budgets
-DELAY = re.compile(r"^set_(input|output)_delay (\S+) .*-(max|min)\b.*\[get_ports \{(.+)\}\]$")
-DRIVER = re.compile(r"^set_driving_cell .*-lib_cell (\S+) .*\[get_ports \{(.+)\}\]$")
-LOAD = re.compile(r"^set_load -pin_load (\S+) \[get_ports \{(.+)\}\]$")
-CLOCK = re.compile(r"^create_clock -name (\S+) -period (\S+) \[get_ports \{(.+)\}\]$")
-UNCERTAINTY = re.compile(r"^set_clock_uncertainty -(setup|hold) (\S+) ")
-CASE = re.compile(r"^set_case_analysis (\S+) \[get_ports \{(.+)\}\]$")
-REFERENCE = re.compile(r"-reference_pin \[get_pins \{(.+?)\}\]")
-
-
-def port_group(port):
-    group = re.sub(r"\[\d+\]$", "", port)
-    return re.sub(r"^(in|out|cb|vec)_.*", r"\1_*", group)
-
-
-def read_budget(path):
-    budget = {"ports": {}, "references": set(), "case": {}, "uncertainty": {}}
-    for line in Path(path).read_text().splitlines():
-        if not line.strip() or line.startswith(("#", "current_design", "set_propagated_clock")):
-            continue
-        if match := DELAY.match(line):
-            direction, value, side, port = match.groups()
-            entry = budget["ports"].setdefault(port, {})
-            entry["direction"] = direction
-            entry[side] = float(value)
-            if reference := REFERENCE.search(line):
-                budget["references"].add(reference.group(1))
-        elif match := DRIVER.match(line):
-            budget["ports"].setdefault(match.group(2), {})["driver"] = match.group(1)
-        elif match := LOAD.match(line):
-            budget["ports"].setdefault(match.group(2), {})["load"] = float(match.group(1))
-        elif match := CLOCK.match(line):
-            budget["clock"], budget["period"], budget["clock_port"] = match.group(1), float(match.group(2)), match.group(3)
-        elif match := UNCERTAINTY.match(line):
-            budget["uncertainty"][match.group(1)] = float(match.group(2))
-        elif match := CASE.match(line):
-            budget["case"][match.group(2)] = match.group(1)
-        elif not line.startswith(("set_timing_derate", "set_max_", "set_min_")):
-            fail(f"{path}: a line that the budget table does not read: {line[:100]}")
-    if "period" not in budget or not budget["ports"]:
-        fail(f"{path} has no clock or no port delays")
-    return budget
-
-
-def share_text(mode, value, period, functional):
-    crossing = (PARTITION_SHARE + CHANNEL_SHARE) * period
-    if abs(value - crossing) < 0.01:
-        return (f"{value / period:.0%}: far partition {PARTITION_SHARE:.0%} ({PARTITION_SHARE * period:.1f}) "
-                f"+ channel {CHANNEL_SHARE:.0%} ({CHANNEL_SHARE * period:.1f})")
-    if mode != "func" and functional is not None and abs(value - functional) < 0.01:
-        return "the func budget kept"
-    return f"{value / period:.0%} of the period"
-
-
-def budget(options):
-    modes = dict(pair.split("=") for pair in options.sdc)
-    budgets = {mode: read_budget(path) for mode, path in modes.items()}
-    functional = budgets.get("func")
-    if functional is None:
-        fail("no func budget")
-
-    lines = [f"port budgets of {options.level}", ""]
-    for mode, found in budgets.items():
-        lines.append(f"{mode}: clock {found['clock']} on port {found['clock_port']}, period {found['period']:g} ps, "
-                     f"uncertainty setup {found['uncertainty'].get('setup', 0):g} ps and hold "
-                     f"{found['uncertainty'].get('hold', 0):g} ps, case analysis "
-                     f"{', '.join(f'{port} = {value}' for port, value in found['case'].items()) or 'none'}")
-        lines.append(f"{mode}: delays count from the clock at {', '.join(sorted(found['references'])) or 'the clock port'}, "
-                     f"the register nearest the mean clock arrival over the three corners")
-    lines.append("")
-
-    header = (f"{'ports':12} {'direction':9} {'mode':6} {'outside max':>11} {'outside min':>11} {'driver':20} "
-              f"{'load fF':>7}  derivation")
-    lines += [header, "-" * len(header)]
-    limits = {}
-    for mode, found in budgets.items():
-        groups = {}
-        for port, entry in found["ports"].items():
-            if "direction" not in entry:
-                continue
-            key = (port_group(port), entry["direction"])
-            groups.setdefault(key, []).append(entry)
-        for (group, direction), entries in sorted(groups.items()):
-            values = {name: sorted({entry.get(name) for entry in entries}, key=str)
-                      for name in ("max", "min", "driver", "load")}
-            if any(len(value) > 1 for value in values.values()):
-                fail(f"{options.level} {mode}: the ports {group} do not share one budget ({values})")
-            high, low, driver, load = (value[0] for value in values.values())
-            func_high = None
-            if mode != "func":
-                func_entries = [entry for port, entry in functional["ports"].items()
-                                if "direction" in entry and (port_group(port), entry["direction"]) == (group, direction)]
-                func_high = func_entries[0].get("max") if func_entries else None
-            limits[(group, direction, mode)] = (high, low)
-            lines.append(f"{group:12} {direction:9} {mode:6} {high:11.1f} {low:11.1f} {driver or '-':20} "
-                         f"{'-' if load is None else format(load, 'g'):>7}  "
-                         f"{share_text(mode, high, found['period'], func_high)}")
-    lines.append("")
-
-    # use of the budget in each slot, from the flat timing
-    late = read_session(options.late)
-    early = read_session(options.early)
-    period = functional["period"]
-    lines.append(f"budget use in each slot: late arrivals at {late['mode']} {late['corner']}, early at "
-                 f"{early['mode']} {early['corner']}, from the mean clock arrival at the slot's registers (ps)")
-    lines.append("an input's late arrival is the outside delay it uses, an output's the inside delay it uses")
-    lines.append("")
-    header = f"{'slot':9} {'ports':12} {'direction':9} {'late':>8} {'limit':>7} {'early':>8} {'limit':>7}  verdict"
-    lines += [header, "-" * len(header)]
-    uses = {}
-    for session, column in ((late, 0), (early, 1)):
-        for words in session["lines"]:
-            if words[0] == "use" and words[1] in options.instances and words[4] != "none":
-                uses.setdefault((words[1], words[2], words[3]), [None, None])[column] = float(words[4 + column])
-    over = []
-    for instance in options.instances:
-        keys = sorted(key for key in uses if key[0] == instance)
-        if not keys:
-            fail(f"the flat timing has no budget use of {instance}")
-        for _, group, direction in keys:
-            if (group, direction, "func") not in limits:
-                continue
-            high, low = limits[(group, direction, "func")]
-            used_late, used_early = uses[(instance, group, direction)]
-            if direction == "input":
-                late_limit, early_limit = high, low
-            else:
-                late_limit, early_limit = period - high, None
-            verdict = []
-            if used_late is None or used_early is None:
-                fail(f"the flat timing lacks a late or early arrival at {instance} {group}")
-            if used_late > late_limit:
-                verdict.append(f"late over by {used_late - late_limit:.1f}")
-            if early_limit is not None and used_early < early_limit:
-                verdict.append(f"early under by {early_limit - used_early:.1f}")
-            if verdict:
-                over.append(f"{instance} {group} {direction}: {', '.join(verdict)}")
-            lines.append(f"{instance:9} {group:12} {direction:9} {used_late:8.1f} {late_limit:7.1f} {used_early:8.1f} "
-                         f"{'-' if early_limit is None else format(early_limit, '.1f'):>7}  "
-                         f"{', '.join(verdict) or 'holds'}")
-    lines.append("")
-    if over:
-        lines.append(f"the budget is exceeded at {len(over)} of these rows; the unit's flat timing (timing/) times "
-                     f"those paths in full")
-    else:
-        lines.append("the budget holds in every slot")
-    Path(options.out).write_text("\n".join(lines) + "\n")
-    print(f"budgets of {options.level}: {', '.join(budgets)}; " +
-          ("holds in " + ", ".join(options.instances) if not over else "exceeded at " + "; ".join(over)))
-
-
 # manifest
 DESCRIPTIONS = (
     (r"rvq_top/rvq_top\.gds", "GDS of the unit, both partitions' streams merged"),
@@ -298,7 +144,7 @@ DESCRIPTIONS = (
     (r"(\w+)/\1_(\w+)\.spef", "parasitics of {0}, {1} corner"),
     (r"(\w+)/\1\.pins\.tsv", "pins of {0}: port, direction, edge, layer, x, y (um), from its database"),
     (r"(\w+)/\1\.(\w+)\.sdc", "port budgets of {0}, {1} mode, plain SDC"),
-    (r"(\w+)/\1\.budgets\.txt", "port budgets of {0} as a table, with their use in each slot"),
+    (r"(\w+)/\1\.budgets\.txt", "port budgets of {0} as a table, with the arrivals of each slot against them"),
     (r"timing/flat_timing\.rpt", "flat timing totals of every mode and corner"),
     (r"timing/crossings\.txt", "worst paths of each crossing, every mode and corner"),
     (r"timing/(\w+)_(\w+)/summary\.txt", "flat timing summary, {0} mode, {1} corner"),
@@ -379,14 +225,6 @@ def main():
     step.add_argument("--sdc-dir", required=True)
     step.add_argument("--out", required=True)
 
-    step = steps.add_parser("budget")
-    step.add_argument("--level", required=True)
-    step.add_argument("--sdc", nargs="+", required=True, help="MODE=FILE")
-    step.add_argument("--late", required=True, help="budget use of the flat session for late arrivals")
-    step.add_argument("--early", required=True, help="budget use of the flat session for early arrivals")
-    step.add_argument("--instances", nargs="+", required=True)
-    step.add_argument("--out", required=True)
-
     step = steps.add_parser("manifest")
     step.add_argument("--package", required=True)
     step.add_argument("--target", required=True)
@@ -395,7 +233,7 @@ def main():
     step.add_argument("--required", nargs="+", required=True)
 
     options = parser.parse_args()
-    {"netlist": netlist, "timing": timing, "budget": budget, "manifest": manifest}[options.step](options)
+    {"netlist": netlist, "timing": timing, "manifest": manifest}[options.step](options)
 
 
 if __name__ == "__main__":
