@@ -18,8 +18,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # crossings
-# a crossing gives 40% of the functional period to each partition and 20% to the channel,
-# and shift mode keeps the same budgets
+# a crossing gives 40% of the functional period to each partition and 20% to the channel, and shift
+# mode keeps the same budgets; a group whose arrivals, with 14 ps of margin, fall outside that share
+# has a figure of its own (specification, Port budgets)
 set outside [at_mean_arrival clk]
 set crossing [expr {0.6 * 714.0}]
 

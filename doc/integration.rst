@@ -52,7 +52,7 @@ ports                   edge       pins (um)       outside   min    inside  driv
                                    87.28
 ``m_axis_tready``       east, M4   y 13.26         360       0      334     ``BUFx4f_ASAP7_75t_R``
 ``rst_n``               south, M5  x 226.52        357       0      337     ``BUFx4f_ASAP7_75t_R``
-``scan_*``, functional  south, M5  x 1.16 to       357       0      337     ``BUFx4f_ASAP7_75t_R``,
+``scan_*``, functional  south, M5  x 1.16 to       200       0      494     ``BUFx4f_ASAP7_75t_R``,
                                    448.81                                   10 fF
 ``scan_*``, shift       south, M5  x 1.16 to       5,000     0      4,980   as above
                                    448.81
@@ -65,12 +65,27 @@ apart, with ``tvalid`` lowest.
 
 The partitions have one set of budgets each, written to the package as plain
 SDC (``rvq_stage/rvq_stage.func.sdc`` and ``.shift.sdc``, the same for
-``rvq_front``). Every partition port has 428.4 ps outside (60% of the period,
-the far partition's 40% and the channel's 20%) and zero minimum delay, with a
-``BUFx4f_ASAP7_75t_R`` driver and 10 fF loads. The scan ports have 5 ns in
-shift mode. The use of these budgets in every slot is tabled in
-``rvq_stage/rvq_stage.budgets.txt`` and ``rvq_front/rvq_front.budgets.txt``
-(package), and the rows that exceed them are open items.
+``rvq_front``), with a ``BUFx4f_ASAP7_75t_R`` driver and 10 fF loads. Every
+partition port has 428.4 ps outside (60% of the period, the far partition's
+40% and the channel's 20%) and zero minimum delay, except the groups below,
+whose arrivals in some slot need more (specification, Port budgets).
+
+==================  ==========  =============  =============
+ports               mode        outside max    outside min
+==================  ==========  =============  =============
+stage ``cb_*``      both        428.4 ps       -5 ps
+stage ``scan_in``   func        428.4 ps       -35 ps
+stage ``scan_in``   shift       5,085 ps       -35 ps
+front ``scan_in``   func        428.4 ps       -18 ps
+front ``scan_in``   shift       5,101 ps       -18 ps
+==================  ==========  =============  =============
+
+The scan outputs keep 5 ns in shift mode. ``make check-budgets`` holds every
+arrival at every partition pin of the flat timing, in every slot, mode and
+corner, to these budgets and fails on any that lies outside, naming the pin,
+slot, mode, corner and excess. The package's ``rvq_stage/rvq_stage.budgets.txt``
+and ``rvq_front/rvq_front.budgets.txt`` are its tables: the budgets, and the
+latest and earliest arrival of each group in each slot against them.
 
 Clock
 -----
@@ -298,13 +313,9 @@ and are estimates:
 Open items
 ----------
 
-#. The stage has one set of port budgets, and two groups exceed it in some
-   slots. The broadcast inputs ``cb_*`` arrive late by 36.5 ps at
-   ``u_stage2``, 53.6 ps at ``u_stage3`` and 8.4 ps at ``u_stage4``, and
-   ``scan_in`` arrives up to 4.0 ps before the zero minimum (``u_stage2``).
-   The front end's ``scan_in`` is 17.6 ps late and 4.3 ps early. Flat timing
-   closes these paths, with 60.5 ps of setup on the broadcast and 16.0 ps of
-   hold on the partitions' scan ports (package, ``LEVEL.budgets.txt``).
+#. The budgets were set from one build's arrivals with a margin (14 ps, and
+   20 ps on the scan inputs). A later build whose arrivals move by more fails
+   ``make check-budgets`` and needs new figures and a re-closure.
 #. The flat timing is the project's own script, not part of the sign-off
    command. Slew, capacitance and fanout were not judged flat, and the bench
    on the flat netlist runs without delays.

@@ -306,6 +306,7 @@ ports                             outside     inside       note
 ``m_axis_tready``                 360 ps      334 ps       into a register
 ``rst_n``                         357 ps      337 ps       half the period
 ``scan_*`` (shift mode)           5 ns        4.98 ns      south edge
+``scan_*`` (functional mode)      200 ps      494 ps       no function
 ================================  ==========  ===========  ===================
 
 The inside figure is the period less the outside delay and the setup
@@ -317,13 +318,55 @@ two partitions, or between a partition and the top's own registers, is split
 40/20/40: each partition keeps 40% of the period (286 ps) at its ports and the
 channel gets 20% (143 ps). A partition is therefore constrained with 428 ps
 (60%) outside each input and each output, and with zero minimum delay outside
-for hold. The stage has one set of budgets for all four slots, because the
-slots are identical and every handoff is a straight wire across a channel of
-the same width. Two port groups use more than their share in some slots, and
-their paths are timed in full by the unit's flat timing instead. The codebook
-broadcast (``cb_*``) runs east in the M6 corridors and arrives up to 54 ps
-later than the 428 ps outside delay (``u_stage3``), and ``scan_in`` arrives up
-to 4 ps earlier than the zero minimum.
+for hold. The stage has one set of budgets for all four slots.
+
+The budgets are held to the arrivals that the unit's flat timing finds at
+every partition pin, in every slot, mode and corner, counted from the mean
+clock at that slot's own registers (``make check-budgets``). An input's
+arrival is the outside delay that it uses and an output's the inside delay. A
+group keeps the crossing share where its latest arrival plus a margin stays
+within the share and its earliest arrival less the margin stays at or above
+zero. Otherwise its figure is the arrival with the margin, rounded outward to
+a whole ps. The margin is 14 ps, the spread that Clock distribution allows
+between partition clock pins, because an arrival counts from its own slot's
+clock, which can move that far against the register that launches it with no
+change in the data path. The scan inputs come straight from the unit's scan
+ports, whose delays count from the top's mean clock rather than from a
+register, and the top holds its own registers only within 20 ps of that mean,
+so their margin is 20 ps.
+
+The arrivals below are the latest and earliest over the slots, modes and
+corners of the flat timing recorded for this change (run record "Port
+budgets"), before the last re-closure of the partitions. Every other group
+keeps the share, with its arrivals listed in the package's budget tables.
+
+=============  ==========  ===========  =============  ============  =====================
+ports          mode        latest,      outside        outside       reason
+                           earliest     max            min
+=============  ==========  ===========  =============  ============  =====================
+stage          both        214.2,       428.4          -5            registers beside the
+``cb_*``                   9.6                                       pins
+stage          func        see below    428.4          -35           from a unit port
+``scan_in``                -14.4
+stage          shift       5064.1,      5085           -35           from a unit port
+``scan_in``                -14.4
+front end      func        see below    428.4          -18           from a unit port
+``scan_in``                2.6
+front end      shift       5080.1,      5101           -18           from a unit port
+``scan_in``                2.6
+=============  ==========  ===========  =============  ============  =====================
+
+The unit's scan ports first kept the reset's half period (357 ps) in the
+functional mode, where they carry no function. The scan inputs then arrived
+up to 437.1 ps late, past the share, and with a 34 ps margin the stage could
+not fit the hold buffers that a -49 ps minimum needs under a 456 ps maximum
+(16 endpoints missed hold by up to 23 ps). Their functional budget is
+therefore 200 ps, which brings every scan input within the share, and the
+margin of the scan inputs is the 20 ps above.
+
+The broadcast registers stand beside the stage's pins (Floorplan), so the
+broadcast now uses under half of the 428 ps that its share allows, as the
+handoff does, and arrives within the margin of zero.
 
 The slots differ in one respect. In the first slot the front end drives beam 0
 with error 0 and path 0 and beams 1 to 3 with residual 0, error all ones and
@@ -347,9 +390,14 @@ there in the south strip and on M5 to M7. Each partition clock pin has a driver
 of its own, a ``BUFx12_ASAP7_75t_L`` placed in the south strip under the pin, so
 that every partition pin sees the same cell, the same short wire and the same
 edge. The tree balances the drivers' inputs with the top's own registers. After
-the first global route, a partition pin that arrives more than 10 ps ahead of
-the latest one, and a port register more than 15 ps ahead of the mean arrival,
-get a ``BUFx2_ASAP7_75t_L`` ahead of their clock pin.
+the first global route, a partition pin that arrives more than 5 ps ahead of
+the latest one, and a leaf of port registers more than 10 ps ahead of the mean
+arrival, get a ``BUFx2`` ahead of their clock pins, in the flavor (``_R``,
+``_L`` or ``_SL``, about 20, 11 and 7 ps at SS) or none that brings them
+nearest their aim. A port register more than 10 ps after the mean that hangs
+on a tree buffer behind a clock gate is moved onto the gate itself. The routed
+layout moves port registers by up to 5 ps against that estimate, which the
+20 ps target below must hold.
 
 ==================================  ==========  =================================
 figure                              target      reason
@@ -367,8 +415,15 @@ arrival, SS and FF                              sign-off allows
 A crossing between two partitions spends the channel's share on the wire, the
 top's registers in the channel and the skew between the two clock pins, so the
 clock takes a tenth of it. The four stages share one master, whose internal
-tree is the same in every slot, and the front end's tree has the same mean
-insertion delay within 4 ps, so matched pins give matched registers.
+tree is the same in every slot. Matched pins give matched registers only if
+the front end's tree has the same insertion delay as the stage's, which the
+tree builder does not aim at by itself (the two came out 20 ps apart once the
+port budgets changed). Each partition's tree is therefore brought up to a mean
+insertion of 280 ps at SS, as the tree builder estimates it, by clock delay
+buffers ahead of its root in the same three flavors. Unaided, the two trees
+came to between 232 and 268 ps over the builds of the release 1.1 change,
+since the tree builder spends skew on the paths that it sees before the port
+budgets are read again after the tree.
 
 Floorplan
 ---------
@@ -385,7 +440,7 @@ region          origin (um)     size (um)           contents
 ==============  ==============  ==================  =========================
 west strip      0, 8.64         13.824 x 138.24     ``u_ingress``, input port
 ``u_front``     13.824, 8.64    27.648 x 138.24     SRAM 0 and SRAM 1
-channel         41.472, 8.64    10.368 x 138.24     broadcast registers
+channel         41.472, 8.64    10.368 x 138.24     broadcast hop 0
 ``u_stage1``    51.84, 8.64     86.4 x 138.24
 ``u_stage2``    148.608, 8.64   86.4 x 138.24
 ``u_stage3``    245.376, 8.64   86.4 x 138.24
@@ -396,6 +451,17 @@ south strip     0, 0            451.008 x 8.64      clock trunk, reset, scan
 
 The unit is 451.008 x 146.88 um, 3.07:1. The channels between partitions are
 10.368 um wide (six steps of the x grid), below the 12 um limit.
+
+The top's registers that drive partition pins stand beside those pins. Each
+hop of the broadcast, with its clock gates and the inverters that restore its
+polarity, is bound to the channel west of the stage that it feeds, within
+12 um above and below that stage's ``cb_*`` pins, and the credit relay's last
+hop likewise to the west strip beside the front end's ``issue_credit`` pin.
+Every other load of those registers, the next hop and the scan chain among
+them, hangs behind a ``BUFx4_ASAP7_75t_R`` of its own, and the nets from the
+registers to the pins are kept as built. Left free, the placer put each hop
+halfway between the hop before it and its stage, and two slots read their
+``cb_*`` pins over wires as long as a stage.
 
 Outlines
 ~~~~~~~~

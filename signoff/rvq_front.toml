@@ -8,10 +8,19 @@ gds = "build/rvq_front/final.gds"
 
 # port budgets
 # each crossing gives 40% of the period to each partition and 20% to the channel,
-# so 60% (428.4 ps) lies outside every partition port; shift mode keeps them
+# so 60% (428.4 ps) lies outside every partition port; shift mode keeps them. The groups
+# whose arrivals need more have figures of their own (specification, Port budgets).
 [[timing.port]]
 name = "*"
 modes = ["func"]
+input_ns = [0.0, 0.4284]
+output_ns = [0.0, 0.4284]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
 input_ns = [0.0, 0.4284]
 output_ns = [0.0, 0.4284]
 driver = "BUFx4f_ASAP7_75t_R"
@@ -26,9 +35,17 @@ driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "*"
+name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 0.4284]
+input_ns = [-0.018, 5.101]
+output_ns = [0.0, 0.4284]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.018, 0.4284]
 output_ns = [0.0, 0.4284]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10

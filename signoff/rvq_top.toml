@@ -40,8 +40,8 @@ lib = { slow = "build/rvq_front/views/rvq_front_slow.lib", typical = "build/rvq_
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.357]
-output_ns = [0.0, 0.357]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10
 
