@@ -13,7 +13,8 @@ with the partitions' abstracts and timing views. Beat formats, handshakes and
 reset behaviour are specified in the Parula-RVQ interface manual.
 
 The figures below come from the sign-off run, one ``make signoff`` on a clean
-checkout of commit ``889b613`` (18:12 to 19:26 UTC on 23 December), which
+checkout of commit ``959e07d`` (23:52 UTC on 23 December to 01:02 on 24
+December), which
 built every level, ran the sign-off command at each and then the project's
 own scripts. Its steps are named where their figures are used.
 
@@ -98,28 +99,30 @@ clock pin has its own ``BUFx12_ASAP7_75t_L`` in the strip below it
 ==========================================  ==============  ==============
 figure (ps)                                 SS              FF
 ==========================================  ==============  ==============
-mean arrival at the top's registers         362.1           212.1
-spread of the top's registers               44.1            31.3
-port registers from that mean               14.7            11.5
-largest slew at a top register clock pin    61.3            30.9
-partition clock pins, latency               140.8 to 149.6  83.8 to 88.5
-partition clock pins, spread                8.7             4.7
-partition clock pins, slew                  18.8 to 20.8    10.6 to 12.1
-mean insertion inside the stage             233.5           132.4
-mean insertion inside the front end         237.4           132.9
+mean arrival at the top's registers         434.8           251.7
+spread of the top's registers               80.6            31.6
+port registers from that mean               12.8            10.7
+largest slew at a top register clock pin    83.2            38.0
+partition clock pins, latency               168.8 to 178.2  97.4 to 109.1
+partition clock pins, spread                9.4             11.7
+partition clock pins, slew                  12.0 to 14.1    6.2 to 8.2
+mean insertion inside the stage             265.6           154.8
+mean insertion inside the front end         267.1           148.6
 ==========================================  ==============  ==============
 
 The top's figures and the partitions' own insertion are from the final
 reports of the routed builds, and the partition pins from the clock check.
 The partitions' insertion is measured from their own clock pin, driven as in
-their sign-off.
+their sign-off. Both partitions' trees are padded at their root to one
+insertion (specification, Clock distribution), which puts the unit's
+registers about 70 ps later behind ``clk`` than in release 1.0.
 
 The unit was signed off with ``clk`` driven by a ``BUFx4f_ASAP7_75t_R`` and
 no source latency (the top's locked limits name that driver on ``clk``). The
 chip's clock must arrive at the pin with an edge at least as fast as that
 cell gives. The stream budgets count from the mean arrival at the top's
 registers, so the chip must clock the KV writer's and the write queue's port
-registers 362.1 ps (SS) and 212.1 ps (FF) after the edge at ``clk``, or take
+registers 434.8 ps (SS) and 251.7 ps (FF) after the edge at ``clk``, or take
 any difference out of the 300 ps and 360 ps outside delays. Uncertainty is
 20 ps for setup and 8 ps for hold in both modes, with 5% derates on cells and
 nets, and the chip clock's jitter must fit within it.
@@ -198,9 +201,9 @@ pad               16 um, fed at five points 4 um apart along its strap
 ================  ===========================================================
 
 Static IR drop is limited to 3% per rail, 2% at the top and 1% inside each
-partition, because the drops add. The sign-off runs give the top 1.60% on VDD
-and 1.64% on VSS (11.5 mV at 0.7 V), the stage 0.56% and the front end 0.89%,
-so the largest drops add up to 2.53%. The unit draws 212.9 mW at the
+partition, because the drops add. The sign-off runs give the top 1.64% (11.5
+mV at 0.7 V), the stage 0.57% and the front end 0.89%, so the largest drops
+add up to 2.53%. The unit draws 213.5 mW at the
 workload (sign-off run ``rvq_top``).
 
 SRAM power is estimated, at 5 mW per 256 x 64 macro and 4 mW per two-port
@@ -294,7 +297,7 @@ CORNER is ``slow``, ``typical`` or ``fast``. The kit has one set of extraction
 rules, so the three SPEF files of a level hold the same values. The package of
 the sign-off run passed its pin check and its load check, which reproduced
 every flat slack with an offset of 0.00 ps. Flat timing passed in both modes at every
-corner, with 5.60 ps of setup at SS and 6.16 ps of hold at FF in the
+corner, with 15.26 ps of setup at SS and 7.31 ps of hold at FF in the
 functional mode (flat timing run, and the run record "Flat timing and the
 unit's clock").
 

@@ -24,16 +24,24 @@ rvq_stage   final, slot  +5.6      0.0       +6.2       1         0           4,
 rvq_front   final, slot  +16.5     0.0       +7.4       0         0           1,971
 rvq_top     final, clk   +29.6     0.0       +8.0       3         0           3,095
 unit flat   final, slot  +5.60     0.0       +6.16      --        --          --
+rvq_stage   final, 1.1   +2.6      0.0       +3.8       1         0           4,933
+rvq_front   final, 1.1   +15.3     0.0       +7.3       1         0           1,974
+rvq_top     final, 1.1   +26.8     0.0       +8.0       3         0           3,174
+unit flat   final, 1.1   +15.26    0.0       +7.31      --        --          --
 ==========  ===========  ========  ========  =========  ========  ==========  ==========
 
 Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
 timing record explains. Rows marked slot and clk are the builds of the sign-off
 run (commit ``889b613``): the stage repaired in its first-slot context without
 margin, and the top with a driver of its own at every partition clock pin.
+Rows marked 1.1 are the builds of release 1.1's sign-off run (commit
+``959e07d``): the broadcast beside its pins, the port budgets from the
+measured arrivals and the partitions' trees brought to one insertion.
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
 ``rvq_top_place.rst`` (first placements), ``route.rst`` (routing and the first
 sign-off runs), ``rvq_top_route.rst`` (the unit's pin access and congestion),
 ``flat_timing.rst`` (flat timing of the unit and its clock),
-``bench_checks.rst`` (checks inside the unit on the bench), ``signoff.rst``
-(the sign-off run and the release runs).
+``bench_checks.rst`` (checks inside the unit on the bench),
+``port_budgets.rst`` (the broadcast placement and the port budgets),
+``signoff.rst`` (the sign-off run and the release runs).
