@@ -93,8 +93,8 @@ arrival of every slot to them in CI and in `make signoff`. The RTL and the
 outlines are unchanged. Its figures come from the sign-off run above, on
 commit `959e07d`; the commits after it add records and documents only.
 `signoff run --release` gave SIGNOFF PASS at every level on that build
-(verdict lines in [runs/signoff.rst](runs/signoff.rst)). The release is the
-commit tagged `v1.1`.
+(verdict lines in [runs/signoff.rst](runs/signoff.rst)). The release is commit
+`4783b5e`, tagged `v1.1`, whose figures are those of the run on `959e07d`.
 
 The hand-off package holds the unit GDS with both partitions merged, the flat
 netlist, each partition's LEF abstract, Liberty at slow, typical and fast,
