@@ -12,6 +12,8 @@ include checks/checks.mk
 include flow/flat.mk
 include checks/bench.mk
 include flow/handoff.mk
+include flow/accounting.mk
+include flow/floorplan_picture.mk
 
 # the RTL files are those of the level's design description
 DESIGN := designs/$(LEVEL).json
