@@ -47,9 +47,10 @@ export SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TY
 export DONT_USE CLOCK_GATE SITE TAP_CELL
 export SDC_FUNC SDC_SHIFT REPAIR_CONTEXTS PARTITION_CLOCK_DRIVER PORT_CLOCK_DELAY PORT_CLOCK_EARLY PORT_CLOCK_LATE PARTITION_CLOCK_EARLY CLOCK_ROUTING_LAYERS
 export CLOCK_DELAY_CELLS CLOCK_INSERTION CLOCK_INSERTION_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export CTS_LEAF_GATE_LOADS CTS_LEAF_GATE_SPAN CTS_LEAF_GATE_CELLS HOLD_CELLS
 export ROUTING_ADJUSTMENT FILL_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION MACRO_HALO TAP_DISTANCE SCAN_CHAINS SCAN_FIRST_CHAIN PLACE_DENSITY
-export PLACE_REGIONS FEED_WINDOW FEED_BUFFER
+export PLACE_REGIONS FEED_WINDOW FEED_BUFFER SCAN_HEAD_DELAY SCAN_INPUT_DELAY
 export BUILD_DIR := $(BUILD)
 
 # synthesis
@@ -104,15 +105,15 @@ $(eval $(call layout_stage,2_1_floorplan,$(BUILD)/synth.v $(BUILD)/floorplan/pin
 $(eval $(call layout_stage,2_2_pins,$(BUILD)/2_1_floorplan.odb,pins,$(BUILD)/floorplan/pins.tcl,))
 $(eval $(call layout_stage,2_3_power,$(BUILD)/2_2_pins.odb,$(POWER_SCRIPT),,))
 $(eval $(call layout_stage,2_4_scan,$(BUILD)/2_3_power.odb,scan_swap,,))
-$(eval $(call layout_stage,3_1_global,$(BUILD)/2_4_scan.odb,global_place,flow/scan_stitch.tcl $(PLACE_REGIONS),$(PLACE_DENSITY) $(SCAN_CHAINS) $(FEED_WINDOW) $(FEED_BUFFER)))
+$(eval $(call layout_stage,3_1_global,$(BUILD)/2_4_scan.odb,global_place,flow/scan_stitch.tcl $(PLACE_REGIONS),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_HEAD_DELAY) $(SCAN_INPUT_DELAY) $(FEED_WINDOW) $(FEED_BUFFER)))
 $(eval $(call layout_stage,3_2_place,$(BUILD)/3_1_global.odb,place,flow/report.tcl,$(PLACE_DENSITY)))
 
 # clock tree, routing and fill
-CTS_SETTINGS = $(PARTITION_CLOCK_DRIVER) $(CLOCK_INSERTION) $(CLOCK_INSERTION_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)
+CTS_SETTINGS = $(CTS_LEAF_GATE_LOADS) $(CTS_LEAF_GATE_SPAN) $(CTS_LEAF_GATE_CELLS) $(HOLD_CELLS) $(PARTITION_CLOCK_DRIVER) $(CLOCK_INSERTION) $(CLOCK_INSERTION_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)
 TIMED_STAGE := flow/corners.tcl flow/report.tcl flow/clock_report.tcl flow/contexts.tcl
 
 $(eval $(call layout_stage,4_1_cts,$(BUILD)/3_2_place.odb,cts,$(TIMED_STAGE) flow/clock_partitions.tcl flow/clock_insertion.tcl flow/clock_delay.tcl,$(CTS_SETTINGS) $(MACRO_FAST_LIBS)))
-$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,global_route,$(TIMED_STAGE) flow/clock_ports.tcl flow/clock_delay.tcl,$(PORT_CLOCK_DELAY) $(PORT_CLOCK_EARLY) $(PORT_CLOCK_LATE) $(PARTITION_CLOCK_EARLY) $(CLOCK_ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,global_route,$(TIMED_STAGE) flow/clock_ports.tcl flow/clock_delay.tcl,$(HOLD_CELLS) $(PORT_CLOCK_DELAY) $(PORT_CLOCK_EARLY) $(PORT_CLOCK_LATE) $(PARTITION_CLOCK_EARLY) $(CLOCK_ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 $(eval $(call layout_stage,5_2_route,$(BUILD)/5_1_grt.odb,detail_route,,))
 $(eval $(call layout_stage,6_1_fill,$(BUILD)/5_2_route.odb,fill,,$(FILL_CELLS)))
 $(eval $(call layout_stage,6_final,$(BUILD)/6_1_fill.odb,final,$(TIMED_STAGE),$(MACRO_TYPICAL_LIBS)))

@@ -80,7 +80,12 @@ dict for {pin time} $latencies {
   }
 }
 dict for {net pins} $late {
-  set driver [[[$block findNet $net] getFirstOutput] getInst]
+  set source [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  if {[[$source getMTerm] getName] eq "GCLK"} {
+    puts "port registers on $net: [llength $pins] after the mean, on their clock gate already"
+    continue
+  }
+  set driver [$source getInst]
   set gate [[[$driver findITerm A] getNet] getFirstOutput]
   set buffer [get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]
   if {!$buffer || $gate eq "NULL" || [[$gate getMTerm] getName] ne "GCLK"} {
@@ -89,7 +94,7 @@ dict for {net pins} $late {
   }
   set without [miss $pins $mean]
   set cell [[$driver getMaster] getName]
-  set loads [lmap iterm [[$block findNet $net] getITerms] { expr {[$iterm getInst] eq $driver ? [continue] : [get_pins [$iterm getName]]} }]
+  set loads [lmap iterm [[$source getNet] getITerms] { expr {[$iterm getInst] eq $driver ? [continue] : [get_pins [$iterm getName]]} }]
   remove_clock_buffer $driver
   estimate_parasitics -global_routing
   set with [miss $pins $mean]

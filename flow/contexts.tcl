@@ -9,3 +9,19 @@ proc repair_contexts {} {
     read_sdc $::env(SDC_FUNC)
   }
 }
+
+# hold repair with the delay cells
+# the platform's delay cells give several times a buffer's delay for its area, but are slow at SS; a
+# port buffer sized to one drives its wire slowly, so the port buffers keep their cells meanwhile
+proc repair_hold {} {
+  set ports [lmap inst [[ord::get_db_block] getInsts] { expr {[regexp {^(input|output)\d+$} [$inst getName]] ? $inst : [continue]} }]
+  foreach inst $ports {
+    $inst setDoNotTouch 1
+  }
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $::env(DONT_USE)
+  foreach inst $ports {
+    $inst setDoNotTouch 0
+  }
+}

@@ -21,7 +21,7 @@ if {[info exists ::env(PORT_CLOCK_DELAY)] && $::env(PORT_CLOCK_DELAY) ne ""} {
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_contexts
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 

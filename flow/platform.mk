@@ -53,6 +53,15 @@ TIE_LOW := TIELOx1_ASAP7_75t_L L
 # clock tree cells, of the first flavour
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# leaf clock gates
+# a clock gate drives its own registers where they are flops alone, at most this many, within this
+# many um (half perimeter); a gate whose edge at SS is then slower than CTS_MAX_SLEW takes the next
+# of these cells
+CTS_LEAF_GATE_LOADS := 8
+CTS_LEAF_GATE_SPAN := 15
+CTS_LEAF_GATE_CELLS := ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+# hold repair may take the platform's delay cells, which the weak-cell pattern of DONT_USE bars elsewhere
+HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 # clock delay buffers, one cell in three flavors, slowest first; they add about 20, 11 and 7 ps at SS
 CLOCK_DELAY_CELLS := BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 
