@@ -9,9 +9,8 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] rvq_front.sdc]
 
 # scan ports
-# the chain ends come straight from the unit's scan ports over the top's wires, ahead of the mean
-# clock; they count from the unit's mean clock, so their margin is wider (specification, Port budgets)
+# each chain starts at a register of the top beside the partition
 set_input_delay {*}$outside -max $crossing [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -18 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $crossing [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

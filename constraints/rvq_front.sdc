@@ -20,7 +20,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # crossings
 # a crossing gives 40% of the functional period to each partition and 20% to the channel, and shift
 # mode keeps the same budgets; a group whose arrivals, with 14 ps of margin, fall outside that share
-# has a figure of its own (specification, Port budgets)
+# has a figure of its own, and so does one that a register drives straight over the channel and that
+# arrives well after zero (specification, Port budgets)
 set outside [at_mean_arrival clk]
 set crossing [expr {0.6 * 714.0}]
 
@@ -31,8 +32,9 @@ set_output_delay {*}$outside -max $crossing [get_ports vec_ready]
 set_output_delay {*}$outside -min 0 [get_ports vec_ready]
 
 # issue credit from the packer
+# the credit relay's last hop stands beside the pin, so the credit arrives well after zero
 set_input_delay {*}$outside -max $crossing [get_ports issue_credit]
-set_input_delay {*}$outside -min 0 [get_ports issue_credit]
+set_input_delay {*}$outside -min 7 [get_ports issue_credit]
 set_output_delay {*}$outside -max $crossing [get_ports issue_taken]
 set_output_delay {*}$outside -min 0 [get_ports issue_taken]
 

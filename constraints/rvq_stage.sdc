@@ -20,13 +20,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # crossings
 # a crossing gives 40% of the functional period to each partition and 20% to the channel, and shift
 # mode keeps the same budgets; a group whose arrivals, with 14 ps of margin, fall outside that share
-# in some slot has a figure of its own (specification, Port budgets)
+# in some slot has a figure of its own, and so does one that a register drives straight over the
+# channel and that arrives well after zero (specification, Port budgets)
 set outside [at_mean_arrival clk]
 set crossing [expr {0.6 * 714.0}]
 
 # handoff from the previous stage
+# the previous stage's output registers drive these pins over plain wires, so they arrive well after
+# zero, and the minimum is that arrival less the margin
 set_input_delay {*}$outside -max $crossing [get_ports {in_*}]
-set_input_delay {*}$outside -min 0 [get_ports {in_*}]
+set_input_delay {*}$outside -min 5 [get_ports {in_*}]
 
 # codebook broadcast
 # the broadcast registers stand beside the pins, so the earliest arrival lies within the margin of zero

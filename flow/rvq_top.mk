@@ -27,6 +27,11 @@ MACRO_HALO := 1.08
 # scan
 SCAN_FIRST_CHAIN := 72
 SCAN_CHAINS := 8
+# each partition chain starts at a register of the top, whose output reaches the partition through
+# this delay cell (specification, Port budgets)
+SCAN_HEAD_DELAY := HB1xp67_ASAP7_75t_R
+# and every unit scan input reaches its first register through this one
+SCAN_INPUT_DELAY := HB4xp67_ASAP7_75t_R
 
 # placement
 PLACE_DENSITY := 0.50
@@ -52,12 +57,15 @@ CLOCK_INSERTION_CELLS :=
 PORT_CLOCK_EARLY := 10
 PORT_CLOCK_LATE := 10
 PARTITION_CLOCK_EARLY := 5
-PARTITION_CLOCK_EARLY := 5
 REPAIR_CONTEXTS :=
+# the top's clock gates keep a leaf buffer each, since the port registers are brought to the mean by
+# moving them between a gate and its buffer (above)
+CTS_LEAF_GATE_LOADS := 0
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
 SETUP_MARGIN := 0
-HOLD_MARGIN := 2
+# detailed routing takes up to 4 ps of hold from what repair left at global route, and the unit keeps 5 ps
+HOLD_MARGIN := 10
 
 # routing
 # the clock's arms run 225 um from the pin, on the upper layers that the tree was estimated on

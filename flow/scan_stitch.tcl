@@ -52,9 +52,37 @@ proc drop_unloaded {net} {
   }
 }
 
+# chain heads
+# a flop that samples a unit scan input starts a partition's chain; it shifts that same input, so
+# its SI joins its D and it stays off the level's own chains
+set heads 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL" && [llength [lmap bterm [$data getBTerms] { expr {[string match scan_in* [$bterm getName]] ? 1 : [continue]} }]]} {
+    [$inst findITerm SI] connect $data
+    incr heads
+  }
+}
+puts "partition chain heads: $heads"
+
+# a chain head's register stands beside the partition pin that it feeds, so its edge would reach the
+# pin a little sooner than the port budgets' margin; a delay cell ahead of each such pin holds it back,
+# and is kept from the repairs, which would take it out again
+if {$heads && [info exists ::env(SCAN_HEAD_DELAY)] && $::env(SCAN_HEAD_DELAY) ne ""} {
+  set pins [get_pins -quiet */scan_in*]
+  foreach pin $pins {
+    set cell [insert_buffer -buffer_cell $::env(SCAN_HEAD_DELAY) -load_pins $pin -buffer_name scan_head_delay]
+    [$block findInst [get_full_name $cell]] setDoNotTouch 1
+  }
+  puts "delay cells ahead of partition scan inputs: [llength $pins]"
+}
+
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
@@ -85,4 +113,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     drop_unloaded $old
   }
   puts "scan chain [expr {$first_chain + $chain}]: [llength $strip] flops"
+}
+
+# unit scan inputs
+# a unit scan input counts from the mean clock with a zero minimum, and the register that it feeds
+# may be clocked up to the port-register target after that mean; each input reaches its registers
+# through a delay cell, kept from the repairs
+if {[info exists ::env(SCAN_INPUT_DELAY)] && $::env(SCAN_INPUT_DELAY) ne ""} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+      continue
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] { get_pins [$iterm getName] }]
+    set cell [insert_buffer -buffer_cell $::env(SCAN_INPUT_DELAY) -load_pins $loads -buffer_name scan_input_delay]
+    [$block findInst [get_full_name $cell]] setDoNotTouch 1
+    incr count
+  }
+  puts "delay cells behind unit scan inputs: $count"
 }

@@ -9,7 +9,25 @@ gds = "build/rvq_front/final.gds"
 # port budgets
 # each crossing gives 40% of the period to each partition and 20% to the channel,
 # so 60% (428.4 ps) lies outside every partition port; shift mode keeps them. The groups
-# whose arrivals need more have figures of their own (specification, Port budgets).
+# whose arrivals need more have figures of their own. The issue credit arrives well after zero and
+# takes a minimum above it, which stands ahead of the share, since the share would bind it
+# (specification, Port budgets).
+[[timing.port]]
+name = "issue_credit"
+modes = ["func"]
+input_ns = [0.007, 0.4284]
+output_ns = [0.0, 0.4284]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "issue_credit"
+modes = ["shift"]
+input_ns = [0.007, 0.4284]
+output_ns = [0.0, 0.4284]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -26,27 +44,12 @@ output_ns = [0.0, 0.4284]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10
 
+# the chains end at unit ports, 5 ns outside
 [[timing.port]]
-name = "scan_*"
+name = "scan_out*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-driver = "BUFx4f_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [-0.018, 5.101]
-output_ns = [0.0, 0.4284]
-driver = "BUFx4f_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [-0.018, 0.4284]
-output_ns = [0.0, 0.4284]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10
 

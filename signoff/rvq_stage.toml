@@ -9,7 +9,25 @@ gds = "build/rvq_stage/final.gds"
 # port budgets
 # each crossing gives 40% of the period to each partition and 20% to the channel,
 # so 60% (428.4 ps) lies outside every partition port; shift mode keeps them. The groups
-# whose arrivals need more have figures of their own (specification, Port budgets).
+# whose arrivals need more have figures of their own. The handoff inputs arrive well after zero and
+# take a minimum above it, which stands ahead of the share, since the share would bind it
+# (specification, Port budgets).
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.012, 0.4284]
+output_ns = [0.0, 0.4284]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.012, 0.4284]
+output_ns = [0.0, 0.4284]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -26,8 +44,9 @@ output_ns = [0.0, 0.4284]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10
 
+# the chains end at unit ports, 5 ns outside
 [[timing.port]]
-name = "scan_*"
+name = "scan_out*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
@@ -35,14 +54,6 @@ driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [-0.035, 5.085]
-output_ns = [0.0, 0.4284]
-driver = "BUFx4f_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
 name = "cb_*"
 modes = ["func"]
 input_ns = [-0.005, 0.4284]
@@ -54,14 +65,6 @@ load_ff = 10
 name = "cb_*"
 modes = ["shift"]
 input_ns = [-0.005, 0.4284]
-output_ns = [0.0, 0.4284]
-driver = "BUFx4f_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [-0.035, 0.4284]
 output_ns = [0.0, 0.4284]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10

@@ -35,12 +35,12 @@ gds = "build/rvq_front/final.gds"
 lib = { slow = "build/rvq_front/views/rvq_front_slow.lib", typical = "build/rvq_front/views/rvq_front_typical.lib", fast = "build/rvq_front/views/rvq_front_fast.lib" }
 
 # port budgets
-# scan ports take half the period in functional mode, and the stream ports keep
-# their functional budgets in shift mode
+# scan inputs take half the period in functional mode, as the reset does, and scan outputs 200 ps;
+# the stream ports keep their functional budgets in shift mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.357]
 output_ns = [0.0, 0.2]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 10
