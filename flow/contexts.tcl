@@ -18,7 +18,9 @@ proc repair_hold {} {
   foreach inst $ports {
     $inst setDoNotTouch 1
   }
-  unset_dont_use $::env(HOLD_CELLS)
+  if {$::env(HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $::env(DONT_USE)
   foreach inst $ports {

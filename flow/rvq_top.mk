@@ -64,8 +64,9 @@ CTS_LEAF_GATE_LOADS := 0
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
 SETUP_MARGIN := 0
-# detailed routing takes up to 4 ps of hold from what repair left at global route, and the unit keeps 5 ps
-HOLD_MARGIN := 10
+# detailed routing takes up to 4 ps of hold from what repair left at global route, sign-off reads
+# the top's hold up to 5 ps worse than its final report, and the unit keeps 5 ps
+HOLD_MARGIN := 12
 
 # routing
 # the clock's arms run 225 um from the pin, on the upper layers that the tree was estimated on
