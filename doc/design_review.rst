@@ -142,3 +142,69 @@ Second review
      - ``test=workload`` (the sets alternate vector by vector over an even
        number of vectors); the per-instance macro power check on the power
        run
+
+Review of release 1.2
+---------------------
+
+The change of the scan structure, the port budgets and the clock gates in
+release 1.2 was reviewed by one reviewer who had only the requirements and
+the specification. The figures in the covering runs are in the run record
+"Margin, area and power".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - Minimums above zero were set at the recorded earliest arrival less
+       14 ps, while the earliest arrivals moved by 8 to 10 ps between the
+       two recorded builds. The front end's ``issue_credit`` (7 ps against
+       21.8 ps) would fail the budget check after a small move, and the
+       frozen partition would need another hold closure.
+     - The stage's ``in_*`` keeps 5 ps: it is driven over plain wire by
+       the previous slot's output registers, whose clock pin is held within
+       the same 14 ps as the receiver's, and both recorded builds arrive at
+       19.0 ps or later. ``issue_credit`` was returned to zero in one build;
+       the top's tree, rebuilt from the changed front-end views, then missed
+       the clock distribution check (a scan head 26.9 ps from the mean at
+       FF, partition pins 14.3 ps apart at SS), so it keeps 7 ps in this
+       release and the finding stays open. A build that moves either below
+       its minimum fails the check.
+     - ``make check-budgets`` in CI and in ``make signoff``
+   * - C2
+     - medium
+     - The 14 ps margin covers the spread between partition clock pins,
+       but a group launched by a register of the top can move by the 20 ps
+       that the top's port registers are allowed against the mean, so
+       ``issue_credit`` could arrive 8 ps early against a 7 ps minimum.
+     - The scan inputs keep the share with a 20 ps margin (earliest 37.9
+       and 34.1 ps). ``issue_credit`` keeps 7 ps (C1), and the broadcast its
+       release 1.1 figure of -5 ps, which a 20 ps margin on its 9.6 ps of
+       1.1 would lower to -11 ps; both stay open.
+     - ``make check-budgets``; ``make check-clock`` (port registers within
+       20 ps of the mean)
+   * - C3
+     - low
+     - The delay cell ahead of each partition ``scan_in`` pin drives a port
+       wire, which the specification's own rule on port buffers forbids, and
+       the partition's constraints assume a ``BUFx4f`` there.
+     - The delay cell drives only the short wire to the pin and the
+       partition's own input buffer, which drives the wire inside; the
+       specification states the exception, and the flat timing times the
+       pin with the delay cell's edge.
+     - flat timing at SS and FF in both modes; sign-off ``electrical`` at
+       ``rvq_top``
+   * - C4
+     - low
+     - The scan heads have no reset, since their D is the unit's scan input,
+       against the rule that every flop has a synchronous reset.
+     - The specification names the heads as flops without a reset; no
+       function reads them.
+     - ``make check-reset`` at ``rvq_top`` (no control output unknown after
+       reset from an all-unknown start)

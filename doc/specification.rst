@@ -306,7 +306,8 @@ ports                             outside     inside       note
 ``m_axis_tready``                 360 ps      334 ps       into a register
 ``rst_n``                         357 ps      337 ps       half the period
 ``scan_*`` (shift mode)           5 ns        4.98 ns      south edge
-``scan_*`` (functional mode)      200 ps      494 ps       no function
+``scan_in`` (functional mode)     357 ps      337 ps       no function
+``scan_out`` (functional mode)    200 ps      494 ps       no function
 ================================  ==========  ===========  ===================
 
 The inside figure is the period less the outside delay and the setup
@@ -330,43 +331,68 @@ zero. Otherwise its figure is the arrival with the margin, rounded outward to
 a whole ps. The margin is 14 ps, the spread that Clock distribution allows
 between partition clock pins, because an arrival counts from its own slot's
 clock, which can move that far against the register that launches it with no
-change in the data path. The scan inputs come straight from the unit's scan
-ports, whose delays count from the top's mean clock rather than from a
-register, and the top holds its own registers only within 20 ps of that mean,
-so their margin is 20 ps.
+change in the data path.
+
+A zero minimum makes a partition add hold delay that an input may not need.
+The stage's handoff inputs are driven over plain wire by the output registers
+of the previous slot, a partition whose clock pin is held within the same
+14 ps as the receiver's (``make check-clock``), so their earliest arrival
+depends neither on the top's hold repair nor on a top register's place against
+the mean. Their earliest arrival lies more than the margin above zero in every
+recorded build, and their minimum is that arrival less the margin. The front
+end's ``issue_credit`` takes 7 ps in the same way, from the credit relay's last
+hop beside its pin, although a register of the top may sit up to 20 ps from
+the mean, more than the margin (design review, C1 and C2). Groups whose
+arrival the top's hold repair sets (``vec_*``, ``rst_n``) keep zero, since a
+minimum above zero would only move their hold delay from the partition into
+the top.
+
+Every partition scan chain starts at a register of the top, ``scan_head``, in
+the south strip under the partition's ``scan_in`` pins. It samples the unit's
+scan input in both modes (its SI and D are the same net), so each partition
+chain is one flop longer than the partition's own. The heads have no reset,
+since no function reads them. A head is a port register of the top, held
+within 20 ps of the mean clock, so its group takes a 20 ps margin. A
+``HB1xp67_ASAP7_75t_R`` delay cell between each head and its pin keeps the
+earliest arrival clear of it, and every unit scan input reaches its first
+register through a ``HB4xp67_ASAP7_75t_R``, because the input counts from the
+mean clock with a zero minimum and the register that it feeds may be clocked
+up to 20 ps after that mean (Clock distribution). The delay cells are kept out
+of the repairs. A head's delay cell drives only the short wire to the pin and
+the partition's own input buffer there, and the flat timing times the pin
+with that cell's edge.
 
 The arrivals below are the latest and earliest over the slots, modes and
-corners of the flat timing recorded for this change (run record "Port
-budgets"), before the last re-closure of the partitions. Every other group
-keeps the share, with its arrivals listed in the package's budget tables.
+corners of the flat timing recorded for this change (run record "Margin,
+area and power"), and, for the minimums, of release 1.1 (run record "Port
+budgets"). Every other group keeps the share, with its arrivals listed in the
+package's budget tables.
 
-=============  ==========  ===========  =============  ============  =====================
-ports          mode        latest,      outside        outside       reason
-                           earliest     max            min
-=============  ==========  ===========  =============  ============  =====================
-stage          both        214.2,       428.4          -5            registers beside the
-``cb_*``                   9.6                                       pins
-stage          func        see below    428.4          -35           from a unit port
-``scan_in``                -14.4
-stage          shift       5064.1,      5085           -35           from a unit port
-``scan_in``                -14.4
-front end      func        see below    428.4          -18           from a unit port
-``scan_in``                2.6
-front end      shift       5080.1,      5101           -18           from a unit port
-``scan_in``                2.6
-=============  ==========  ===========  =============  ============  =====================
+=============  ==========  =============  =============  ============  ======================
+ports          mode        latest,        outside        outside       reason
+                           earliest       max            min
+=============  ==========  =============  =============  ============  ======================
+stage          both        229.7,         428.4          -5            registers beside the
+``cb_*``                   18.5 (1.1:                                  pins
+                           9.6)
+stage          both        223.9,         428.4          5             previous slot's
+``in_*``                   26.8 (1.1:                                  output registers
+                           19.0)
+front end      both        137.0,         428.4          7             the credit relay's
+``issue_credit``           21.8 (1.1:                                  last hop beside the
+                           31.3)                                       pin
+=============  ==========  =============  =============  ============  ======================
 
-The unit's scan ports first kept the reset's half period (357 ps) in the
-functional mode, where they carry no function. The scan inputs then arrived
-up to 437.1 ps late, past the share, and with a 34 ps margin the stage could
-not fit the hold buffers that a -49 ps minimum needs under a 456 ps maximum
-(16 endpoints missed hold by up to 23 ps). Their functional budget is
-therefore 200 ps, which brings every scan input within the share, and the
-margin of the scan inputs is the 20 ps above.
-
-The broadcast registers stand beside the stage's pins (Floorplan), so the
-broadcast now uses under half of the 428 ps that its share allows, as the
-handoff does, and arrives within the margin of zero.
+The stage's and the front end's ``scan_in`` keep the share in both modes. Their
+earliest arrivals are 37.9 and 34.1 ps, more than their 20 ps margin, where release 1.1 had -14.4 and 2.6 ps
+and minimums of -35 and -18 ps, and the shift mode's maximums of 5,085 and
+5,101 ps return to 428.4 ps. The unit's scan inputs feed the heads and the
+first flops of the top's own chains, and return to the reset's half period
+(357 ps) in the functional mode. The unit's scan outputs keep 200 ps, because
+they come from the partitions' last flops, which keep the partitions' 40% of
+the period, and 357 ps would leave the top 51 ps of wire from the partition
+pin to the south edge. A build of this change with 357 ps there missed setup
+by 11.8 ps.
 
 The slots differ in one respect. In the first slot the front end drives beam 0
 with error 0 and path 0 and beams 1 to 3 with residual 0, error all ones and
@@ -411,6 +437,21 @@ slew at a partition clock pin, SS   30 ps       three quarters of the 41 ps with
 port register from the mean         20 ps       two thirds of the 30 ps that
 arrival, SS and FF                              sign-off allows
 ==================================  ==========  =================================
+
+Inside the partitions, a clock gate whose loads are flops alone, at most
+eight within a half perimeter of 15 um, drives them itself as a leaf of the
+tree. Left to the tree builder, every gate drove a ``BUFx12_ASAP7_75t_L`` of
+its own, and those 667 buffers of the stage's 849 clock cells took most of its
+clock power. A leaf gate whose edge at SS comes out slower than the tree's
+55 ps is sized up to ``ICGx2`` or ``ICGx3``, and the tree is then built again
+around the new sizes. The top's gates keep their buffers, since a late port
+register of the top is brought to the mean by moving it between a gate and its
+buffer.
+
+Hold repair at every level may use the platform's delay cells
+``HB1xp67`` to ``HB4xp67`` (``_R``), which give several times a buffer's delay
+for their area. The port buffers keep their cells meanwhile, so that no port
+wire is driven by a slow delay cell.
 
 A crossing between two partitions spends the channel's share on the wire, the
 top's registers in the channel and the skew between the two clock pins, so the
@@ -581,9 +622,14 @@ have only QN, so the chains invert. Each level stitches its own chains by
 location after a first global placement: sixteen in a stage, eight in the
 front end and eight for the top's own flops, at most about 800 flops a chain.
 All 80 chains reach the unit's ``scan_in`` and ``scan_out`` pins on the south
-edge. ``scan_en`` drives the test enable of every clock gate.
+edge. Each of the 72 partition chains starts at a ``scan_head`` register of
+the top beside the partition (Port budgets), so it is one flop longer than the
+partition's own chain. The heads have no reset. ``scan_en`` drives the test
+enable of every clock gate.
 
-Clock gates are ``ICGx1_ASAP7_75t_R``. The SRAM wrappers gate each macro's
-clock by its own enable, so an idle macro sees no clock edge. Synthesis infers
-a gate for every enabled register bank, which gates each lane level of the
-stage by its own valid bit. SLVT cells are kept to at most 28% of the cells.
+Clock gates are ``ICGx1_ASAP7_75t_R``, or ``ICGx2`` and ``ICGx3`` of the same
+flavor where a gate drives its registers itself (Clock distribution). The
+SRAM wrappers gate each macro's clock by its own enable, so an idle macro
+sees no clock edge. Synthesis infers a gate for every enabled register bank,
+which gates each lane level of the stage by its own valid bit. SLVT cells are
+kept to at most 28% of the cells.
