@@ -170,7 +170,7 @@ the specification. The figures in the covering runs are in the run record
      - The stage's ``in_*`` keeps 5 ps: it is driven over plain wire by
        the previous slot's output registers, whose clock pin is held within
        the same 14 ps as the receiver's, and both recorded builds arrive at
-       19.0 ps or later. ``issue_credit`` was returned to zero in one build;
+       19.0 ps or later (28.1 ps in the sign-off run). ``issue_credit`` was returned to zero in one build;
        the top's tree, rebuilt from the changed front-end views, then missed
        the clock distribution check (a scan head 26.9 ps from the mean at
        FF, partition pins 14.3 ps apart at SS), so it keeps 7 ps in this
@@ -183,8 +183,8 @@ the specification. The figures in the covering runs are in the run record
        but a group launched by a register of the top can move by the 20 ps
        that the top's port registers are allowed against the mean, so
        ``issue_credit`` could arrive 8 ps early against a 7 ps minimum.
-     - The scan inputs keep the share with a 20 ps margin (earliest 37.9
-       and 34.1 ps). ``issue_credit`` keeps 7 ps (C1), and the broadcast its
+     - The scan inputs keep the share with a 20 ps margin (earliest 37.5
+       and 26.9 ps in the sign-off run). ``issue_credit`` keeps 7 ps (C1), and the broadcast its
        release 1.1 figure of -5 ps, which a 20 ps margin on its 9.6 ps of
        1.1 would lower to -11 ps; both stay open.
      - ``make check-budgets``; ``make check-clock`` (port registers within

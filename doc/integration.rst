@@ -53,8 +53,10 @@ ports                   edge       pins (um)       outside   min    inside  driv
                                    87.28
 ``m_axis_tready``       east, M4   y 13.26         360       0      334     ``BUFx4f_ASAP7_75t_R``
 ``rst_n``               south, M5  x 226.52        357       0      337     ``BUFx4f_ASAP7_75t_R``
-``scan_*``, functional  south, M5  x 1.16 to       200       0      494     ``BUFx4f_ASAP7_75t_R``,
-                                   448.81                                   10 fF
+``scan_in``,            south, M5  x 1.16 to       357       0      337     ``BUFx4f_ASAP7_75t_R``
+functional                         448.81
+``scan_out``,           south, M5  x 1.16 to       200       0      494     10 fF
+functional                         448.81
 ``scan_*``, shift       south, M5  x 1.16 to       5,000     0      4,980   as above
                                    448.81
 ======================  =========  ==============  ========  =====  ======  ======================
@@ -68,20 +70,23 @@ The partitions have one set of budgets each, written to the package as plain
 SDC (``rvq_stage/rvq_stage.func.sdc`` and ``.shift.sdc``, the same for
 ``rvq_front``), with a ``BUFx4f_ASAP7_75t_R`` driver and 10 fF loads. Every
 partition port has 428.4 ps outside (60% of the period, the far partition's
-40% and the channel's 20%) and zero minimum delay, except the groups below,
-whose arrivals in some slot need more (specification, Port budgets).
+40% and the channel's 20%) and zero minimum delay, except the groups below
+(specification, Port budgets). The broadcast arrives early in some slot and
+needs more, and the stage's handoff inputs and the front end's issue credit
+arrive well after zero, so their minimums lie above it. The top must keep
+every arrival at or above these minimums.
 
-==================  ==========  =============  =============
-ports               mode        outside max    outside min
-==================  ==========  =============  =============
-stage ``cb_*``      both        428.4 ps       -5 ps
-stage ``scan_in``   func        428.4 ps       -35 ps
-stage ``scan_in``   shift       5,085 ps       -35 ps
-front ``scan_in``   func        428.4 ps       -18 ps
-front ``scan_in``   shift       5,101 ps       -18 ps
-==================  ==========  =============  =============
+========================  ==========  =============  =============
+ports                     mode        outside max    outside min
+========================  ==========  =============  =============
+stage ``cb_*``            both        428.4 ps       -5 ps
+stage ``in_*``            both        428.4 ps       5 ps
+front ``issue_credit``    both        428.4 ps       7 ps
+========================  ==========  =============  =============
 
-The scan outputs keep 5 ns in shift mode. ``make check-budgets`` holds every
+Each partition scan chain starts at a register of the top (``scan_head``)
+beside the partition's ``scan_in`` pins, so the partitions' scan inputs keep
+the share in both modes. The scan outputs keep 5 ns in shift mode. ``make check-budgets`` holds every
 arrival at every partition pin of the flat timing, in every slot, mode and
 corner, to these budgets and fails on any that lies outside, naming the pin,
 slot, mode, corner and excess. The package's ``rvq_stage/rvq_stage.budgets.txt``
@@ -99,30 +104,33 @@ clock pin has its own ``BUFx12_ASAP7_75t_L`` in the strip below it
 ==========================================  ==============  ==============
 figure (ps)                                 SS              FF
 ==========================================  ==============  ==============
-mean arrival at the top's registers         434.8           251.7
-spread of the top's registers               80.6            31.6
-port registers from that mean               12.8            10.7
-largest slew at a top register clock pin    83.2            38.0
-partition clock pins, latency               168.8 to 178.2  97.4 to 109.1
-partition clock pins, spread                9.4             11.7
-partition clock pins, slew                  12.0 to 14.1    6.2 to 8.2
-mean insertion inside the stage             265.6           154.8
-mean insertion inside the front end         267.1           148.6
+mean arrival at the top's registers         404.5           236.1
+spread of the top's registers               89.1            55.0
+port registers from that mean               14.8            10.7
+largest slew at a top register clock pin    81.6            37.3
+partition clock pins, latency               138.2 to 146.9  83.0 to 88.7
+partition clock pins, spread                8.8             5.6
+partition clock pins, slew                  11.9 to 14.0    6.2 to 8.2
+mean insertion inside the stage             259.4           141.4
+mean insertion inside the front end         271.6           154.8
 ==========================================  ==============  ==============
 
 The top's figures and the partitions' own insertion are from the final
-reports of the routed builds, and the partition pins from the clock check.
+reports of the sign-off run's routed builds, and the partition pins from its
+clock check.
 The partitions' insertion is measured from their own clock pin, driven as in
 their sign-off. Both partitions' trees are padded at their root to one
 insertion (specification, Clock distribution), which puts the unit's
-registers about 70 ps later behind ``clk`` than in release 1.0.
+registers about 40 ps later behind ``clk`` than in release 1.0. Inside the
+partitions, clock gates with a few close flops drive them without a buffer of
+their own.
 
 The unit was signed off with ``clk`` driven by a ``BUFx4f_ASAP7_75t_R`` and
 no source latency (the top's locked limits name that driver on ``clk``). The
 chip's clock must arrive at the pin with an edge at least as fast as that
 cell gives. The stream budgets count from the mean arrival at the top's
 registers, so the chip must clock the KV writer's and the write queue's port
-registers 434.8 ps (SS) and 251.7 ps (FF) after the edge at ``clk``, or take
+registers 404.5 ps (SS) and 236.1 ps (FF) after the edge at ``clk``, or take
 any difference out of the 300 ps and 360 ps outside delays. Uncertainty is
 20 ps for setup and 8 ps for hold in both modes, with 5% derates on cells and
 nets, and the chip clock's jitter must fit within it.
@@ -161,15 +169,20 @@ Scan
 
 The unit has 80 chains, all with their own ``scan_in`` and ``scan_out`` pin on
 the south edge. Every flop is an SDFH scan flop, which has only QN, so a chain
-may come out inverted. The lengths are those of the scan check, which shifted
-all 31,608 scan flops of the unit through their pins.
+may come out inverted. Each partition chain starts at one of the top's 72
+``scan_head`` registers, which samples the unit's scan input in both modes and
+has no reset, and every unit scan input reaches its first register through a
+delay cell. The lengths are those of the scan check, which shifted all 31,680
+scan flops of the unit through their pins.
 
 ============  =========  ===================  =================================
 chains        level      flops per chain      inverted chains
 ============  =========  ===================  =================================
-0 to 63       stages     388, last of each    15, 31, 47, 63
-              (16 each)  stage 389
-64 to 71      front end  344 or 345           66, 69, 71
+0 to 63       stages     389 (head and 388),  15, 31, 47, 63
+              (16 each)  last of each
+                         stage 390
+64 to 71      front end  345 or 346 (head     66, 69, 71
+                         and 344 or 345)
 72 to 79      top        502, chain 79 503    79
 ============  =========  ===================  =================================
 
@@ -296,10 +309,10 @@ LEVEL is ``rvq_stage`` or ``rvq_front``, MODE is ``func`` or ``shift``, and
 CORNER is ``slow``, ``typical`` or ``fast``. The kit has one set of extraction
 rules, so the three SPEF files of a level hold the same values. The package of
 the sign-off run passed its pin check and its load check, which reproduced
-every flat slack with an offset of 0.00 ps. Flat timing passed in both modes at every
-corner, with 15.26 ps of setup at SS and 7.31 ps of hold at FF in the
-functional mode (flat timing run, and the run record "Flat timing and the
-unit's clock").
+every flat slack with an offset of 0.00 ps. Flat timing passed in both modes
+at every corner, with 6.33 ps of setup at SS and 6.82 ps of hold at FF in the
+functional mode (sign-off run of release 1.2, run record "Margin, area and
+power").
 
 Estimates
 ---------
@@ -316,15 +329,19 @@ and are estimates:
 Open items
 ----------
 
-#. The budgets were set from one build's arrivals with a margin (14 ps, and
-   20 ps on the scan inputs). A later build whose arrivals move by more fails
-   ``make check-budgets`` and needs new figures and a re-closure.
+#. The budgets were set from the arrivals of the recorded builds with a
+   14 ps margin. A later build whose arrivals move by more fails
+   ``make check-budgets`` and needs new figures and a re-closure. The
+   minimums above zero (``in_*`` 5 ps, ``issue_credit`` 7 ps) hold the top
+   to keep those inputs late, and the broadcast's and the issue credit's are
+   launched by registers of the top, which may sit further from the mean
+   than the margin (design review, C1 and C2).
 #. The flat timing is the project's own script, not part of the sign-off
    command. Slew, capacitance and fanout were not judged flat, and the bench
    on the flat netlist runs without delays.
-#. Hold repair adds buffers. The stage grows from 8,286 buffers and inverters
-   at placement to 12,002 routed, of 29,574 cells (routed builds), and hold
-   keeps 5 ps of margin inside the partitions.
+#. Hold repair adds buffers and delay cells, and keeps 5 ps of margin inside
+   the partitions and 12 ps at the top (run record "Margin, area and
+   power").
 #. The design is far below the plan's cell count, with 113,583 synthesized
    cells over all levels against about 290,000 (specification, Sizing, and
    sign-off run ``rvq_top``).

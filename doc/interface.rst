@@ -40,8 +40,11 @@ The unit never withdraws ``m_axis_tvalid`` or changes ``m_axis_tdata`` and
 
 Scan chains 0 to 63 belong to the four stages (sixteen each, stage 1 first),
 chains 64 to 71 to the front end and chains 72 to 79 to the top's own
-registers. ``scan_out`` is 0 in the RTL; the chains are stitched in the
-layout and hold no function while ``scan_en`` is 0.
+registers. Each of chains 0 to 71 starts at a register of the top
+(``scan_head``) that samples its ``scan_in`` bit on every edge, in both
+modes, so a bit reaches the partition one edge later. ``scan_out`` is 0 in the
+RTL; the chains are stitched in the layout and hold no function while
+``scan_en`` is 0.
 
 Input beats
 ~~~~~~~~~~~

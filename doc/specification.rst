@@ -345,7 +345,8 @@ hop beside its pin, although a register of the top may sit up to 20 ps from
 the mean, more than the margin (design review, C1 and C2). Groups whose
 arrival the top's hold repair sets (``vec_*``, ``rst_n``) keep zero, since a
 minimum above zero would only move their hold delay from the partition into
-the top.
+the top. The earliest ``vec_*`` arrival of the sign-off run is 13.9 ps, 0.1 ps
+less than the margin.
 
 Every partition scan chain starts at a register of the top, ``scan_head``, in
 the south strip under the partition's ``scan_in`` pins. It samples the unit's
@@ -368,25 +369,25 @@ area and power"), and, for the minimums, of release 1.1 (run record "Port
 budgets"). Every other group keeps the share, with its arrivals listed in the
 package's budget tables.
 
-=============  ==========  =============  =============  ============  ======================
-ports          mode        latest,        outside        outside       reason
-                           earliest       max            min
-=============  ==========  =============  =============  ============  ======================
-stage          both        229.7,         428.4          -5            registers beside the
-``cb_*``                   18.5 (1.1:                                  pins
-                           9.6)
-stage          both        223.9,         428.4          5             previous slot's
-``in_*``                   26.8 (1.1:                                  output registers
-                           19.0)
-front end      both        137.0,         428.4          7             the credit relay's
-``issue_credit``           21.8 (1.1:                                  last hop beside the
-                           31.3)                                       pin
-=============  ==========  =============  =============  ============  ======================
+================  ==========  =============  =============  ============  ======================
+ports             mode        latest,        outside        outside       reason
+                              earliest       max            min
+================  ==========  =============  =============  ============  ======================
+stage             both        215.7,         428.4          -5            registers beside the
+``cb_*``                      30.0 (1.1:                                  pins
+                              9.6)
+stage             both        227.0,         428.4          5             previous slot's
+``in_*``                      28.1 (1.1:                                  output registers
+                              19.0)
+front end         both        130.3,         428.4          7             the credit relay's
+``issue_credit``              27.6 (1.1:                                  last hop beside the
+                              31.3)                                       pin
+================  ==========  =============  =============  ============  ======================
 
-The stage's and the front end's ``scan_in`` keep the share in both modes. Their
-earliest arrivals are 37.9 and 34.1 ps, more than their 20 ps margin, where release 1.1 had -14.4 and 2.6 ps
-and minimums of -35 and -18 ps, and the shift mode's maximums of 5,085 and
-5,101 ps return to 428.4 ps. The unit's scan inputs feed the heads and the
+The stage's and the front end's ``scan_in`` keep the share in both modes.
+Their earliest arrivals are 37.5 and 26.9 ps, more than their 20 ps margin,
+where release 1.1 had -14.4 and 2.6 ps and minimums of -35 and -18 ps, and
+the shift mode's maximums of 5,085 and 5,101 ps return to 428.4 ps. The unit's scan inputs feed the heads and the
 first flops of the top's own chains, and return to the reset's half period
 (357 ps) in the functional mode. The unit's scan outputs keep 200 ps, because
 they come from the partitions' last flops, which keep the partitions' 40% of

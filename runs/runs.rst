@@ -28,6 +28,10 @@ rvq_stage   final, 1.1   +2.6      0.0       +3.8       1         0           4,
 rvq_front   final, 1.1   +15.3     0.0       +7.3       1         0           1,974
 rvq_top     final, 1.1   +26.8     0.0       +8.0       3         0           3,174
 unit flat   final, 1.1   +15.26    0.0       +7.31      --        --          --
+rvq_stage   final, 1.2   +6.3      0.0       +6.8       1         0           4,703
+rvq_front   final, 1.2   +7.0      0.0       +6.9       1         0           1,879
+rvq_top     final, 1.2   +31.2     0.0       +7.9       1         0           3,242
+unit flat   final, 1.2   +6.33     0.0       +6.82      --        --          --
 ==========  ===========  ========  ========  =========  ========  ==========  ==========
 
 Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
@@ -37,6 +41,9 @@ margin, and the top with a driver of its own at every partition clock pin.
 Rows marked 1.1 are the builds of release 1.1's sign-off run (commit
 ``959e07d``): the broadcast beside its pins, the port budgets from the
 measured arrivals and the partitions' trees brought to one insertion.
+Rows marked 1.2 are the builds of release 1.2's sign-off run (commit
+``bb0c1b4``): clock gates as leaves of the partitions' trees, hold repair with
+delay cells, the scan heads and the new port budgets.
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
 ``rvq_top_place.rst`` (first placements), ``route.rst`` (routing and the first
@@ -44,4 +51,7 @@ sign-off runs), ``rvq_top_route.rst`` (the unit's pin access and congestion),
 ``flat_timing.rst`` (flat timing of the unit and its clock),
 ``bench_checks.rst`` (checks inside the unit on the bench),
 ``port_budgets.rst`` (the broadcast placement and the port budgets),
-``signoff.rst`` (the sign-off run and the release runs).
+``signoff.rst`` (the sign-off run and the release runs),
+``margin_area_power.rst`` (release 1.2: the accounting, the stage's margin,
+area and power), ``accounting_1.1.rst`` and ``accounting_1.2.rst`` (the
+accounting's output for each release).
