@@ -114,7 +114,8 @@ afresh (design review, Review of release 1.2). Its figures come from the
 sign-off run on commit `bb0c1b4`; the commits after it add records and
 documents only. `signoff run --release` gave SIGNOFF PASS at every level on
 that build (verdict lines in [runs/signoff.rst](runs/signoff.rst)). The
-release is the commit tagged `v1.2`. The open items above stay open.
+release is commit `5ed8b45`, tagged `v1.2`, whose figures are those of the
+run on `bb0c1b4`. The open items above stay open.
 
 The hand-off package holds the unit GDS with both partitions merged, the flat
 netlist, each partition's LEF abstract, Liberty at slow, typical and fast,
