@@ -186,6 +186,51 @@ reset by the same ``rst_n``. A beat accepted in the first cycle after
 the registered port holds the value in the cycle that follows edge k, so the
 partner samples it at edge k + 1.
 
+Scan test
+---------
+
+``scan_en`` at 1 shifts every chain by one bit at each rising edge. It may
+change only at a falling edge of ``clk``, in a cycle run at the shift period
+(10 ns). While it is 1 no memory is read or written: the enables of every SRAM
+(``ce_in`` and ``we_in`` of the stage's 256 x 64 macros, ``ren_in`` and
+``wen_in`` of the front end's two-port macros) are held at 0, whatever their
+registers hold. The contents of every memory are unchanged by any shift, and
+each memory's read data holds its last functional read.
+
+=======================================  =====================================
+case                                     outcome
+=======================================  =====================================
+any number of shift cycles               no memory access; contents unchanged
+capture edge (``scan_en`` 0 after a      a memory whose loaded enable register
+shift)                                   is 1 is read; a 256 x 64 whose write
+                                         enable register is 1 as well, or a
+                                         two-port whose write enable register
+                                         is 1, is written at the loaded
+                                         address with the loaded data
+later capture edges                      memories accessed as the loaded state
+                                         of the logic requests
+leaving scan test by the sequence below  codebooks kept; set A active
+leaving scan test any other way          codebooks undefined, as after a reset
+=======================================  =====================================
+
+To leave scan test with the codebooks kept, ``rst_n`` is held low from the last
+shift on, and the last load puts 0 into both codebook write enable registers of
+every stage and into every register of the reset path (specification, Memories
+in scan test). ``scan_en`` then falls at the falling edge after the last shift
+edge, and ``rst_n`` is sampled low at the next 8 rising edges at least, after
+which the unit leaves reset as described above. Both sets then hold what they
+held at the first shift edge, unless a codebook load was in flight when the
+shift began, and set A is active, so a host whose codebooks were in set B
+swaps sets before its first vector. The chain map of the hand-off package
+gives each register's chain, position and polarity.
+
+Neither stream carries a transfer from the first shift edge until that reset
+ends. ``s_axis_tready`` and ``m_axis_tvalid`` come from registers on the
+chains and toggle with the shifted data, so the KV writer holds
+``s_axis_tvalid`` low and the write queue holds ``m_axis_tready`` low, or is
+held in reset, through that time. ``scan_en`` is 0 whenever ``rst_n`` is used
+as a functional reset.
+
 Front end ports (``rvq_front``)
 -------------------------------
 

@@ -634,3 +634,125 @@ SRAM wrappers gate each macro's clock by its own enable, so an idle macro
 sees no clock edge. Synthesis infers a gate for every enabled register bank,
 which gates each lane level of the stage by its own valid bit. SLVT cells are
 kept to at most 28% of the cells.
+
+Memories in scan test
+~~~~~~~~~~~~~~~~~~~~~
+
+No memory is accessed while ``scan_en`` is 1. Each SRAM wrapper passes its
+macro enables through an AND with the inverse of ``scan_en``, so ``ce_in`` and
+``we_in`` of every 256 x 64 and ``ren_in`` and ``wen_in`` of every two-port
+are 0 in every shift cycle, whatever the enable registers hold. No shift reads
+or writes a memory, the contents of every memory are unchanged by any shift,
+as they are by a reset, and each macro's read data holds the word of its last
+functional read. The macro clocks still run in shift, because ``scan_en``
+opens every clock gate, and a macro does nothing at a clock edge while its
+enables are 0. The power analysis still charges each macro the energy of its
+clock pin at every edge, about 4.8 mW for the 18 macros at 100 MHz, so what the
+change saves in shift is the accesses, not the clock.
+
+``scan_en`` is held by case analysis in both modes, so no timing check covers
+its own changes. It may change only at a falling edge of ``clk``, in a cycle
+run at the shift period, so that it has half a shift period (5 ns) to settle
+at every flop, clock gate and macro enable before the next rising edge. The
+path from the ``scan_en`` pin to a macro enable is the pin's buffer tree, an
+inverter and an AND.
+
+A capture cycle (``scan_en`` 0 after a shift) is a functional cycle, so the
+enable registers act as the shift loaded them. At the first capture edge a
+memory whose enable register holds 1 is read, a 256 x 64 whose write enable
+register holds 1 as well is written at the loaded address with the loaded
+data, and a two-port whose write enable register holds 1 is written at its
+loaded write address with the loaded data. At later edges the memories are
+accessed as the loaded state of the logic requests. A pattern that must keep
+the codebooks loads 0 into both codebook write enable registers of every stage
+(``u_codebook.write_enable_a`` and ``u_codebook.write_enable_b``), which
+makes every 256 x 64 write wait for the logic behind those registers.
+
+The unit leaves scan test with its codebooks kept by this sequence:
+
+#. ``rst_n`` is held low from the last shift on.
+#. The last scan load puts 0 into both codebook write enable registers of
+   every stage and into every register of the reset path: the pin register
+   ``u_reset.pin_rst_n``, the eleven ``u_reset.pipe_rst_n`` registers, each
+   partition's own ``reset_n`` register, and the reset registers of the top's
+   own blocks (``reset_n`` of ``u_ingress``, ``u_packer``, ``u_broadcast`` and
+   the three relays, ``port_reset_n`` of ``u_ingress`` and ``u_packer``, and
+   ``u_ingress.port_release``). All other registers may hold any value.
+#. ``scan_en`` falls at the falling edge after the last shift edge, and
+   ``rst_n`` stays low at the first 8 rising edges after it (C1 to C8), so
+   that it is first sampled high at C9 or later.
+
+The first capture edge then finds every write enable at 0, and from that edge
+on the whole unit is held in reset, so no codebook is written before the host
+does so. Either half alone is not enough: with only the write enables at 0 a
+loaded write request reaches the memories at the second or a later edge, as
+it moves along the broadcast hops, and with only the reset path at 0 the first
+edge writes wherever both loaded enables of a set are 1. After the reset, set
+A is active and both sets hold what they held at the first shift edge,
+provided that no codebook load was in flight when the shift began; a beat that
+was accepted and not yet written is lost, as at a reset. A host whose
+codebooks were in set B swaps sets before its first vector.
+
+Both streams carry no transfers from the first shift edge until the reset
+after the last shift ends. ``s_axis_tready`` and ``m_axis_tvalid`` come from
+registers on the chains and toggle with the shifted data, so the KV writer
+holds ``s_axis_tvalid`` low and the write queue holds ``m_axis_tready`` low
+(or is held in reset) through that time. The chain map of the hand-off
+package (integration notes, Hand-off package) gives each register's chain,
+position and the polarity in which the chain loads it. A unit that leaves
+scan test any other way must have its codebooks reloaded, as after a reset.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 holds the memory enables off during shift (Memories in scan test)
+as a functional ECO on the signed-off release 1.2 design. The RTL of release
+1.2 stays frozen, and the change is a patch that the build applies to a copy.
+The patch adds one statement for each enable in the two SRAM wrappers.
+
+The ECO changes each partition's routed database by script and leaves the
+top's database as it is. Beside each macro it adds an ``INVx1`` of the nearest
+branch of the ``scan_en`` buffer tree and an ``AND2x2`` in front of each
+gated enable pin. Each new cell takes a stretch of whole fill cells of its own
+width, the nearest to its pin, so no other cell moves and no fill cell is
+added. The touched nets are routed again incrementally, the level is extracted
+and timed, and the level's views are written as in the base flow. The unit is
+assembled again from the top's database and the partitions' new views.
+
+Synthesis of the patched RTL gives one NOR gate of ``scan_en`` and the enable
+register's inverse output for each gated enable, in place of the polarity
+inverter there. The ECO puts the gates at the macro pins instead, where
+neither that inverse output nor an inverse of ``scan_en`` is at hand, so it
+adds an inverter for each macro. Each AND drives one macro pin a few
+micrometres away and needs no buffer. The two-port's write pin was already
+held off in shift in release 1.2, so the front end gains one AND for each of
+its two macros, on ``ren_in``. In release 1.2's sign-off run the enable
+paths to the stage's macro pins had at least 301 ps of setup slack at SS and
+25.7 ps of hold slack at FF, so the AND's delay of 20 to 50 ps needs no
+repair.
+
+==============  ==========================  ===============  ===============  =================
+level           cells added                 ``cells_added``  ``cells_moved``  ``nets_rerouted``
+==============  ==========================  ===============  ===============  =================
+``rvq_stage``   4 ``INVx1``, 8 ``AND2x2``   at most 12       0                at most 42
+``rvq_front``   2 ``INVx1``, 2 ``AND2x2``   at most 4        0                at most 14
+``rvq_top``     none                        0                0                0
+==============  ==========================  ===============  ===============  =================
+
+A stage's ECO changes 21 nets: the 6 enable nets that now end at the ANDs (a
+write enable net feeds both memories of its set), 8 AND outputs, 4 inverter
+outputs and the 3 branches of ``scan_en`` that the inverters load. The front
+end's changes 7 (2 enable nets, 2 AND outputs, 2 inverter outputs and 1
+branch). The router may move one neighbouring wire for each touched net, so
+the ceiling is twice the count. These are the project's own goals, held by
+each level's ECO sign-off configuration beside the locked limits. Its frozen
+table keeps every level's ports, pins, pin order, outline, clock tree and the
+place of every start cell, and at the top its netlist and every base layer as
+well. The fill cells that the new cells replace are not start cells in this
+sense, and are not counted.
+
+Every target that release 1.2 met is met again: at least 5 ps of setup and
+hold at every level in every mode and corner, the flat timing, the unit's
+power and cell area within their limits, the port budgets and clock
+distribution, and the checks of the bench. The ECO adds 3.9 um2 of cells to
+the unit.
