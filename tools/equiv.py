@@ -72,6 +72,47 @@ def write_job(arguments):
             print(f"note: the reference has findings of kind {kind}, see {arguments.findings}")
 
 
+def write_netlist_job(arguments):
+    clocks = clocks_of(arguments.sdc)
+    if not clocks:
+        sys.exit(f"no clock port in {' '.join(arguments.sdc)}")
+    for path in [arguments.reference, arguments.candidate]:
+        if not Path(arguments.folder, path).is_file():
+            sys.exit(f"missing input {path}")
+    for path in arguments.libs:
+        if not Path(path).is_file():
+            sys.exit(f"missing library {path}")
+
+    held = {}
+    for item in arguments.hold:
+        name, value = item.split("=")
+        held[name] = int(value)
+
+    # both sides are gate netlists with the same registers under the same names, so they are compared
+    # register by register, and the synthesis hints, which lead from the RTL to one netlist, have no use
+    lines = [
+        "input_paths:",
+        f"  - '{arguments.reference}'",
+        f"  - '{arguments.candidate}'",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        f"liberty_files: {quoted(str(Path(library).resolve()) for library in arguments.libs)}",
+        "mode: strict",
+        f"clock: {quoted(clocks)}",
+    ]
+    if held:
+        lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in held.items()) + "}")
+    lines += [
+        f"budget_wall_s: {arguments.wall}",
+        f"threads: {arguments.threads}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    if len(clocks) > 1:
+        lines.append("control_rule: off")
+    Path(arguments.folder, "job.yaml").write_text("\n".join(lines) + "\n")
+
+
 def summarize(arguments):
     folder = Path(arguments.folder)
     code_file = folder / "exit_code"
@@ -117,6 +158,17 @@ job.add_argument("--hints", required=True)
 job.add_argument("--wall", type=int, required=True)
 job.add_argument("--threads", type=int, required=True)
 
+netlist_job = commands.add_parser("netlist-job")
+netlist_job.add_argument("--folder", required=True)
+netlist_job.add_argument("--top", required=True)
+netlist_job.add_argument("--reference", required=True)
+netlist_job.add_argument("--candidate", required=True)
+netlist_job.add_argument("--libs", nargs="+", required=True)
+netlist_job.add_argument("--sdc", nargs="+", required=True)
+netlist_job.add_argument("--hold", nargs="*", default=[])
+netlist_job.add_argument("--wall", type=int, required=True)
+netlist_job.add_argument("--threads", type=int, required=True)
+
 summary = commands.add_parser("summary")
 summary.add_argument("--folder", required=True)
 summary.add_argument("--name", required=True)
@@ -126,5 +178,7 @@ summary.add_argument("--record")
 arguments = parser.parse_args()
 if arguments.command == "job":
     write_job(arguments)
+elif arguments.command == "netlist-job":
+    write_netlist_job(arguments)
 else:
     summarize(arguments)
