@@ -9,10 +9,13 @@ ESTIMATE_MW = {"fakeram_256x64": 5.0, "fakeregfile_128x64": 4.0}
 
 
 def macro_adders(config_path):
+    """Each macro's adder from the configuration and the files that it includes, from the project root."""
+    config = tomllib.loads(Path(config_path).read_text())
     adders = {}
-    for path in [config_path]:
-        config = tomllib.loads(Path(path).read_text())
-        adders.update(config.get("power", {}).get("macro_mw", {}))
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        adders.update(macro_adders(path))
+    adders.update(config.get("power", {}).get("macro_mw", {}))
     return adders
 
 

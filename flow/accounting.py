@@ -218,7 +218,7 @@ def hold_chains(netlist, outputs, macros):
 
 def account(level, options, sizes, outputs):
     level_dir = options.build / level
-    macro_mw = tomllib.loads(need(options.config / f"{level}.toml").read_text()).get("power", {}).get("macro_mw", {})
+    macro_mw = tomllib.loads(need(options.config / f"{level}.common.toml").read_text()).get("power", {}).get("macro_mw", {})
     macros = set(macro_mw) | set(LEVELS)
     synthesized = read_netlist(level_dir / "synth.v")[0]
     qn_nets = {net for master, pins in synthesized.values() if master.startswith(("DFFHQN", "SDFH")) for net in pins.get("QN", [])}
