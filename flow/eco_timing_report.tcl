@@ -1,0 +1,30 @@
+# the level's slack and the change's own paths, timed as sign-off times them
+set ::eco_corner $::env(ECO_CORNER)
+set ::eco_mode $::env(ECO_MODE)
+set ::eco_spef $::env(ECO_SPEF)
+source flow/eco_timing.tcl
+
+set report [open $::env(ECO_REPORT) w]
+puts $report [format "%s %s: setup %.1f ps, hold %.1f ps over the level" $::eco_mode $::eco_corner \
+  [worst_slack -max] [worst_slack -min]]
+
+# paths through the new cells
+# in shift mode scan_en holds every new AND at 0, so only the functional mode times them
+set outputs [get_pins -quiet {*eco_*/Y}]
+if {![llength $outputs]} {
+  error "eco timing: no new cell in the database"
+}
+foreach side {max min} {
+  set paths [find_timing_paths -path_delay $side -through $outputs -group_path_count 100 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    puts $report "$side: no path through the new cells"
+    continue
+  }
+  set slacks [lsort -real [lmap path $paths { expr {[$path slack] * 1e12} }]]
+  puts $report [format "%s: %d endpoints through the new cells, worst slack %.1f ps" $side [llength $paths] [lindex $slacks 0]]
+}
+close $report
+report_checks -through $outputs -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+  > [file rootname $::env(ECO_REPORT)].setup.rpt
+report_checks -through $outputs -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+  > [file rootname $::env(ECO_REPORT)].hold.rpt
