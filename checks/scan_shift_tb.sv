@@ -19,6 +19,12 @@ module scan_shift_tb;
 
   always #5 clk = ~clk;
 
+  // macro watch and activity dump, generated beside the wrapper; empty unless asked for
+  scan_macros macros (
+    .clk(clk),
+    .scan_en(scan_en)
+  );
+
   logic sent [CHAINS][CYCLES];
   logic seen [CHAINS][CYCLES];
 
@@ -61,6 +67,7 @@ module scan_shift_tb;
       end
     end
     check_chains();
+    void'(macros.check());
     $finish;
   end
 
