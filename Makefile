@@ -173,4 +173,10 @@ picture-route: $(BUILD)/final.gds
 
 FORCE:
 
+# functional ECO and its checks
+include flow/eco.mk
+include tools/eco.mk
+include checks/shift.mk
+include checks/exit.mk
+
 include ci.mk

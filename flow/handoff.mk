@@ -17,6 +17,13 @@ HANDOFF_FLAT_INPUTS = $(PACKAGE_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_*.spef \
   $(foreach level,$(HANDOFF_TOP) $(HANDOFF_LEVELS),build/$(level)/final.v)
 HANDOFF_MEMORY_LIBS = MACRO_SLOW_LIBS="$(SRAM_LIBS)" MACRO_TYPICAL_LIBS="$(SRAM_LIBS)" MACRO_FAST_LIBS="$(SRAM_LIBS)"
 
+# where the package comes from, for its manifest; a build whose top was not routed again after its
+# partitions' views names the folder of the abstracts that the top was routed with, which must equal them
+HANDOFF_REPOSITORY ?= .
+HANDOFF_ORIGIN ?= the routed databases of every level, built by the base flow
+HANDOFF_ROUTED_WITH ?=
+HANDOFF_SHIFT_LOG ?= $(CHECK_BUILD)/rvq_top/scan/scan_shift.log
+
 # one layout session: $(1) the script, $(2) the log, ahead of it the session's environment
 define handoff_session
 $(call PNR,$(1),$(2)) > /dev/null || { tail -20 $(2); exit 1; }
@@ -32,8 +39,11 @@ handoff-unit:
 	@mkdir -p $(HANDOFF_WORK) $(PACKAGE_DIR)/timing $(foreach level,$(HANDOFF_TOP) $(HANDOFF_LEVELS),$(PACKAGE_DIR)/$(level))
 	@date +%s > $(HANDOFF_WORK)/start
 	@stat -c '%n %Y %s' $(HANDOFF_SOURCES) > $(HANDOFF_WORK)/sources.start
-	@$(foreach level,$(HANDOFF_LEVELS),test build/$(HANDOFF_TOP)/6_final.odb -nt build/$(level)/views/$(level).lef || \
-	  { echo "FAIL build/$(HANDOFF_TOP) was routed before the current views of $(level)"; exit 1; } &&) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_ROUTED_WITH),\
+	  cmp -s $(HANDOFF_ROUTED_WITH)/$(level)/views/$(level).lef build/$(level)/views/$(level).lef || \
+	  { echo "FAIL the abstract of $(level) differs from the one the top was routed with"; exit 1; },\
+	  test build/$(HANDOFF_TOP)/6_final.odb -nt build/$(level)/views/$(level).lef || \
+	  { echo "FAIL build/$(HANDOFF_TOP) was routed before the current views of $(level)"; exit 1; }) &&) true
 	@echo "unit stream"
 	@$(PYTHON_EXE) flow/handoff_gds.py --unit build/$(HANDOFF_TOP)/final.gds --top $(HANDOFF_TOP) \
 	  --partitions $(foreach level,$(HANDOFF_LEVELS),$(level)=build/$(level)/final.gds) \
@@ -59,6 +69,11 @@ handoff-unit:
 	@$(PYTHON) flow/handoff_pins.py --stage $(PACKAGE_DIR)/rvq_stage/rvq_stage.pins.tsv \
 	  --front $(PACKAGE_DIR)/rvq_front/rvq_front.pins.tsv --instances $(PACKAGE_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).partitions.tsv \
 	  --out $(PACKAGE_DIR)/$(HANDOFF_TOP)/pin_check.txt
+	@echo "scan chain map"
+	@$(PYTHON) checks/scan_chains.py --netlists $(foreach level,$(HANDOFF_TOP) $(HANDOFF_LEVELS),build/$(level)/final.v) \
+	  --cell-models $(CHECK_CELL_MODELS) --macro-models $(CHECK_MACRO_MODELS) --scan-flop '$(CHECK_SCAN_FLOP)' \
+	  --shift-log $(HANDOFF_SHIFT_LOG) --map $(PACKAGE_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).chains.tsv > $(HANDOFF_WORK)/chains.log \
+	  || { tail -20 $(HANDOFF_WORK)/chains.log; exit 1; }
 	@echo "port budgets"
 	@$(CHECK_MAKE) budget-sdc BUDGET_SDC_DIR=$(HANDOFF_WORK)/budgets
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
@@ -71,7 +86,8 @@ handoff-unit:
 	  $(HANDOFF_WORK)/sources.end; echo "FAIL a routed database changed while the package was made"; exit 1; }
 	@$(PYTHON) flow/handoff_package.py manifest --package $(PACKAGE_DIR) --target handoff-unit \
 	  --sources $(HANDOFF_WORK)/sources.start --flat $(FLAT_BUILD)/timing \
-	  --required $(HANDOFF_TOP)/$(HANDOFF_TOP).gds $(HANDOFF_TOP)/$(HANDOFF_TOP).v \
+	  --repository $(HANDOFF_REPOSITORY) --origin '$(HANDOFF_ORIGIN)' \
+	  --required $(HANDOFF_TOP)/$(HANDOFF_TOP).gds $(HANDOFF_TOP)/$(HANDOFF_TOP).v $(HANDOFF_TOP)/$(HANDOFF_TOP).chains.tsv \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(HANDOFF_TOP).$(mode)_$(corner).sdc)) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).lef $(level)/$(level).v $(level)/$(level).pins.tsv $(level)/$(level).budgets.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level)_$(corner).spef) \

@@ -138,6 +138,7 @@ DESCRIPTIONS = (
     (r"rvq_top/rvq_top\.pins\.tsv", "pins of the unit, from its database"),
     (r"rvq_top/rvq_top\.partitions\.tsv", "partition instances of the unit with their pins and nets, from its database"),
     (r"rvq_top/pin_check\.txt", "handoff pin alignment of the stage and of the unit's four channels"),
+    (r"rvq_top/rvq_top\.chains\.tsv", "scan chain map of the unit: each chain's registers from scan_in to scan_out, with position and polarity"),
     (r"(\w+)/\1\.lef", "abstract of {0}; the floorplan check holds its M6 corridors free"),
     (r"(\w+)/\1_(\w+)\.lib", "timing view of {0}, {1} corner"),
     (r"(\w+)/\1\.v", "netlist of {0}"),
@@ -165,14 +166,14 @@ def describe(name):
     return None
 
 
-def git(*arguments):
-    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout
+def git(repository, *arguments):
+    return subprocess.run(["git", "-C", repository, *arguments], capture_output=True, text=True, check=True).stdout
 
 
 def manifest(options):
     package = Path(options.package)
-    commit = git("rev-parse", "HEAD").strip()
-    changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+    commit = git(options.repository, "rev-parse", "HEAD").strip()
+    changed = [line for line in git(options.repository, "status", "--porcelain").splitlines() if line.strip()]
     files = sorted(path for path in package.rglob("*") if path.is_file() and path.name != "manifest.txt")
     lines = [
         "hand-off package of the unit",
@@ -180,6 +181,7 @@ def manifest(options):
         f"run: {options.target} on {socket.gethostname()}, {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime())} UTC",
         f"commit: {commit}",
         f"tree: {'clean' if not changed else f'not clean, {len(changed)} changed or untracked paths'}",
+        f"built from: {options.origin}",
     ]
     lines += [f"  {line}" for line in changed]
     lines += ["", "sources, as they stood through the run (modified UTC, bytes):"]
@@ -231,6 +233,8 @@ def main():
     step.add_argument("--sources", required=True, help="path, modification time and size of each source")
     step.add_argument("--flat", required=True, help="folder of the flat timing sessions")
     step.add_argument("--required", nargs="+", required=True)
+    step.add_argument("--repository", default=".", help="the project's checkout, whose commit the package records")
+    step.add_argument("--origin", required=True, help="the databases that the package was built from")
 
     options = parser.parse_args()
     {"netlist": netlist, "timing": timing, "manifest": manifest}[options.step](options)
