@@ -208,3 +208,99 @@ the specification. The figures in the covering runs are in the run record
        function reads them.
      - ``make check-reset`` at ``rvq_top`` (no control output unknown after
        reset from an all-unknown start)
+
+Review of release 1.3
+---------------------
+
+The change of test-mode behaviour in release 1.3, which holds the memory
+enables off during shift, was reviewed by one reviewer who had only the
+requirements, the specification and the interface manual. Release 1.2's rows
+C1 and C2 stay open, since this change does not touch the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - high
+     - ``scan_en`` is held by case analysis in both modes, so the new path
+       from ``scan_en`` through the inverter and the AND to each macro
+       enable is never timed. If ``scan_en`` falls just after the last
+       shift edge reaches the pins, a macro can sample shifted enables at
+       that edge and write a codebook; a late fall before an at-speed
+       capture edge reaches the pin in its setup window.
+     - The interface manual and the specification now allow ``scan_en`` to
+       change only at a falling edge of ``clk`` in a cycle run at the shift
+       period, which leaves 5 ns each way to the rising edges; the exit
+       sequence lowers it so. The path is not timed as data, since neither
+       locked mode frees ``scan_en``, and stays open as a weakness.
+     - the scan exit check (``scan_en`` falls at the falling edge after the
+       last shift edge, and no codebook word changes)
+   * - D2
+     - high
+     - The front end's row counts two ANDs and 7 nets, but the documents
+       gate both ``ren_in`` and ``wen_in`` of each two-port, which would
+       need four ANDs.
+     - The two-port's write pin was already held off in shift in release
+       1.2; the specification now says so and derives the front end's 7
+       nets. The patch and the ECO gate ``ren_in`` only.
+     - the scan shift check on the front end (no enable asserted, no word
+       changed) and the ECO's ``frozen`` and ``goals`` at ``rvq_front``
+   * - D3
+     - medium
+     - After the exit sequence the reset makes set A active, while the
+       host may have been using set B, and a codebook load in flight when
+       the shift began is cut, so "codebooks kept" did not give the host a
+       usable state.
+     - The specification and the interface manual state that set A is
+       active after the exit, that both sets hold what they held at the
+       first shift edge unless a load was in flight, and that a host whose
+       codebooks were in set B swaps before its first vector.
+     - the scan exit check (every codebook word compared after the reset)
+   * - D4
+     - medium
+     - ``m_axis_tvalid`` comes from a register on a chain, so during shift
+       it toggles with the shifted data and the write queue can take
+       garbage beats; only the input partner was told to wait.
+     - Both documents state that neither stream carries a transfer from
+       the first shift edge until the exit reset ends, and that the write
+       queue holds ``m_axis_tready`` low or is held in reset.
+     - none; a rule for the partners, not testable at the unit's pins
+   * - D5
+     - low
+     - The capture-edge statement left out the two-port: a loaded write
+       enable of 1 writes it at the first capture edge.
+     - Both documents now name the two-port's write at its loaded write
+       address with the loaded data.
+     - none; statement of behaviour
+   * - D6
+     - low
+     - "a loaded write request reaches the memories at the second to
+       fourth edge" is too short, since a request loaded in the first
+       broadcast hop takes longer to reach stage 4.
+     - The specification now says "at the second or a later edge, as it
+       moves along the broadcast hops".
+     - the scan exit fault case (writes seen at capture edges 1 to 4 over
+       its seeds)
+   * - D7
+     - low
+     - The power analysis charges every macro its clock-pin energy at every
+       edge whatever its enables, and the macro clocks still run in shift,
+       so "shift power without memory accesses" overstated the saving.
+     - The specification states the macro clock energy that remains (about
+       4.8 mW at 100 MHz) and that the change saves the accesses.
+     - the shift power record (release 1.2 against the ECO)
+   * - D8
+     - low
+     - "Every result of release 1.2 is kept" cannot hold literally for cell
+       area, the release 1.2 slack at the gated pins was not given, and the
+       rerouted-net ceiling was worded as one wire for each new one.
+     - The specification gives release 1.2's slack at the gated pins, says
+       that the targets are met again within their limits, gives the 3.9
+       um2 added, and derives the ceiling from the touched nets.
+     - the ECO's timing step; sign-off ``cell_area_um2`` and ``goals``
