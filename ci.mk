@@ -53,7 +53,7 @@ ci-layout-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
 	$(call ci_step,early-$*,$(SIGNOFF) run signoff/$*.toml --early build/$*/3_2_place.def --out build/signoff/$*.early)
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
-	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top) LEVEL=$*)
+	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-frozen) LEVEL=$*)
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
 	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$*.eco.toml --only $(CI_ECO_LAYOUT_CHECKS) --out build/signoff/$*.eco.layout -j 3)
 
@@ -79,6 +79,7 @@ ci-faults:
 	$(call ci_step,eco-equiv-fault,$(foreach level,$(ECO_LEVELS),$(CI_SUBMAKE) eco-equiv-base-fault LEVEL=$(level) &&) true)
 	$(call ci_step,eco-check-shift-base,$(CI_SUBMAKE) eco-check-shift-base)
 	$(call ci_step,check-scan-exit-fault,$(CI_SUBMAKE) check-scan-exit-fault)
+	$(call ci_step,eco-top-frozen-fault,$(CI_SUBMAKE) eco-top-frozen-fault LEVEL=rvq_top)
 
 ci-summary:
 	@passed=$$(ls $(CI_DIR)/*.pass 2>/dev/null | wc -l); failed=$$(ls $(CI_DIR)/*.fail 2>/dev/null | wc -l); \
@@ -116,7 +117,7 @@ signoff-partitions: $(addprefix signoff-,$(ECO_LEVELS))
 signoff-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
-	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top) LEVEL=$*)
+	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-frozen) LEVEL=$*)
 	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.eco.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*.eco)
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
 	$(if $(filter $*,$(ECO_LEVELS)),$(call ci_step,equiv-base-$*,$(CI_SUBMAKE) eco-equiv-base LEVEL=$*))

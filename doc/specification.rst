@@ -749,7 +749,10 @@ each level's ECO sign-off configuration beside the locked limits. Its frozen
 table keeps every level's ports, pins, pin order, outline, clock tree and the
 place of every start cell, and at the top its netlist and every base layer as
 well. The fill cells that the new cells replace are not start cells in this
-sense, and are not counted.
+sense, and are not counted. The top's database is release 1.2's, byte for
+byte, and sign-off's frozen check does not compare a layout with itself, so at
+the top a byte comparison of every file of its database and of both partition
+abstracts with release 1.2's stands in for it and for its three figures.
 
 Every target that release 1.2 met is met again: at least 5 ps of setup and
 hold at every level in every mode and corner, the flat timing, the unit's
