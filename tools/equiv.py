@@ -22,23 +22,28 @@ def clocks_of(constraints):
     return found
 
 
-def write_job(arguments):
+def checked_inputs(arguments, inputs):
+    """The job's clocks and held inputs, once its inputs and libraries are found."""
     clocks = clocks_of(arguments.sdc)
     if not clocks:
         sys.exit(f"no clock port in {' '.join(arguments.sdc)}")
-    for path in [arguments.reference, arguments.boxes, arguments.candidate]:
+    for path in inputs:
         if not Path(arguments.folder, path).is_file():
             sys.exit(f"missing input {path}")
     for path in arguments.libs:
         if not Path(path).is_file():
             sys.exit(f"missing library {path}")
-    if not Path(arguments.hints).is_dir():
-        sys.exit(f"missing synthesis stages in {arguments.hints}")
-
     held = {}
     for item in arguments.hold:
         name, value = item.split("=")
         held[name] = int(value)
+    return clocks, held
+
+
+def write_job(arguments):
+    clocks, held = checked_inputs(arguments, [arguments.reference, arguments.boxes, arguments.candidate])
+    if not Path(arguments.hints).is_dir():
+        sys.exit(f"missing synthesis stages in {arguments.hints}")
 
     lines = [
         "input_paths:",
@@ -73,20 +78,7 @@ def write_job(arguments):
 
 
 def write_netlist_job(arguments):
-    clocks = clocks_of(arguments.sdc)
-    if not clocks:
-        sys.exit(f"no clock port in {' '.join(arguments.sdc)}")
-    for path in [arguments.reference, arguments.candidate]:
-        if not Path(arguments.folder, path).is_file():
-            sys.exit(f"missing input {path}")
-    for path in arguments.libs:
-        if not Path(path).is_file():
-            sys.exit(f"missing library {path}")
-
-    held = {}
-    for item in arguments.hold:
-        name, value = item.split("=")
-        held[name] = int(value)
+    clocks, held = checked_inputs(arguments, [arguments.reference, arguments.candidate])
 
     # both sides are gate netlists with the same registers under the same names, so they are compared
     # register by register, and the synthesis hints, which lead from the RTL to one netlist, have no use
