@@ -28,20 +28,8 @@ if {$missing} {
 }
 
 # flat design
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $::env(FLAT_NETLISTS) {
-  read_verilog $netlist
-}
-link_design -hier $::env(FLAT_TOP)
-
-set partitions {}
-foreach master $::env(FLAT_PARTITIONS) {
-  foreach instance [get_cells -filter "ref_name == $master" *] {
-    lappend partitions [get_full_name $instance]
-  }
-}
+source flow/flat_link.tcl
+set partitions [link_unit $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_TOP) $::env(FLAT_PARTITIONS)]
 foreach instance $partitions {
   if {![dict exists $spefs $instance]} {
     puts "missing parasitics of $instance"

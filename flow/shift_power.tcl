@@ -20,20 +20,8 @@ if {$missing} {
 }
 
 # flat unit
-foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $::env(POWER_NETLISTS) {
-  read_verilog $netlist
-}
-link_design -hier $::env(POWER_TOP)
-
-set partitions {}
-foreach master $::env(POWER_PARTITIONS) {
-  foreach instance [get_cells -filter "ref_name == $master" *] {
-    lappend partitions [get_full_name $instance]
-  }
-}
+source flow/flat_link.tcl
+set partitions [link_unit $::env(POWER_LIBS) $::env(POWER_NETLISTS) $::env(POWER_TOP) $::env(POWER_PARTITIONS)]
 foreach instance $partitions {
   if {![dict exists $spefs $instance]} {
     puts "missing parasitics of $instance"
