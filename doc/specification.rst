@@ -713,7 +713,9 @@ The patch adds one statement for each enable in the two SRAM wrappers.
 The ECO changes each partition's routed database by script and leaves the
 top's database as it is. Beside each macro it adds an ``INVx1`` of the nearest
 branch of the ``scan_en`` buffer tree and an ``AND2x2`` in front of each
-gated enable pin. Each new cell takes a stretch of whole fill cells of its own
+gated enable pin. The inverters load only branches behind a buffer, never the
+net of the ``scan_en`` pin itself, so the pin's capacitance in the partition's
+timing view stays what the top was built against. Each new cell takes a stretch of whole fill cells of its own
 width, the nearest to its pin, so no other cell moves and no fill cell is
 added. The touched nets are routed again incrementally, the level is extracted
 and timed, and the level's views are written as in the base flow. The unit is
@@ -739,9 +741,9 @@ level           cells added                 ``cells_added``  ``cells_moved``  ``
 ``rvq_top``     none                        0                0                0
 ==============  ==========================  ===============  ===============  =================
 
-A stage's ECO changes 21 nets: the 6 enable nets that now end at the ANDs (a
-write enable net feeds both memories of its set), 8 AND outputs, 4 inverter
-outputs and the 3 branches of ``scan_en`` that the inverters load. The front
+A stage's ECO changes 21 nets: the 8 enable nets that now end at the ANDs
+(repair gave each macro pin a net of its own), 8 AND outputs, 4 inverter
+outputs and the branch of ``scan_en`` that the inverters load. The front
 end's changes 7 (2 enable nets, 2 AND outputs, 2 inverter outputs and 1
 branch). The router may move one neighbouring wire for each touched net, so
 the ceiling is twice the count. These are the project's own goals, held by

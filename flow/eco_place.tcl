@@ -35,7 +35,13 @@ proc tree_nets {net} {
   }
   return $nets
 }
-set scan_nets [tree_nets [[$block findBTerm scan_en] getNet]]
+# the inverters load only branches behind a buffer of the tree, since a load on the port's own net
+# would raise the partition pin's capacitance that the top was built against
+set port_net [[$block findBTerm scan_en] getNet]
+set scan_nets [lrange [tree_nets $port_net] 1 end]
+if {![llength $scan_nets]} {
+  error "scan_en has no buffered branch"
+}
 
 proc distance {x1 y1 x2 y2} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
