@@ -135,7 +135,7 @@ signoff-unit:
 	$(call ci_step,eco-check-shift-base,$(CI_SUBMAKE) eco-check-shift-base)
 	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) check-scan-exit check-scan-exit-fault)
 	$(call ci_step,eco-shift-power,$(CI_SUBMAKE) eco-shift-power)
-	$(call ci_step,eco-correlation,$(CI_SUBMAKE) eco-correlation)
+	$(call ci_step,eco-correlation,$(CI_SUBMAKE) eco-correlation LEVEL=rvq_top)
 	$(call ci_step,handoff-unit,$(ECO_MAKE) handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
 
 # each SRAM of the level's sign-off power run against the specification's estimate

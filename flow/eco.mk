@@ -180,10 +180,12 @@ ECO_CORRELATION_PATHS := worst 'u_broadcast.cb_pair[11]$$$$_DFFE_PP_/SI'
 ECO_TOP_VIEWS = $(foreach name,SLOW TYPICAL FAST,MACRO_$(name)_LIBS="$(subst build/,$(ECO_DIR)/,$(MACRO_$(name)_LIBS))")
 
 $(ECO_TOP_BUILD)/correlation.spef: $(ECO_TOP_BUILD)/final.gds flow/eco_parasitics.tcl
+	@test $(LEVEL) = $(ECO_TOP) || { echo "FAIL the unit's extraction needs the partitions' abstracts: give LEVEL=$(ECO_TOP)"; exit 1; }
 	@ECO_DEF=$(ECO_TOP_BUILD)/final.def ECO_SPEF=$@ $(OPENROAD_EXE) -threads $(THREADS) -no_init -no_splash -exit \
 	  flow/eco_parasitics.tcl > $(ECO_TOP_BUILD)/logs/correlation_rc.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/logs/correlation_rc.log; rm -f $@; exit 1; }
 
 eco-correlation: $(ECO_TOP_BUILD)/correlation.spef
+	@test $(LEVEL) = $(ECO_TOP) || { echo "FAIL eco-correlation times the unit: give LEVEL=$(ECO_TOP)"; exit 1; }
 	@test -f $(ECO_CORRELATION_SIGNOFF)/report.json || { echo "FAIL no sign-off run in $(ECO_CORRELATION_SIGNOFF)"; exit 1; }
 	@failed=0; index=0; for path in $(ECO_CORRELATION_PATHS); do index=$$((index + 1)); \
 	  log=$(ECO_TOP_BUILD)/logs/correlation_$$index.log; \
