@@ -71,11 +71,11 @@ ci-top: ci-layout-rvq_top
 
 # each project check fails on its bad input
 ci-faults:
-	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults)
+	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults FLAT_BUILD=$(ECO_DIR)/flat)
 	$(call ci_step,equiv-fault,$(CI_SUBMAKE) equiv-fault LEVEL=rvq_stage)
 	$(call ci_step,macro-power-fault,mkdir -p $(CI_DIR) && $(CI_SUBMAKE) check-macro-power-fault)
 	$(call ci_step,bench-faults,$(CI_SUBMAKE) bench-faults LEVEL=rvq_top)
-	$(call ci_step,handoff-faults,$(CI_SUBMAKE) handoff-faults LEVEL=rvq_top)
+	$(call ci_step,handoff-faults,$(CI_SUBMAKE) handoff-faults LEVEL=rvq_top PACKAGE_DIR=$(ECO_DIR)/package FLAT_BUILD=$(ECO_DIR)/flat)
 	$(call ci_step,eco-equiv-fault,$(foreach level,$(ECO_LEVELS),$(CI_SUBMAKE) eco-equiv-base-fault LEVEL=$(level) &&) true)
 	$(call ci_step,eco-check-shift-base,$(CI_SUBMAKE) eco-check-shift-base)
 	$(call ci_step,check-scan-exit-fault,$(CI_SUBMAKE) check-scan-exit-fault)
