@@ -12,24 +12,26 @@ GDS, flat netlist, parasitics, constraints and flat timing reports, together
 with the partitions' abstracts and timing views. Beat formats, handshakes and
 reset behaviour are specified in the Parula-RVQ interface manual.
 
-The figures below come from the sign-off run, one ``make signoff`` on a clean
-checkout of commit ``959e07d`` (23:52 UTC on 23 December to 01:02 on 24
-December), which
-built every level, ran the sign-off command at each and then the project's
-own scripts. Its steps are named where their figures are used.
+The figures below come from the sign-off run of release 1.3, one
+``make signoff`` on a clean checkout of commit ``936dd5d`` on 24 December,
+which rebuilt every level as release 1.2, applied the ECO to both partitions,
+assembled the unit again, ran the sign-off command on each level's ECO
+configuration and then the project's own scripts (run record "Release 1.3
+ECO"). Its steps are named where their figures are used.
 
 ==================  ==========================================================
 step                what was run
 ==================  ==========================================================
-routed builds       the layout flow of every level, stage routed at 18:13,
-                    front end at 18:41 and top at 18:51 UTC
-sign-off runs       ``signoff run`` of ``rvq_stage``, ``rvq_front`` and
-                    ``rvq_top``, each SIGNOFF PASS, the top with its levels
-                    tied to the partitions' runs
+routed builds       the layout flow of every level, as release 1.2
+ECO                 ``make eco-partition eco-timing`` on the stage and the
+                    front end, ``make eco-top`` for the unit
+sign-off runs       ``signoff run`` of ``rvq_stage.eco``, ``rvq_front.eco``
+                    and ``rvq_top.eco``, the top with its levels tied to the
+                    partitions' runs
 clock check         ``make check-clock`` on the routed unit
-flat timing         ``make flat-timing`` on the routed builds
-scan, reset checks  ``make check-scan`` and ``make check-reset`` at every
-                    level
+flat timing         ``make flat-timing`` on the unit with the ECO partitions
+scan checks         ``make eco-check-shift`` (every chain, every macro) and
+                    ``make check-scan-exit``
 package             ``make handoff-unit`` and ``make handoff-load-check``
 ==================  ==========================================================
 
@@ -188,11 +190,37 @@ chains        level      flops per chain      inverted chains
 
 Shift runs with ``scan_en`` at 1 and the clock at 100 MHz. ``scan_en`` drives
 the scan enable of every flop and the test enable of every clock gate, so all
-gated clocks run during shift. The two-port SRAMs' write pin is held off while
-``scan_en`` is 1. The stage SRAMs' enables and write enables are scan flops,
-so a shift can write the codebooks, and the host must reload them after test,
-as after any reset. ``scan_out`` is 0 in the RTL. The chains exist only in the
-routed netlist (``rvq_top/rvq_top.v`` in the package).
+gated clocks run during shift. ``scan_en`` may change only at a falling edge
+of ``clk``, in a cycle run at the shift period. ``scan_out`` is 0 in the RTL.
+The chains exist only in the routed netlist (``rvq_top/rvq_top.v`` in the
+package), and ``rvq_top/rvq_top.chains.tsv`` gives every register's chain,
+position and polarity.
+
+While ``scan_en`` is 1 no memory is read or written: the SRAM wrappers hold
+``ce_in``, ``we_in``, ``ren_in`` and ``wen_in`` of every macro at 0, so a shift
+leaves every codebook as it was. Test patterns must still keep the memories in
+mind at capture: a capture edge applies the loaded enable registers, and can
+write a codebook (specification, Memories in scan test). To leave scan test
+with the codebooks kept, the last load puts 0 into both codebook write enable
+registers of each stage and into every register of the reset path, with
+``rst_n`` low, and ``rst_n`` stays low for 8 edges after ``scan_en`` falls;
+set A is then active. Any other exit leaves the codebooks undefined, and the
+host reloads them as after a reset. Neither stream may carry a transfer from
+the first shift edge until that reset ends, since ``s_axis_tready`` and
+``m_axis_tvalid`` come from registers on the chains.
+
+=========================================  ===================================
+check (release 1.3 sign-off run)           result
+=========================================  ===================================
+shift through every chain, every macro     no enable asserted at any of the
+watched, stage, front end and unit         1,857 shift edges, no word of the
+                                           18 memories changed
+the same on the release 1.2 netlists       fails: every macro asserts an
+                                           enable, 3,227 codebook words change
+exit sequence, two random loads            all 4,096 codebook words kept
+exit with the last load random             words written at capture edges 1
+                                           to 4 on every seed
+=========================================  ===================================
 
 Power
 -----
@@ -254,21 +282,50 @@ abstracts show them free. The partitions' M6 supply straps lie between the
 corridors. Each SRAM keeps a halo of 1.08 um in x and 0.54 um in y free of
 cells, and the top keeps the same halo around each partition.
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 is a functional ECO on the signed-off release 1.2 design, which
+holds every memory enable off during shift. The RTL, constraints and base flow
+scripts are release 1.2's, so a checkout of release 1.3 rebuilds release 1.2's
+databases first. The RTL change is ``eco/rtl.patch`` and the bench's new run
+``scan_hold`` is ``eco/tb.patch``; ``make eco-rtl`` applies both to copies
+under ``build/eco``, and ``make eco-synth`` resynthesizes the copy with the
+base settings. The ECO's script then adds 12 cells beside the memories of each
+stage and 4 in the front end on the routed databases, in place of fill cells,
+and writes the same views as the base flow into ``build/eco/rvq_stage`` and
+``build/eco/rvq_front``. The top's database is not changed, and
+``build/eco/rvq_top`` holds it with a stream that takes the new partition
+streams. The partitions' pins, abstracts and timing arcs at their ports are
+unchanged, so a chip that integrated release 1.2 takes the new GDS, netlists,
+parasitics and views in their place.
+
 Hand-off package
 ----------------
 
-The package is built into ``build/package`` after every level is routed and
-the unit is timed flat:
+The package is built from the ECO's databases: the partitions' ECO layouts and
+views and the top's release 1.2 database, assembled again. Its manifest says
+so in its ``built from`` line. It is built into ``build/eco/package`` after
+every level is routed, the ECO applied and the unit timed flat:
 
-#. ``make handoff LEVEL=rvq_top`` routes every level and writes the partition
-   views (the top brings its partitions up to date first).
+#. ``make handoff LEVEL=rvq_top`` routes every level as release 1.2 and writes
+   the partition views (the top brings its partitions up to date first).
+#. ``make eco-partition eco-timing LEVEL=rvq_stage`` and the same for
+   ``rvq_front`` apply the ECO, and ``make eco-synth eco-top LEVEL=rvq_top``
+   assembles the unit again. ``make eco-root`` makes the delivered design's
+   project root, ``build/eco/root``, from which the unit's steps below run.
 #. ``make flat-timing`` times the unit flat in both modes at three corners.
-#. ``make handoff-unit`` copies and derives the views. It fails if the top was
-   routed before the partitions' current views, or if a source changes while
-   the package is made.
+#. ``make handoff-unit`` copies and derives the views. It fails if a
+   partition's abstract differs from the one the top was routed with, or if a
+   source changes while the package is made.
 #. ``make handoff-load-check`` loads the package alone with the kit's Liberty
    in four sessions (functional and shift, SS and FF) and must reproduce the
    flat slack within 0.5 ps.
+
+``make signoff`` runs all of these. The ECO leaves the release 1.2 RTL and
+scripts as they are, so the same checkout also rebuilds release 1.2's
+databases, which the ECO then changes; release 1.2 itself stays buildable from
+its own commit.
 
 ========================================  ====================================
 file                                      contents
@@ -289,6 +346,10 @@ file                                      contents
                                           and nets
 ``rvq_top/pin_check.txt``                 handoff pin alignment of the stage
                                           and of the four channels
+``rvq_top/rvq_top.chains.tsv``            scan chain map: each chain's
+                                          registers from ``scan_in`` to
+                                          ``scan_out``, with position and
+                                          polarity
 ``LEVEL/LEVEL.lef``                       partition abstract
 ``LEVEL/LEVEL.v``                         partition netlist
 ``LEVEL/LEVEL_CORNER.lib``                partition timing view
@@ -349,4 +410,8 @@ Open items
    record "Bench checks inside the unit").
 #. The package holds no abstract or timing view of the unit itself, only of
    its partitions.
-#. No test patterns were generated, and the scan check covers shift only.
+#. No test patterns were generated. The scan checks cover the shift and the
+   exit from scan test, not capture patterns.
+#. ``scan_en`` is held by case analysis in both modes, so its own changes are
+   not timed; the interface allows them only at a falling edge in a cycle run
+   at the shift period (design review, D1).

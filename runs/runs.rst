@@ -43,7 +43,10 @@ Rows marked 1.1 are the builds of release 1.1's sign-off run (commit
 measured arrivals and the partitions' trees brought to one insertion.
 Rows marked 1.2 are the builds of release 1.2's sign-off run (commit
 ``bb0c1b4``): clock gates as leaves of the partitions' trees, hold repair with
-delay cells, the scan heads and the new port budgets.
+delay cells, the scan heads and the new port budgets. Rows marked 1.3 are the
+ECO of release 1.3's sign-off run (commit ``936dd5d``) on those databases,
+whose top is release 1.2's unchanged; its global route was incremental and
+reported no overflow figure.
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
 ``rvq_top_place.rst`` (first placements), ``route.rst`` (routing and the first
@@ -52,6 +55,8 @@ sign-off runs), ``rvq_top_route.rst`` (the unit's pin access and congestion),
 ``bench_checks.rst`` (checks inside the unit on the bench),
 ``port_budgets.rst`` (the broadcast placement and the port budgets),
 ``signoff.rst`` (the sign-off run and the release runs),
+``eco_1.3.rst`` (release 1.3: the ECO, its frozen figures, the shift and exit
+checks, shift power, equivalence and the timing correlation),
 ``margin_area_power.rst`` (release 1.2: the accounting, the stage's margin,
 area and power), ``accounting_1.1.rst`` and ``accounting_1.2.rst`` (the
 accounting's output for each release).

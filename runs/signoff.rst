@@ -1,49 +1,67 @@
 Sign-off run
 ============
 
-Release 1.2 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean clone of commit ``bb0c1b4`` beside the locked limits, with ``build/`` a
-fresh link. It ran from 04:43 to 06:08 UTC on 24 December (85 minutes, with
-the test command running beside it for half an hour) and passed all 20 of its
-steps. Every level gives SIGNOFF PASS, ``lock`` included, and the top's
-``levels`` check is tied to the partitions' runs of the same make.
-``--record`` renewed ``runs/signoff.csv``, because the change moves every
-level's area, power and slack on purpose (run record "Margin, area and
-power"), so the ``record`` check was not applicable in this run.
+Release 1.3 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit ``936dd5d`` beside the locked limits, with ``build/`` a
+fresh link. It ran from 11:04 to 12:31 UTC on 24 December (87 minutes, with the test
+command running beside it for 39 minutes) and passed all 31 of its steps. It rebuilt every level as release 1.2, applied the ECO to both
+partitions, assembled the unit again and ran the sign-off command on each
+level's ECO configuration, the top's ``levels`` check tied to the partitions'
+runs of the same make. ``--record`` added the ECO configurations' rows to
+``runs/signoff.csv``, since they had none, so the ``record`` check was not
+applicable in this run.
 
 ==========================  ================================================================
 level                       verdict line
 ==========================  ================================================================
-``rvq_stage``               ``SIGNOFF PASS rvq_stage: 28 passed; not applicable: frozen,
+``rvq_stage.eco``           ``SIGNOFF PASS rvq_stage.eco: 29 passed; not applicable:
                             antenna, rebuilt, levels, faults, record``
-``rvq_front``               ``SIGNOFF PASS rvq_front: 28 passed; not applicable: frozen,
+``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 29 passed; not applicable:
                             antenna, rebuilt, levels, faults, record``
-``rvq_top``                 ``SIGNOFF PASS rvq_top: 29 passed; not applicable: frozen,
-                            antenna, rebuilt, faults, record``
+``rvq_top.eco``             ``SIGNOFF OPEN rvq_top.eco (not signed off): 28 passed; open:
+                            frozen, goals; not applicable: antenna, rebuilt, faults,
+                            record``
 ==========================  ================================================================
+
+The top is open on its ``frozen`` check and the three goals that it measures,
+which ``signoff/pending`` lists with ``tool:`` reasons: the top's DEF is
+release 1.2's byte for byte, and ``frozen`` stops with ``frozen.start is the
+final layout itself``. ``make eco-top-frozen`` found all ten files of the
+top's database and abstracts equal to release 1.2's in the same run.
+
+A first run on commit ``a0fac94`` (09:32 to 10:58 UTC) passed 30 of its 31
+steps. Its ``eco-correlation`` step was called without ``LEVEL=rvq_top``, so
+the unit's extraction read no partition abstract and stopped::
+
+    [WARNING ODB-0099] error: netlist component (u_stage2) is not defined
+    [ERROR ODB-0421] DEF parser returns an error!
+
+Commit ``936dd5d`` gives the step its level and makes it refuse any other, and
+the run above was made from scratch.
 
 Figures
 -------
 
 Setup is at SS in the functional mode and hold is the worst of SS and FF. The
 partitions' setup and hold are their own sign-off runs, and the top's are
-timed with the partitions' timing views. Release 1.1's figures are in
-parentheses.
+timed with the partitions' timing views. Release 1.2's figures are in
+parentheses where they differ.
 
 ===========================  ==============  ==============  ==============  ==========================
 figure                       stage           front end       top             limit
 ===========================  ==============  ==============  ==============  ==========================
-setup slack (ps)             +11.2 (+1.8)    +11.6 (+20.4)   +22.4 (+44.0)   0
-hold slack (ps)              +6.6 (+3.2)     +7.2 (+7.5)     +9.8 (+7.9)     0
-cell area (um2)              4,648.7         1,843.6         3,052.3         --
-                             (4,878.5)       (1,938.8)       (2,983.6)
-power at the workload (mW)   44.43 (48.49)   16.04 (15.97)   197.60          --
-                                                             (213.55)
-IR drop (%)                  0.54 (0.57)     0.89 (0.89)     1.54 (1.64)     1 (partitions), 2 (top)
+setup slack (ps)             +11.2           +11.6           +22.4           0
+hold slack (ps)              +6.6            +7.2            +9.8            0
+cell area (um2)              4,649.6         1,843.8         3,052.3         --
+                             (4,648.7)       (1,843.6)
+power at the workload (mW)   44.43           16.04           197.61          --
+                                                             (197.60)
+IR drop (%)                  0.54            0.89            1.54            1 (partitions), 2 (top)
 mutants, all / control (%)   96.7/80         96.7/90         86.7/85         85/70
 coverage, lines/branches     100/100         100/99.4        100/99.7        90/90
 (%)
-synthesized cells            23,880          8,756           9,928 own       48,000, 18,000, 20,000
+ECO cells added, moved       12, 0           4, 0            unchanged       12 and 4, 0
+nets rerouted                21              7               unchanged       42, 14
 die area (um2)               11,944          3,822.1         66,244          the frozen outlines
 ===========================  ==============  ==============  ==============  ==========================
 
@@ -53,9 +71,12 @@ run. The project's own scripts in the same run:
 ==================================  ===============================================================
 step                                result
 ==================================  ===============================================================
-floorplan, scan and reset checks    PASS at every level; the scan shift moved all 31,680 scan flops
-                                    through the 80 chains
-equivalence                         the last netlist of every level equals its RTL
+checks of the base layout           floorplan, scan and reset checks pass at every level
+ECO                                 12 cells in the stage and 4 in the front end; the new paths keep
+                                    332 ps of setup and 31.8 ps of hold; the top's database and both
+                                    abstracts equal release 1.2's
+equivalence                         every level's ECO netlist equals the patched RTL; both partitions'
+                                    equal release 1.2's with ``scan_en`` at 0
 per-macro power                     stage and front end pass (each SRAM at or above its estimate)
 clock distribution                  PASS: partition pins spread 8.8 ps (SS) and 5.6 ps (FF), slew
                                     at most 14.0 ps, port registers within 14.8 ps of the mean
@@ -66,64 +87,57 @@ port budgets                        PASS: 21,240 arrivals of the stage's four sl
 bench on the flat netlist           11 of 11 runs pass, 2,112 cycles per vector
 bench checks, RTL and flat          4 cycles at all five handoff boundaries, 2,405 to 2,412
                                     subvectors each
-hand-off package and load check     the load gives every flat slack back with an offset of 0.00 ps
+scan shift, every macro watched     PASS on the ECO netlists at the stage, front end and unit; its
+                                    fault case fails on the 1.2 netlists for the macros alone
+scan exit                           all 4,096 codebook words kept on both seeds; the random last load
+                                    writes words on all four seeds
+shift power                         23.29 mW (release 1.2 netlists 23.40), estimate
+timing correlation                  PASS: the ECO's timing within 0.007 and 0.012 ps of the top's
+                                    sign-off on its two hold paths at FF
+hand-off package and load check     built from the ECO's databases; the load gives every flat slack
+                                    back with an offset of 0.00 ps
 ==================================  ===============================================================
-
-Flat timing excerpt
--------------------
-
-The worst setup and hold path of every crossing in the functional mode at SS
-and FF, from the package's ``timing/crossings.txt`` of this run (setup and
-hold slack in ps; stages 1 to 3 have no path to the top's registers)::
-
-    whole unit           func   slow          6.33    19.96  verdict PASS
-    u_front>u_stage1     func   slow        352.68   123.95  u_front/u_issue.residual[39]$_DFFE_PP_ -> u_stage1/bank_residual[39]$_DFFE_PP_; u_front/u_issue.residual[35]$_DFFE_PP_ -> u_stage1/bank_residual[35]$_DFFE_PP_
-    u_stage1>u_stage2    func   slow        307.99   128.97  u_stage1/u_handoff.out_beams[444]$_DFFE_PP_ -> u_stage2/bank_path[84]$_DFFE_PP_; u_stage1/u_handoff.out_beams[272]$_DFFE_PP_ -> u_stage2/bank_residual[168]$_DFFE_PP_
-    u_stage2>u_stage3    func   slow        292.48   132.98  u_stage2/u_handoff.out_beams[444]$_DFFE_PP_ -> u_stage3/bank_path[84]$_DFFE_PP_; u_stage2/u_handoff.out_beams[361]$_DFFE_PP_ -> u_stage3/bank_residual[205]$_DFFE_PP_
-    u_stage3>u_stage4    func   slow        307.87   131.78  u_stage3/u_handoff.out_beams[444]$_DFFE_PP_ -> u_stage4/bank_path[84]$_DFFE_PP_; u_stage3/u_handoff.out_beams[272]$_DFFE_PP_ -> u_stage4/bank_residual[168]$_DFFE_PP_
-    top>u_front          func   slow        230.59   110.61  u_ingress.vec_valid$_DFF_P_ -> u_front/beat_valid$_SDFF_PP0_; u_ingress.vec_data[204]$_DFFE_PP_ -> u_front/beat_data[204]$_DFF_P_
-    u_front>top          func   slow        140.19   153.80  u_front/u_issue.issue_taken$_SDFF_PP0_ -> u_taken_relay.hop[0]$_DFF_P_; u_front/u_input.vec_ready$_DFF_P_ -> u_ingress.ready_seen$_DFF_P_
-    top>u_stage1         func   slow        278.11   133.57  u_broadcast.cb_odd[58]$_DFFE_PP_ -> u_stage1/write_odd[58]$_DFFE_PP_; u_broadcast.cb_even[50]$_DFFE_PP_ -> u_stage1/write_even[50]$_DFFE_PP_
-    top>u_stage2         func   slow        276.53   137.56  u_broadcast.cb_odd[91]$_DFFE_PP_ -> u_stage2/write_odd[27]$_DFFE_PP_; scan_head[29]$_DFF_P_ -> u_stage2/u_sequencer.last[8]$_DFF_P_
-    top>u_stage3         func   slow        258.33   138.62  u_broadcast.cb_odd[184]$_DFFE_PP_ -> u_stage3/write_odd[56]$_DFFE_PP_; u_broadcast.cb_even[158]$_DFFE_PP_ -> u_stage3/write_even[30]$_DFFE_PP_
-    top>u_stage4         func   slow        276.33   142.08  u_broadcast.cb_odd[225]$_DFFE_PP_ -> u_stage4/write_odd[33]$_DFFE_PP_; u_broadcast.cb_even[242]$_DFFE_PP_ -> u_stage4/write_even[50]$_DFFE_PP_
-    u_stage4>top         func   slow        363.78   132.82  u_stage4/u_handoff.out_beams[114]$_DFFE_PP_ -> u_packer.path_seen[30]$_DFF_P_; u_stage4/u_handoff.out_beams[99]$_DFFE_PP_ -> u_packer.path_seen[15]$_DFF_P_
-    whole unit           func   fast        176.65     6.82  verdict PASS
-    u_front>u_stage1     func   fast        505.94    66.58  u_front/u_issue.out_set$_DFFE_PP_ -> u_stage1/subvector_set$_DFFE_PP_; u_front/u_issue.residual[35]$_DFFE_PP_ -> u_stage1/bank_residual[35]$_DFFE_PP_
-    u_stage1>u_stage2    func   fast        504.24    53.21  u_stage1/u_handoff.out_beams[99]$_DFFE_PP_ -> u_stage2/bank_path[15]$_DFFE_PP_; u_stage1/u_handoff.out_beams[272]$_DFFE_PP_ -> u_stage2/bank_residual[168]$_DFFE_PP_
-    u_stage2>u_stage3    func   fast        492.45    57.91  u_stage2/u_handoff.out_beams[99]$_DFFE_PP_ -> u_stage3/bank_path[15]$_DFFE_PP_; u_stage2/u_handoff.out_beams[361]$_DFFE_PP_ -> u_stage3/bank_residual[205]$_DFFE_PP_
-    u_stage3>u_stage4    func   fast        504.59    55.26  u_stage3/u_handoff.out_beams[99]$_DFFE_PP_ -> u_stage4/bank_path[15]$_DFFE_PP_; u_stage3/u_handoff.out_beams[272]$_DFFE_PP_ -> u_stage4/bank_residual[168]$_DFFE_PP_
-    top>u_front          func   fast        460.49    40.22  u_ingress.vec_valid$_DFF_P_ -> u_front/beat_valid$_SDFF_PP0_; u_ingress.vec_data[206]$_DFFE_PP_ -> u_front/beat_data[206]$_DFF_P_
-    u_front>top          func   fast        385.82    77.06  u_front/u_issue.issue_taken$_SDFF_PP0_ -> u_taken_relay.hop[0]$_DFF_P_; u_front/u_input.vec_ready$_DFF_P_ -> u_ingress.ready_seen$_DFF_P_
-    top>u_stage1         func   fast        485.31    67.95  u_broadcast.cb_odd[58]$_DFFE_PP_ -> u_stage1/write_odd[58]$_DFFE_PP_; u_broadcast.cb_even[50]$_DFFE_PP_ -> u_stage1/write_even[50]$_DFFE_PP_
-    top>u_stage2         func   fast        482.08    69.90  u_broadcast.cb_even[88]$_DFFE_PP_ -> u_stage2/write_even[24]$_DFFE_PP_; scan_head[29]$_DFF_P_ -> u_stage2/u_sequencer.last[8]$_DFF_P_
-    top>u_stage3         func   fast        472.81    73.12  u_broadcast.cb_odd[184]$_DFFE_PP_ -> u_stage3/write_odd[56]$_DFFE_PP_; u_broadcast.cb_even[158]$_DFFE_PP_ -> u_stage3/write_even[30]$_DFFE_PP_
-    top>u_stage4         func   fast        472.58    69.17  u_broadcast.cb_odd[238]$_DFFE_PP_ -> u_stage4/write_odd[46]$_DFFE_PP_; scan_head[62]$_DFF_P_ -> u_stage4/u_handoff.out_start$_DFF_P_
-    u_stage4>top         func   fast        538.17    54.38  u_stage4/u_handoff.out_beams[100]$_DFFE_PP_ -> u_packer.path_seen[16]$_DFF_P_; u_stage4/u_handoff.out_beams[108]$_DFFE_PP_ -> u_packer.path_seen[24]$_DFF_P_
 
 Release runs
 ------------
 
-``signoff run --release`` was then run at each level on the same build, each
-with its own ``--out``, in the same clone with the renewed
-``runs/signoff.csv`` in place. Each started once its own level's steps of
-the make had finished, beside the make's later steps. Each compared its figures with those that the sign-off run had recorded,
-and the ``lock`` and ``record`` checks passed at every level.
+``signoff run --release`` was run at each level on the build of the first
+run (commit ``a0fac94``, whose design and ECO equal the sign-off run's; only
+the correlation step's level differs), each with its own ``--out``, with the
+renewed ``runs/signoff.csv`` in place. The partitions' ``lock`` and
+``record`` checks passed.
 
 ==========================  ================================================================
 level                       verdict line
 ==========================  ================================================================
-``rvq_stage``               ``SIGNOFF PASS rvq_stage: 29 passed; not applicable: frozen,
+``rvq_stage.eco``           ``SIGNOFF PASS rvq_stage.eco: 30 passed; not applicable:
                             antenna, rebuilt, levels, faults``
-``rvq_front``               ``SIGNOFF PASS rvq_front: 29 passed; not applicable: frozen,
+``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 30 passed; not applicable:
                             antenna, rebuilt, levels, faults``
-``rvq_top``                 ``SIGNOFF PASS rvq_top: 30 passed; not applicable: frozen,
-                            antenna, rebuilt, faults``
+``rvq_top.eco``             ``SIGNOFF FAIL rvq_top.eco (not signed off): 29 passed; failed:
+                            frozen, goals; not applicable: antenna, rebuilt, faults``
 ==========================  ================================================================
 
-The test command, ``.ci/run`` on a clean clone of the same commit with an
-empty ``HOME`` and ``build/`` a fresh link, passed 30 of 30 steps in 31.4
-minutes, run beside the top's release run.
+At a release nothing may be open, so the top's two ``tool:`` rows fail it.
+Release runs on the sign-off run's own build were started after it and had
+not finished when this record was written.
+
+The test command, ``.ci/run`` on a clean clone of ``936dd5d`` with an empty
+``HOME`` and ``build/`` a fresh link, ran beside the sign-off run in 39
+minutes and passed 40 of 42 steps. ``check-faults`` and ``handoff-faults``
+failed because they read the flat timing and the package from ``build/flat``
+and ``build/package``, which the unit's steps now write under ``build/eco``;
+the next commit gives them those paths, and both passed on that clone's
+build.
+
+Release 1.2
+-----------
+
+Release 1.2 was signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit ``bb0c1b4`` (04:43 to 06:08 UTC on 24 December, 20 of 20
+steps), with SIGNOFF PASS at every level, and its release runs passed at every
+level. Its figures are those in parentheses above and in the README's release
+1.2 section.
 
 Release 1.1
 -----------
@@ -150,6 +164,7 @@ Not run
 -------
 
 The sign-off command has no antenna rules for the kit, and no ``[[fault]]``
-entries or frozen design are listed, so those checks are not applicable. Flat
+entries are listed, so those checks are not applicable. ``frozen`` runs at
+both partitions and cannot run at the top (above). Flat
 timing judges setup and hold only, not slew, capacitance or fanout. The bench
 on the flat netlist runs without cell or wire delays.

@@ -18,36 +18,51 @@ the east edge, and the clock, reset and scan pins are on the south edge. The
 routed layout is in [runs/rvq_top_route.png](runs/rvq_top_route.png). The RTL
 is frozen at these outlines (specification, Floorplan).
 
-The design is signed off. One `make signoff` from a clean checkout of commit
-`bb0c1b4`, beside the locked limits, gave SIGNOFF PASS at `rvq_stage`,
-`rvq_front` and `rvq_top`, the top with its `levels` check tied to the
-partitions' runs, and the project's own scripts passed: floorplan, scan and
-reset checks, equivalence, per-macro power, the unit's clock distribution,
-flat timing at SS and FF in both modes, the port budgets of every partition in
-every slot, the bench and its handoff checks on the flat netlist, and the
-hand-off package with its load check ([runs/signoff.rst](runs/signoff.rst)).
-`signoff/pending` is empty.
+Release 1.3 is a functional ECO on the signed-off release 1.2 design: no
+memory is read or written while `scan_en` is 1 (specification, Memories in
+scan test). One `make signoff` from a clean checkout of commit `936dd5d`,
+beside the locked limits, rebuilt every level as release 1.2, applied the ECO
+to both partitions, assembled the unit again and ran the sign-off command on
+each level's ECO configuration. It gave SIGNOFF PASS at `rvq_stage.eco` and
+`rvq_front.eco`, and SIGNOFF OPEN at `rvq_top.eco`, whose only open items are
+sign-off's `frozen` check and the three goals that it measures: `frozen`
+refuses to compare a layout with itself, and the top's database is release
+1.2's byte for byte. A byte comparison of the top's database with release
+1.2's stands in for it (`make eco-top-frozen`, and the `tool:` rows of
+`signoff/pending`), so the top is not signed off by the command in this
+release. Every project script passed: the checks of the base layout,
+equivalence to the patched RTL and to release 1.2, per-macro power, the
+unit's clock, flat timing, the port budgets, the bench and its handoff checks
+on the flat netlist, the scan shift and scan exit checks with their fault
+cases, shift power, the timing correlation and the hand-off package with its
+load check ([runs/signoff.rst](runs/signoff.rst),
+[runs/eco_1.3.rst](runs/eco_1.3.rst)).
 
 ## Targets and results
 
 Every figure is from that sign-off run. Sign-off rows name the check of
-`signoff run` at the level, and `flat` is the project's flat timing of the
-whole unit ([runs/flat_timing.rst](runs/flat_timing.rst)). Release 1.1's
-figure follows in parentheses where this release moved it.
+`signoff run` on the level's ECO configuration, and `flat` is the project's
+flat timing of the whole unit ([runs/flat_timing.rst](runs/flat_timing.rst)).
+Release 1.2's figure follows in parentheses where this release moved it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.4 GHz (714 ps), SS with 5% OCV, at least +5 ps of setup and hold | stage setup +11.2 ps, hold +6.6 ps (+1.8, +3.2) | sign-off `rvq_stage` |
-| | | front end setup +11.6 ps, hold +7.2 ps (+20.4, +7.5) | sign-off `rvq_front` |
-| | | top setup +22.4 ps, hold +9.8 ps (+44.0, +7.9), partitions by their views | sign-off `rvq_top` |
-| | | unit flat: setup +6.33 ps at SS, hold +6.82 ps at FF, both modes (+15.26, +7.31) | `flat` |
-| power | unit at most 205.0 mW at the workload | 197.60 mW (213.55); stage 44.43, front end 16.04, top's own 3.84 | sign-off `power` at `rvq_top` |
-| area | unit standard cells at most 23,700 um2 | 23,490.8 um2 (24,436.3): stage 4,648.7 x 4, front end 1,843.6, top 3,052.3 | sign-off `cell_area_um2` |
+| clock | 1.4 GHz (714 ps), SS with 5% OCV, at least +5 ps of setup and hold | stage setup +11.2 ps, hold +6.6 ps | sign-off `rvq_stage.eco` |
+| | | front end setup +11.6 ps, hold +7.2 ps | sign-off `rvq_front.eco` |
+| | | top setup +22.4 ps, hold +9.8 ps, partitions by their views | sign-off `rvq_top.eco` |
+| | | unit flat: setup +6.33 ps at SS, hold +6.82 ps at FF, both modes | `flat` |
+| power | unit at most 205.0 mW at the workload | 197.61 mW (197.60); stage 44.43, front end 16.04, top's own 3.84 | sign-off `power` at `rvq_top.eco` |
+| area | unit standard cells at most 23,700 um2 | 23,494.5 um2 (23,490.8): stage 4,649.6 x 4, front end 1,843.8, top 3,052.3 | sign-off `cell_area_um2` |
+| memories in shift | no enable asserted, contents unchanged | 0 enables asserted and 0 words changed in 18 macros over 1,856 shift cycles (release 1.2: every macro, 3,227 words) | `make eco-check-shift`, `make eco-check-shift-base` |
+| leaving scan test | codebooks kept by the specified sequence | all 4,096 codebook words kept; a random last load writes some | `make check-scan-exit` |
+| ECO goals | stage 12 cells, front end 4, none moved; at most 42 and 14 nets rerouted | stage 12, 0 moved, 21 nets; front end 4, 0 moved, 7 nets; top unchanged byte for byte | sign-off `frozen`, `goals`; `make eco-top-frozen` |
+| functional mode unchanged | ECO netlists equal release 1.2's with `scan_en` at 0 | proved at both partitions | `make eco-equiv-base` |
+| shift power | recorded | 23.29 mW (23.40), estimate | `make eco-shift-power` |
 | clock distribution | partition pins within 14 ps, slew under 30 ps, port registers within 20 ps of the mean | 8.8 ps (SS), 5.6 ps (FF); 14.0 ps; 14.8 ps | `make check-clock` |
 | port budgets | every arrival of every slot within its partition's budget | 21,240 arrivals of the stage's four slots and 2,190 of the front end, all within | `make check-budgets` |
 | throughput | 2,112 cycles per vector | 2,112 (RTL and flat netlist) | bench `test=workload`, `make flat-bench` |
 | handoff | 4 cycles at every boundary | 4 at all five boundaries, RTL and flat netlist | `make bench-checks` |
-| function | bench passes | 11 of 11 runs at every level and on the flat netlist | sign-off `bench`, `make flat-bench` |
+| function | bench passes | 12 of 12 runs at every level (11 locked and `scan_hold`); 11 of 11 on the flat netlist | sign-off `bench`, `gatesim`, `make flat-bench` |
 | coverage, mutants | 90% lines and branches; 85% and 70% mutants | stage 100/100%, 96.7/80%; front 100/99.4%, 96.7/90%; top 100/99.7%, 86.7/85% | sign-off `coverage`, `mutants` |
 | SLVT share | at most 28% | stage 6.0%, front end 6.9%, top 3.1% | flow final reports |
 | IR drop | 3% per rail (1% partition, 2% top) | stage 0.54%, front end 0.89%, top 1.54% at its bump array | sign-off `ir` |
@@ -56,11 +71,25 @@ figure follows in parentheses where this release moved it.
 | channels | at most 12 um | 10.368 um | floorplan check |
 | utilization | 62% starting figure | stage 53.3%, front end 59.1% after routing | flow final reports |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; deck markers only in rules that stock blocks break too; LVS passes | sign-off `drc`, `lvs`, `routing` |
-| equivalence | last netlist equals the RTL | proved at every level | `make equiv` |
+| equivalence | last netlist equals the RTL | proved at every level against the patched RTL | `make eco-equiv`, sign-off `equiv`, `rtl` |
 
 ## Open items
 
-Nothing stands in `signoff/pending`, and nothing below fails a check.
+`signoff/pending` holds the top's `frozen` check and its three goals, with
+`tool:` reasons: the top's layout is release 1.2's byte for byte, which
+`frozen` does not compare, and `make eco-top-frozen` stands in. Nothing else
+below fails a check.
+
+- `scan_en` is held by case analysis in both modes, so its own changes are not
+  timed. The interface allows them only at a falling edge in a cycle run at
+  the shift period (design review, D1).
+- The SRAM Liberty charges every clock edge whether or not a macro is
+  accessed, and the macro clocks still run in shift, so the shift power
+  figure hides most of the change; the access counts show it
+  ([runs/eco_1.3.rst](runs/eco_1.3.rst)).
+- One gating term of the 256 x 64 wrapper removed alone, or the two-port's
+  read gating removed, shows at no port, so no bench run can catch it; the
+  scan shift check on the netlists does.
 
 - The port budgets rest on the recorded builds' arrivals with a margin of
   14 ps (20 ps on the scan inputs). A later build whose arrivals move by more
@@ -93,8 +122,31 @@ Nothing stands in `signoff/pending`, and nothing below fails a check.
 - SRAM power and every path through an SRAM rest on typical-only models and
   are estimates, and so does the unit's power. SRAM 0 is checked at 6.75 mW
   against its 4 mW estimate.
-- The scan shift can write the stage codebooks, and no ATPG patterns exist
-  (integration notes).
+- No ATPG patterns exist; the scan checks cover the shift and the exit from
+  scan test (integration notes).
+
+## Release 1.3
+
+Release 1.3 holds every memory enable at 0 while `scan_en` is 1, as an ECO on
+release 1.2, and changes nothing in the functional mode. The RTL, constraints
+and base flow of release 1.2 stay as they are; the RTL change is
+`eco/rtl.patch` and the bench's new run `scan_hold` is `eco/tb.patch`, which
+make applies to copies under `build/eco`. The ECO's script adds an inverter of
+`scan_en` and an AND in front of each gated enable beside every macro, in
+place of fill cells, on each partition's routed database (12 cells in a stage,
+4 in the front end), and the unit is assembled again from the top's
+unchanged database. The specification states what a capture cycle can do to
+a memory and the sequence that leaves scan test with the codebooks kept, and
+the hand-off package now holds the scan chain map. The change was reviewed
+afresh (design review, Review of release 1.3); release 1.2's rows C1 and C2
+stay open. Its figures come from the sign-off run on commit `936dd5d`; the
+commits after it add records and documents only, and one that gives two CI
+fault cases the delivered design's paths. `signoff run --release` gave
+SIGNOFF PASS at `rvq_stage.eco` and `rvq_front.eco` on the build of a first
+run on `a0fac94`, whose design and ECO are the same, and failed at
+`rvq_top.eco` on its two open items (verdict lines in
+[runs/signoff.rst](runs/signoff.rst)). The release is the commit
+tagged `v1.3`.
 
 ## Release 1.2
 
@@ -119,17 +171,18 @@ run on `bb0c1b4`. The open items above stay open.
 
 The hand-off package holds the unit GDS with both partitions merged, the flat
 netlist, each partition's LEF abstract, Liberty at slow, typical and fast,
-netlist and SPEF of each corner, pin files, each partition's budgets as plain
-SDC with the table of every slot's arrivals against them, the unit's plain SDC
-for `func` and `shift`, the flat timing reports at SS and FF with the worst
-path of every crossing, and a manifest. `make handoff-unit` builds it into
-`build/package` from the routed databases and the flat timing, and
-`make handoff-load-check` loads it alone into the timer and gets the flat
-slack back. The integration notes ([doc/integration.rst](doc/integration.rst))
-describe it for the chip team.
+netlist and SPEF of each corner, pin files, the scan chain map, each
+partition's budgets as plain SDC with the table of every slot's arrivals
+against them, the unit's plain SDC for `func` and `shift`, the flat timing
+reports at SS and FF with the worst path of every crossing, and a manifest.
+`make signoff` builds it into `build/eco/package` from the ECO's databases,
+which its manifest names, and `make handoff-load-check` loads it alone into
+the timer and gets the flat slack back. The integration notes
+([doc/integration.rst](doc/integration.rst)) describe it for the chip team.
 
-Release 1.1 is commit `4783b5e`, tagged `v1.1`, signed off on `959e07d`, and
-release 1.0 is the commit tagged `v1.0`.
+Release 1.2 is commit `5ed8b45`, tagged `v1.2`, and stays buildable from that
+commit. Release 1.1 is commit `4783b5e`, tagged `v1.1`, signed off on
+`959e07d`, and release 1.0 is the commit tagged `v1.0`.
 
 ## Using it
 
@@ -142,7 +195,7 @@ OpenROAD-flow-scripts.
 |---|---|
 | `make ci` | the test command: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the port budgets, the hand-off package, the bench checks and every fault case |
 | `make handoff LEVEL=rvq_stage` | one level to GDS, netlist, SPEF, SDC and (partitions) LEF and Liberty views |
-| `make signoff` | every level from a clean checkout, the sign-off command in full, and the project's own scripts; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | every level from a clean checkout as release 1.2, the ECO, the sign-off command in full on the ECO configurations, and the project's own scripts; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make flat-timing`, `make flat-bench` | flat timing of the unit and the bench on the flat netlist |
 | `make check-clock` | latency and slew at every partition clock pin and the top's port registers, SS and FF |
 | `make check-budgets` | every arrival at every partition pin of the flat timing, in every slot, mode and corner, against the partitions' port budgets |
@@ -150,6 +203,10 @@ OpenROAD-flow-scripts.
 | `make handoff-unit`, `make handoff-load-check` | the hand-off package and its load into the timer |
 | `make accounting` | routed buffers by origin and power by group, from the build and its sign-off |
 | `make picture-floorplan` | the floorplan picture above, from the placed levels |
+| `make eco-partition eco-timing LEVEL=rvq_stage` | the ECO of one partition on its routed database, and its timing as sign-off reads it |
+| `make eco-top LEVEL=rvq_top`, `make eco-root` | the unit assembled again, and the delivered design's project root under `build/eco/root` |
+| `make eco-check-shift`, `make check-scan-exit` | the scan shift with every macro watched, and the exit from scan test |
+| `make eco-equiv`, `make eco-equiv-base` | the ECO's netlists against the patched RTL and against release 1.2 |
 
 The documents are in doc/: the specification (with floorplan and clocking),
 the interface manual, the design review and the integration notes. Run
