@@ -145,7 +145,7 @@ fault cases the delivered design's paths. `signoff run --release` gave
 SIGNOFF PASS at `rvq_stage.eco` and `rvq_front.eco` on the build of a first
 run on `a0fac94`, whose design and ECO are the same, and failed at
 `rvq_top.eco` on its two open items (verdict lines in
-[runs/signoff.rst](runs/signoff.rst)). The release is the commit
+[runs/signoff.rst](runs/signoff.rst)). The release is commit `dbe9113`,
 tagged `v1.3`.
 
 ## Release 1.2
