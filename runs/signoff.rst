@@ -119,8 +119,9 @@ level                       verdict line
 ==========================  ================================================================
 
 At a release nothing may be open, so the top's two ``tool:`` rows fail it.
-Release runs on the sign-off run's own build were started after it and had
-not finished when this record was written.
+On the sign-off run's own build (``936dd5d``) the release runs gave
+``SIGNOFF PASS rvq_stage.eco: 30 passed`` and ``SIGNOFF PASS rvq_front.eco:
+30 passed``; the top's had not finished when this record was written.
 
 The test command, ``.ci/run`` on a clean clone of ``936dd5d`` with an empty
 ``HOME`` and ``build/`` a fresh link, ran beside the sign-off run in 39
