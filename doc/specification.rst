@@ -733,12 +733,14 @@ paths to the stage's macro pins had at least 301 ps of setup slack at SS and
 25.7 ps of hold slack at FF, so the AND's delay of 20 to 50 ps needs no
 repair.
 
+The ECO changes two levels, the stage and the front end, and only they carry
+ECO goals and a frozen table against their release 1.2 layout:
+
 ==============  ==========================  ===============  ===============  =================
 level           cells added                 ``cells_added``  ``cells_moved``  ``nets_rerouted``
 ==============  ==========================  ===============  ===============  =================
 ``rvq_stage``   4 ``INVx1``, 8 ``AND2x2``   at most 12       0                at most 42
 ``rvq_front``   2 ``INVx1``, 2 ``AND2x2``   at most 4        0                at most 14
-``rvq_top``     none                        0                0                0
 ==============  ==========================  ===============  ===============  =================
 
 A stage's ECO changes 21 nets: the 8 enable nets that now end at the ANDs
@@ -747,14 +749,21 @@ outputs and the branch of ``scan_en`` that the inverters load. The front
 end's changes 7 (2 enable nets, 2 AND outputs, 2 inverter outputs and 1
 branch). The router may move one neighbouring wire for each touched net, so
 the ceiling is twice the count. These are the project's own goals, held by
-each level's ECO sign-off configuration beside the locked limits. Its frozen
-table keeps every level's ports, pins, pin order, outline, clock tree and the
-place of every start cell, and at the top its netlist and every base layer as
-well. The fill cells that the new cells replace are not start cells in this
-sense, and are not counted. The top's database is release 1.2's, byte for
-byte, and sign-off's frozen check does not compare a layout with itself, so at
-the top a byte comparison of every file of its database and of both partition
-abstracts with release 1.2's stands in for it and for its three figures.
+each partition's ECO sign-off configuration beside the locked limits. Its
+frozen table keeps the partition's ports, pins, pin order, outline, clock
+tree and the place of every start cell. The fill cells that the new cells
+replace are not start cells in this sense, and are not counted.
+
+The ECO does not change the top. Its database is reused as release 1.2 built
+it, and the unit is assembled again only by merging the partitions' new
+streams into the top's. The top's ECO sign-off configuration therefore holds
+the locked limits and the partitions' ECO views, but no frozen table and no
+ECO goals: with nothing changed at that level there is no change to judge
+against a start. That the top is unchanged is shown by the project's own check
+``make eco-top-unchanged``: every file of the top's database in the ECO's
+folder, and each partition's abstract from its ECO, equals release 1.2's byte
+for byte. Its fault case moves one component of a copy of the top's DEF by
+one database unit, and the check must then fail.
 
 Every target that release 1.2 met is met again: at least 5 ps of setup and
 hold at every level in every mode and corner, the flat timing, the unit's

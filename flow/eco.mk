@@ -205,31 +205,31 @@ ECO_HANDOFF = HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_ROUTED_WITH=$(CURDIR)/build \
   HANDOFF_SHIFT_LOG=build/checks/shift/rvq_top/scan_shift.log \
   HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) and the release 1.2 database of rvq_top, assembled again'
 
-# the top's database against release 1.2
-# sign-off's frozen check refuses a start that equals the final layout byte for byte, which the
-# top's is, so this comparison stands in for it: every file of the top's database and each
-# partition's abstract must equal release 1.2's
-ECO_TOP_FROZEN ?= $(ECO_TOP_BUILD)
+# the top unchanged by the ECO
+# the ECO changes only the partitions: the top's database is reused as release 1.2 built it, and each
+# partition's ECO keeps its abstract. This check shows both: every file of the top's database in the
+# ECO's folder, and each partition's abstract from its ECO, equal release 1.2's byte for byte
+ECO_TOP_UNCHANGED ?= $(ECO_TOP_BUILD)
 
-.PHONY: eco-top-frozen eco-top-frozen-fault
+.PHONY: eco-top-unchanged eco-top-unchanged-fault
 
-eco-top-frozen:
+eco-top-unchanged:
 	@failed=0; for file in $(ECO_TOP_FILES); do \
-	  if cmp -s build/$(ECO_TOP)/$$file $(ECO_TOP_FROZEN)/$$file; then echo "  same  $$file"; \
+	  if cmp -s build/$(ECO_TOP)/$$file $(ECO_TOP_UNCHANGED)/$$file; then echo "  same  $$file"; \
 	  else echo "  FAIL  $$file differs from build/$(ECO_TOP)/$$file"; failed=$$((failed + 1)); fi; \
 	done; \
 	for level in $(ECO_LEVELS); do \
 	  if cmp -s build/$$level/views/$$level.lef $(ECO_DIR)/$$level/views/$$level.lef; then echo "  same  abstract of $$level"; \
 	  else echo "  FAIL  abstract of $$level differs"; failed=$$((failed + 1)); fi; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "top against release 1.2: PASS"; else echo "top against release 1.2: FAIL ($$failed files)"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "top and partition abstracts unchanged from release 1.2: PASS"; else echo "top and partition abstracts unchanged from release 1.2: FAIL ($$failed files)"; exit 1; fi
 
 # one component of the top's DEF moved by one unit in a copy, which the comparison must find
-eco-top-frozen-fault:
-	@rm -rf $(ECO_DIR)/frozen_fault && mkdir -p $(ECO_DIR)/frozen_fault
-	@cp -p $(addprefix $(ECO_TOP_BUILD)/,$(ECO_TOP_FILES)) $(ECO_DIR)/frozen_fault/
+eco-top-unchanged-fault:
+	@rm -rf $(ECO_DIR)/unchanged_fault && mkdir -p $(ECO_DIR)/unchanged_fault
+	@cp -p $(addprefix $(ECO_TOP_BUILD)/,$(ECO_TOP_FILES)) $(ECO_DIR)/unchanged_fault/
 	@$(PYTHON) -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); m = re.search(r"\+ PLACED \( (\d+) ", t); \
-	  open(p, "w").write(t[:m.start(1)] + str(int(m.group(1)) + 1) + t[m.end(1):])' $(ECO_DIR)/frozen_fault/final.def
-	@if $(MAKE) --no-print-directory eco-top-frozen ECO_TOP_FROZEN=$(ECO_DIR)/frozen_fault > $(ECO_DIR)/frozen_fault/check.log 2>&1; \
-	then cat $(ECO_DIR)/frozen_fault/check.log; echo "fault top_component_moved: FAIL (the comparison passed)"; exit 1; \
-	else grep FAIL $(ECO_DIR)/frozen_fault/check.log; echo "fault top_component_moved: PASS (the comparison failed, as it must)"; fi
+	  open(p, "w").write(t[:m.start(1)] + str(int(m.group(1)) + 1) + t[m.end(1):])' $(ECO_DIR)/unchanged_fault/final.def
+	@if $(MAKE) --no-print-directory eco-top-unchanged ECO_TOP_UNCHANGED=$(ECO_DIR)/unchanged_fault > $(ECO_DIR)/unchanged_fault/check.log 2>&1; \
+	then cat $(ECO_DIR)/unchanged_fault/check.log; echo "fault top_component_moved: FAIL (the comparison passed)"; exit 1; \
+	else grep FAIL $(ECO_DIR)/unchanged_fault/check.log; echo "fault top_component_moved: PASS (the comparison failed, as it must)"; fi

@@ -7,22 +7,9 @@ synth = "build/eco/rvq_top/synth.v"
 def = "build/eco/rvq_top/final.def"
 gds = "build/eco/rvq_top/final.gds"
 
-[frozen]
-start = "build/rvq_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "netlist", "base_layers"]
-
-# the ECO's own goals (specification, Release 1.3 ECO)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# no [frozen] table and no ECO goals here: the ECO changes only the partitions, and the top's database
+# is reused as release 1.2 built it, so there is no change at this level to judge against a start
+# (specification, Release 1.3 ECO); make eco-top-unchanged shows it equal to release 1.2's
 
 [[macro]]
 name = "rvq_stage"
