@@ -35,10 +35,12 @@ all:
 # stamps
 # a stamp holds the hash of a stage's input files and settings, and is rewritten only when that hash
 # changes, so a stage runs again only when the content of its inputs changes
+# the new hash is written under the shell's process number, so that makes that run side by side (as CI's
+# steps do) may check the same stamp at once
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sha=) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F:.sha=) changed"; fi
 endef
 
 # environment of every stage

@@ -1,85 +1,136 @@
 # continuous integration
-# every step leaves build/ci/STEP.pass or STEP.fail with its log, and the summary fails if any failed
+# every step leaves build/ci/STEP.pass or STEP.fail with its log and its times, and the summary fails if any failed
+# The steps form one graph: each waits only for the steps whose results it reads, and make runs them side
+# by side. Every tool's thread count is pinned (the flows' THREADS, the sign-off command's -j, the
+# equivalence runs' own), and the graph's width keeps their sum within the machine's 15 cores (README,
+# Continuous integration). A step's own make runs serially, so no two jobs build one file.
 
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,routing,slack
-CI_SUBMAKE = $(MAKE) --no-print-directory
+CI_SUBMAKE = $(MAKE) --no-print-directory -j1
+# steps that may run at once; each takes one to eight threads
+CI_JOBS ?= 6
+# cores of each sign-off run: the top's mutants are the longest single step
+CI_CORES_FUNCTION_rvq_top := 6
+CI_CORES_FUNCTION_rvq_stage := 3
+CI_CORES_FUNCTION_rvq_front := 2
+CI_CORES_EARLY := 2
+CI_CORES_LAYOUT := 3
 
 # run one step: $(1) its name, $(2) the command
+# the step's log, its start and end times (seconds since the epoch), and a pass or fail mark
 define ci_step
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/$(1).pass $(CI_DIR)/$(1).fail
 	@echo "step $(1) started $$(date +%H:%M:%S)"
-	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then touch $(CI_DIR)/$(1).pass; echo "step $(1) passed"; \
-	else touch $(CI_DIR)/$(1).fail; echo "step $(1) FAILED"; tail -25 $(CI_DIR)/$(1).log; fi
+	@start=$$(date +%s); if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then touch $(CI_DIR)/$(1).pass; echo "step $(1) passed"; \
+	else touch $(CI_DIR)/$(1).fail; echo "step $(1) FAILED"; tail -25 $(CI_DIR)/$(1).log; fi; \
+	echo "$$start $$(date +%s)" > $(CI_DIR)/$(1).time
 endef
 
-.PHONY: ci ci-model ci-partitions ci-top ci-faults ci-summary
+.PHONY: ci ci-steps ci-summary ci-times
 
 ci:
 	@rm -rf $(CI_DIR)
-	@$(CI_SUBMAKE) ci-model
-	@$(CI_SUBMAKE) -j5 ci-partitions
-	@$(CI_SUBMAKE) ci-top
-	@$(CI_SUBMAKE) ci-faults
-	@$(CI_SUBMAKE) ci-summary
+	@mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps
+	@date +%s > $(CI_DIR)/end
+	@$(CI_SUBMAKE) ci-times ci-summary
 
-# model and cases
-ci-model:
+# the graph's ends, longest chains first, since make starts what is ready in this order; make finds the rest
+CI_ENDS := layout-rvq_stage function-rvq_top layout-rvq_top layout-rvq_front function-rvq_stage function-rvq_front \
+  $(foreach level,rvq_stage rvq_front rvq_top,early-$(level) checks-$(level) equiv-$(level)) \
+  handoff-faults check-scan-exit-fault check-faults eco-equiv-fault eco-check-shift-base equiv-fault bench-faults \
+  eco-top-unchanged-fault model-tests model-cases macro-power-fault
+ci-steps: $(addprefix ci-step-,$(CI_ENDS))
+
+# model and cases; model-cases-eco also makes the patched copy of the sources that later steps read
+ci-step-model-tests:
 	$(call ci_step,model-tests,$(PYTHON) -m unittest discover -s model)
+ci-step-model-cases:
 	$(call ci_step,model-cases,$(PYTHON) model/rvq_cases.py $(CI_DIR)/cases && diff -r $(CI_DIR)/cases tests/cases)
+ci-step-model-cases-eco:
 	$(call ci_step,model-cases-eco,$(CI_SUBMAKE) eco-rtl && $(PYTHON) $(ECO_DIR)/model/rvq_cases.py $(CI_DIR)/cases_eco \
 	  && diff -r $(CI_DIR)/cases_eco $(ECO_DIR)/tests/cases)
 
-# function checks of each level, and the layout of the partitions, side by side
-ci-partitions: ci-function-rvq_top ci-function-partitions ci-layout-rvq_stage ci-layout-rvq_front
+# function checks of each level, on the delivered design's configurations and the patched copy of the sources
+# the front end's waits for its flow, so that the first minutes' flows keep their cores
+ci-step-function-%: ci-step-model-cases-eco
+	$(call ci_step,function-$*,$(SIGNOFF) run signoff/$*.eco.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out build/signoff/$*.eco.function -j $(CI_CORES_FUNCTION_$*))
+ci-step-function-rvq_front: | ci-step-flow-rvq_front
 
-# the delivered design's configurations, on the patched copy of the sources
-ci-function-rvq_top:
-	$(call ci_step,function-rvq_top,$(SIGNOFF) run signoff/rvq_top.eco.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/rvq_top.eco.function -j 3)
+# each level: the base flow to the hand-off views; then side by side the early sign-off, the project's
+# checks of the base layout and the ECO on the routed level; then the ECO's equivalence and the sign-off
+# command's layout and timing checks on the ECO's database (with the partitions' frozen tables)
+CI_LAYOUT_CHECKS_rvq_stage := $(CI_LAYOUT_CHECKS),frozen
+CI_LAYOUT_CHECKS_rvq_front := $(CI_LAYOUT_CHECKS),frozen
+CI_LAYOUT_CHECKS_rvq_top := $(CI_LAYOUT_CHECKS)
 
-ci-function-partitions:
-	$(call ci_step,function-rvq_stage,$(SIGNOFF) run signoff/rvq_stage.eco.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/rvq_stage.eco.function -j 3)
-	$(call ci_step,function-rvq_front,$(SIGNOFF) run signoff/rvq_front.eco.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/rvq_front.eco.function -j 3)
-
-# the base flow to the hand-off views, the early sign-off and the project's checks of the base layout,
-# then the ECO on the routed level, its equivalence and the sign-off command's layout and timing
-# checks on the ECO's database, its frozen table among them
-CI_ECO_LAYOUT_CHECKS := $(CI_LAYOUT_CHECKS),frozen
-
-ci-layout-%:
+ci-step-flow-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
-	$(call ci_step,early-$*,$(SIGNOFF) run signoff/$*.toml --early build/$*/3_2_place.def --out build/signoff/$*.early)
+ci-step-early-%: ci-step-flow-%
+	$(call ci_step,early-$*,$(SIGNOFF) run signoff/$*.toml --early build/$*/3_2_place.def --out build/signoff/$*.early \
+	  -j $(CI_CORES_EARLY))
+ci-step-checks-%: ci-step-flow-%
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
-	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-frozen) LEVEL=$*)
+ci-step-eco-%: ci-step-flow-% ci-step-model-cases-eco
+	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-unchanged) LEVEL=$*)
+ci-step-equiv-%: ci-step-eco-%
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
-	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$*.eco.toml --only $(CI_ECO_LAYOUT_CHECKS) --out build/signoff/$*.eco.layout -j 3)
+ci-step-layout-%: ci-step-eco-%
+	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$*.eco.toml --only $(CI_LAYOUT_CHECKS_$*) \
+	  --out build/signoff/$*.eco.layout -j $(CI_CORES_LAYOUT))
 
-# the unit's checks run on the delivered design, from the ECO's project root
-ci-top: ci-layout-rvq_top
+# the top is routed on the partitions' views, and assembled again with their ECO streams
+ci-step-flow-rvq_top: ci-step-flow-rvq_stage ci-step-flow-rvq_front
+ci-step-eco-rvq_top: ci-step-eco-rvq_stage ci-step-eco-rvq_front
+
+# the unit's checks on the delivered design, from the ECO's project root
+ci-step-eco-root: ci-step-model-cases-eco
 	$(call ci_step,eco-root,$(CI_SUBMAKE) eco-root)
-	$(call ci_step,clock-rvq_top,$(ECO_MAKE) check-clock LEVEL=rvq_top)
-	$(call ci_step,flat-timing,$(ECO_MAKE) flat-timing LEVEL=rvq_top)
-	$(call ci_step,budgets,$(ECO_MAKE) check-budgets LEVEL=rvq_top)
-	$(call ci_step,bench-checks-rtl,$(ECO_MAKE) bench-checks-rtl LEVEL=rvq_top)
+ci-step-clock-rvq_top: ci-step-eco-root ci-step-eco-rvq_top
+	$(call ci_step,clock-rvq_top,$(ECO_MAKE) -j1 check-clock LEVEL=rvq_top)
+ci-step-flat-timing: ci-step-eco-root ci-step-eco-rvq_top
+	$(call ci_step,flat-timing,$(ECO_MAKE) -j1 flat-timing LEVEL=rvq_top)
+ci-step-budgets: ci-step-flat-timing
+	$(call ci_step,budgets,$(ECO_MAKE) -j1 check-budgets LEVEL=rvq_top)
+ci-step-bench-checks-rtl: ci-step-eco-root
+	$(call ci_step,bench-checks-rtl,$(ECO_MAKE) -j1 bench-checks-rtl LEVEL=rvq_top)
+ci-step-eco-equiv-base: ci-step-eco-rvq_stage ci-step-eco-rvq_front
 	$(call ci_step,eco-equiv-base,$(foreach level,$(ECO_LEVELS),$(CI_SUBMAKE) eco-equiv-base LEVEL=$(level) &&) true)
+ci-step-eco-check-shift: ci-step-eco-rvq_top
 	$(call ci_step,eco-check-shift,$(CI_SUBMAKE) eco-check-shift)
+ci-step-check-scan-exit: ci-step-eco-check-shift
 	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) check-scan-exit)
-	$(call ci_step,handoff-unit,$(ECO_MAKE) handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
+ci-step-handoff-unit: ci-step-budgets ci-step-clock-rvq_top ci-step-check-scan-exit
+	$(call ci_step,handoff-unit,$(ECO_MAKE) -j1 handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
 
-# each project check fails on its bad input
-ci-faults:
+# each project check fails on its bad input; each case waits for the check whose outputs it shares
+ci-step-check-faults: ci-step-budgets ci-step-clock-rvq_top ci-step-checks-rvq_stage ci-step-flow-rvq_top
 	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults FLAT_BUILD=$(ECO_DIR)/flat)
+ci-step-equiv-fault: ci-step-flow-rvq_stage ci-step-equiv-rvq_stage
 	$(call ci_step,equiv-fault,$(CI_SUBMAKE) equiv-fault LEVEL=rvq_stage)
+ci-step-macro-power-fault:
 	$(call ci_step,macro-power-fault,mkdir -p $(CI_DIR) && $(CI_SUBMAKE) check-macro-power-fault)
+ci-step-bench-faults: ci-step-bench-checks-rtl
 	$(call ci_step,bench-faults,$(CI_SUBMAKE) bench-faults LEVEL=rvq_top)
+ci-step-handoff-faults: ci-step-handoff-unit
 	$(call ci_step,handoff-faults,$(CI_SUBMAKE) handoff-faults LEVEL=rvq_top PACKAGE_DIR=$(ECO_DIR)/package FLAT_BUILD=$(ECO_DIR)/flat)
+ci-step-eco-equiv-fault: ci-step-eco-equiv-base
 	$(call ci_step,eco-equiv-fault,$(foreach level,$(ECO_LEVELS),$(CI_SUBMAKE) eco-equiv-base-fault LEVEL=$(level) &&) true)
+ci-step-eco-check-shift-base: ci-step-flow-rvq_top
 	$(call ci_step,eco-check-shift-base,$(CI_SUBMAKE) eco-check-shift-base)
+ci-step-check-scan-exit-fault: ci-step-check-scan-exit
 	$(call ci_step,check-scan-exit-fault,$(CI_SUBMAKE) check-scan-exit-fault)
-	$(call ci_step,eco-top-frozen-fault,$(CI_SUBMAKE) eco-top-frozen-fault LEVEL=rvq_top)
+ci-step-eco-top-unchanged-fault: ci-step-eco-rvq_top
+	$(call ci_step,eco-top-unchanged-fault,$(CI_SUBMAKE) eco-top-unchanged-fault LEVEL=rvq_top)
+
+# each step's start and length from the run's start, and the run's length
+ci-times:
+	@$(PYTHON) tools/ci_times.py --folder $(CI_DIR)
 
 ci-summary:
 	@passed=$$(ls $(CI_DIR)/*.pass 2>/dev/null | wc -l); failed=$$(ls $(CI_DIR)/*.fail 2>/dev/null | wc -l); \
@@ -117,7 +168,7 @@ signoff-partitions: $(addprefix signoff-,$(ECO_LEVELS))
 signoff-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
-	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-frozen) LEVEL=$*)
+	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-unchanged) LEVEL=$*)
 	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.eco.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*.eco)
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
 	$(if $(filter $*,$(ECO_LEVELS)),$(call ci_step,equiv-base-$*,$(CI_SUBMAKE) eco-equiv-base LEVEL=$*))
