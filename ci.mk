@@ -11,13 +11,13 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,routing,slack
 CI_SUBMAKE = $(MAKE) --no-print-directory -j1
 # steps that may run at once; each takes one to eight threads
-CI_JOBS ?= 6
+CI_JOBS ?= 7
 # cores of each sign-off run: the top's mutants are the longest single step
 CI_CORES_FUNCTION_rvq_top := 6
 CI_CORES_FUNCTION_rvq_stage := 3
 CI_CORES_FUNCTION_rvq_front := 2
 CI_CORES_EARLY := 2
-CI_CORES_LAYOUT := 3
+CI_CORES_LAYOUT := 4
 
 # run one step: $(1) its name, $(2) the command
 # the step's log, its start and end times (seconds since the epoch), and a pass or fail mark
@@ -56,10 +56,11 @@ ci-step-model-cases-eco:
 	  && diff -r $(CI_DIR)/cases_eco $(ECO_DIR)/tests/cases)
 
 # function checks of each level, on the delivered design's configurations and the patched copy of the sources
-# the front end's waits for its flow, so that the first minutes' flows keep their cores
+# the partitions' wait for their flows, so that the first minutes' flows keep their cores
 ci-step-function-%: ci-step-model-cases-eco
 	$(call ci_step,function-$*,$(SIGNOFF) run signoff/$*.eco.toml --only $(CI_FUNCTION_CHECKS) \
 	  --out build/signoff/$*.eco.function -j $(CI_CORES_FUNCTION_$*))
+ci-step-function-rvq_stage: | ci-step-flow-rvq_stage
 ci-step-function-rvq_front: | ci-step-flow-rvq_front
 
 # each level: the base flow to the hand-off views; then side by side the early sign-off, the project's
@@ -152,42 +153,76 @@ SIGNOFF_FLAGS ?=
 # the SRAMs stand in the partitions, so the top's power run has none of its own to check
 MACRO_POWER_LEVELS := rvq_stage rvq_front
 
-.PHONY: signoff signoff-partitions signoff-unit signoff-% check-macro-power
+.PHONY: signoff check-macro-power
 
 # each step is recorded as in CI, so one failure does not stop the rest, and the summary fails after all ran
-# the partitions run side by side, then the top, then the unit's checks
+# The steps form a graph as in CI: the partitions' flows and sign-off runs side by side, the top's flow
+# once the partitions' views are there, the top's sign-off once the partitions' reports are there (it
+# reads them), and the unit's checks as soon as the unit is assembled, beside the top's sign-off run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CORES := 4
+
 signoff:
 	@rm -rf $(SIGNOFF_STEPS)
-	@$(CI_SUBMAKE) -j2 signoff-partitions CI_DIR=$(SIGNOFF_STEPS)
-	@$(CI_SUBMAKE) signoff-rvq_top CI_DIR=$(SIGNOFF_STEPS)
-	@$(CI_SUBMAKE) signoff-unit CI_DIR=$(SIGNOFF_STEPS)
-	@$(CI_SUBMAKE) ci-summary CI_DIR=$(SIGNOFF_STEPS)
+	@mkdir -p $(SIGNOFF_STEPS) && date +%s > $(SIGNOFF_STEPS)/start
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) so-steps CI_DIR=$(SIGNOFF_STEPS)
+	@date +%s > $(SIGNOFF_STEPS)/end
+	@$(CI_SUBMAKE) ci-times ci-summary CI_DIR=$(SIGNOFF_STEPS)
 
-signoff-partitions: $(addprefix signoff-,$(ECO_LEVELS))
+SO_ENDS := signoff-rvq_top eco-correlation signoff-rvq_stage signoff-rvq_front flat-bench bench-checks eco-shift-power \
+  handoff-unit check-scan-exit eco-check-shift-base \
+  $(foreach level,$(SIGNOFF_LEVELS),checks-$(level) equiv-$(level)) \
+  $(foreach level,$(ECO_LEVELS),equiv-base-$(level)) $(foreach level,$(MACRO_POWER_LEVELS),macro-power-$(level))
+so-steps: $(addprefix so-step-,$(SO_ENDS))
 
-signoff-%:
+# each level: its base flow, the project's checks of that layout and the ECO, then the sign-off command in
+# full on the delivered design's configuration, the ECO's equivalence to the patched RTL and, at a
+# partition, to release 1.2 and each SRAM's power
+so-step-flow-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
+so-step-checks-%: so-step-flow-%
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
+so-step-eco-%: so-step-flow-%
 	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-unchanged) LEVEL=$*)
-	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.eco.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*.eco)
+so-step-signoff-%: so-step-eco-%
+	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*.eco)
+so-step-equiv-%: so-step-eco-%
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
-	$(if $(filter $*,$(ECO_LEVELS)),$(call ci_step,equiv-base-$*,$(CI_SUBMAKE) eco-equiv-base LEVEL=$*))
-	$(if $(filter $*,$(MACRO_POWER_LEVELS)),$(call ci_step,macro-power-$*,$(CI_SUBMAKE) check-macro-power LEVEL=$* \
-	  MACRO_POWER_CONFIG=signoff/$*.eco.toml MACRO_POWER_RUN=build/signoff/$*.eco))
+so-step-equiv-base-%: so-step-eco-%
+	$(call ci_step,equiv-base-$*,$(CI_SUBMAKE) eco-equiv-base LEVEL=$*)
+so-step-macro-power-%: so-step-signoff-%
+	$(call ci_step,macro-power-$*,$(CI_SUBMAKE) check-macro-power LEVEL=$* \
+	  MACRO_POWER_CONFIG=signoff/$*.eco.toml MACRO_POWER_RUN=build/signoff/$*.eco)
 
-signoff-unit:
+so-step-flow-rvq_top: so-step-flow-rvq_stage so-step-flow-rvq_front
+so-step-eco-rvq_top: so-step-eco-rvq_stage so-step-eco-rvq_front
+so-step-signoff-rvq_top: so-step-signoff-rvq_stage so-step-signoff-rvq_front
+
+# the unit's checks on the delivered design, from the ECO's project root
+so-step-eco-root: so-step-eco-rvq_top
 	$(call ci_step,eco-root,$(CI_SUBMAKE) eco-root)
-	$(call ci_step,clock,$(ECO_MAKE) check-clock LEVEL=rvq_top)
-	$(call ci_step,flat-timing,$(ECO_MAKE) flat-timing LEVEL=rvq_top)
-	$(call ci_step,budgets,$(ECO_MAKE) check-budgets LEVEL=rvq_top)
-	$(call ci_step,flat-bench,$(ECO_MAKE) flat-bench LEVEL=rvq_top)
-	$(call ci_step,bench-checks,$(ECO_MAKE) bench-checks LEVEL=rvq_top)
+so-step-clock: so-step-eco-root
+	$(call ci_step,clock,$(ECO_MAKE) -j1 check-clock LEVEL=rvq_top)
+so-step-flat-timing: so-step-eco-root
+	$(call ci_step,flat-timing,$(ECO_MAKE) -j1 flat-timing LEVEL=rvq_top)
+so-step-budgets: so-step-flat-timing
+	$(call ci_step,budgets,$(ECO_MAKE) -j1 check-budgets LEVEL=rvq_top)
+so-step-flat-bench: so-step-eco-root
+	$(call ci_step,flat-bench,$(ECO_MAKE) -j1 flat-bench LEVEL=rvq_top)
+so-step-bench-checks: so-step-flat-bench
+	$(call ci_step,bench-checks,$(ECO_MAKE) -j1 bench-checks LEVEL=rvq_top)
+so-step-eco-check-shift: so-step-eco-rvq_top
 	$(call ci_step,eco-check-shift,$(CI_SUBMAKE) eco-check-shift)
+so-step-eco-check-shift-base: so-step-flow-rvq_top
 	$(call ci_step,eco-check-shift-base,$(CI_SUBMAKE) eco-check-shift-base)
+so-step-check-scan-exit: so-step-eco-check-shift
 	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) check-scan-exit check-scan-exit-fault)
+so-step-eco-shift-power: so-step-eco-rvq_top so-step-flow-rvq_top
 	$(call ci_step,eco-shift-power,$(CI_SUBMAKE) eco-shift-power)
+so-step-eco-correlation: so-step-signoff-rvq_top
 	$(call ci_step,eco-correlation,$(CI_SUBMAKE) eco-correlation LEVEL=rvq_top)
-	$(call ci_step,handoff-unit,$(ECO_MAKE) handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
+so-step-handoff-unit: so-step-budgets so-step-clock so-step-check-scan-exit so-step-bench-checks
+	$(call ci_step,handoff-unit,$(ECO_MAKE) -j1 handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
 
 # each SRAM of the level's sign-off power run against the specification's estimate
 MACRO_POWER_CONFIG ?= signoff/$(LEVEL).toml
