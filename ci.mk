@@ -2,8 +2,8 @@
 # every step leaves build/ci/STEP.pass or STEP.fail with its log and its times, and the summary fails if any failed
 # The steps form one graph: each waits only for the steps whose results it reads, and make runs them side
 # by side. Every tool's thread count is pinned (the flows' THREADS, the sign-off command's -j, the
-# equivalence runs' own), and the graph's width keeps their sum within the machine's 15 cores (README,
-# Continuous integration). A step's own make runs serially, so no two jobs build one file.
+# equivalence runs' own), and the graph's width keeps their sum near the machine's 15 cores. A step's
+# own make runs serially, so that no two jobs build one file.
 
 CI_DIR := build/ci
 SIGNOFF ?= signoff
@@ -175,6 +175,7 @@ SO_ENDS := signoff-rvq_top eco-correlation signoff-rvq_stage signoff-rvq_front f
   $(foreach level,$(ECO_LEVELS),equiv-base-$(level)) $(foreach level,$(MACRO_POWER_LEVELS),macro-power-$(level))
 so-steps: $(addprefix so-step-,$(SO_ENDS))
 
+# the patched copy of the sources first, since both partitions' ECOs read it and would otherwise both make it
 # each level: its base flow, the project's checks of that layout and the ECO, then the sign-off command in
 # full on the delivered design's configuration, the ECO's equivalence to the patched RTL and, at a
 # partition, to release 1.2 and each SRAM's power
@@ -182,7 +183,9 @@ so-step-flow-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
 so-step-checks-%: so-step-flow-%
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
-so-step-eco-%: so-step-flow-%
+so-step-eco-rtl:
+	$(call ci_step,eco-rtl,$(CI_SUBMAKE) eco-rtl)
+so-step-eco-%: so-step-flow-% so-step-eco-rtl
 	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-unchanged) LEVEL=$*)
 so-step-signoff-%: so-step-eco-%
 	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*.eco)

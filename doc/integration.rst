@@ -12,12 +12,15 @@ GDS, flat netlist, parasitics, constraints and flat timing reports, together
 with the partitions' abstracts and timing views. Beat formats, handshakes and
 reset behaviour are specified in the Parula-RVQ interface manual.
 
-The figures below come from the sign-off run of release 1.3, one
-``make signoff`` on a clean checkout of commit ``936dd5d`` on 24 December,
+The figures below come from the sign-off run of release 1.3.1, one
+``make signoff`` on a clean checkout of commit ``2a00a88`` on 24 December,
 which rebuilt every level as release 1.2, applied the ECO to both partitions,
 assembled the unit again, ran the sign-off command on each level's ECO
-configuration and then the project's own scripts (run record "Release 1.3
-ECO"). Its steps are named where their figures are used.
+configuration and then the project's own scripts (run records "Sign-off run"
+and "Release 1.3 ECO"). The sign-off command gave SIGNOFF PASS at the stage,
+the front end and the top, and its release runs passed at all three. Release
+1.3.1 has release 1.3's design and figures. Its steps are named where their
+figures are used.
 
 ==================  ==========================================================
 step                what was run
@@ -210,7 +213,7 @@ the first shift edge until that reset ends, since ``s_axis_tready`` and
 ``m_axis_tvalid`` come from registers on the chains.
 
 =========================================  ===================================
-check (release 1.3 sign-off run)           result
+check (release 1.3.1 sign-off run)         result
 =========================================  ===================================
 shift through every chain, every macro     no enable asserted at any of the
 watched, stage, front end and unit         1,857 shift edges, no word of the

@@ -133,7 +133,7 @@ eco-top: $(ECO_TOP_BUILD)/final.gds
 # the unit's checks run from a root whose build folder is the ECO's and whose sources are the patched
 # copies, so that they read the ECO partitions and the base top as the base's checks read the base
 ECO_ROOT := $(ECO_DIR)/root
-ECO_ROOT_LINKS := Makefile ci.mk checks constraints designs doc eco flow model signoff tools
+ECO_ROOT_LINKS := Makefile ci.mk checks constraints designs doc eco flow signoff tools
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT)
 
 $(ECO_ROOT)/.linked: $(ECO_RTL_DIR)/.patched

@@ -50,8 +50,10 @@ At the top, frozen stops with ``frozen.start is the final layout itself``: the
 top's DEF is release 1.2's byte for byte. ``make eco-top-frozen`` compares every
 file of the top's database and both partition abstracts with release 1.2's
 instead, and all ten are equal. Its fault case moves one component by one
-database unit in a copy and must fail. The row stands in ``signoff/pending``
-with a ``tool:`` reason.
+database unit in a copy and must fail. The row stood in ``signoff/pending``
+with a ``tool:`` reason. Release 1.3.1 removed the top's frozen table and
+goals, since the ECO does not change the top, and renamed the comparison
+``make eco-top-unchanged``.
 
 First attempt
 -------------

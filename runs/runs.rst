@@ -46,7 +46,21 @@ Rows marked 1.2 are the builds of release 1.2's sign-off run (commit
 delay cells, the scan heads and the new port budgets. Rows marked 1.3 are the
 ECO of release 1.3's sign-off run (commit ``936dd5d``) on those databases,
 whose top is release 1.2's unchanged; its global route was incremental and
-reported no overflow figure.
+reported no overflow figure. Release 1.3.1's sign-off run (commit
+``2a00a88``) rebuilt the same databases, and every figure equals those rows.
+
+The test command's runs, each ``.ci/run`` on a clean clone with an empty
+``HOME`` and ``build/`` a fresh link:
+
+=========================  ==========  ==========  ============================================
+commit                     length      steps       note
+=========================  ==========  ==========  ============================================
+``936dd5d`` (release 1.3)  38:54       40 of 42    five phases one after the other; two fault
+                                                   cases read paths that had moved
+``6e4d88d``                19:56       42 of 42    one graph of steps, six at once
+``2a00a88``                14:01       42 of 42    seven at once, layout checks on four cores;
+                                                   beside the top's sign-off run
+=========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
 ``rvq_top_place.rst`` (first placements), ``route.rst`` (routing and the first
@@ -55,6 +69,7 @@ sign-off runs), ``rvq_top_route.rst`` (the unit's pin access and congestion),
 ``bench_checks.rst`` (checks inside the unit on the bench),
 ``port_budgets.rst`` (the broadcast placement and the port budgets),
 ``signoff.rst`` (the sign-off run and the release runs),
+``ci.rst`` (the test command's step times before and after release 1.3.1),
 ``eco_1.3.rst`` (release 1.3: the ECO, its frozen figures, the shift and exit
 checks, shift power, equivalence and the timing correlation),
 ``margin_area_power.rst`` (release 1.2: the accounting, the stage's margin,

@@ -1,15 +1,18 @@
 Sign-off run
 ============
 
-Release 1.3 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean clone of commit ``936dd5d`` beside the locked limits, with ``build/`` a
-fresh link. It ran from 11:04 to 12:31 UTC on 24 December (87 minutes, with the test
-command running beside it for 39 minutes) and passed all 31 of its steps. It rebuilt every level as release 1.2, applied the ECO to both
-partitions, assembled the unit again and ran the sign-off command on each
-level's ECO configuration, the top's ``levels`` check tied to the partitions'
-runs of the same make. ``--record`` added the ECO configurations' rows to
-``runs/signoff.csv``, since they had none, so the ``record`` check was not
-applicable in this run.
+Release 1.3.1 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit ``2a00a88`` beside the locked limits, with ``build/`` a
+fresh link. It ran from 16:28 to 17:38 UTC on 24 December (69 minutes) and
+passed all 31 of its steps. The design is release 1.3's: it rebuilt every
+level as release 1.2, applied the ECO to both partitions, assembled the unit
+again and ran the sign-off command on each level's ECO configuration, the
+top's ``levels`` check tied to the partitions' runs of the same make. The
+top's configuration no longer holds a frozen table or ECO goals, since the
+ECO does not change the top (specification, Release 1.3 ECO), and
+``signoff/pending`` is gone. ``--record`` found every figure equal to the one
+that ``runs/signoff.csv`` already held, so the file did not change and the
+``record`` check was not applicable.
 
 ==========================  ================================================================
 level                       verdict line
@@ -18,26 +21,17 @@ level                       verdict line
                             antenna, rebuilt, levels, faults, record``
 ``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 29 passed; not applicable:
                             antenna, rebuilt, levels, faults, record``
-``rvq_top.eco``             ``SIGNOFF OPEN rvq_top.eco (not signed off): 28 passed; open:
-                            frozen, goals; not applicable: antenna, rebuilt, faults,
-                            record``
+``rvq_top.eco``             ``SIGNOFF PASS rvq_top.eco: 29 passed; not applicable:
+                            frozen, antenna, rebuilt, faults, record``
 ==========================  ================================================================
 
-The top is open on its ``frozen`` check and the three goals that it measures,
-which ``signoff/pending`` lists with ``tool:`` reasons: the top's DEF is
-release 1.2's byte for byte, and ``frozen`` stops with ``frozen.start is the
-final layout itself``. ``make eco-top-frozen`` found all ten files of the
-top's database and abstracts equal to release 1.2's in the same run.
-
-A first run on commit ``a0fac94`` (09:32 to 10:58 UTC) passed 30 of its 31
-steps. Its ``eco-correlation`` step was called without ``LEVEL=rvq_top``, so
-the unit's extraction read no partition abstract and stopped::
-
-    [WARNING ODB-0099] error: netlist component (u_stage2) is not defined
-    [ERROR ODB-0421] DEF parser returns an error!
-
-Commit ``936dd5d`` gives the step its level and makes it refuse any other, and
-the run above was made from scratch.
+``make signoff`` is now a graph of steps like the test command (run record
+"Test command time"): the top's flow started once the partitions' views were
+there, 1:15 into the run, and the unit's checks ran beside the partitions' and
+the top's sign-off runs. The top's sign-off run waited for the partitions'
+reports, which its ``levels`` check reads, and was the longest step (31:05 to
+68:50). ``make eco-top-unchanged`` found all ten files of the top's database
+and both abstracts equal to release 1.2's in the same run.
 
 Figures
 -------
@@ -101,35 +95,27 @@ hand-off package and load check     built from the ECO's databases; the load giv
 Release runs
 ------------
 
-``signoff run --release`` was run at each level on the build of the first
-run (commit ``a0fac94``, whose design and ECO equal the sign-off run's; only
-the correlation step's level differs), each with its own ``--out``, with the
-renewed ``runs/signoff.csv`` in place. The partitions' ``lock`` and
-``record`` checks passed.
+RELEASE_RUNS
 
-==========================  ================================================================
-level                       verdict line
-==========================  ================================================================
-``rvq_stage.eco``           ``SIGNOFF PASS rvq_stage.eco: 30 passed; not applicable:
-                            antenna, rebuilt, levels, faults``
-``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 30 passed; not applicable:
-                            antenna, rebuilt, levels, faults``
-``rvq_top.eco``             ``SIGNOFF FAIL rvq_top.eco (not signed off): 29 passed; failed:
-                            frozen, goals; not applicable: antenna, rebuilt, faults``
-==========================  ================================================================
+Release 1.3
+-----------
 
-At a release nothing may be open, so the top's two ``tool:`` rows fail it.
-On the sign-off run's own build (``936dd5d``) the release runs gave
-``SIGNOFF PASS rvq_stage.eco: 30 passed`` and ``SIGNOFF PASS rvq_front.eco:
-30 passed``; the top's had not finished when this record was written.
+Release 1.3 (commit ``dbe9113``, tagged ``v1.3``) was built by one
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``936dd5d``
+(11:04 to 12:31 UTC on 24 December, 31 of 31 steps), with the same design and
+figures as above. Its top configuration held a frozen table and three ECO
+goals against release 1.2's layout, and ``frozen`` stopped with
+``frozen.start is the final layout itself``, since the top's DEF is release
+1.2's byte for byte. The top gave SIGNOFF OPEN on ``frozen`` and ``goals``,
+listed as ``tool:`` rows of ``signoff/pending``, and its release run failed
+on them (``SIGNOFF FAIL rvq_top.eco (not signed off): 29 passed; failed:
+frozen, goals``). The partitions' release runs passed (30 passed each). A
+first run on commit ``a0fac94`` (09:32 to 10:58 UTC) passed 30 of its 31
+steps; its ``eco-correlation`` step was called without ``LEVEL=rvq_top``, so
+the unit's extraction read no partition abstract and stopped::
 
-The test command, ``.ci/run`` on a clean clone of ``936dd5d`` with an empty
-``HOME`` and ``build/`` a fresh link, ran beside the sign-off run in 39
-minutes and passed 40 of 42 steps. ``check-faults`` and ``handoff-faults``
-failed because they read the flat timing and the package from ``build/flat``
-and ``build/package``, which the unit's steps now write under ``build/eco``;
-the next commit gives them those paths, and both passed on that clone's
-build.
+    [WARNING ODB-0099] error: netlist component (u_stage2) is not defined
+    [ERROR ODB-0421] DEF parser returns an error!
 
 Release 1.2
 -----------
@@ -166,6 +152,8 @@ Not run
 
 The sign-off command has no antenna rules for the kit, and no ``[[fault]]``
 entries are listed, so those checks are not applicable. ``frozen`` runs at
-both partitions and cannot run at the top (above). Flat
+both partitions; at the top, which the ECO does not change, it has no table
+and is not applicable, and ``make eco-top-unchanged`` shows the top unchanged
+(above). Flat
 timing judges setup and hold only, not slew, capacitance or fanout. The bench
 on the flat netlist runs without cell or wire delays.

@@ -18,25 +18,25 @@ the east edge, and the clock, reset and scan pins are on the south edge. The
 routed layout is in [runs/rvq_top_route.png](runs/rvq_top_route.png). The RTL
 is frozen at these outlines (specification, Floorplan).
 
-Release 1.3 is a functional ECO on the signed-off release 1.2 design: no
-memory is read or written while `scan_en` is 1 (specification, Memories in
-scan test). One `make signoff` from a clean checkout of commit `936dd5d`,
-beside the locked limits, rebuilt every level as release 1.2, applied the ECO
-to both partitions, assembled the unit again and ran the sign-off command on
-each level's ECO configuration. It gave SIGNOFF PASS at `rvq_stage.eco` and
-`rvq_front.eco`, and SIGNOFF OPEN at `rvq_top.eco`, whose only open items are
-sign-off's `frozen` check and the three goals that it measures: `frozen`
-refuses to compare a layout with itself, and the top's database is release
-1.2's byte for byte. A byte comparison of the top's database with release
-1.2's stands in for it (`make eco-top-frozen`, and the `tool:` rows of
-`signoff/pending`), so the top is not signed off by the command in this
-release. Every project script passed: the checks of the base layout,
-equivalence to the patched RTL and to release 1.2, per-macro power, the
-unit's clock, flat timing, the port budgets, the bench and its handoff checks
-on the flat netlist, the scan shift and scan exit checks with their fault
-cases, shift power, the timing correlation and the hand-off package with its
-load check ([runs/signoff.rst](runs/signoff.rst),
-[runs/eco_1.3.rst](runs/eco_1.3.rst)).
+Release 1.3.1 signs off release 1.3's design at every level. Release 1.3 is a
+functional ECO on the signed-off release 1.2 design: no memory is read or
+written while `scan_en` is 1 (specification, Memories in scan test). The ECO
+changes the two partitions only. The top's sign-off configuration therefore
+holds the locked limits and the partitions' ECO views but no frozen table or
+ECO goals, and `make eco-top-unchanged` shows the top's database and both
+partition abstracts equal to release 1.2's byte for byte (specification,
+Release 1.3 ECO). One `make signoff` from a clean checkout of commit
+`2a00a88`, beside the locked limits, rebuilt every level as release 1.2,
+applied the ECO to both partitions, assembled the unit again and ran the
+sign-off command on each level's ECO configuration. It gave SIGNOFF PASS at
+`rvq_stage.eco`, `rvq_front.eco` and `rvq_top.eco`, and `signoff run
+--release` passed at all three on its build. Every project script passed:
+the checks of the base layout, equivalence to the patched RTL and to release
+1.2, per-macro power, the unit's clock, flat timing, the port budgets, the
+bench and its handoff checks on the flat netlist, the scan shift and scan
+exit checks with their fault cases, shift power, the timing correlation and
+the hand-off package with its load check
+([runs/signoff.rst](runs/signoff.rst), [runs/eco_1.3.rst](runs/eco_1.3.rst)).
 
 ## Targets and results
 
@@ -55,7 +55,8 @@ Release 1.2's figure follows in parentheses where this release moved it.
 | area | unit standard cells at most 23,700 um2 | 23,494.5 um2 (23,490.8): stage 4,649.6 x 4, front end 1,843.8, top 3,052.3 | sign-off `cell_area_um2` |
 | memories in shift | no enable asserted, contents unchanged | 0 enables asserted and 0 words changed in 18 macros over 1,856 shift cycles (release 1.2: every macro, 3,227 words) | `make eco-check-shift`, `make eco-check-shift-base` |
 | leaving scan test | codebooks kept by the specified sequence | all 4,096 codebook words kept; a random last load writes some | `make check-scan-exit` |
-| ECO goals | stage 12 cells, front end 4, none moved; at most 42 and 14 nets rerouted | stage 12, 0 moved, 21 nets; front end 4, 0 moved, 7 nets; top unchanged byte for byte | sign-off `frozen`, `goals`; `make eco-top-frozen` |
+| ECO goals | stage 12 cells, front end 4, none moved; at most 42 and 14 nets rerouted | stage 12, 0 moved, 21 nets; front end 4, 0 moved, 7 nets | sign-off `frozen`, `goals` at both partitions |
+| top unchanged | the top's database and both abstracts as release 1.2 | all ten files and both abstracts equal byte for byte | `make eco-top-unchanged` |
 | functional mode unchanged | ECO netlists equal release 1.2's with `scan_en` at 0 | proved at both partitions | `make eco-equiv-base` |
 | shift power | recorded | 23.29 mW (23.40), estimate | `make eco-shift-power` |
 | clock distribution | partition pins within 14 ps, slew under 30 ps, port registers within 20 ps of the mean | 8.8 ps (SS), 5.6 ps (FF); 14.0 ps; 14.8 ps | `make check-clock` |
@@ -75,10 +76,8 @@ Release 1.2's figure follows in parentheses where this release moved it.
 
 ## Open items
 
-`signoff/pending` holds the top's `frozen` check and its three goals, with
-`tool:` reasons: the top's layout is release 1.2's byte for byte, which
-`frozen` does not compare, and `make eco-top-frozen` stands in. Nothing else
-below fails a check.
+`signoff/pending` is empty and has been removed: every check of the sign-off
+command passes at every level. The items below fail no check.
 
 - `scan_en` is held by case analysis in both modes, so its own changes are not
   timed. The interface allows them only at a falling edge in a cycle run at
@@ -125,6 +124,24 @@ below fails a check.
 - No ATPG patterns exist; the scan checks cover the shift and the exit from
   scan test (integration notes).
 
+## Release 1.3.1
+
+Release 1.3.1 signs off release 1.3's design without changing it. The top's
+ECO configuration drops the frozen table and goals that could not apply to a
+level the ECO leaves unchanged, `make eco-top-unchanged` (formerly
+`eco-top-frozen`) is the project's own check that the top and both
+abstracts are release 1.2's, and `signoff/pending` is removed. The test
+command now runs its 42 steps as one graph, each waiting only for the
+results it reads, and took 14:01 on commit `2a00a88` against 38:54 for
+release 1.3 ([runs/ci.rst](runs/ci.rst)); `make signoff` runs the same way in
+69 minutes. Its figures come from the sign-off run on commit `2a00a88`; the
+commits after it add records and documents, and make the sign-off run's
+patched copy of the sources a step of its own and the ECO root's `model`
+link the patched copy's. `signoff run --release` gave SIGNOFF PASS at all
+three configurations on that run's build (verdict lines in
+[runs/signoff.rst](runs/signoff.rst)). The release is commit RELEASE_COMMIT,
+tagged `v1.3.1`.
+
 ## Release 1.3
 
 Release 1.3 holds every memory enable at 0 while `scan_en` is 1, as an ECO on
@@ -139,14 +156,11 @@ unchanged database. The specification states what a capture cycle can do to
 a memory and the sequence that leaves scan test with the codebooks kept, and
 the hand-off package now holds the scan chain map. The change was reviewed
 afresh (design review, Review of release 1.3); release 1.2's rows C1 and C2
-stay open. Its figures come from the sign-off run on commit `936dd5d`; the
-commits after it add records and documents only, and one that gives two CI
-fault cases the delivered design's paths. `signoff run --release` gave
-SIGNOFF PASS at `rvq_stage.eco` and `rvq_front.eco` on the build of a first
-run on `a0fac94`, whose design and ECO are the same, and failed at
-`rvq_top.eco` on its two open items (verdict lines in
-[runs/signoff.rst](runs/signoff.rst)). The release is commit `dbe9113`,
-tagged `v1.3`.
+stay open. Its figures come from the sign-off run on commit `936dd5d`, which
+gave SIGNOFF PASS at both partitions and SIGNOFF OPEN at the top on a frozen
+table that its configuration should not have held; its top release run
+failed on it. The release is commit `dbe9113`, tagged `v1.3`, and stays
+buildable from that commit.
 
 ## Release 1.2
 
@@ -193,7 +207,7 @@ OpenROAD-flow-scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the port budgets, the hand-off package, the bench checks and every fault case |
+| `make ci` | the test command, about 14 minutes on 15 cores: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the port budgets, the hand-off package, the bench checks and every fault case, as one graph of steps with their times in `build/ci` |
 | `make handoff LEVEL=rvq_stage` | one level to GDS, netlist, SPEF, SDC and (partitions) LEF and Liberty views |
 | `make signoff` | every level from a clean checkout as release 1.2, the ECO, the sign-off command in full on the ECO configurations, and the project's own scripts; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make flat-timing`, `make flat-bench` | flat timing of the unit and the bench on the flat netlist |
@@ -207,6 +221,7 @@ OpenROAD-flow-scripts.
 | `make eco-top LEVEL=rvq_top`, `make eco-root` | the unit assembled again, and the delivered design's project root under `build/eco/root` |
 | `make eco-check-shift`, `make check-scan-exit` | the scan shift with every macro watched, and the exit from scan test |
 | `make eco-equiv`, `make eco-equiv-base` | the ECO's netlists against the patched RTL and against release 1.2 |
+| `make eco-top-unchanged LEVEL=rvq_top` | the top's database and both partition abstracts against release 1.2's, byte for byte |
 
 The documents are in doc/: the specification (with floorplan and clocking),
 the interface manual, the design review and the integration notes. Run
