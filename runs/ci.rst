@@ -69,6 +69,7 @@ run                        commit                   length      steps
 release 1.3 (before)       ``936dd5d``              38:54       40 of 42
 first graph, 6 jobs        ``6e4d88d``              19:56       42 of 42
 7 jobs, layout on 4 cores  ``2a00a88``              14:01       42 of 42
+the same, records added    ``3f2d00f``              12:45       42 of 42
 =========================  =======================  ==========  =========
 
 In the first graph's run the stage's layout run waited 1.4 minutes for a job

@@ -95,7 +95,26 @@ hand-off package and load check     built from the ECO's databases; the load giv
 Release runs
 ------------
 
-RELEASE_RUNS
+``signoff run --release`` was run on each of the three configurations on the
+sign-off run's own build, each with its own ``--out``, from the same clone
+beside the locked limits (17:35 to 18:21 UTC). ``lock`` and ``record``
+passed at every level.
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.eco``           ``SIGNOFF PASS rvq_stage.eco: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_top.eco``             ``SIGNOFF PASS rvq_top.eco: 30 passed; not applicable:
+                            frozen, antenna, rebuilt, faults``
+==========================  ================================================================
+
+The test command, ``.ci/run`` on a clean clone of the records commit
+``3f2d00f`` with an empty ``HOME`` and ``build/`` a fresh link, passed 42 of
+42 steps in 12 minutes 45 seconds beside the top's release run (run record
+"Test command time").
 
 Release 1.3
 -----------
