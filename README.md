@@ -139,7 +139,7 @@ commits after it add records and documents, and make the sign-off run's
 patched copy of the sources a step of its own and the ECO root's `model`
 link the patched copy's. `signoff run --release` gave SIGNOFF PASS at all
 three configurations on that run's build (verdict lines in
-[runs/signoff.rst](runs/signoff.rst)). The release is the commit
+[runs/signoff.rst](runs/signoff.rst)). The release is commit `b7bd337`,
 tagged `v1.3.1`.
 
 ## Release 1.3
