@@ -304,3 +304,106 @@ C1 and C2 stay open, since this change does not touch the port budgets.
        that the targets are met again within their limits, gives the 3.9
        um2 added, and derives the ceiling from the touched nets.
      - the ECO's timing step; sign-off ``cell_area_um2`` and ``goals``
+
+Review of the release 1.4 clock plan
+------------------------------------
+
+The plan of the top's new clock structure (specification, Clock structure of
+release 1.4) was reviewed by one reviewer who had only the requirements and
+the specification, before that structure was built into the project. The
+plan was revised for each finding. No release 1.4 build has been signed off
+yet, so every row stays open until its covering run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The register side must carry about 280 ps more delay than the
+       partition branch (the partitions' own insertion). ``BUFx2`` trims of
+       7 to 20 ps cannot supply that, and delay made of other cells than
+       the partitions' trees tracks them badly from SS to FF.
+     - The leaf trees under the taps give the bulk of the insertion, in the
+       partitions' tree cells. Trims only take up the residual, chosen for
+       the worse of the SS and FF errors, and every figure is bounded at
+       both corners.
+     - ``make check-clock`` at SS and FF on the release 1.4 builds (not yet
+       run)
+   * - E2
+     - high
+     - A quantized trim is within half a step of its aim in each build but
+       can move by a whole step between two builds, and the route moves
+       port registers by up to 5 ps against the placement estimate. The
+       first plan's 12 ps and 10 ps figures and 15 ps margin did not allow
+       for either.
+     - Moves between builds take whole steps (port register 14 ps,
+       partition registers 8 ps). Trims are set again after detailed
+       routing by a flavor swap, so the route's shift does not remain. The
+       margins become 16 ps and 22 ps.
+     - three release 1.4 builds side by side (not yet run)
+   * - E3
+     - high
+     - A port register 12 ps from the aim with the top's mean 10 ps on the
+       other side stands 22 ps from the mean, over the clock check's 20 ps
+       and the scan delay cells' assumption.
+     - Port registers within 10 ps of their tap's aim, the mean within
+       5 ps, at SS and FF; ``make check-clock`` measures against both.
+     - ``make check-clock`` (not yet extended)
+   * - E4
+     - high
+     - With a larger margin, recorded arrivals (``vec_*`` 13.9 ps, the
+       broadcast 9.6 ps) no longer stand a margin above their minimums, and
+       delay on the hop nets has no legal place.
+     - Minimums come from release 1.4's builds only; where an arrival is
+       short of its margin, the top's hold repair keeps that path's hold
+       delay at or above the margin at FF. The partitions' budgets stay.
+     - ``make check-budgets`` with the new margins (not yet run)
+   * - E5
+     - high
+     - The aim counted from the partition pins, and the front end's chain
+       was sized to the stage pins, although arrivals count from the
+       partitions' registers, whose insertion moves with their views.
+     - Each tap's aim is the facing partition's mean register arrival per
+       corner, from its extracted final timing. The front end's chain is
+       sized to the stage's registers. The clock check records each
+       partition's insertion.
+     - ``make check-clock`` (not yet extended)
+   * - E6
+     - medium
+     - The two trunks share only the root, so a crossing loses the
+       common-path credit below it (about 28 ps of setup and 14 ps of hold
+       pessimism from the partitions' 280 ps alone), and the figures did
+       not say whether they were derated.
+     - Every figure and margin is stated under the sign-off derates; the
+       lost common path is part of every sign-off run's timing and is not
+       taken from the margins.
+     - sign-off ``slack`` and flat timing of the release 1.4 builds (not
+       yet run)
+   * - E7
+     - medium
+     - The stream ports' groups hold several hundred registers in columns
+       138 um tall, beyond the 6 ps skew assumed for a port tap.
+     - Port taps are banded at 160 sinks like the others, each band with its
+       own tap and trim.
+     - ``make check-clock`` per tap (not yet extended)
+   * - E8
+     - medium
+     - The unit's clock latency to its registers changes by hundreds of ps,
+       and chip integration is not told its value or movement.
+     - The latency at SS and FF and its movement between builds go into
+       the hand-off package's flat timing reports.
+     - ``make handoff-unit`` (not yet extended)
+   * - E9
+     - low
+     - Aims of groups facing two partitions, the remedy for a late tap
+       (delaying the partition trunk) and clock gates of port registers
+       were undefined or contradicted Clock distribution.
+     - A group takes the earlier partition's aim; a late tap moves up the
+       register trunk or is sized up; port registers' gates keep a buffer.
+     - release 1.4 builds (not yet run)

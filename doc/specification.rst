@@ -467,6 +467,123 @@ came to between 232 and 268 ps over the builds of the release 1.1 change,
 since the tree builder spends skew on the paths that it sees before the port
 budgets are read again after the tree.
 
+Clock structure of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 replaces the top's tree above with a structure that the project's
+scripts build the same way in every build, and leaves the partitions' trees
+as they are. Release 1.3.1 is built as described above. This section is the
+plan that release 1.4 is built to; the design review's rows E1 to E9 hold its
+findings.
+
+The top's clock is a trunk and a set of taps. The trunk is drawn by a script
+from queries of the placed database: the partition clock pins, the top's
+registers and their places, and the rows of the south strip. No coordinate of
+one build is written into it.
+
+* ``clk`` enters at the middle of the south edge and drives a root buffer in
+  the south strip. The root feeds two trunks, which stand in different rows
+  so that they never share a row of cells.
+* The partition trunk runs in the upper rows of the strip. The four stage
+  pins hang on a binary tree whose hub stands midway between the four pins
+  and whose two nodes stand midway between each pair, so every stage pin
+  sees the same cells and the same lengths of wire. The front end's pin hangs
+  on a chain from the same root, sized from a fixed list so that the front
+  end's registers (pin plus the front end's insertion) meet the stage's
+  registers at both SS and FF, the worse of the two errors being the one
+  minimized. Each partition pin keeps its own ``BUFx12_ASAP7_75t_L`` driver
+  under the pin.
+* The register trunk runs in the lower rows of the strip. It halves the
+  unit's width down to stretches of at most 120 um, and the middle node of
+  each stretch feeds the taps in it.
+* A tap is one buffer in the strip under a group of the top's registers. The
+  groups are taken by place: the west strip, each channel between
+  partitions, the east strip and the stretches of the south strip between
+  channel middles. A group of more than 160 sinks is cut into bands, each
+  with its own tap. The port registers of each group (those that launch into
+  or capture from a partition pin or a unit port) take taps of their own,
+  banded in the same way, so that no port tap drives more than 160 sinks.
+* The tree builder grows only the trees under the taps (``-clk_nets`` with
+  the tap nets and the clock gates' outputs). The leaf trees give most of the
+  register side's insertion, in the same cells as the partitions' trees.
+  Clock gates whose loads are close flops drive them directly, as in the
+  partitions, except gates of port registers, which keep a buffer.
+
+Each tap has one aim for each corner: the mean register arrival of the
+partition that its group faces, which is that partition's pin arrival plus
+the mean insertion of its registers from its own extracted final timing at
+that corner. A group that faces two partitions takes the earlier one's. A
+tap that comes out early is brought to its aim with ``BUFx2`` delay cells in
+one of the three flavors, chosen to minimize the worse of its SS and FF
+errors. A tap that comes out late is moved to a node of the register trunk
+nearer the root, or its tap cell is sized up; the partition trunk is never
+delayed. After detailed routing the trims are set once more on the extracted
+layout by swapping flavors, which keeps every footprint and wire, so the
+route's shift against the placement estimate does not stay in the result. No
+other clock buffer is added after global route.
+
+The figures below bound each build and how far a figure may move between two
+builds that differ only in the partitions' timing views or in the top's
+placement or repair settings. The trunk's cells, places and topology are set
+by the floorplan and the pins, so they do not move. A quantized choice moves
+by up to a whole step between two builds, although it is within half a step
+of its aim in each. The front end's chain moves its registers by up to one
+step of its list (about 6 ps) and routing detours a stage pin by up to 2 ps.
+A tap's trim moves by up to one delay-cell step (about 8 ps at SS) and its
+tree by its skew change, which the tree builder keeps within about 6 ps for a
+band of at most 160 sinks. Each partition's own insertion moves with its
+views by the change that the views carry, which ``make check-clock`` records.
+
+===============================================  =========  ============  ===============================
+figure                                           in every   move between  reason
+                                                 build      two builds
+===============================================  =========  ============  ===============================
+spread between partition registers, SS and FF    10 ps      8 ps          chain step and detours
+slew at a partition clock pin, SS                30 ps      --            as today
+port register from its tap's aim, SS and FF      10 ps      14 ps         half a trim step after the
+                                                                          route, and leaf skew
+mean of the top's registers from the aim, SS     5 ps       5 ps          mean of the taps' residuals
+and FF
+===============================================  =========  ============  ===============================
+
+``make check-clock`` keeps its limits (14 ps, 30 ps, 20 ps) and measures each
+port register against its tap's aim as well as against the mean, so a
+register within 10 ps of its aim with the mean within 5 ps stays within the
+20 ps that the scan heads' and scan inputs' delay cells assume.
+
+Every figure above and every margin below is under the sign-off derates. The
+partition trunk and the register trunk share only the root, so a crossing
+between a top register and a partition register loses the common-path credit
+of everything below the root. That loss is part of the crossing's timing in
+every sign-off run; the margins below cover only how far a recorded arrival
+can move.
+
+The port budgets' margins follow from the movement. A minimum above zero is
+set at a release 1.4 build's earliest arrival less the margin, so the margin
+covers how far that arrival can move in a later build with no change of the
+data path. An arrival starts at the launching register's clock and counts
+from the receiving registers' mean clock, so it moves by both.
+
+================================  ==========  ===============================
+launching register                margin      derivation
+================================  ==========  ===============================
+a partition's output register     16 ps       8 ps at each end
+a register of the top             22 ps       14 ps (port register) and 8 ps
+                                              (receiving partition)
+================================  ==========  ===============================
+
+These margins are larger than today's 14 ps and 20 ps, because a trim moves by
+a whole step between builds. They replace those of Port budgets once release
+1.4 is built, and the minimums are then taken from release 1.4's builds only.
+Where an earliest arrival does not stand a margin above its minimum
+(``vec_*`` at 13.9 ps and the broadcast at 9.6 ps in earlier builds), the top
+keeps that path's hold delay at or above the margin at FF by its own hold
+repair aim, and the partitions' budgets do not change.
+
+The unit's clock latency from ``clk`` to the mean register, at SS and FF, and
+its movement between builds are written into the hand-off package's flat
+timing reports, so that the chip's own tree can be balanced against it.
+
 Floorplan
 ---------
 

@@ -103,7 +103,10 @@ command passes at every level. The items below fail no check.
   the clock distribution check (by up to 10.1 ps on a port register, a scan
   head among them), and the sign-off build passed it. The top's hold repair
   aims at 12 ps, because sign-off reads the top's hold up to 5 ps worse than
-  its own final report.
+  its own final report. A new structure for the top's clock, a trunk drawn by
+  script with the tree builder only under its taps, is planned and reviewed
+  (specification, Clock structure of release 1.4; design review, E1 to E9)
+  but not yet part of the flow.
 - The QN polarity inverters, 905 um2 and 3.6 mW over the unit, stay: the
   scan flops have only QN and synthesis keeps every register's polarity
   ([runs/margin_area_power.rst](runs/margin_area_power.rst)).
