@@ -70,14 +70,18 @@ release 1.3 (before)       ``936dd5d``              38:54       40 of 42
 first graph, 6 jobs        ``6e4d88d``              19:56       42 of 42
 7 jobs, layout on 4 cores  ``2a00a88``              14:01       42 of 42
 the same, records added    ``3f2d00f``              12:45       42 of 42
+the same, machine idle     ``821007e``              14:05       42 of 42
 =========================  =======================  ==========  =========
 
 In the first graph's run the stage's layout run waited 1.4 minutes for a job
 slot and then ran its two audits one after the other, and was the last step to
 end (4:27 to 19:51). The second run (``.ci/run`` on a clean clone, empty
 ``HOME``, ``build/`` a fresh link) ran beside the top's sign-off run of
-release 1.3.1 and a layout experiment of four threads, so its figures are an
-upper bound. Its longest steps, from the table that the run printed:
+release 1.3.1 and a layout experiment of four threads. A later run on
+``821007e`` with the machine otherwise idle took 14:05, so the steps' lengths
+vary by about a minute between runs, and the runs beside other work were not
+measurably slower. The second run's longest steps, from the table that the
+run printed:
 
 ======================  =======  =======
 step                    start    length

@@ -61,6 +61,7 @@ commit                     length      steps       note
 ``2a00a88``                14:01       42 of 42    seven at once, layout checks on four cores;
                                                    beside the top's sign-off run
 ``3f2d00f``                12:45       42 of 42    the same; beside the top's release run
+``821007e``                14:05       42 of 42    the same; machine otherwise idle
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
