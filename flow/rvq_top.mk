@@ -7,11 +7,13 @@ PARAMETERS :=
 PARTITIONS := partitions
 PARTITION_PLANS := build/rvq_stage/floorplan/floorplan.json build/rvq_front/floorplan/floorplan.json
 PARTITION_PINS := build/rvq_stage/floorplan/pins.json build/rvq_front/floorplan/pins.json
-MACRO_LEFS := build/rvq_stage/views/rvq_stage.lef build/rvq_front/views/rvq_front.lef
-MACRO_LIBS := build/rvq_stage/views/rvq_stage_slow.lib build/rvq_front/views/rvq_front_slow.lib
+# the partitions' views are read from PARTITION_VIEWS (build/eco for the ECO's partitions)
+PARTITION_VIEWS ?= build
+MACRO_LEFS := $(PARTITION_VIEWS)/rvq_stage/views/rvq_stage.lef $(PARTITION_VIEWS)/rvq_front/views/rvq_front.lef
+MACRO_LIBS := $(PARTITION_VIEWS)/rvq_stage/views/rvq_stage_slow.lib $(PARTITION_VIEWS)/rvq_front/views/rvq_front_slow.lib
 MACRO_SLOW_LIBS := $(MACRO_LIBS)
-MACRO_TYPICAL_LIBS := build/rvq_stage/views/rvq_stage_typical.lib build/rvq_front/views/rvq_front_typical.lib
-MACRO_FAST_LIBS := build/rvq_stage/views/rvq_stage_fast.lib build/rvq_front/views/rvq_front_fast.lib
+MACRO_TYPICAL_LIBS := $(PARTITION_VIEWS)/rvq_stage/views/rvq_stage_typical.lib $(PARTITION_VIEWS)/rvq_front/views/rvq_front_typical.lib
+MACRO_FAST_LIBS := $(PARTITION_VIEWS)/rvq_stage/views/rvq_stage_fast.lib $(PARTITION_VIEWS)/rvq_front/views/rvq_front_fast.lib
 
 partitions:
 	@$(MAKE) --no-print-directory views gds LEVEL=rvq_stage
@@ -43,23 +45,24 @@ FEED_WINDOW := 12
 FEED_BUFFER := BUFx4_ASAP7_75t_R
 
 # clock tree and repair
-# each partition clock pin gets a driver of this one cell right under it (specification, Clocks and constraints)
+# each partition clock pin gets a driver of this one cell right under it (specification, Clock distribution)
 PARTITION_CLOCK_DRIVER := BUFx12_ASAP7_75t_L
-# at global route, port registers more than 10 ps ahead of the mean, and partition clock pins more
-# than 5 ps ahead of the latest one, get a clock delay buffer ahead of their clock pins, in the
-# flavor that brings them nearest. A port register
-# more than 10 ps after the mean that hangs on a tree buffer behind a clock gate is moved onto the
-# gate. The routed layout moves port registers by up to 5 ps against the mean of this estimate,
-# which the 20 ps target must hold (specification, Clock distribution).
-PORT_CLOCK_DELAY := $(CLOCK_DELAY_CELLS)
+# the top builds its own trunk to the partition drivers and to one tap for each group of its registers,
+# and the tree builder grows only the trees under the taps
+CTS_SCRIPT := clock_trunk
+# the chain to the front end's driver takes the cells of this list that bring its pin nearest the
+# stage pins, and the taps and trunks are brought to the partitions' register arrival with delay cells
+CLOCK_TRUNK_CELLS := $(foreach size,8 12 16f,$(foreach flavor,L SL,BUFx$(size)_ASAP7_75t_$(flavor)))
+CLOCK_TRUNK_DELAY_CELLS := $(CLOCK_DELAY_CELLS)
+CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS)
+# the trunk needs no clock delay buffers after global route
+PORT_CLOCK_DELAY :=
 CLOCK_INSERTION :=
 CLOCK_INSERTION_CELLS :=
-PORT_CLOCK_EARLY := 10
-PORT_CLOCK_LATE := 10
-PARTITION_CLOCK_EARLY := 5
+PORT_CLOCK_EARLY :=
+PORT_CLOCK_LATE :=
+PARTITION_CLOCK_EARLY :=
 REPAIR_CONTEXTS :=
-# the top's clock gates keep a leaf buffer each, since the port registers are brought to the mean by
-# moving them between a gate and its buffer (above)
 CTS_LEAF_GATE_LOADS := 0
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
