@@ -32,6 +32,7 @@ CLOCK_RULES = [
     ("clock tree (clkbuf, clkbuf_leaf, clkload)", ("4_1_cts",), "clkbuf|clkload"),
     ("clock insertion (clock_insertion)", ("4_1_cts",), "clock_insertion"),
     ("partition clock drivers (clock_driver)", ("4_1_cts",), "clock_driver"),
+    ("top clock trunk, taps and their delay cells (clock_trunk, clock_tap)", ("4_1_cts",), "clock_trunk|clock_tap"),
     ("clock delay at global route (port_clock, partition_clock, clock_gate_buffer)", ("5_1_grt",),
      "port_clock|partition_clock|clock_gate_buffer"),
 ]
@@ -45,7 +46,8 @@ RULES = CLOCK_RULES + [
     ("hold repair after global routing (hold)", ("5_1_grt",), "hold"),
     ("feed buffers (feed_far)", ("3_1_global",), "feed_far"),
 ]
-ORDER = [SYNTHESIS, QN_INVERTERS] + [rule[0] for rule in RULES[:7]] + [TIE_CELLS] + [rule[0] for rule in RULES[7:]]
+ORDER = [SYNTHESIS, QN_INVERTERS] + [rule[0] for rule in RULES[:len(CLOCK_RULES) + 3]] + [TIE_CELLS] + \
+    [rule[0] for rule in RULES[len(CLOCK_RULES) + 3:]]
 GROUPS = ["clock network", "registers", "synthesized logic", "polarity inverters", "repair buffers", "repair logic",
           "macros", "filler and tap cells", "macro_mw additions"]
 

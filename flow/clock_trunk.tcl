@@ -30,6 +30,15 @@ proc micron {value} {
 set partition_y [micron [expr {$strip_top - 8 * $row_height}]]
 set register_y [micron [expr {[$core yMin] + 6 * $row_height}]]
 
+# arrivals, midway between early and late
+proc clock_at {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 # trunk cells
 set trunk_cells {}
 proc trunk_buffer {name master x y input} {
@@ -90,7 +99,6 @@ proc drop_buffer {inst} {
 }
 
 set trunk_cell $::env(CTS_ROOT_BUFFER)
-set roots [lmap iterm [$clock_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
 
 # partition trunk
 # the stage master's pins are reached by a binary tree whose nodes stand midway between the pins
@@ -121,13 +129,21 @@ proc attach_driver {iterm net} {
   [$driver findITerm A] connect $net
   $driver setDoNotTouch 1
 }
+# the nodes on the way to the westmost stage pin
+set stage_path {}
 proc partition_tree {pins input depth} {
   if {[llength $pins] == 1} {
     attach_driver [lindex $pins 0] $input
+    if {[llength $::stage_path] == $depth} {
+      lappend ::stage_path [pin_x [lindex $pins 0]]
+    }
     return 0
   }
   set xs [lmap iterm $pins { pin_x $iterm }]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  if {[llength $::stage_path] == $depth} {
+    lappend ::stage_path $x
+  }
   set output [trunk_buffer clock_trunk_partition_$depth[llength $::trunk_cells] $::trunk_cell $x $::partition_y $input]
   set half [expr {[llength $pins] / 2}]
   set levels [partition_tree [lrange $pins 0 $half-1] $output [expr {$depth + 1}]]
@@ -139,12 +155,17 @@ set partition_root [trunk_buffer clock_trunk_partition_root $trunk_cell $port_x 
 set repeated [lsort -command {apply {{a b} {expr {[pin_x $a] < [pin_x $b] ? -1 : 1}}}} $repeated]
 set levels [partition_tree $repeated $partition_root 0]
 set hub [lindex $trunk_cells 1]
-set hub_x [micron [expr {([[$hub getBBox] xMin] + [[$hub getBBox] xMax]) / 2}]]
 
+# other partitions
+# a partition of another master is reached from the partition root by a chain of as many cells,
+# evenly spaced from the stage tree's root toward its pin; its wires are longer than the stage
+# pins' and each of its cells drives one wire where a node of the tree drives two, so the chain's
+# cells are sized below to bring its pin to the stage pins
 set chains {}
+set hub_x [lindex $stage_path 0]
 foreach iterm $others {
-  set input $partition_root
   set target [pin_x $iterm]
+  set input $partition_root
   set chain {}
   for {set step 0} {$step < $levels} {incr step} {
     set x [expr {$hub_x + ($target - $hub_x) * $step / double($levels)}]
@@ -191,29 +212,84 @@ proc group_of {x y} {
   error "register at ($x, $y) lies over a partition"
 }
 
+proc middle_y {inst} {
+  micron [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+}
+# the port registers of each place get taps of their own, one for those on the clock and one for the
+# gates that clock them, since the port budgets count from the mean arrival and the trunk can then
+# set theirs directly, and a tree over flops alone or gates alone keeps its sinks closest together
+set inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] eq "scan_en" ? [continue] : $port} }]
+set port_cells {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_cells [string map {\\ {}} [get_full_name $cell]] 1
+}
+proc port_sink {inst} {
+  if {[dict exists $::port_cells [string map {\\ {}} [$inst getName]]]} {
+    return 1
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[dict exists $::port_cells [string map {\\ {}} [[$load getInst] getName]]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set groups {}
-set members {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isOutputSignal] || [[$inst getMaster] getName] eq $trunk_cell || [string match clock_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
-  set group [group_of [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set group [group_of [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [middle_y $inst]]
+  if {[port_sink $inst]} {
+    set group [expr {[string match ICG* [[$inst getMaster] getName]] ? "${group}_gated_ports" : "${group}_ports"}]
+  }
   dict lappend groups $group $iterm
-  dict set members [$inst getName] $group
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$load getInst] ne $inst} {
-        dict set members [[$load getInst] getName] $group
+}
+
+# a strip or channel with more sinks than CLOCK_TAP_SINKS is cut across into bands of equal count,
+# one tap each, so that no tree under a tap spans the partitions' height with many sinks
+set limit $::env(CLOCK_TAP_SINKS)
+set banded {}
+dict for {group iterms} $groups {
+  set bands [expr {[string match south* $group] ? 1 : int(ceil([llength $iterms] / double($limit)))}]
+  if {$bands < 2} {
+    dict set banded $group $iterms
+    continue
+  }
+  set sorted [lsort -real -index 0 [lmap iterm $iterms { list [middle_y [$iterm getInst]] $iterm }]]
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {$band * [llength $sorted] / $bands}]
+    set last [expr {($band + 1) * [llength $sorted] / $bands - 1}]
+    dict set banded ${group}_$band [lmap item [lrange $sorted $first $last] { lindex $item 1 }]
+  }
+}
+set groups $banded
+
+set members {}
+dict for {group iterms} $groups {
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    dict set members [$inst getName] $group
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          dict set members [[$load getInst] getName] $group
+        }
       }
     }
   }
 }
 
 # taps
-# each group's tap stands at the middle of its sinks, and the tree builder grows the group's own
-# tree from there; the taps hang on a binary tree of their own in the lower rows of the strip
+# each group's tap stands in the strip below the middle of its sinks, and the tree builder grows the
+# group's own tree from there, since a long wire up a channel to a tap read up to 15 ps slower in
+# the estimates than routed; the taps hang on a trunk of their own in the lower rows of the strip
 set taps {}
 dict for {group iterms} $groups {
   set xs [lmap iterm $iterms { micron [expr {([[[$iterm getInst] getBBox] xMin] + [[[$iterm getInst] getBBox] xMax]) / 2}] }]
@@ -224,46 +300,60 @@ dict for {group iterms} $groups {
 }
 set taps [lsort -real -index 1 $taps]
 
-proc register_tree {taps input depth} {
-  if {[llength $taps] == 1} {
-    lassign [lindex $taps 0] group x y iterms
-    set net [odb::dbNet_create $::block clock_tap_input_$group]
-    $net setSigType CLOCK
-    set inst [odb::dbInst_create $::block [$::db findMaster $::trunk_cell] clock_tap_buffer_$group]
-    [$inst findITerm A] connect $net
-    lappend ::trunk_cells $inst
-    set output [odb::dbNet_create $::block clock_tap_$group]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    set width [[$inst getMaster] getWidth]
-    set row [expr {int(round($y * $::units / $::row_height))}]
-    $inst setLocation [expr {int(round($x * $::units - $width / 2.0))}] [expr {$row * $::row_height}]
-    $inst setPlacementStatus PLACED
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $output
+proc make_tap {tap input} {
+  lassign $tap group x y iterms
+  set net [odb::dbNet_create $::block clock_tap_input_$group]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $::block [$::db findMaster $::trunk_cell] clock_tap_buffer_$group]
+  [$inst findITerm A] connect $net
+  lappend ::trunk_cells $inst
+  set output [odb::dbNet_create $::block clock_tap_$group]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  set width [[$inst getMaster] getWidth]
+  set row [expr {int(round($::register_y * $::units / $::row_height)) + 2}]
+  $inst setLocation [expr {int(round($x * $::units - $width / 2.0))}] [expr {$row * $::row_height}]
+  $inst setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+
+  # the tap's wire from the strip leaves the trunk through a cell of its own, so that the delay
+  # cells ahead of the tap load no node of the trunk
+  set bridge [odb::dbInst_create $::block [$::db findMaster $::trunk_cell] clock_tap_bridge_$group]
+  [$bridge findITerm A] connect $input
+  [$bridge findITerm Y] connect $net
+  set row [expr {int(round($::register_y * $::units / $::row_height))}]
+  $bridge setLocation [expr {int(round($x * $::units - $width / 2.0))}] [expr {$row * $::row_height}]
+  $bridge setPlacementStatus PLACED
+  lappend ::trunk_cells $bridge
+  dict set ::tap_nets $group [list $net $output $x [micron [[$inst getBBox] yMin]]]
+}
+
+# the register trunk halves the strip at every level, with a node at the middle of each half that
+# holds taps, down to stretches no wider than CLOCK_TRUNK_SPAN, whose node feeds their taps
+proc register_tree {taps low high input level} {
+  set x [expr {($low + $high) / 2.0}]
+  set output [trunk_buffer clock_trunk_register_${level}_[llength $::trunk_cells] $::trunk_cell $x $::register_y $input]
+  if {$high - $low <= $::env(CLOCK_TRUNK_SPAN)} {
+    foreach tap $taps {
+      make_tap $tap $output
     }
-    # the tap's input wire joins the trunk through a net of its own, where its delay cells go
-    set bridge [odb::dbInst_create $::block [$::db findMaster $::trunk_cell] clock_tap_bridge_$group]
-    [$bridge findITerm A] connect $input
-    [$bridge findITerm Y] connect $net
-    set row [expr {int(round($::register_y * $::units / $::row_height))}]
-    $bridge setLocation [expr {int(round($x * $::units - $width / 2.0))}] [expr {$row * $::row_height}]
-    $bridge setPlacementStatus PLACED
-    lappend ::trunk_cells $bridge
-    dict set ::tap_nets $group [list $net $output $x $y]
     return
   }
-  set xs [lmap tap $taps { lindex $tap 1 }]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set output [trunk_buffer clock_trunk_register_$depth[llength $::trunk_cells] $::trunk_cell $x $::register_y $input]
-  set half [expr {([llength $taps] + 1) / 2}]
-  register_tree [lrange $taps 0 $half-1] $output [expr {$depth + 1}]
-  register_tree [lrange $taps $half end] $output [expr {$depth + 1}]
+  set west [lmap tap $taps { expr {[lindex $tap 1] < $x ? $tap : [continue]} }]
+  set east [lmap tap $taps { expr {[lindex $tap 1] >= $x ? $tap : [continue]} }]
+  if {[llength $west]} {
+    register_tree $west $low $x $output [expr {$level + 1}]
+  }
+  if {[llength $east]} {
+    register_tree $east $x $high $output [expr {$level + 1}]
+  }
 }
 set tap_nets {}
 set register_root [trunk_buffer clock_trunk_register_root $trunk_cell $port_x $register_y $clock_net]
-register_tree $taps $register_root 0
+register_tree $taps [micron [$core xMin]] [micron [$core xMax]] $register_root 0
 puts "clock trunk: [llength $trunk_cells] cells, $levels levels to the partition drivers, taps: [join [lmap tap $taps { format "%s (%d sinks)" [lindex $tap 0] [llength [lindex $tap 3]] }] {, }]"
 
 global_connect
@@ -279,33 +369,109 @@ proc hold_trunk {} {
   set_dont_touch [get_nets [$::clock_net getName]]
 }
 hold_trunk
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# chain cells
+# each chain takes the pair of cells, one for its first cell and one for the rest, that brings its pin
+# nearest the stage pins' mean at both corners; the partition trunk is finished before the register
+# trees, so placement estimates serve
+set chain_cells $::env(CLOCK_TRUNK_CELLS)
+proc pin_of {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+proc stage_mean {corner} {
+  set times [lmap iterm $::repeated { clock_at [pin_of $iterm] $corner }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+dict for {iterm chain} $chains {
+  set aims [list [stage_mean slow] [stage_mean fast]]
+  set best {}
+  foreach inst $chain {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  foreach first $chain_cells {
+    foreach rest $chain_cells {
+      foreach inst $chain cell [concat [list $first] [lrepeat [expr {[llength $chain] - 1}] $rest]] {
+        $inst swapMaster [$db findMaster $cell]
+      }
+      estimate_parasitics -placement
+      set miss [expr {max(abs([clock_at [pin_of $iterm] slow] - [lindex $aims 0]), abs([clock_at [pin_of $iterm] fast] - [lindex $aims 1]))}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $first $rest]
+      }
+    }
+  }
+  lassign $best miss first rest
+  foreach inst $chain cell [concat [list $first] [lrepeat [expr {[llength $chain] - 1}] $rest]] {
+    $inst swapMaster [$db findMaster $cell]
+  }
+  hold_trunk
+  estimate_parasitics -placement
+  puts [format "clock chain to %s: %s, then %s, %.1f ps from the stage pins" [[$iterm getInst] getName] $first $rest $miss]
+}
 
 # register trees
 # every clock gate's output gets its tree first, which the tree builder would otherwise leave to the
 # gate alone, and each tap's tree is then built around them, so that it balances the gated registers
 # against the free ones; the trunk above the taps is left as built
-set gated [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? [[[$inst findITerm GCLK] getNet] getName] : [continue]} }]
-clock_tree_synthesis -clk_nets $gated -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+# a gate whose registers are flops alone and lie close together drives them itself, as in the partitions
+set leaves {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set boxes [lmap iterm [$net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : [[$iterm getInst] getBBox]} }]
+  set others [lmap iterm [$net getITerms] {
+    expr {[$iterm getInst] eq $inst || ([[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]) ? [continue] : $iterm}
+  }]
+  set xs [lmap box $boxes { $box xMin }]
+  set ys [lmap box $boxes { $box yMin }]
+  set span [expr {[llength $boxes] ? double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units : 0}]
+  if {![llength $others] && [llength $boxes] <= $::env(CTS_LEAF_GATE_LOADS) && $span <= $::env(CTS_LEAF_GATE_SPAN)} {
+    lappend leaves [$inst getName]
+  } else {
+    lappend gated [$net getName]
+  }
+}
+set_cts_config -leaf_gates $leaves
+puts "clock gates as leaves: [llength $leaves], with trees of their own: [llength $gated]"
+if {[llength $gated]} {
+  clock_tree_synthesis -clk_nets $gated -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
+}
 set tap_outputs [lmap {group info} $tap_nets { [lindex $info 1] getName }]
 foreach group [dict keys $tap_nets] {
   unset_dont_touch [get_nets [[lindex [dict get $tap_nets $group] 1] getName]]
 }
 clock_tree_synthesis -clk_nets $tap_outputs -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-estimate_parasitics -placement
 
-# arrivals
-proc clock_at {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
+# a leaf gate whose edge at SS comes out slower than the tree's aim is sized up
+estimate_parasitics -placement
+set resized 0
+foreach cell $::env(CTS_LEAF_GATE_CELLS) {
+  foreach name $leaves {
+    if {[get_property [get_pins $name/GCLK] slew_max_rise] > $::env(CTS_MAX_SLEW)} {
+      [$block findInst $name] swapMaster [$db findMaster $cell]
+      incr resized
+    }
   }
-  return [expr {($early + $late) / 2}]
+  estimate_parasitics -placement
 }
+puts "leaf gates sized up: $resized"
+
+# routed estimates
+# the trunk is trimmed on global routes, since the placement's estimates of the long wires to the
+# taps differ from the routed layout by up to 15 ps, which is most of the port registers' 20 ps
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route
+estimate_parasitics -global_routing
 
 # the partitions' registers are clocked at the pin's arrival plus the clock tree path of the
 # partition's view, read from its Liberty at the pin's slew
@@ -371,80 +537,53 @@ proc partition_spread {corner} {
   expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
 }
 
-# other partitions
-# the chain to a partition of another master takes the cells, of a few of the same drive, that
-# bring its pin nearest the stage pins' mean at both corners
-set chain_cells $::env(CLOCK_TRUNK_CELLS)
-proc stage_mean {corner} {
-  set times [lmap iterm $::repeated { clock_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-dict for {iterm chain} $chains {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set aims [list [stage_mean slow] [stage_mean fast]]
-  set best {}
-  foreach inst $chain {
-    unset_dont_touch [get_cells [$inst getName]]
-  }
-  foreach first $chain_cells {
-    foreach rest $chain_cells {
-      foreach inst $chain cell [concat [list $first] [lrepeat [expr {[llength $chain] - 1}] $rest]] {
-        $inst swapMaster [$db findMaster $cell]
-      }
-      estimate_parasitics -placement
-      set miss [expr {max(abs([clock_at $pin slow] - [lindex $aims 0]), abs([clock_at $pin fast] - [lindex $aims 1]))}]
-      if {![llength $best] || $miss < [lindex $best 0]} {
-        set best [list $miss $first $rest]
-      }
-    }
-  }
-  lassign $best miss first rest
-  foreach inst $chain cell [concat [list $first] [lrepeat [expr {[llength $chain] - 1}] $rest]] {
-    $inst swapMaster [$db findMaster $cell]
-  }
-  estimate_parasitics -placement
-  puts [format "clock chain to %s: %s then %s, %.1f ps from the stage pins" [[$iterm getInst] getName] $first $rest $miss]
-}
-
 # delay toward the aim
 # the top's registers must reach, on average, the mean at which the partitions clock theirs; a group
 # ahead of that gets delay cells ahead of its tap, and the partition trunk gets them when the
-# latest group is already past the aim
+# latest port group is already past the aim
 set delay_cells $::env(CLOCK_TRUNK_DELAY_CELLS)
 proc arrival_shift {net master name x y probe amount} {
   set base [clock_at $probe slow]
+  global_route -start_incremental
   set inst [delay_net $net $master $name $x $y]
+  detailed_placement
+  global_route -end_incremental
   set best [list NULL [expr {abs($amount)}]]
   foreach cell $::delay_cells {
     $inst swapMaster [$::db findMaster $cell]
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set miss [expr {abs([clock_at $probe slow] - $base - $amount)}]
     if {$miss < [lindex $best 1]} {
       set best [list $cell $miss]
     }
   }
   if {[lindex $best 0] eq "NULL"} {
+    global_route -start_incremental
     drop_buffer $inst
+    global_route -end_incremental
     set ::trunk_cells [lrange $::trunk_cells 0 end-1]
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     return 0
   }
   $inst swapMaster [$::db findMaster [lindex $best 0]]
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   return [expr {[clock_at $probe slow] - $base}]
 }
 
 set aim [partition_aim slow]
 set means [group_means slow]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
+set latest_port [tcl::mathfunc::max 0.0 {*}[dict values [dict filter $means key *_ports]]]
 puts [format "clock aim: partitions' registers at %.1f ps at SS, the top's groups at %s" $aim \
   [join [lmap {group mean} $means { format "%s %.1f" $group $mean }] {, }]]
 
+# only a port group later than the aim delays the partitions, since another group moves the mean
+# by its share alone
 set added 0
-while {$latest > $aim + 2} {
+while {$latest_port > $aim + 2} {
   set net [[$hub findITerm A] getNet]
   set shift [arrival_shift $net [lindex $delay_cells 0] clock_trunk_partition_delay[incr added] $port_x $partition_y \
-    [get_pins [$hub getName]/A] [expr {$latest - $aim}]]
+    [get_pins [$hub getName]/A] [expr {$latest_port - $aim}]]
   if {$shift <= 0} {
     break
   }
@@ -466,19 +605,30 @@ while {$latest < $aim - 2} {
   set means [dict map {group mean} $means { expr {$mean + $shift} }]
 }
 
+# each tap is brought up to the aim, and the arrivals are taken again for a second round, since a
+# new delay cell moves the routes of its neighbours a little; every new cell is legalized at once,
+# because a chain of cells stacked on one place reads 0.6 ps a cell faster than the routed chain
 set step 0
-dict for {group mean} $means {
-  lassign [dict get $tap_nets $group] net output x y
-  set probe [get_pins clock_tap_buffer_$group/A]
-  set needed [expr {$aim - $mean}]
-  while {$needed > 2} {
-    set shift [arrival_shift [[[$block findInst clock_tap_buffer_$group] findITerm A] getNet] [lindex $delay_cells 0] \
-      clock_tap_delay_${group}_[incr step] $x $y $probe $needed]
-    if {$shift <= 0} {
-      break
+foreach round {1 2} {
+  set aim [partition_aim slow]
+  dict for {group mean} [group_means slow] {
+    lassign [dict get $tap_nets $group] net output x y
+    set probe [get_pins clock_tap_buffer_$group/A]
+    set needed [expr {$aim - $mean}]
+    while {$needed > 2} {
+      set shift [arrival_shift [[[$block findInst clock_tap_buffer_$group] findITerm A] getNet] [lindex $delay_cells 0] \
+        clock_tap_delay_${group}_[incr step] $x $y $probe $needed]
+      if {$shift <= 0} {
+        break
+      }
+      set needed [expr {$needed - $shift}]
     }
-    set needed [expr {$needed - $shift}]
   }
+}
+
+foreach corner {slow fast} {
+  puts [format "clock trunk at %s: partition pins spread %.1f ps, aim %.1f ps, groups %s" $corner [partition_spread $corner] \
+    [partition_aim $corner] [join [lmap {group mean} [group_means $corner] { format "%s %.1f" $group $mean }] {, }]]
 }
 
 global_connect
@@ -487,11 +637,6 @@ foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 hold_trunk
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  puts [format "clock trunk at %s: partition pins spread %.1f ps, aim %.1f ps, groups %s" $corner [partition_spread $corner] \
-    [partition_aim $corner] [join [lmap {group mean} [group_means $corner] { format "%s %.1f" $group $mean }] {, }]]
-}
 
 # port budgets after the tree
 set ::clock_tree_built 1

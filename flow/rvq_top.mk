@@ -50,11 +50,17 @@ PARTITION_CLOCK_DRIVER := BUFx12_ASAP7_75t_L
 # the top builds its own trunk to the partition drivers and to one tap for each group of its registers,
 # and the tree builder grows only the trees under the taps
 CTS_SCRIPT := clock_trunk
-# the chain to the front end's driver takes the cells of this list that bring its pin nearest the
-# stage pins, and the taps and trunks are brought to the partitions' register arrival with delay cells
+# the chain to the front end's driver is sized with these cells to meet the stage pins, and the taps,
+# and the partition trunk when a port tap comes out later than the partitions' registers, are brought
+# to the partitions' register arrival with the delay cells
 CLOCK_TRUNK_CELLS := $(foreach size,8 12 16f,$(foreach flavor,L SL,BUFx$(size)_ASAP7_75t_$(flavor)))
 CLOCK_TRUNK_DELAY_CELLS := $(CLOCK_DELAY_CELLS)
-CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS)
+# a strip or channel with more sinks than this gets a tap for each band across it
+CLOCK_TAP_SINKS := 160
+# the register trunk halves the unit's width down to stretches of at most this many um, a quarter
+# of the unit, whose middle node feeds the taps in them
+CLOCK_TRUNK_SPAN := 120
+CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS) $(CLOCK_TAP_SINKS) $(CLOCK_TRUNK_SPAN)
 # the trunk needs no clock delay buffers after global route
 PORT_CLOCK_DELAY :=
 CLOCK_INSERTION :=
@@ -63,7 +69,6 @@ PORT_CLOCK_EARLY :=
 PORT_CLOCK_LATE :=
 PARTITION_CLOCK_EARLY :=
 REPAIR_CONTEXTS :=
-CTS_LEAF_GATE_LOADS := 0
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
 SETUP_MARGIN := 0
