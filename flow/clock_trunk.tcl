@@ -55,7 +55,7 @@ proc trunk_buffer {name master x y input} {
   return $output
 }
 
-# a buffer ahead of every load of a net, beside a given place
+# edits of the trunk
 # the trunk is held against repair, so each edit lifts the hold on the cells and nets that it changes
 proc move_loads {from to} {
   set held [$from isDoNotTouch]
@@ -74,6 +74,7 @@ proc move_loads {from to} {
   $from setDoNotTouch $held
 }
 
+# a buffer ahead of every load of a net, beside a given place
 proc delay_net {net master name x y} {
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
@@ -129,6 +130,7 @@ proc attach_driver {iterm net} {
   [$driver findITerm A] connect $net
   $driver setDoNotTouch 1
 }
+
 # the nodes on the way to the westmost stage pin
 set stage_path {}
 proc partition_tree {pins input depth} {
@@ -288,8 +290,8 @@ dict for {group iterms} $groups {
 
 # taps
 # each group's tap stands in the strip below the middle of its sinks, and the tree builder grows the
-# group's own tree from there, since a long wire up a channel to a tap read up to 15 ps slower in
-# the estimates than routed; the taps hang on a trunk of their own in the lower rows of the strip
+# group's own tree from there, since a long wire up a channel to a tap came out up to 15 ps earlier
+# routed than estimated; the taps hang on a trunk of their own in the lower rows of the strip
 set taps {}
 dict for {group iterms} $groups {
   set xs [lmap iterm $iterms { micron [expr {([[[$iterm getInst] getBBox] xMin] + [[[$iterm getInst] getBBox] xMax]) / 2}] }]
@@ -412,10 +414,11 @@ dict for {iterm chain} $chains {
 }
 
 # register trees
-# every clock gate's output gets its tree first, which the tree builder would otherwise leave to the
-# gate alone, and each tap's tree is then built around them, so that it balances the gated registers
-# against the free ones; the trunk above the taps is left as built
-# a gate whose registers are flops alone and lie close together drives them itself, as in the partitions
+# a gate whose registers are flops alone and lie close together drives them itself, as in the
+# partitions. Every other gate's output gets its tree first, and each tap's tree is then built around
+# the gates, so that it balances the gated registers against the free ones. The trunk above the taps
+# is left as built, and the trees are built without timing, because trees that spent skew on the data
+# paths came out up to 90 ps later in one build than in the next.
 set leaves {}
 set gated {}
 foreach inst [$block getInsts] {
@@ -607,7 +610,7 @@ while {$latest < $aim - 2} {
 
 # each tap is brought up to the aim, and the arrivals are taken again for a second round, since a
 # new delay cell moves the routes of its neighbours a little; every new cell is legalized at once,
-# because a chain of cells stacked on one place reads 0.6 ps a cell faster than the routed chain
+# because a chain of cells stacked on one place reads faster than the routed chain
 set step 0
 foreach round {1 2} {
   set aim [partition_aim slow]
