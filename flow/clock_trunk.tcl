@@ -442,16 +442,25 @@ foreach inst [$block getInsts] {
 }
 set_cts_config -leaf_gates $leaves
 puts "clock gates as leaves: [llength $leaves], with trees of their own: [llength $gated]"
+set tap_skew $::env(CLOCK_TAP_SKEW)
 if {[llength $gated]} {
   clock_tree_synthesis -clk_nets $gated -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
+    -max_skew $tap_skew -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
 }
-set tap_outputs [lmap {group info} $tap_nets { [lindex $info 1] getName }]
 foreach group [dict keys $tap_nets] {
   unset_dont_touch [get_nets [[lindex [dict get $tap_nets $group] 1] getName]]
 }
-clock_tree_synthesis -clk_nets $tap_outputs -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
+
+# the port taps get trees of their own after the others, so that no cell of the register taps'
+# trees is shared with them
+set port_taps [lmap {group info} $tap_nets { expr {[string match *ports* $group] ? [[lindex $info 1] getName] : [continue]} }]
+set other_taps [lmap {group info} $tap_nets { expr {[string match *ports* $group] ? [continue] : [[lindex $info 1] getName]} }]
+clock_tree_synthesis -clk_nets $other_taps -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $tap_skew -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
+if {[llength $port_taps]} {
+  clock_tree_synthesis -clk_nets $port_taps -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -max_skew $tap_skew -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
@@ -468,6 +477,8 @@ foreach cell $::env(CTS_LEAF_GATE_CELLS) {
   estimate_parasitics -placement
 }
 puts "leaf gates sized up: $resized"
+
+source flow/scan_order.tcl
 
 # routed estimates
 # the trunk is trimmed on global routes, since the placement's estimates of the long wires to the

@@ -60,7 +60,13 @@ CLOCK_TAP_SINKS := 160
 # the register trunk halves the unit's width down to stretches of at most this many um, a quarter
 # of the unit, whose middle node feeds the taps in them
 CLOCK_TRUNK_SPAN := 120
-CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS) $(CLOCK_TAP_SINKS) $(CLOCK_TRUNK_SPAN)
+# the trees under the taps and under the clock gates keep their sinks within this many ps, so that
+# neighbouring registers need no hold delay between them
+CLOCK_TAP_SKEW := 8
+# after the trees, the top's own chains are put in order of their flops' leaf clock nets
+CTS_SCRIPT_FILES := flow/scan_order.tcl
+CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS) $(CLOCK_TAP_SINKS) $(CLOCK_TRUNK_SPAN) $(CLOCK_TAP_SKEW)
+export CLOCK_TAP_SKEW
 # the trunk needs no clock delay buffers after global route
 PORT_CLOCK_DELAY :=
 CLOCK_INSERTION :=
