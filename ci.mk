@@ -43,7 +43,7 @@ ci:
 CI_ENDS := layout-rvq_stage function-rvq_top layout-rvq_top layout-rvq_front function-rvq_stage function-rvq_front \
   $(foreach level,rvq_stage rvq_front rvq_top,early-$(level) checks-$(level) equiv-$(level)) \
   handoff-faults check-scan-exit-fault check-faults eco-equiv-fault eco-check-shift-base equiv-fault bench-faults \
-  eco-top-unchanged-fault model-tests model-cases macro-power-fault
+  model-tests model-cases macro-power-fault
 ci-steps: $(addprefix ci-step-,$(CI_ENDS))
 
 # model and cases; model-cases-eco also makes the patched copy of the sources that later steps read
@@ -78,14 +78,15 @@ ci-step-early-%: ci-step-flow-%
 ci-step-checks-%: ci-step-flow-%
 	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
 ci-step-eco-%: ci-step-flow-% ci-step-model-cases-eco
-	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-unchanged) LEVEL=$*)
+	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-top) LEVEL=$*)
 ci-step-equiv-%: ci-step-eco-%
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
 ci-step-layout-%: ci-step-eco-%
 	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$*.eco.toml --only $(CI_LAYOUT_CHECKS_$*) \
 	  --out build/signoff/$*.eco.layout -j $(CI_CORES_LAYOUT))
 
-# the top is routed on the partitions' views, and assembled again with their ECO streams
+# release 1.3.1's top is routed on the partitions' base views (the start of the delivered top's frozen
+# table), and the delivered top on their ECO views
 ci-step-flow-rvq_top: ci-step-flow-rvq_stage ci-step-flow-rvq_front
 ci-step-eco-rvq_top: ci-step-eco-rvq_stage ci-step-eco-rvq_front
 
@@ -126,8 +127,6 @@ ci-step-eco-check-shift-base: ci-step-flow-rvq_top
 	$(call ci_step,eco-check-shift-base,$(CI_SUBMAKE) eco-check-shift-base)
 ci-step-check-scan-exit-fault: ci-step-check-scan-exit
 	$(call ci_step,check-scan-exit-fault,$(CI_SUBMAKE) check-scan-exit-fault)
-ci-step-eco-top-unchanged-fault: ci-step-eco-rvq_top
-	$(call ci_step,eco-top-unchanged-fault,$(CI_SUBMAKE) eco-top-unchanged-fault LEVEL=rvq_top)
 
 # each step's start and length from the run's start, and the run's length
 ci-times:
@@ -186,7 +185,7 @@ so-step-checks-%: so-step-flow-%
 so-step-eco-rtl:
 	$(call ci_step,eco-rtl,$(CI_SUBMAKE) eco-rtl)
 so-step-eco-%: so-step-flow-% so-step-eco-rtl
-	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-synth eco-top eco-top-unchanged) LEVEL=$*)
+	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-top) LEVEL=$*)
 so-step-signoff-%: so-step-eco-%
 	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*.eco)
 so-step-equiv-%: so-step-eco-%

@@ -81,6 +81,13 @@ check-reset: $(CHECK_NETLISTS)
 CHECK_CLOCK_SPREAD := 14
 CHECK_CLOCK_SLEW := 30
 CHECK_CLOCK_PORT_OFFSET := 20
+# It also reports the figures of Clock structure of release 1.4 against that plan's bounds in a build: the
+# partitions' registers (pin plus the view's insertion) within 10 ps, each port register within 10 ps of
+# the aim (their mean) and the top's mean within 5 ps of it, at SS and FF. A figure past its bound is
+# printed as a miss of the plan; the verdict rests on the limits above.
+CHECK_CLOCK_PLAN_REGISTER_SPREAD := 10
+CHECK_CLOCK_PLAN_AIM_OFFSET := 10
+CHECK_CLOCK_PLAN_MEAN_OFFSET := 5
 CHECK_CLOCK_DATABASE ?= build/rvq_top/6_final.odb
 CHECK_CLOCK_DIR ?= $(CHECK_BUILD)/rvq_top/clock
 
@@ -90,7 +97,9 @@ check-clock:
 	@rm -f $(CHECK_CLOCK_DIR)/clock_pins.tsv
 	@CLOCK_DATABASE=$(CHECK_CLOCK_DATABASE) CLOCK_SPEF=build/rvq_top/final_CORNER.spef CLOCK_REPORT=$(CHECK_CLOCK_DIR)/clock_pins.tsv 	  $(call PNR,checks/clock_pins.tcl,$(CHECK_CLOCK_DIR)/clock_pins.log) > /dev/null 	  || { tail -20 $(CHECK_CLOCK_DIR)/clock_pins.log; echo "FAIL clock measurement did not finish"; exit 1; }
 	@$(PYTHON) checks/clock_pins.py --report $(CHECK_CLOCK_DIR)/clock_pins.tsv --corners slow fast --partitions 5 \
-	  --max-spread $(CHECK_CLOCK_SPREAD) --max-slew $(CHECK_CLOCK_SLEW) --max-port-offset $(CHECK_CLOCK_PORT_OFFSET)
+	  --max-spread $(CHECK_CLOCK_SPREAD) --max-slew $(CHECK_CLOCK_SLEW) --max-port-offset $(CHECK_CLOCK_PORT_OFFSET) \
+	  --plan-register-spread $(CHECK_CLOCK_PLAN_REGISTER_SPREAD) --plan-aim-offset $(CHECK_CLOCK_PLAN_AIM_OFFSET) \
+	  --plan-mean-offset $(CHECK_CLOCK_PLAN_MEAN_OFFSET)
 
 # port budgets
 # every arrival at a partition pin in each flat timing session against that partition's budget
@@ -100,7 +109,13 @@ CHECK_BUDGET_TABLES ?= $(CHECK_BUDGET_DIR)
 BUDGET_INSTANCES_rvq_stage := u_stage1 u_stage2 u_stage3 u_stage4
 BUDGET_INSTANCES_rvq_front := u_front
 
+# each arrival stands inside its limits by the margin of its launching register (specification, Clock
+# structure of release 1.4)
+CHECK_BUDGET_MARGIN_TOP := 22
+CHECK_BUDGET_MARGIN_PARTITION := 16
+
 check_budget = $(PYTHON) checks/port_budgets.py --level $(1) --instances $(BUDGET_INSTANCES_$(1)) \
+  --margin-top $(CHECK_BUDGET_MARGIN_TOP) --margin-partition $(CHECK_BUDGET_MARGIN_PARTITION) \
   --sdc $(foreach mode,$(FLAT_MODES),$(mode)=$(CHECK_BUDGET_DIR)/$(1).$(mode).sdc) --flat $(CHECK_BUDGET_FLAT) \
   --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --table $(CHECK_BUDGET_TABLES)/$(1).budgets.txt
 

@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $database
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/clock_views.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   foreach corner $corners {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(CLOCK_SPEF)]
@@ -17,6 +18,7 @@ set_propagated_clock [all_clocks]
 # the pins of hardened blocks on the clock port's net, found by query
 set block [ord::get_db_block]
 set partition_pins {}
+set partition_iterms {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -24,6 +26,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
       lappend partition_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend partition_iterms $iterm
     }
   }
 }
@@ -38,10 +41,12 @@ foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
 }
 
 set out [open $::env(CLOCK_REPORT) w]
-puts $out "corner\tkind\tpin\tlatency_ps\tslew_ps\tdriver"
+# each partition's registers are clocked at its pin's arrival plus its view's insertion at the pin's slew,
+# which the report gives as the insertion column
+puts $out "corner\tkind\tpin\tlatency_ps\tslew_ps\tdriver\tinsertion_ps"
 foreach corner $corners {
   set scene [list [sta::find_scene $corner]]
-  foreach pin $partition_pins {
+  foreach pin $partition_pins iterm $partition_iterms {
     set vertex [lindex [$pin vertices] 0]
     set slew 0.0
     foreach edge {rise fall} {
@@ -52,16 +57,16 @@ foreach corner $corners {
       error "no rising clock arrival at [get_full_name $pin]"
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    puts $out [format "%s\tpartition\t%s\t%.2f\t%.2f\t%s" $corner [get_full_name $pin] [expr {($early + $late) / 2}] $slew \
-      [get_property [get_cells -of_objects $driver] ref_name]]
+    puts $out [format "%s\tpartition\t%s\t%.2f\t%.2f\t%s\t%.2f" $corner [get_full_name $pin] [expr {($early + $late) / 2}] $slew \
+      [get_property [get_cells -of_objects $driver] ref_name] [partition_insertion $iterm $corner]]
   }
 }
 dict for {corner latencies} [::clock_arrival::sinks clk] {
   dict for {pin time} $latencies {
     if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
-      puts $out [format "%s\tport_register\t%s\t%.2f\t\t" $corner [get_full_name $pin] $time]
+      puts $out [format "%s\tport_register\t%s\t%.2f\t\t\t" $corner [get_full_name $pin] $time]
     }
   }
-  puts $out [format "%s\tmean\tall registers\t%.2f\t\t" $corner [::clock_arrival::mean $latencies]]
+  puts $out [format "%s\tmean\tall registers\t%.2f\t\t\t" $corner [::clock_arrival::mean $latencies]]
 }
 close $out

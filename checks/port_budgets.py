@@ -1,4 +1,10 @@
-"""Arrivals at every partition pin of the flat timing against the partition's port budgets."""
+"""Arrivals at every partition pin of the flat timing against the partition's port budgets.
+
+Each arrival must stand inside its limits by the margin of the register that launches it (specification,
+Clock structure of release 1.4): an input launched by a register or an input port of the top takes the
+top's margin, one launched by partitions only the partitions' margin. An output's arrival is the partition's
+own inside delay, launched and counted from the same partition's registers, so it keeps no margin.
+"""
 
 import argparse
 import re
@@ -80,11 +86,23 @@ def limits(budget, port):
             budget["uncertainty"]["hold"] - entry["min"])
 
 
+def launch_margin(options, session, instance, port, direction, path):
+    """The launching register's kind and its margin (ps)."""
+    if direction == "output":
+        return "own", 0.0
+    owners = session["launch"].get((instance, port))
+    if not owners or owners == ["none"]:
+        raise Failure(f"{path} names no launching register of {instance}/{port}")
+    if "top" in owners:
+        return "top", options.margin_top
+    return "partition", options.margin_partition
+
+
 # arrivals, from one flat timing session
 def read_arrivals(path, instances):
     if not Path(path).is_file():
         raise Failure(f"no file {path}")
-    session = {"means": {}, "ports": {}}
+    session = {"means": {}, "ports": {}, "launch": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -93,6 +111,9 @@ def read_arrivals(path, instances):
             session[words[0]] = words[1]
         elif words[0] == "mean" and len(words) == 4:
             session["means"][words[1]] = float(words[2])
+        elif words[0] == "launch" and len(words) == 4:
+            if words[1] in instances:
+                session["launch"][(words[1], words[2])] = words[3].split(",")
         elif words[0] == "port" and len(words) == 6:
             instance, port, direction, late, early = words[1:]
             if instance not in instances:
@@ -156,18 +177,22 @@ def check(options):
                     late, early = value
                     checked += 1
                     late_limit, early_limit = limits(budget, port)
-                    if late > late_limit + 1e-6:
-                        excess.append((late - late_limit, f"{instance} {port} {mode} {corner}: late {late:.2f} ps, "
-                                                          f"budget {late_limit:.1f}, over by {late - late_limit:.2f}"))
-                    if early < early_limit - 1e-6:
-                        excess.append((early_limit - early, f"{instance} {port} {mode} {corner}: early {early:.2f} ps, "
-                                                            f"budget {early_limit:.1f}, under by {early_limit - early:.2f}"))
+                    launcher, margin = launch_margin(options, session, instance, port, direction, path)
+                    if late > late_limit - margin + 1e-6:
+                        excess.append((late - late_limit + margin,
+                                       f"{instance} {port} {mode} {corner}: late {late:.2f} ps, budget {late_limit:.1f} "
+                                       f"less the {launcher} margin {margin:g}, over by {late - late_limit + margin:.2f}"))
+                    if early < early_limit + margin - 1e-6:
+                        excess.append((early_limit + margin - early,
+                                       f"{instance} {port} {mode} {corner}: early {early:.2f} ps, budget {early_limit:.1f} "
+                                       f"plus the {launcher} margin {margin:g}, under by {early_limit + margin - early:.2f}"))
                     key = (instance, port_group(port), direction, mode)
-                    entry = worst.setdefault(key, {"late": None, "early": None})
-                    if entry["late"] is None or late > entry["late"][0]:
-                        entry["late"] = (late, port, corner, late_limit)
-                    if entry["early"] is None or early < entry["early"][0]:
-                        entry["early"] = (early, port, corner, early_limit)
+                    entry = worst.setdefault(key, {"late": None, "early": None, "margins": set()})
+                    entry["margins"].add(f"{launcher} {margin:g}")
+                    if entry["late"] is None or late - late_limit + margin > entry["late"][0] - entry["late"][3] + entry["late"][4]:
+                        entry["late"] = (late, port, corner, late_limit, margin)
+                    if entry["early"] is None or early - early_limit - margin < entry["early"][0] - entry["early"][3] - entry["early"][4]:
+                        entry["early"] = (early, port, corner, early_limit, margin)
     return budgets, worst, excess, untimed, constant, checked
 
 
@@ -203,19 +228,23 @@ def table(options, budgets, worst, excess, untimed, constant):
     lines.append(f"arrivals in each slot from the mean clock at the slot's registers (ps), the latest and the earliest "
                  f"over the corners {', '.join(options.corners)}")
     lines.append("")
+    lines.append(f"each arrival must stand inside its limit by the margin of its launching register: "
+                 f"{options.margin_top:g} ps for the top's, {options.margin_partition:g} ps for a partition's")
+    lines.append("")
     header = (f"{'slot':9} {'ports':12} {'direction':9} {'mode':6} {'late':>8} {'limit':>7} {'corner':8} "
-              f"{'early':>8} {'limit':>7} {'corner':8} verdict")
+              f"{'early':>8} {'limit':>7} {'corner':8} {'margin':16} verdict")
     lines += [header, "-" * len(header)]
     for (instance, group, direction, mode), entry in sorted(worst.items()):
-        late, _, late_corner, late_limit = entry["late"]
-        early, _, early_corner, early_limit = entry["early"]
+        late, _, late_corner, late_limit, late_margin = entry["late"]
+        early, _, early_corner, early_limit, early_margin = entry["early"]
         verdict = []
-        if late > late_limit + 1e-6:
-            verdict.append(f"late over by {late - late_limit:.1f}")
-        if early < early_limit - 1e-6:
-            verdict.append(f"early under by {early_limit - early:.1f}")
+        if late > late_limit - late_margin + 1e-6:
+            verdict.append(f"late over by {late - late_limit + late_margin:.1f}")
+        if early < early_limit + early_margin - 1e-6:
+            verdict.append(f"early under by {early_limit + early_margin - early:.1f}")
         lines.append(f"{instance:9} {group:12} {direction:9} {mode:6} {late:8.1f} {late_limit:7.1f} {late_corner:8} "
-                     f"{early:8.1f} {early_limit:7.1f} {early_corner:8} {', '.join(verdict) or 'holds'}")
+                     f"{early:8.1f} {early_limit:7.1f} {early_corner:8} {', '.join(sorted(entry['margins'])):16} "
+                     f"{', '.join(verdict) or 'holds'}")
     lines.append("")
     reasons = {"constant": "held constant by case analysis", "open": "on a net without a driver or a load"}
     for (instance, mode, corner, reason), ports in sorted(constant.items()):
@@ -224,7 +253,7 @@ def table(options, budgets, worst, excess, untimed, constant):
     if excess or untimed:
         lines.append(f"FAIL {len(excess)} arrivals outside the budget, {len(untimed)} pins untimed")
     else:
-        lines.append("every arrival lies within its budget in every slot, mode and corner")
+        lines.append("every arrival lies within its budget, by its margin, in every slot, mode and corner")
     return lines
 
 
@@ -237,6 +266,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--table", help="write the budget table here")
+    parser.add_argument("--margin-top", type=float, required=True, help="ps, an arrival launched by the top")
+    parser.add_argument("--margin-partition", type=float, required=True, help="ps, an arrival launched by a partition")
     options = parser.parse_args()
 
     try:
@@ -261,7 +292,7 @@ def main():
     if excess or untimed:
         print(f"port budgets of {options.level}: FAIL in {', '.join(options.instances)} over {sessions} sessions")
         sys.exit(1)
-    print(f"port budgets of {options.level}: PASS, every arrival in {', '.join(options.instances)} within its budget, "
+    print(f"port budgets of {options.level}: PASS, every arrival in {', '.join(options.instances)} within its budget by its margin, "
           f"{checked} arrivals over {sessions} sessions ({', '.join(options.modes)} at {', '.join(options.corners)})")
 
 

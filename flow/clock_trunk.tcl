@@ -5,6 +5,7 @@ source flow/corners.tcl
 read_db $build/3_2_place.odb
 source flow/timing.tcl
 source flow/contexts.tcl
+source flow/port_hold.tcl
 
 # clock wires
 set_wire_rc -clock -layer M5
@@ -30,14 +31,6 @@ proc micron {value} {
 set partition_y [micron [expr {$strip_top - 8 * $row_height}]]
 set register_y [micron [expr {[$core yMin] + 6 * $row_height}]]
 
-# arrivals, midway between early and late
-proc clock_at {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
 
 # trunk cells
 set trunk_cells {}
@@ -375,42 +368,60 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # chain cells
-# each chain takes the pair of cells, one for its first cell and one for the rest, that brings its pin
-# nearest the stage pins' mean at both corners; the partition trunk is finished before the register
-# trees, so placement estimates serve
+# each chain takes the pair of cells, one for its first cell and one for the rest, that brings its
+# partition's registers (pin plus the view's insertion) nearest the stage's registers at both corners,
+# the worse of the two errors being the one minimized. A chain whose registers stay later than the
+# stage's with its fastest pair loses a cell, nearest its pin first, and is sized again. The partition
+# trunk is finished before the register trees, so placement estimates serve.
 set chain_cells $::env(CLOCK_TRUNK_CELLS)
 proc pin_of {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-proc stage_mean {corner} {
-  set times [lmap iterm $::repeated { clock_at [pin_of $iterm] $corner }]
+proc registers_at {iterm corner} {
+  expr {[clock_at [pin_of $iterm] $corner] + [partition_insertion $iterm $corner]}
+}
+proc stage_registers {corner} {
+  set times [lmap iterm $::repeated { registers_at $iterm $corner }]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+proc size_chain {chain first rest} {
+  foreach inst $chain cell [concat [list $first] [lrepeat [expr {[llength $chain] - 1}] $rest]] {
+    $inst swapMaster [$::db findMaster $cell]
+  }
+  estimate_parasitics -placement
+}
 dict for {iterm chain} $chains {
-  set aims [list [stage_mean slow] [stage_mean fast]]
-  set best {}
+  set aims [list [stage_registers slow] [stage_registers fast]]
   foreach inst $chain {
     unset_dont_touch [get_cells [$inst getName]]
   }
-  foreach first $chain_cells {
-    foreach rest $chain_cells {
-      foreach inst $chain cell [concat [list $first] [lrepeat [expr {[llength $chain] - 1}] $rest]] {
-        $inst swapMaster [$db findMaster $cell]
-      }
-      estimate_parasitics -placement
-      set miss [expr {max(abs([clock_at [pin_of $iterm] slow] - [lindex $aims 0]), abs([clock_at [pin_of $iterm] fast] - [lindex $aims 1]))}]
-      if {![llength $best] || $miss < [lindex $best 0]} {
-        set best [list $miss $first $rest]
+  while 1 {
+    set best {}
+    foreach first $chain_cells {
+      foreach rest $chain_cells {
+        size_chain $chain $first $rest
+        set errors [list [expr {[registers_at $iterm slow] - [lindex $aims 0]}] [expr {[registers_at $iterm fast] - [lindex $aims 1]}]]
+        set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+          set best [list $miss $first $rest $errors]
+        }
       }
     }
+    lassign $best miss first rest errors
+    if {[llength $chain] == 1 || [tcl::mathfunc::min {*}$errors] <= 0} {
+      break
+    }
+    drop_buffer [lindex $chain end]
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells [lindex $chain end]]
+    set chain [lrange $chain 0 end-1]
+    dict set chains $iterm $chain
+    estimate_parasitics -placement
   }
-  lassign $best miss first rest
-  foreach inst $chain cell [concat [list $first] [lrepeat [expr {[llength $chain] - 1}] $rest]] {
-    $inst swapMaster [$db findMaster $cell]
-  }
+  size_chain $chain $first $rest
   hold_trunk
   estimate_parasitics -placement
-  puts [format "clock chain to %s: %s, then %s, %.1f ps from the stage pins" [[$iterm getInst] getName] $first $rest $miss]
+  puts [format "clock chain to %s: %d cells, %s then %s, its registers %+.1f ps at SS and %+.1f ps at FF from the stage's" \
+    [[$iterm getInst] getName] [llength $chain] $first $rest {*}$errors]
 }
 
 # register trees
@@ -487,50 +498,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route
 estimate_parasitics -global_routing
 
-# the partitions' registers are clocked at the pin's arrival plus the clock tree path of the
-# partition's view, read from its Liberty at the pin's slew
-proc view_insertion {lib cell slew} {
-  set text [read [set file [open $lib]]]
-  close $file
-  set start [string first "pin(\"clk\")" $text]
-  if {$start < 0} {
-    error "no clk pin in $lib"
-  }
-  set times {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text $start]
-    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-      error "no $kind of $cell in $lib"
-    }
-    if {![regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
-      error "no table template $template in $lib"
-    }
-    set xs [split $index ,]
-    set ys [split $values ,]
-    set found [lindex $ys end]
-    for {set i 1} {$i < [llength $xs]} {incr i} {
-      if {$slew <= [lindex $xs $i]} {
-        set x0 [lindex $xs $i-1]
-        set x1 [lindex $xs $i]
-        set found [expr {[lindex $ys $i-1] + ([lindex $ys $i] - [lindex $ys $i-1]) * ($slew - $x0) / ($x1 - $x0)}]
-        break
-      }
-    }
-    lappend times $found
-  }
-  expr {([lindex $times 0] + [lindex $times 1]) / 2}
-}
 
 proc partition_aim {corner} {
-  set upper [string toupper $corner]
   set total 0.0
   foreach iterm $::partition_pins {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set cell [[[$iterm getInst] getMaster] getName]
-    set lib [lindex [lsearch -all -inline $::env(MACRO_${upper}_LIBS) */${cell}_*] 0]
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set slew [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 4]
-    set total [expr {$total + [clock_at [get_pins $name] $corner] + [view_insertion $lib $cell $slew]}]
+    set total [expr {$total + [clock_at [get_pins $name] $corner] + [partition_insertion $iterm $corner]}]
   }
   expr {$total / [llength $::partition_pins]}
 }

@@ -2,6 +2,8 @@
 # make applies the RTL patch to a copy, resynthesizes the copy with the base settings, and changes each
 # partition's routed database by script; the top's own database is reused as it is
 ECO_DIR := build/eco
+# project root of the delivered design (below)
+ECO_ROOT := $(ECO_DIR)/root
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BUILD = $(ECO_DIR)/$(LEVEL)
@@ -28,6 +30,8 @@ eco-rtl: $(ECO_RTL_DIR)/.patched
 
 # resynthesis of the patched copy
 # the same script and settings as the base synthesis; its netlist is what the ECO's netlist is proved against
+# the top's is made by its own flow in the ECO's project root (below), from the same script and settings
+ifneq ($(LEVEL),rvq_top)
 $(ECO_BUILD)/synth.sha: $(ECO_RTL_DIR)/.patched FORCE
 	$(call stamp,$(ECO_DESIGN) $(ECO_RTL) $(SDC_ALL) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
 
@@ -42,6 +46,8 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sha
 	@$(PYTHON) flow/cells.py $(ECO_BUILD)/synth.v $(CELL_LEFS) $(MACRO_LEFS) > $(ECO_BUILD)/synth.counts.txt
 	@cat $(ECO_BUILD)/synth.counts.txt
 
+endif
+
 eco-synth: $(ECO_BUILD)/synth.v
 
 # layout of the partitions
@@ -54,7 +60,7 @@ ECO_GATE := AND2x2_ASAP7_75t_R
 ECO_INVERTER := INVx1_ASAP7_75t_R
 ECO_SETTINGS = $(ECO_PINS_$(LEVEL)) $(ECO_GATE) $(ECO_INVERTER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: eco-layout eco-views eco-gds eco-partition eco-partitions
+.PHONY: eco-layout eco-views eco-gds eco-floorplan eco-partition eco-partitions
 
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 # $(1) stage, $(2) its inputs, $(3) script, $(4) settings
@@ -98,45 +104,53 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/6_final.odb flow/gds.py
 
 eco-gds: $(ECO_BUILD)/final.gds
 
+# the partition's floorplan and pins, which the ECO keeps, beside its views for the top's flow
+$(ECO_BUILD)/floorplan/%.json: $(BUILD)/floorplan/%.json
+	@mkdir -p $(@D) && cp -p $< $@
+
+eco-floorplan: $(ECO_BUILD)/floorplan/floorplan.json $(ECO_BUILD)/floorplan/pins.json
+
 endif
 
-eco-partition: eco-synth eco-layout eco-views eco-gds
+eco-partition: eco-synth eco-layout eco-views eco-gds eco-floorplan
 
 eco-partitions:
 	@$(foreach level,$(ECO_LEVELS),$(MAKE) --no-print-directory eco-partition LEVEL=$(level) &&) true
 
-# the unit, assembled again
-# the top's own database, netlist, parasitics and constraints are the base's; its stream takes the
-# partitions' new streams, and each partition's new abstract must equal the one the top was routed with
+# the unit, laid out again
+# release 1.4 lays the top out again, with the trunk clock, on the ECO partitions' views and streams: the
+# base flow's stages run in the ECO's project root (below), where build/ is the ECO's folder, so they read
+# the ECO partitions as the base top reads the base ones and write the top to build/eco/rvq_top. The
+# top's synthesis there is the patched copy's, with the base script and settings. Each partition's ECO
+# abstract must equal the one its base flow wrote, which the top's floorplan and pins were made from.
 ECO_TOP := rvq_top
 ECO_TOP_BUILD := $(ECO_DIR)/$(ECO_TOP)
-ECO_TOP_FILES := 6_final.odb final.def final.v final_func.sdc final.spef final_slow.spef final_typical.spef final_fast.spef
-ECO_PARTITION_FILES := $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/final.gds $(ECO_DIR)/$(level)/views/$(level).lef)
+ECO_TOP_FLOW = $(ECO_MAKE) LEVEL=$(ECO_TOP) PARTITIONS=
 
 .PHONY: eco-top eco-root
 
-$(ECO_TOP_BUILD)/final.gds: $(addprefix build/$(ECO_TOP)/,$(ECO_TOP_FILES)) $(ECO_PARTITION_FILES) flow/gds.py
-	@mkdir -p $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/floorplan
-	@$(foreach level,$(ECO_LEVELS),cmp -s build/$(level)/views/$(level).lef $(ECO_DIR)/$(level)/views/$(level).lef || \
-	  { echo "FAIL the ECO's abstract of $(level) differs from the one the top was routed with"; exit 1; } &&) true
-	@cp -p $(addprefix build/$(ECO_TOP)/,$(ECO_TOP_FILES)) $(ECO_TOP_BUILD)/
-	@cp -p build/$(ECO_TOP)/floorplan/* $(ECO_TOP_BUILD)/floorplan/
-	@echo layout stream of the unit with the ECO partitions
-	@$(PYTHON_EXE) flow/gds.py --def $(ECO_TOP_BUILD)/final.def --top $(ECO_TOP) --lefs $(TECH_LEF) $(CELL_LEFS) \
-	  $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/views/$(level).lef) \
-	  --layer-map $(LAYER_MAP) --libraries $(CELL_GDS) $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/final.gds) \
-	  --black-boxes $(SRAM_1P) $(SRAM_2P) --out $@ > $(ECO_TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/logs/gds.log; exit 1; }
+ifeq ($(LEVEL),$(ECO_TOP))
+$(ECO_BUILD)/synth.v: $(ECO_ROOT)/.linked FORCE
+	@$(ECO_TOP_FLOW) synth
+endif
 
-eco-top: $(ECO_TOP_BUILD)/final.gds
+eco-top: $(ECO_ROOT)/.linked
+	@$(foreach level,$(ECO_LEVELS),cmp -s build/$(level)/views/$(level).lef $(ECO_DIR)/$(level)/views/$(level).lef || \
+	  { echo "FAIL the ECO's abstract of $(level) differs from its base flow's"; exit 1; } &&) true
+	@$(ECO_TOP_FLOW) final gds
 
 # project root of the delivered design
 # the unit's checks run from a root whose build folder is the ECO's and whose sources are the patched
 # copies, so that they read the ECO partitions and the base top as the base's checks read the base
-ECO_ROOT := $(ECO_DIR)/root
 ECO_ROOT_LINKS := Makefile ci.mk checks constraints designs doc eco flow signoff tools
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT)
+# the ECO's root builds and checks the delivered top, whose clock is the trunk (flow/rvq_top.mk)
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) TOP_CLOCK=trunk
 
-$(ECO_ROOT)/.linked: $(ECO_RTL_DIR)/.patched
+# the links name the checkout that made them, so a build folder that another checkout uses is linked again
+$(ECO_DIR)/root.sha: FORCE
+	$(call stamp,Makefile,$(CURDIR) $(ECO_ROOT_LINKS))
+
+$(ECO_ROOT)/.linked: $(ECO_RTL_DIR)/.patched $(ECO_DIR)/root.sha
 	@rm -rf $(ECO_ROOT) && mkdir -p $(ECO_ROOT)
 	@$(foreach name,$(ECO_ROOT_LINKS),ln -s $(CURDIR)/$(name) $(ECO_ROOT)/$(name) &&) true
 	@$(foreach name,$(ECO_COPIES),ln -s ../$(name) $(ECO_ROOT)/$(name) &&) true
@@ -204,32 +218,3 @@ eco-correlation-path:
 ECO_HANDOFF = HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_ROUTED_WITH=$(CURDIR)/build \
   HANDOFF_SHIFT_LOG=build/checks/shift/rvq_top/scan_shift.log \
   HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) and the release 1.2 database of rvq_top, assembled again'
-
-# the top unchanged by the ECO
-# the ECO changes only the partitions: the top's database is reused as release 1.2 built it, and each
-# partition's ECO keeps its abstract. This check shows both: every file of the top's database in the
-# ECO's folder, and each partition's abstract from its ECO, equal release 1.2's byte for byte
-ECO_TOP_UNCHANGED ?= $(ECO_TOP_BUILD)
-
-.PHONY: eco-top-unchanged eco-top-unchanged-fault
-
-eco-top-unchanged:
-	@failed=0; for file in $(ECO_TOP_FILES); do \
-	  if cmp -s build/$(ECO_TOP)/$$file $(ECO_TOP_UNCHANGED)/$$file; then echo "  same  $$file"; \
-	  else echo "  FAIL  $$file differs from build/$(ECO_TOP)/$$file"; failed=$$((failed + 1)); fi; \
-	done; \
-	for level in $(ECO_LEVELS); do \
-	  if cmp -s build/$$level/views/$$level.lef $(ECO_DIR)/$$level/views/$$level.lef; then echo "  same  abstract of $$level"; \
-	  else echo "  FAIL  abstract of $$level differs"; failed=$$((failed + 1)); fi; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "top and partition abstracts unchanged from release 1.2: PASS"; else echo "top and partition abstracts unchanged from release 1.2: FAIL ($$failed files)"; exit 1; fi
-
-# one component of the top's DEF moved by one unit in a copy, which the comparison must find
-eco-top-unchanged-fault:
-	@rm -rf $(ECO_DIR)/unchanged_fault && mkdir -p $(ECO_DIR)/unchanged_fault
-	@cp -p $(addprefix $(ECO_TOP_BUILD)/,$(ECO_TOP_FILES)) $(ECO_DIR)/unchanged_fault/
-	@$(PYTHON) -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); m = re.search(r"\+ PLACED \( (\d+) ", t); \
-	  open(p, "w").write(t[:m.start(1)] + str(int(m.group(1)) + 1) + t[m.end(1):])' $(ECO_DIR)/unchanged_fault/final.def
-	@if $(MAKE) --no-print-directory eco-top-unchanged ECO_TOP_UNCHANGED=$(ECO_DIR)/unchanged_fault > $(ECO_DIR)/unchanged_fault/check.log 2>&1; \
-	then cat $(ECO_DIR)/unchanged_fault/check.log; echo "fault top_component_moved: FAIL (the comparison passed)"; exit 1; \
-	else grep FAIL $(ECO_DIR)/unchanged_fault/check.log; echo "fault top_component_moved: PASS (the comparison failed, as it must)"; fi

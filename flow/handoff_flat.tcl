@@ -91,6 +91,26 @@ foreach instance $partitions {
     if {[llength $late] && [llength $early]} {
       puts $file [format "port %s %s %s %.2f %.2f" $instance $port $direction \
         [expr {[tcl::mathfunc::max {*}$late] - $mean}] [expr {[tcl::mathfunc::min {*}$early] - $mean}]]
+      # an input's launching registers, by owner: the top (its registers and its input ports) or a
+      # partition instance, each named once; the budgets' margins depend on them
+      if {$direction eq "input"} {
+        set owners {}
+        set starts [get_fanin -to $pin -startpoints_only]
+        if {![llength $starts]} {
+          # the fan-in search stops at some hierarchical nets; the earliest path's start stands in
+          set starts [lmap path [find_timing_paths -through $pin -path_delay min] { get_property $path startpoint }]
+        }
+        foreach start $starts {
+          set owner [expr {[get_property $start is_port] ? "top" : [owner_of [get_full_name $start] $partitions]}]
+          if {$owner ni $owners} {
+            lappend owners $owner
+          }
+        }
+        if {![llength $owners]} {
+          set owners none
+        }
+        puts $file "launch $instance $port [join [lsort $owners] ,]"
+      }
       continue
     }
 

@@ -7,13 +7,11 @@ PARAMETERS :=
 PARTITIONS := partitions
 PARTITION_PLANS := build/rvq_stage/floorplan/floorplan.json build/rvq_front/floorplan/floorplan.json
 PARTITION_PINS := build/rvq_stage/floorplan/pins.json build/rvq_front/floorplan/pins.json
-# the partitions' views are read from PARTITION_VIEWS (build/eco for the ECO's partitions)
-PARTITION_VIEWS ?= build
-MACRO_LEFS := $(PARTITION_VIEWS)/rvq_stage/views/rvq_stage.lef $(PARTITION_VIEWS)/rvq_front/views/rvq_front.lef
-MACRO_LIBS := $(PARTITION_VIEWS)/rvq_stage/views/rvq_stage_slow.lib $(PARTITION_VIEWS)/rvq_front/views/rvq_front_slow.lib
+MACRO_LEFS := build/rvq_stage/views/rvq_stage.lef build/rvq_front/views/rvq_front.lef
+MACRO_LIBS := build/rvq_stage/views/rvq_stage_slow.lib build/rvq_front/views/rvq_front_slow.lib
 MACRO_SLOW_LIBS := $(MACRO_LIBS)
-MACRO_TYPICAL_LIBS := $(PARTITION_VIEWS)/rvq_stage/views/rvq_stage_typical.lib $(PARTITION_VIEWS)/rvq_front/views/rvq_front_typical.lib
-MACRO_FAST_LIBS := $(PARTITION_VIEWS)/rvq_stage/views/rvq_stage_fast.lib $(PARTITION_VIEWS)/rvq_front/views/rvq_front_fast.lib
+MACRO_TYPICAL_LIBS := build/rvq_stage/views/rvq_stage_typical.lib build/rvq_front/views/rvq_front_typical.lib
+MACRO_FAST_LIBS := build/rvq_stage/views/rvq_stage_fast.lib build/rvq_front/views/rvq_front_fast.lib
 
 partitions:
 	@$(MAKE) --no-print-directory views gds LEVEL=rvq_stage
@@ -47,6 +45,15 @@ FEED_BUFFER := BUFx4_ASAP7_75t_R
 # clock tree and repair
 # each partition clock pin gets a driver of this one cell right under it (specification, Clock distribution)
 PARTITION_CLOCK_DRIVER := BUFx12_ASAP7_75t_L
+# TOP_CLOCK names the top's clock structure (specification, Clock distribution):
+#   tree   the tree builder's tree over the partition drivers and the top's registers, with delay
+#          buffers at global route (releases 1.1 to 1.3.1). The project's root builds the top so in
+#          build/rvq_top, on the partitions' release 1.2 views: that is release 1.3.1's top, the start
+#          that the delivered top's ports, pins and outline are compared with.
+#   trunk  the trunk drawn by script, with taps and leaf trees (release 1.4). The ECO's project root
+#          builds the delivered top so, on the ECO partitions' views (make eco-top).
+TOP_CLOCK ?= tree
+ifeq ($(TOP_CLOCK),trunk)
 # the top builds its own trunk to the partition drivers and to one tap for each group of its registers,
 # and the tree builder grows only the trees under the taps
 CTS_SCRIPT := clock_trunk
@@ -63,9 +70,21 @@ CLOCK_TRUNK_SPAN := 120
 # the trees under the taps and under the clock gates keep their sinks within this many ps, so that
 # neighbouring registers need no hold delay between them
 CLOCK_TAP_SKEW := 8
+# the hold repairs at the clock stage and at global route aim each partition input's earliest arrival
+# at its budget's minimum plus the margin of its launching register, from the partitions' register
+# clocks and their spread between builds (specification, Clock structure of release 1.4), plus an
+# allowance for the change from the stage's parasitics to the routed layout's (flow/port_hold.tcl)
+PORT_HOLD_MARGIN_TOP := 22
+PORT_HOLD_MARGIN_PARTITION := 16
+PORT_HOLD_ALLOWANCE := 5
+PORT_HOLD_FILES := flow/port_hold.tcl $(foreach level,$(BLACKBOXES),constraints/$(level).sdc constraints/$(level).func.sdc)
+PORT_HOLD_SETTINGS = $(PORT_HOLD_MARGIN_TOP) $(PORT_HOLD_MARGIN_PARTITION) $(PORT_HOLD_ALLOWANCE)
+GRT_SCRIPT := global_route_top
+GRT_SCRIPT_FILES := flow/global_route.tcl $(PORT_HOLD_FILES)
+GRT_SCRIPT_SETTINGS = $(GRT_SCRIPT) $(PORT_HOLD_SETTINGS)
 # after the trees, the top's own chains are put in order of their flops' leaf clock nets
-CTS_SCRIPT_FILES := flow/scan_order.tcl
-CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS) $(CLOCK_TAP_SINKS) $(CLOCK_TRUNK_SPAN) $(CLOCK_TAP_SKEW)
+CTS_SCRIPT_FILES := flow/scan_order.tcl $(PORT_HOLD_FILES)
+CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS) $(CLOCK_TAP_SINKS) $(CLOCK_TRUNK_SPAN) $(CLOCK_TAP_SKEW) $(PORT_HOLD_SETTINGS)
 export CLOCK_TAP_SKEW
 # the trunk needs no clock delay buffers after global route
 PORT_CLOCK_DELAY :=
@@ -75,6 +94,26 @@ PORT_CLOCK_EARLY :=
 PORT_CLOCK_LATE :=
 PARTITION_CLOCK_EARLY :=
 REPAIR_CONTEXTS :=
+else ifeq ($(TOP_CLOCK),tree)
+# at global route, port registers more than 10 ps ahead of the mean, and partition clock pins more
+# than 5 ps ahead of the latest one, get a clock delay buffer ahead of their clock pins, in the
+# flavor that brings them nearest. A port register
+# more than 10 ps after the mean that hangs on a tree buffer behind a clock gate is moved onto the
+# gate. The routed layout moves port registers by up to 5 ps against the mean of this estimate,
+# which the 20 ps target must hold (specification, Clock distribution).
+PORT_CLOCK_DELAY := $(CLOCK_DELAY_CELLS)
+CLOCK_INSERTION :=
+CLOCK_INSERTION_CELLS :=
+PORT_CLOCK_EARLY := 10
+PORT_CLOCK_LATE := 10
+PARTITION_CLOCK_EARLY := 5
+REPAIR_CONTEXTS :=
+# the top's clock gates keep a leaf buffer each, since the port registers are brought to the mean by
+# moving them between a gate and its buffer (above)
+CTS_LEAF_GATE_LOADS := 0
+else
+$(error TOP_CLOCK is tree or trunk, not $(TOP_CLOCK))
+endif
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
 SETUP_MARGIN := 0

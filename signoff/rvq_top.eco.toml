@@ -1,15 +1,18 @@
 include = "signoff/rvq_top.common.toml"
 design = "designs/rvq_top.eco.json"
 
-# the top's own database is the base's, assembled again with the partitions' ECO views
+# the delivered top is laid out again with the trunk clock on the ECO partitions' views (specification,
+# Clock structure of release 1.4), from the patched copy's synthesis
 [files]
 synth = "build/eco/rvq_top/synth.v"
 def = "build/eco/rvq_top/final.def"
 gds = "build/eco/rvq_top/final.gds"
 
-# no [frozen] table and no ECO goals here: the ECO changes only the partitions, and the top's database
-# is reused as release 1.2 built it, so there is no change at this level to judge against a start
-# (specification, Release 1.3 ECO); make eco-top-unchanged shows it equal to release 1.2's
+# chip integration sees the abstract of release 1.3.1's top: its ports, pins, pin order and outline; the
+# start is that top, which the project's root builds in build/rvq_top from the same files
+[frozen]
+start = "build/rvq_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "rvq_stage"

@@ -1,0 +1,127 @@
+# hold aims at the partitions' inputs (specification, Clock structure of release 1.4)
+# A partition input's earliest arrival, counted from the mean clock at the partition's registers, must
+# stand a margin above the partition's minimum input delay: PORT_HOLD_MARGIN_TOP ps on a path that a
+# register or an input of the top launches, PORT_HOLD_MARGIN_PARTITION ps on one that a partition
+# launches, and PORT_HOLD_ALLOWANCE ps more for the change from this stage's parasitics to the routed
+# layout's. The top's timer reads each partition's view, whose hold check at an input is what the
+# partition needs inside and not its budget. So ahead of each hold repair of the top, every input whose
+# check asks for less than the aim at FF gets a minimum delay that raises its requirement by the
+# difference, and the delays are taken away after the repair. This file wraps the timer's repair command
+# to do so.
+
+source flow/clock_views.tcl
+
+# minimum input delays of a partition master, from its own constraints: port pattern and value (ps)
+proc port_minimums {master} {
+  set found {}
+  foreach path [list constraints/$master.sdc constraints/$master.func.sdc] {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^set_input_delay .* -min (\S+) \[get_ports \{?([^\]\}]+)\}?\]} $line -> value ports]} {
+        foreach port $ports {
+          dict set found [string map {[ \\[ ] \\]} $port] $value
+        }
+      }
+    }
+    close $file
+  }
+  if {![dict size $found]} {
+    error "no minimum input delay in the constraints of $master"
+  }
+  return $found
+}
+
+namespace eval port_hold {
+  variable pins {}
+  variable kept {}
+}
+
+proc port_hold_aims {corner} {
+  set block [ord::get_db_block]
+  set margin $::env(HOLD_MARGIN)
+  set aims [dict create]
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set minimums [port_minimums $master]
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin eq ""} {
+      error "no clock pin on [$inst getName]"
+    }
+    set clock [expr {[clock_at [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]] $corner] + \
+      [partition_insertion $clock_pin $corner]}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set port [[$iterm getMTerm] getName]
+      dict for {pattern value} $minimums {
+        if {[string match $pattern $port]} {
+          set name [$inst getName]/$port
+          dict set aims $name [expr {$clock + $value}]
+          lappend targets [get_pins $name]
+          break
+        }
+      }
+    }
+  }
+  set raised 0
+  set ::port_hold::pins {}
+  set ::port_hold::kept {}
+  set paths [find_timing_paths -path_delay min -to $targets -scenes [list $corner] \
+    -group_path_count [llength $targets] -endpoint_path_count 1]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![dict exists $aims $name]} {
+      continue
+    }
+    set start [get_property $path startpoint]
+    set launcher top
+    if {![get_property $start is_port] && [[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]} {
+      set launcher partition
+    }
+    set extra [expr {[dict get $aims $name] + $::env(PORT_HOLD_MARGIN_[string toupper $launcher]) + \
+      $::env(PORT_HOLD_ALLOWANCE) - $margin - [get_property $path required]}]
+    if {$extra > 0} {
+      set_min_delay -to $pin $extra
+      lappend ::port_hold::pins $pin
+      incr raised
+      # a feed hop's net is kept as built against repair (flow/feed_registers.tcl); its hold delay goes
+      # at the pin's end of it, so the hold repair alone may change it
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend ::port_hold::kept $net
+      }
+    }
+  }
+  puts [format "port hold aims at %s: %d of %d partition inputs timed, %d raised to their budget's aim" \
+    $corner [llength $paths] [llength $targets] $raised]
+}
+
+rename repair_timing port_hold::repair_timing
+proc repair_timing {args} {
+  if {"-hold" ni $args} {
+    return [port_hold::repair_timing {*}$args]
+  }
+  port_hold_aims fast
+  port_hold::repair_timing {*}$args
+  if {[llength $::port_hold::pins]} {
+    unset_path_exceptions -hold -to $::port_hold::pins
+  }
+  foreach net $::port_hold::kept {
+    $net setDoNotTouch 1
+  }
+  if {[llength $::port_hold::kept]} {
+    puts "port hold aims: [llength $::port_hold::kept] feed nets opened to the hold repair and kept again"
+  }
+}
