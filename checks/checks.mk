@@ -76,8 +76,10 @@ check-reset: $(CHECK_NETLISTS)
 	  --check-cycles $(CHECK_AFTER_RESET) --work $(CHECK_DIR)/reset
 
 # clock at the partition clock pins and the top's port registers, on the routed unit
-# the specification's targets (Clocks and constraints, Clock distribution): spread between partition
-# clock pins, slew at a partition clock pin at SS, offset of a port register from the mean arrival
+# the specification's targets (Clock distribution): spread between the partitions' registers (each
+# partition's clock pin plus its view's insertion, since the port budgets count from the registers and
+# release 1.4's trunk brings the registers together, not the pins), slew at a partition clock pin at SS,
+# offset of a port register from the mean arrival
 CHECK_CLOCK_SPREAD := 14
 CHECK_CLOCK_SLEW := 30
 CHECK_CLOCK_PORT_OFFSET := 20

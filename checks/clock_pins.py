@@ -9,7 +9,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--partitions", type=int, required=True, help="partition clock pins expected")
-    parser.add_argument("--max-spread", type=float, required=True, help="ps between partition clock pins")
+    parser.add_argument("--max-spread", type=float, required=True,
+                        help="ps between the partitions' registers, each clocked at its pin plus its view's insertion")
     parser.add_argument("--max-slew", type=float, required=True, help="ps at a partition clock pin, slowest corner")
     parser.add_argument("--max-port-offset", type=float, required=True, help="ps of a port register from the mean")
     parser.add_argument("--plan-register-spread", type=float, required=True,
@@ -53,14 +54,15 @@ def main():
             print(f"  {row['pin']:16s} {float(row['latency_ps']):7.1f} ps  slew {float(row['slew_ps']):5.1f} ps  {row['driver']}"
                   f"  insertion {float(row['insertion_ps']):6.1f} ps  registers {registers_at:7.1f} ps")
 
-        if spread > args.max_spread:
-            failures.append(f"{corner}: partition clock pins spread {spread:.1f} ps, over {args.max_spread}")
+
         if len(cells) != 1:
             failures.append(f"{corner}: partition clock pins driven by {', '.join(cells)}, not one cell")
         if corner == args.corners[0]:
             for row in pins:
                 if float(row["slew_ps"]) > args.max_slew:
                     failures.append(f"{corner}: slew {float(row['slew_ps']):.1f} ps at {row['pin']}, over {args.max_slew}")
+        if register_spread > args.max_spread:
+            failures.append(f"{corner}: partitions' registers spread {register_spread:.1f} ps, over {args.max_spread}")
         for figure, value, bound in (("partitions' registers spread", register_spread, args.plan_register_spread),
                                      ("port registers from the aim", aim_offset, args.plan_aim_offset),
                                      ("the top's mean from the aim", abs(means[0] - aim), args.plan_mean_offset)):

@@ -384,11 +384,27 @@ proc stage_registers {corner} {
   set times [lmap iterm $::repeated { registers_at $iterm $corner }]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+set estimate -placement
 proc size_chain {chain first rest} {
   foreach inst $chain cell [concat [list $first] [lrepeat [expr {[llength $chain] - 1}] $rest]] {
     $inst swapMaster [$::db findMaster $cell]
   }
-  estimate_parasitics -placement
+  estimate_parasitics $::estimate
+}
+# the best pair of cells for a chain, with the errors of its partition's registers at SS and FF
+proc best_pair {iterm chain aims} {
+  set best {}
+  foreach first $::chain_cells {
+    foreach rest $::chain_cells {
+      size_chain $chain $first $rest
+      set errors [list [expr {[registers_at $iterm slow] - [lindex $aims 0]}] [expr {[registers_at $iterm fast] - [lindex $aims 1]}]]
+      set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $first $rest $errors]
+      }
+    }
+  }
+  return $best
 }
 dict for {iterm chain} $chains {
   set aims [list [stage_registers slow] [stage_registers fast]]
@@ -396,18 +412,7 @@ dict for {iterm chain} $chains {
     unset_dont_touch [get_cells [$inst getName]]
   }
   while 1 {
-    set best {}
-    foreach first $chain_cells {
-      foreach rest $chain_cells {
-        size_chain $chain $first $rest
-        set errors [list [expr {[registers_at $iterm slow] - [lindex $aims 0]}] [expr {[registers_at $iterm fast] - [lindex $aims 1]}]]
-        set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
-        if {![llength $best] || $miss < [lindex $best 0]} {
-          set best [list $miss $first $rest $errors]
-        }
-      }
-    }
-    lassign $best miss first rest errors
+    lassign [best_pair $iterm $chain $aims] miss first rest errors
     if {[llength $chain] == 1 || [tcl::mathfunc::min {*}$errors] <= 0} {
       break
     }
@@ -498,6 +503,20 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route
 estimate_parasitics -global_routing
 
+# each chain is sized again on the global routes, whose long wires to the partition's pin read several
+# ps slower than the placement's estimate, and more so at FF, where wire is a larger share of the delay
+set estimate -global_routing
+dict for {iterm chain} $chains {
+  foreach inst $chain {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  lassign [best_pair $iterm $chain [list [stage_registers slow] [stage_registers fast]]] miss first rest errors
+  size_chain $chain $first $rest
+  puts [format "clock chain to %s on global routes: %s then %s, its registers %+.1f ps at SS and %+.1f ps at FF from the stage's" \
+    [[$iterm getInst] getName] $first $rest {*}$errors]
+}
+hold_trunk
+estimate_parasitics -global_routing
 
 proc partition_aim {corner} {
   set total 0.0

@@ -16,7 +16,7 @@ BOUNDARY_PINS = {
 
 
 def read_session(path):
-    session = {"paths": {}, "clocks": [], "gaps": [], "missing": [], "verdict": None}
+    session = {"paths": {}, "clocks": [], "latency": [], "gaps": [], "missing": [], "verdict": None}
     for line in path.read_text().splitlines():
         words = line.split()
         if not words:
@@ -30,6 +30,8 @@ def read_session(path):
                 session["paths"][(kind, label)] = (float(words[3]), words[4], words[5])
         elif key == "clock":
             session["clocks"].append((words[1], float(words[2]), float(words[3])))
+        elif key == "latency":
+            session["latency"].append((words[1], float(words[2]), int(words[3])))
         elif key == "gap":
             session["gaps"].append(" ".join(words[1:]))
         elif key == "missing":
@@ -134,6 +136,15 @@ def main():
         if mode == options.modes[0]:
             arrivals = ", ".join(f"{name} {arrival:.1f} (slew {slew:.1f})" for name, arrival, slew in session["clocks"])
             lines.append(f"  {corner:8} {arrivals}")
+    lines.append("")
+
+    lines.append("clock latency from clk to the mean register, midway between early and late (ps), with the registers counted")
+    for (mode, corner), session in sessions.items():
+        if mode == options.modes[0]:
+            if not session["latency"]:
+                raise SystemExit(f"FAIL no clock latency in the {mode} {corner} session")
+            figures = ", ".join(f"{name} {mean:.1f} ({count})" for name, mean, count in session["latency"])
+            lines.append(f"  {corner:8} {figures}")
     lines.append("")
 
     lines.append("worst paths of each session (ps)")

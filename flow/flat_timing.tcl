@@ -211,6 +211,23 @@ foreach kind {setup hold} {
   }
 }
 
+# the unit's clock latency, for chip integration to balance its own tree against: the mean clock arrival
+# (midway between early and late) at the unit's registers, at the top's and at each partition's
+set arrivals [dict create unit {}]
+foreach pin [all_registers -rise_clock [lindex [all_clocks] 0] -edge_triggered -clock_pins] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    continue
+  }
+  set time [expr {($early + $late) / 2.0}]
+  dict lappend arrivals unit $time
+  dict lappend arrivals [owner_of [get_full_name $pin] $partitions] $time
+}
+dict for {owner times} $arrivals {
+  puts $summary [format "latency %s %.2f %d" $owner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+
 # hand-off reports
 source flow/handoff_flat.tcl
 
