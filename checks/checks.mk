@@ -130,7 +130,7 @@ check-budgets:
 # each case makes a bad copy of a stage input under build/checks/faults, and the check must fail on it
 # with the line that names the fault; a copy equal to the good input means the case no longer applies
 CHECK_FAULTS := floorplan_macro_flipped floorplan_pin_moved floorplan_corridor_wire floorplan_scan_link_cut \
-  scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak budget_late_arrival
+  scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak budget_late_arrival budget_early_margin
 FAULT_DIR := $(CHECK_BUILD)/faults
 FAULT_STAGE_DEF := build/rvq_stage/3_2_place.def
 FAULT_STAGE_NETLIST := $(CHECK_BUILD)/rvq_stage/netlist.v
@@ -185,6 +185,15 @@ FAULT_MAKE_budget_late_arrival = rm -rf $(FAULT_DIR)/budget_late_arrival && mkdi
 FAULT_CHECK_budget_late_arrival = $(CHECK_MAKE) check-budgets CHECK_BUDGET_FLAT=$(FAULT_DIR)/budget_late_arrival/timing \
   CHECK_BUDGET_TABLES=$(FAULT_DIR)/budget_late_arrival
 FAULT_EXPECT_budget_late_arrival = FAIL u_stage3 cb_even\[5\] func slow: late 999.00 ps
+
+FAULT_MAKE_budget_early_margin = rm -rf $(FAULT_DIR)/budget_early_margin && mkdir -p $(FAULT_DIR)/budget_early_margin && \
+  cp -r $(FLAT_BUILD)/timing $(FAULT_DIR)/budget_early_margin/timing && \
+  sed -f tests/faults/budget_early_margin.sed $(FLAT_BUILD)/timing/func_fast/handoff_budget.txt \
+    > $(FAULT_DIR)/budget_early_margin/timing/func_fast/handoff_budget.txt && \
+  ! cmp -s $(FLAT_BUILD)/timing/func_fast/handoff_budget.txt $(FAULT_DIR)/budget_early_margin/timing/func_fast/handoff_budget.txt
+FAULT_CHECK_budget_early_margin = $(CHECK_MAKE) check-budgets CHECK_BUDGET_FLAT=$(FAULT_DIR)/budget_early_margin/timing \
+  CHECK_BUDGET_TABLES=$(FAULT_DIR)/budget_early_margin
+FAULT_EXPECT_budget_early_margin = FAIL u_front issue_credit func fast: early 20.00 ps, budget 7.0 plus the top margin 22
 
 check-faults:
 	@failed=0; for fault in $(CHECK_FAULTS); do \

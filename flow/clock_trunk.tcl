@@ -152,18 +152,20 @@ set levels [partition_tree $repeated $partition_root 0]
 set hub [lindex $trunk_cells 1]
 
 # other partitions
-# a partition of another master is reached from the partition root by a chain of as many cells,
-# evenly spaced from the stage tree's root toward its pin; its wires are longer than the stage
-# pins' and each of its cells drives one wire where a node of the tree drives two, so the chain's
-# cells are sized below to bring its pin to the stage pins
+# a partition of another master is reached from the clock port's net, beside the partition root, by a
+# chain of two cells more than the stage tree has levels, evenly spaced from the clock pin toward its pin.
+# Its wire is longer than the stage pins' and wire is a larger share of a path's delay at FF than at SS,
+# so the chain is split into short stretches, which keeps the SS and FF errors of its registers close;
+# its cells are sized below to bring its registers to the stage's
 set chains {}
 set hub_x [lindex $stage_path 0]
 foreach iterm $others {
   set target [pin_x $iterm]
-  set input $partition_root
+  set input $clock_net
   set chain {}
-  for {set step 0} {$step < $levels} {incr step} {
-    set x [expr {$hub_x + ($target - $hub_x) * $step / double($levels)}]
+  set links [expr {$levels + 2}]
+  for {set step 0} {$step < $links} {incr step} {
+    set x [expr {$port_x + ($target - $port_x) * $step / double($links)}]
     set input [trunk_buffer clock_trunk_[[$iterm getInst] getName]_$step $trunk_cell $x $partition_y $input]
     lappend chain [lindex $trunk_cells end]
   }
