@@ -158,7 +158,6 @@ set hub [lindex $trunk_cells 1]
 # so the chain is split into short stretches, which keeps the SS and FF errors of its registers close;
 # its cells are sized below to bring its registers to the stage's
 set chains {}
-set hub_x [lindex $stage_path 0]
 foreach iterm $others {
   set target [pin_x $iterm]
   set input $clock_net
