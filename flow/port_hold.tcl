@@ -36,9 +36,8 @@ namespace eval port_hold {
   variable kept {}
 }
 
-proc port_hold_aims {corner} {
+proc port_hold_aims {corner margin} {
   set block [ord::get_db_block]
-  set margin $::env(HOLD_MARGIN)
   set aims [dict create]
   set targets {}
   foreach inst [$block getInsts] {
@@ -74,6 +73,8 @@ proc port_hold_aims {corner} {
     }
   }
   set raised 0
+  set shortfalls [dict create]
+  set counts [dict create]
   set ::port_hold::pins {}
   set ::port_hold::kept {}
   set paths [find_timing_paths -path_delay min -to $targets -scenes [list $corner] \
@@ -91,6 +92,13 @@ proc port_hold_aims {corner} {
     }
     set extra [expr {[dict get $aims $name] + $::env(PORT_HOLD_MARGIN_[string toupper $launcher]) + \
       $::env(PORT_HOLD_ALLOWANCE) - $margin - [get_property $path required]}]
+    # inputs that the aim finds short, by group of ports, with the largest shortfall
+    set short [expr {$extra + $margin - [get_property $path slack]}]
+    if {$short > 0} {
+      set group [regsub {\[\d+\]$} $name {}]
+      dict set shortfalls $group [expr {max([expr {[dict exists $shortfalls $group] ? [dict get $shortfalls $group] : 0}], $short)}]
+      dict incr counts $group
+    }
     if {$extra > 0} {
       set_min_delay -to $pin $extra
       lappend ::port_hold::pins $pin
@@ -106,15 +114,51 @@ proc port_hold_aims {corner} {
   }
   puts [format "port hold aims at %s: %d of %d partition inputs timed, %d raised to their budget's aim" \
     $corner [llength $paths] [llength $targets] $raised]
+  dict for {group short} $shortfalls {
+    puts [format "port hold aims at %s: %d inputs of %s short by up to %.1f ps" $corner [dict get $counts $group] $group $short]
+  }
 }
 
+# the hold uncertainty of the constraints in force, which the repair without padding raises by its margin
+proc hold_uncertainty {} {
+  set file [open $::env(SDC_FUNC)]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -hold (\S+) (\[get_clocks .*\])$} $text -> value clocks]} {
+    error "no hold uncertainty in $::env(SDC_FUNC)"
+  }
+  list $value $clocks
+}
+
+# The timer's hold repair pads endpoints that meet hold narrowly against coupling and variation,
+# which neither sign-off's timing nor the specification's margins ask for, unless its margin lies just
+# under zero. With HOLD_PADDING off, the repair's margin is therefore added to the hold uncertainty for
+# the repair, which then runs with a margin of -0.01 ps, so that it keeps the same margin and pads
+# nothing (specification, Clock structure of release 1.4).
 rename repair_timing port_hold::repair_timing
 proc repair_timing {args} {
   if {"-hold" ni $args} {
     return [port_hold::repair_timing {*}$args]
   }
-  port_hold_aims fast
+  set index [lsearch -exact $args -hold_margin]
+  set margin [expr {$index < 0 ? 0.0 : [lindex $args $index+1]}]
+  set padding [expr {![info exists ::env(HOLD_PADDING)] || $::env(HOLD_PADDING) ne "off"}]
+  if {!$padding} {
+    lassign [hold_uncertainty] uncertainty clocks
+    set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [eval $clocks]
+    set margin -0.01
+    if {$index < 0} {
+      lappend args -hold_margin $margin
+    } else {
+      lset args $index+1 $margin
+    }
+    puts "hold repair without padding: uncertainty $uncertainty ps raised by the margin, repair margin $margin ps"
+  }
+  port_hold_aims fast $margin
   port_hold::repair_timing {*}$args
+  if {!$padding} {
+    set_clock_uncertainty -hold $uncertainty [eval $clocks]
+  }
   if {[llength $::port_hold::pins]} {
     unset_path_exceptions -hold -to $::port_hold::pins
   }

@@ -77,8 +77,12 @@ CLOCK_TAP_SKEW := 8
 PORT_HOLD_MARGIN_TOP := 22
 PORT_HOLD_MARGIN_PARTITION := 16
 PORT_HOLD_ALLOWANCE := 5
-PORT_HOLD_FILES := flow/port_hold.tcl $(foreach level,$(BLACKBOXES),constraints/$(level).sdc constraints/$(level).func.sdc)
-PORT_HOLD_SETTINGS = $(PORT_HOLD_MARGIN_TOP) $(PORT_HOLD_MARGIN_PARTITION) $(PORT_HOLD_ALLOWANCE)
+PORT_HOLD_FILES := flow/port_hold.tcl flow/clock_views.tcl $(foreach level,$(BLACKBOXES),constraints/$(level).sdc constraints/$(level).func.sdc)
+PORT_HOLD_SETTINGS = $(PORT_HOLD_MARGIN_TOP) $(PORT_HOLD_MARGIN_PARTITION) $(PORT_HOLD_ALLOWANCE) $(HOLD_PADDING)
+# the hold repairs at the clock stage and at global route pad narrow endpoints against coupling as the
+# timer's repair does by itself (on), or keep their margin alone (off); the repair on sign-off's
+# extraction after detailed routing never pads (flow/port_hold.tcl)
+HOLD_PADDING := on
 GRT_SCRIPT := global_route_top
 GRT_SCRIPT_FILES := flow/global_route.tcl $(PORT_HOLD_FILES)
 GRT_SCRIPT_SETTINGS = $(GRT_SCRIPT) $(PORT_HOLD_SETTINGS)
@@ -94,7 +98,25 @@ PORT_CLOCK_EARLY :=
 PORT_CLOCK_LATE :=
 PARTITION_CLOCK_EARLY :=
 REPAIR_CONTEXTS :=
+# the top's repairs at the clock stage and at global route keep the unit's 5 ps of hold and the 4 ps that
+# detailed routing takes from what they leave; the detailed route stage then extracts the layout as
+# sign-off does and repairs setup and hold on it with the sign-off timer's settings, keeping 5 ps and
+# 1 ps for the wires of the cells that it adds, and the final stage reports on that extraction
+HOLD_MARGIN := 9
+ROUTE_HOLD_MARGIN := 6
+# the hold aims at the partitions' inputs keep the same 1 ps there in place of their allowance
+ROUTE_PORT_HOLD_ALLOWANCE := 1
+SIGNOFF_RC_FILES := flow/signoff_parasitics.tcl flow/eco_parasitics.tcl tools/timing.tcl
+ROUTE_SCRIPT := detail_route_top
+ROUTE_SCRIPT_FILES := flow/corners.tcl flow/contexts.tcl $(PORT_HOLD_FILES) $(SIGNOFF_RC_FILES)
+ROUTE_SCRIPT_SETTINGS = $(ROUTE_SCRIPT) $(ROUTE_HOLD_MARGIN) $(ROUTE_PORT_HOLD_ALLOWANCE) $(SETUP_MARGIN) $(HOLD_CELLS) $(PORT_HOLD_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT)
+FINAL_SCRIPT := final_top
+FINAL_SCRIPT_FILES := flow/final.tcl $(SIGNOFF_RC_FILES)
+FINAL_SCRIPT_SETTINGS = $(FINAL_SCRIPT)
 else ifeq ($(TOP_CLOCK),tree)
+# detailed routing takes up to 4 ps of hold from what repair left at global route, sign-off reads
+# the top's hold up to 5 ps worse than its final report, and the unit keeps 5 ps
+HOLD_MARGIN := 12
 # at global route, port registers more than 10 ps ahead of the mean, and partition clock pins more
 # than 5 ps ahead of the latest one, get a clock delay buffer ahead of their clock pins, in the
 # flavor that brings them nearest. A port register
@@ -117,9 +139,6 @@ endif
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 55
 SETUP_MARGIN := 0
-# detailed routing takes up to 4 ps of hold from what repair left at global route, sign-off reads
-# the top's hold up to 5 ps worse than its final report, and the unit keeps 5 ps
-HOLD_MARGIN := 12
 
 # routing
 # the clock's arms run 225 um from the pin, on the upper layers that the tree was estimated on

@@ -1,0 +1,133 @@
+# the top's detailed route, with its repair on sign-off's extraction (specification, Clock structure of
+# release 1.4): the routed layout is extracted as sign-off extracts it and timed with sign-off's timer
+# settings, setup and hold are repaired on it, the hold aims at the partitions' inputs included, and
+# the new cells are placed and routed in the same session
+set build $::env(BUILD_DIR)
+
+set corners {slow fast}
+source flow/corners.tcl
+read_db $build/5_1_grt.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+source flow/contexts.tcl
+source flow/port_hold.tcl
+source flow/signoff_parasitics.tcl
+
+set reports $build/reports
+file mkdir $reports
+proc route {} {
+  detailed_route -output_drc $::reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+route
+
+# repair on sign-off's parasitics
+write_def $build/5_2_route.first.def
+signoff_parasitics $build/5_2_route.first.def $build/5_2_route.first.spef $build/logs/5_2_route.rc.log
+foreach corner $corners {
+  read_spef -corner $corner $build/5_2_route.first.spef
+}
+source $::env(PNR_TIMING)
+
+# the chains to partitions of another master than the stage are set once more on this extraction by
+# swapping their cells' flavors, which keeps every footprint and wire: the global routes that sized
+# them read the routed chain several ps fast, and more so at FF
+set db [ord::get_db]
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        dict lappend masters [[$inst getMaster] getName] $iterm
+      }
+    }
+  }
+}
+set stage_pins {}
+dict for {master pins} $masters {
+  if {[llength $pins] > [llength $stage_pins]} {
+    set stage_pins $pins
+  }
+}
+proc registers_at {iterm corner} {
+  expr {[clock_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner] + \
+    [partition_insertion $iterm $corner]}
+}
+proc chain_errors {iterm aims} {
+  list [expr {[registers_at $iterm slow] - [lindex $aims 0]}] [expr {[registers_at $iterm fast] - [lindex $aims 1]}]
+}
+dict for {master pins} $masters {
+  if {$pins eq $stage_pins} {
+    continue
+  }
+  set aims [lmap corner {slow fast} {
+    expr {[tcl::mathop::+ {*}[lmap pin $stage_pins { registers_at $pin $corner }]] / [llength $stage_pins]}
+  }]
+  foreach iterm $pins {
+    set named [dict create]
+    foreach inst [$block getInsts] {
+      if {[string match clock_trunk_[[$iterm getInst] getName]_* [$inst getName]]} {
+        dict set named [$inst getName] $inst
+      }
+    }
+    set chain [lmap name [lsort -dictionary [dict keys $named]] { dict get $named $name }]
+    if {![llength $chain]} {
+      error "no clock chain to [[$iterm getInst] getName]"
+    }
+    foreach inst $chain {
+      $inst setDoNotTouch 0
+    }
+    # every flavor of each cell's size, the cells' choices counted through like digits
+    set choices [lmap inst $chain {
+      regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} base
+      lmap flavor {R L SL} { expr {[$db findMaster ${base}_$flavor] ne "NULL" ? "${base}_$flavor" : [continue]} }
+    }]
+    set first [chain_errors $iterm $aims]
+    set best [list [tcl::mathfunc::max {*}[lmap error $first { expr {abs($error)} }]] [lmap inst $chain { [$inst getMaster] getName }] $first]
+    set counts [lmap list $choices { llength $list }]
+    set total [tcl::mathop::* {*}$counts]
+    for {set index 0} {$index < $total} {incr index} {
+      set rest $index
+      set cells {}
+      foreach inst $chain list $choices count $counts {
+        set cell [lindex $list [expr {$rest % $count}]]
+        set rest [expr {$rest / $count}]
+        lappend cells $cell
+        $inst swapMaster [$db findMaster $cell]
+      }
+      set errors [chain_errors $iterm $aims]
+      set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $cells $errors]
+      }
+    }
+    foreach inst $chain cell [lindex $best 1] {
+      $inst swapMaster [$db findMaster $cell]
+      $inst setDoNotTouch 1
+    }
+    puts [format "clock chain to %s on sign-off's extraction: %s, its registers %+.1f ps at SS and %+.1f ps at FF from the stage's (were %+.1f and %+.1f)" \
+      [[$iterm getInst] getName] [join [lindex $best 1] {, }] {*}[lindex $best 2] {*}$first]
+  }
+}
+
+set before [list [worst_slack -max] [worst_slack -min]]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# on sign-off's parasitics the repair keeps its margin and pads nothing (flow/port_hold.tcl)
+set ::env(HOLD_MARGIN) $::env(ROUTE_HOLD_MARGIN)
+set ::env(PORT_HOLD_ALLOWANCE) $::env(ROUTE_PORT_HOLD_ALLOWANCE)
+set ::env(HOLD_PADDING) off
+repair_hold
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+puts [format "repair on sign-off's extraction: setup %.1f ps, hold %.1f ps before it" {*}$before]
+route
+
+# antennas
+# the kit's LEF gives no antenna rules, so this records that there is nothing to repair
+check_antennas -report_file $reports/antenna.rpt
+
+write_db $build/5_2_route.odb
+write_def $build/5_2_route.def
