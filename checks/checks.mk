@@ -173,7 +173,7 @@ FAULT_EXPECT_reset_removed = out_valid is unknown
 
 FAULT_MAKE_clock_driver_weak = CLOCK_DATABASE=build/rvq_top/6_final.odb CLOCK_FAULT_DATABASE=$(FAULT_DIR)/clock_driver_weak.odb \
   $(call PNR,tests/faults/clock_driver_weak.tcl,$(FAULT_DIR)/clock_driver_weak.make.log) > /dev/null
-FAULT_CHECK_clock_driver_weak = $(CHECK_MAKE) check-clock CHECK_CLOCK_DATABASE=$(FAULT_DIR)/clock_driver_weak.odb \
+FAULT_CHECK_clock_driver_weak = $(CHECK_MAKE) check-clock LEVEL=rvq_top CHECK_CLOCK_DATABASE=$(FAULT_DIR)/clock_driver_weak.odb \
   CHECK_CLOCK_DIR=$(FAULT_DIR)/clock_driver_weak
 FAULT_EXPECT_clock_driver_weak = partition clock pins driven by BUFx12_ASAP7_75t_L, BUFx4_ASAP7_75t_L, not one cell
 

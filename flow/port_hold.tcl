@@ -1,8 +1,7 @@
 # hold aims at the partitions' inputs (specification, Clock structure of release 1.4)
 # A partition input's earliest arrival, counted from the mean clock at the partition's registers, must
 # stand a margin above the partition's minimum input delay: PORT_HOLD_MARGIN_TOP ps on a path that a
-# register or an input of the top launches, PORT_HOLD_MARGIN_PARTITION ps on one that a partition
-# launches, and PORT_HOLD_ALLOWANCE ps more for the change from this stage's parasitics to the routed
+# register or an input of the top launches, and PORT_HOLD_ALLOWANCE ps more for the change from this stage's parasitics to the routed
 # layout's. The top's timer reads each partition's view, whose hold check at an input is what the
 # partition needs inside and not its budget. So ahead of each hold repair of the top, every input whose
 # check asks for less than the aim at FF gets a minimum delay that raises its requirement by the
@@ -85,12 +84,14 @@ proc port_hold_aims {corner margin} {
     if {![dict exists $aims $name]} {
       continue
     }
+    # an input that another partition launches hangs on a plain wire from that partition's output pin,
+    # which faces it (specification, Port budgets), so the top adds nothing there: its margin rests on
+    # the partitions' registers' spread, which make check-clock holds
     set start [get_property $path startpoint]
-    set launcher top
     if {![get_property $start is_port] && [[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]} {
-      set launcher partition
+      continue
     }
-    set extra [expr {[dict get $aims $name] + $::env(PORT_HOLD_MARGIN_[string toupper $launcher]) + \
+    set extra [expr {[dict get $aims $name] + $::env(PORT_HOLD_MARGIN_TOP) + \
       $::env(PORT_HOLD_ALLOWANCE) - $margin - [get_property $path required]}]
     # inputs that the aim finds short, by group of ports, with the largest shortfall
     set short [expr {$extra + $margin - [get_property $path slack]}]
@@ -145,7 +146,7 @@ proc repair_timing {args} {
   set padding [expr {![info exists ::env(HOLD_PADDING)] || $::env(HOLD_PADDING) ne "off"}]
   if {!$padding} {
     lassign [hold_uncertainty] uncertainty clocks
-    set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [eval $clocks]
+    set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [subst $clocks]
     set margin -0.01
     if {$index < 0} {
       lappend args -hold_margin $margin
@@ -157,7 +158,7 @@ proc repair_timing {args} {
   port_hold_aims fast $margin
   port_hold::repair_timing {*}$args
   if {!$padding} {
-    set_clock_uncertainty -hold $uncertainty [eval $clocks]
+    set_clock_uncertainty -hold $uncertainty [subst $clocks]
   }
   if {[llength $::port_hold::pins]} {
     unset_path_exceptions -hold -to $::port_hold::pins

@@ -70,15 +70,14 @@ CLOCK_TRUNK_SPAN := 120
 # the trees under the taps and under the clock gates keep their sinks within this many ps, so that
 # neighbouring registers need no hold delay between them
 CLOCK_TAP_SKEW := 8
-# the hold repairs at the clock stage and at global route aim each partition input's earliest arrival
-# at its budget's minimum plus the margin of its launching register, from the partitions' register
-# clocks and their spread between builds (specification, Clock structure of release 1.4), plus an
-# allowance for the change from the stage's parasitics to the routed layout's (flow/port_hold.tcl)
+# the hold repairs at the clock stage and at global route aim the earliest arrival of each partition
+# input that the top launches at its budget's minimum plus the top's 22 ps margin (specification, Clock
+# structure of release 1.4), plus an allowance for the change from the stage's parasitics to the routed
+# layout's (flow/port_hold.tcl); inputs that another partition launches are plain wires
 PORT_HOLD_MARGIN_TOP := 22
-PORT_HOLD_MARGIN_PARTITION := 16
 PORT_HOLD_ALLOWANCE := 5
 PORT_HOLD_FILES := flow/port_hold.tcl flow/clock_views.tcl $(foreach level,$(BLACKBOXES),constraints/$(level).sdc constraints/$(level).func.sdc)
-PORT_HOLD_SETTINGS = $(PORT_HOLD_MARGIN_TOP) $(PORT_HOLD_MARGIN_PARTITION) $(PORT_HOLD_ALLOWANCE) $(HOLD_PADDING)
+PORT_HOLD_SETTINGS = $(PORT_HOLD_MARGIN_TOP) $(PORT_HOLD_ALLOWANCE) $(HOLD_PADDING)
 # the hold repairs at the clock stage and at global route pad narrow endpoints against coupling as the
 # timer's repair does by itself (on), or keep their margin alone (off); the repair on sign-off's
 # extraction after detailed routing never pads (flow/port_hold.tcl)
