@@ -328,8 +328,10 @@ arrival is the outside delay that it uses and an output's the inside delay. A
 group keeps the crossing share where its latest arrival plus a margin stays
 within the share and its earliest arrival less the margin stays at or above
 zero. Otherwise its figure is the arrival with the margin, rounded outward to
-a whole ps. The margin is 14 ps, the spread that Clock distribution allows
-between partition clock pins, because an arrival counts from its own slot's
+a whole ps. (Release 1.4 checks the arrivals with larger margins, 16 ps and
+22 ps by launching register; see Clock structure of release 1.4.) The margin
+is 14 ps, the spread that Clock distribution allows between partition clock
+pins, because an arrival counts from its own slot's
 clock, which can move that far against the register that launches it with no
 change in the data path.
 
@@ -472,27 +474,40 @@ Clock structure of release 1.4
 
 Release 1.4 replaces the top's tree above with a structure that the project's
 scripts build the same way in every build, and leaves the partitions' trees
-as they are. Release 1.3.1 is built as described above. This section is the
-plan that release 1.4 is built to; the design review's rows E1 to E9 hold its
-findings.
+as they are. The top is laid out again on the ECO partitions' views
+(``make eco-top``, with ``TOP_CLOCK=trunk`` in ``flow/rvq_top.mk``); release
+1.3.1's top, built as described above, stays in ``build/rvq_top`` as the start
+of the delivered top's frozen table, which keeps its ports, pins, pin order
+and outline. The design review's rows E1 to E9 hold the findings on the plan
+of this section; where the build differs from that plan, this section says
+so.
 
-The top's clock is a trunk and a set of taps. The trunk is drawn by a script
-from queries of the placed database: the partition clock pins, the top's
-registers and their places, and the rows of the south strip. No coordinate of
-one build is written into it.
+The top's clock is a trunk and a set of taps. The trunk is drawn by
+``flow/clock_trunk.tcl`` from queries of the placed database: the partition
+clock pins, the top's registers and their places, and the rows of the south
+strip. No coordinate of one build is written into it.
 
-* ``clk`` enters at the middle of the south edge and drives a root buffer in
-  the south strip. The root feeds two trunks, which stand in different rows
-  so that they never share a row of cells.
+* ``clk`` enters at the middle of the south edge. Its net drives the root
+  buffer of each of two trunks, which stand in different rows of the south
+  strip, and the front end's chain.
 * The partition trunk runs in the upper rows of the strip. The four stage
   pins hang on a binary tree whose hub stands midway between the four pins
   and whose two nodes stand midway between each pair, so every stage pin
-  sees the same cells and the same lengths of wire. The front end's pin hangs
-  on a chain from the same root, sized from a fixed list so that the front
-  end's registers (pin plus the front end's insertion) meet the stage's
-  registers at both SS and FF, the worse of the two errors being the one
-  minimized. Each partition pin keeps its own ``BUFx12_ASAP7_75t_L`` driver
-  under the pin.
+  sees the same cells and the same lengths of wire. The front end's pin
+  hangs on a chain of two cells more than the tree has levels, evenly spaced
+  from the clock pin toward the front end's pin: its wire is about 60 um
+  longer than a stage pin's, and wire is a larger share of a path's delay at
+  FF than at SS, so short stretches keep its SS and FF errors close. The
+  chain's cells are sized from a fixed list (``BUFx8``, ``BUFx12``,
+  ``BUFx16f`` in the L and SL flavors, one size for the first cell and one
+  for the rest) so that the front end's registers (pin plus the front end's
+  view insertion) meet the stage's registers at SS and FF, the worse of the
+  two errors being the one minimized; a chain still late at both corners with
+  its fastest pair loses a cell. The chain is sized on the placement's
+  estimate, again on the global routes, and once more after detailed routing
+  on sign-off's extraction by swapping its cells' flavors, which keeps every
+  footprint and wire. Each partition pin keeps its own ``BUFx12_ASAP7_75t_L``
+  driver under the pin.
 * The register trunk runs in the lower rows of the strip. It halves the
   unit's width down to stretches of at most 120 um, and the middle node of
   each stretch feeds the taps in it.
@@ -500,27 +515,58 @@ one build is written into it.
   groups are taken by place: the west strip, each channel between
   partitions, the east strip and the stretches of the south strip between
   channel middles. A group of more than 160 sinks is cut into bands, each
-  with its own tap. The port registers of each group (those that launch into
-  or capture from a partition pin or a unit port) take taps of their own,
-  banded in the same way, so that no port tap drives more than 160 sinks.
-* The tree builder grows only the trees under the taps (``-clk_nets`` with
-  the tap nets and the clock gates' outputs). The leaf trees give most of the
-  register side's insertion, in the same cells as the partitions' trees.
-  Clock gates whose loads are close flops drive them directly, as in the
-  partitions, except gates of port registers, which keep a buffer.
+  with its own tap. The port registers of each group (those that an input
+  port of the unit reaches or that drive an output port) take taps of their
+  own, banded in the same way, one for those on the clock and one for the
+  clock gates that clock them.
+* The tree builder grows only the trees under the taps and the clock gates,
+  without timing, held to 8 ps of skew. Clock gates whose loads are close
+  flops drive them directly, as in the partitions, except gates of port
+  registers, which keep a buffer.
+* After the trees, the top's own eight scan chains are linked again in order
+  of their flops' leaf clock nets (``flow/scan_order.tcl``), so that a chain
+  steps between flops of one leaf, which need no hold delay between them.
 
-Each tap has one aim for each corner: the mean register arrival of the
-partition that its group faces, which is that partition's pin arrival plus
-the mean insertion of its registers from its own extracted final timing at
-that corner. A group that faces two partitions takes the earlier one's. A
-tap that comes out early is brought to its aim with ``BUFx2`` delay cells in
-one of the three flavors, chosen to minimize the worse of its SS and FF
-errors. A tap that comes out late is moved to a node of the register trunk
-nearer the root, or its tap cell is sized up; the partition trunk is never
-delayed. After detailed routing the trims are set once more on the extracted
-layout by swapping flavors, which keeps every footprint and wire, so the
-route's shift against the placement estimate does not stay in the result. No
-other clock buffer is added after global route.
+All taps share one aim at each corner: the mean of the partitions' registers,
+each partition's clock pin arrival plus its view's insertion at the pin's
+slew. The plan gave each tap the register arrival of the partition that its
+group faces; the partitions' registers stand within the spread below of that
+mean, so a single aim moves a group by at most half of it. A tap that comes out
+early at SS on the global routes is brought to the aim with ``BUFx2`` delay
+cells ahead of it, in the flavor that comes nearest; a port group later than
+the aim delays the partition trunk, and a register group later than the aim
+delays the register trunk's root. The plan's second setting of the taps'
+trims after detailed routing is not built: only the front end's chain is set
+again there.
+
+The hold repair of the top keeps the arrivals at the partitions' inputs that
+the top launches (a register or an input port of the top) at their budget's
+minimum plus the top's margin below, at FF: ahead of each hold repair,
+``flow/port_hold.tcl`` gives every such input a minimum delay that raises its
+requirement from the partition's own hold check to that aim, with 5 ps more
+for the change from the stage's parasitics to the routed layout's at the
+clock and global route stages and 1 ps after detailed routing. The feed
+hops' nets, kept as built against repair, are opened to that repair alone.
+An input that another partition launches is a plain wire from that
+partition's facing output pin (Port budgets), so the top adds nothing there.
+
+The top's detailed route stage (``flow/detail_route_top.tcl``) extracts the
+routed layout as sign-off does, from its DEF in a session of its own
+(``flow/eco_parasitics.tcl``), reads it with sign-off's timer settings, sets
+the front end's chain again, repairs setup and hold on it, and routes the new
+cells in the same session. The final stage reports on that extraction too,
+so the flow's final figures are sign-off's (run record "Release 1.4 clock",
+Correlation). The hold repairs keep 9 ps before detailed routing (the unit's
+5 ps and the 4 ps that detailed routing takes from what they leave) and 6 ps
+after it (5 ps and 1 ps for the wires of the cells that it adds), where
+release 1.3.1's top kept 12 ps to cover the difference between the flow's
+extraction and sign-off's. The timer's hold repair pads endpoints that meet
+hold narrowly against coupling unless its margin lies just under zero; the
+repair after detailed routing, on sign-off's extraction, therefore takes its
+margin as added hold uncertainty and pads nothing, while the repairs before
+it pad as before (``HOLD_PADDING``). A build with no padding at any stage
+left 2,642 hold buffers against 3,109, but its setup slack fell to 1.9 ps
+(run record "Release 1.4 clock"), so it is not used.
 
 The figures below bound each build and how far a figure may move between two
 builds that differ only in the partitions' timing views or in the top's
@@ -546,43 +592,56 @@ mean of the top's registers from the aim, SS     5 ps       5 ps          mean o
 and FF
 ===============================================  =========  ============  ===============================
 
-``make check-clock`` keeps its limits (14 ps, 30 ps, 20 ps) and measures each
-port register against its tap's aim as well as against the mean, so a
-register within 10 ps of its aim with the mean within 5 ps stays within the
-20 ps that the scan heads' and scan inputs' delay cells assume.
+``make check-clock`` keeps its limits: 14 ps between the partitions'
+registers (each partition's pin plus its view's insertion, since the trunk
+brings the registers together and the front end's pin therefore stands
+about 12 ps ahead of the stage pins at SS), 30 ps of slew at a partition
+clock pin at SS, and 20 ps from a port register to the mean of the top's
+registers. It reports the figures of the table above against their bounds
+in a build, as a miss of the plan where one is past its bound; its verdict
+rests on its limits. The three builds of this release (run record "Release
+1.4 clock") pass the check and miss three of the plan's bounds: the
+partitions' registers spread 11.8 to 13.4 ps at FF (the front end's chain
+stays later at FF than at SS, as its wire does), port registers stand up to
+18.7 ps from the aim at SS (west port registers early under their taps'
+leaf trees), and the top's mean stands up to 9.7 ps ahead of the aim at SS.
 
 Every figure above and every margin below is under the sign-off derates. The
-partition trunk and the register trunk share only the root, so a crossing
-between a top register and a partition register loses the common-path credit
-of everything below the root. That loss is part of the crossing's timing in
-every sign-off run; the margins below cover only how far a recorded arrival
-can move.
+partition trunk and the register trunk share only the clock net, so a
+crossing between a top register and a partition register loses the
+common-path credit of everything below it. That loss is part of the
+crossing's timing in every sign-off run; the margins below cover only how far
+a recorded arrival can move.
 
-The port budgets' margins follow from the movement. A minimum above zero is
-set at a release 1.4 build's earliest arrival less the margin, so the margin
-covers how far that arrival can move in a later build with no change of the
-data path. An arrival starts at the launching register's clock and counts
-from the receiving registers' mean clock, so it moves by both.
+The port budgets' margins follow from the movement. An arrival starts at the
+launching register's clock and counts from the receiving registers' mean
+clock, so it moves by both. ``make check-budgets`` holds every partition
+input's earliest arrival above its minimum, and every latest arrival below
+its maximum, by the margin of its launching register, found from the flat
+timing's fan-in of the pin (the earliest path's start where the search stops
+at a hierarchical net). An output's arrival is the partition's own inside
+delay, launched and counted from the same partition's registers, so it keeps
+no margin.
 
 ================================  ==========  ===============================
 launching register                margin      derivation
 ================================  ==========  ===============================
 a partition's output register     16 ps       8 ps at each end
-a register of the top             22 ps       14 ps (port register) and 8 ps
+a register or input of the top    22 ps       14 ps (port register) and 8 ps
                                               (receiving partition)
 ================================  ==========  ===============================
 
-These margins are larger than today's 14 ps and 20 ps, because a trim moves by
-a whole step between builds. They replace those of Port budgets once release
-1.4 is built, and the minimums are then taken from release 1.4's builds only.
-Where an earliest arrival does not stand a margin above its minimum
-(``vec_*`` at 13.9 ps and the broadcast at 9.6 ps in earlier builds), the top
-keeps that path's hold delay at or above the margin at FF by its own hold
-repair aim, and the partitions' budgets do not change.
+These margins replace the 14 ps and 20 ps of Port budgets. The partitions'
+budgets do not change: where an earliest arrival does not stand a margin above
+its minimum (``vec_*`` at 13.9 ps, ``issue_credit`` at 27.6 ps against 29 ps
+and the broadcast at 9.6 ps in earlier builds), the top's hold repair keeps
+it there, as above.
 
-The unit's clock latency from ``clk`` to the mean register, at SS and FF, and
-its movement between builds are written into the hand-off package's flat
-timing reports, so that the chip's own tree can be balanced against it.
+The unit's clock latency from ``clk`` to the mean register, at each corner,
+for the unit, the top's registers and each partition, is written into the
+flat timing's reports (``flat_timing.rpt`` and each session's summary in the
+hand-off package), so that the chip's own tree can be balanced against it;
+its movement between the three builds is in the run record.
 
 Floorplan
 ---------
