@@ -68,7 +68,7 @@ ci-step-function-rvq_front: | ci-step-flow-rvq_front
 # command's layout and timing checks on the ECO's database (with the partitions' frozen tables)
 CI_LAYOUT_CHECKS_rvq_stage := $(CI_LAYOUT_CHECKS),frozen
 CI_LAYOUT_CHECKS_rvq_front := $(CI_LAYOUT_CHECKS),frozen
-CI_LAYOUT_CHECKS_rvq_top := $(CI_LAYOUT_CHECKS)
+CI_LAYOUT_CHECKS_rvq_top := $(CI_LAYOUT_CHECKS),frozen
 
 ci-step-flow-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)

@@ -40,7 +40,8 @@ proc trunk_buffer {name master x y input} {
   set row [expr {int(round($y * $::units / $::row_height))}]
   $inst setLocation [expr {int(round($x * $::units - $width / 2.0))}] [expr {$row * $::row_height}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block $name]
+  # the net takes a name of its own, since a netlist may not give a wire and an instance one name
+  set output [odb::dbNet_create $::block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
