@@ -186,11 +186,11 @@ eco-timing: $(ECO_BUILD)/signoff_rc.spef
 	  else print "the new cells keep at least $(ECO_TIMING_MARGIN) ps in every mode and corner" }' $(ECO_BUILD)/reports/eco_timing.txt
 
 # correlation with sign-off
-# the top's worst hold path at the fast corner, and the one that the flow's own report read 5 ps
-# better than sign-off in release 1.2, timed by the ECO's timing on sign-off's extraction; each must
+# the top's worst setup path at SS and worst hold path at FF in each mode, ports included, timed one mode
+# and corner a session on sign-off's extraction, as the top's flow times its final database; each must
 # come within 1 ps of the sign-off run of the delivered top
 ECO_CORRELATION_SIGNOFF := build/signoff/rvq_top.eco
-ECO_CORRELATION_PATHS := worst 'u_broadcast.cb_pair[11]$$$$_DFFE_PP_/SI'
+ECO_CORRELATION_CASES := func:slow:max func:fast:min shift:slow:max shift:fast:min
 ECO_TOP_VIEWS = $(foreach name,SLOW TYPICAL FAST,MACRO_$(name)_LIBS="$(subst build/,$(ECO_DIR)/,$(MACRO_$(name)_LIBS))")
 
 $(ECO_TOP_BUILD)/correlation.spef: $(ECO_TOP_BUILD)/final.gds flow/eco_parasitics.tcl
@@ -201,20 +201,22 @@ $(ECO_TOP_BUILD)/correlation.spef: $(ECO_TOP_BUILD)/final.gds flow/eco_parasitic
 eco-correlation: $(ECO_TOP_BUILD)/correlation.spef
 	@test $(LEVEL) = $(ECO_TOP) || { echo "FAIL eco-correlation times the unit: give LEVEL=$(ECO_TOP)"; exit 1; }
 	@test -f $(ECO_CORRELATION_SIGNOFF)/report.json || { echo "FAIL no sign-off run in $(ECO_CORRELATION_SIGNOFF)"; exit 1; }
-	@failed=0; index=0; for path in $(ECO_CORRELATION_PATHS); do index=$$((index + 1)); \
-	  log=$(ECO_TOP_BUILD)/logs/correlation_$$index.log; \
-	  if [ "$$path" = worst ]; then to=; else to=$$path; fi; \
-	  $(MAKE) --no-print-directory eco-correlation-path LEVEL=rvq_top ECO_PATH_TO="$$to" ECO_PATH_LOG=$$log > /dev/null 2>&1; \
+	@failed=0; for case in $(ECO_CORRELATION_CASES); do \
+	  mode=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; delay=$${rest#*:}; \
+	  log=$(ECO_TOP_BUILD)/logs/correlation_$$mode.$$corner.$$delay.log; \
+	  $(MAKE) --no-print-directory eco-correlation-path LEVEL=rvq_top ECO_MODE=$$mode ECO_CORNER=$$corner \
+	    ECO_PATH_DELAY=$$delay ECO_PATH_LOG=$$log > /dev/null 2>&1; \
 	  grep -E '^(path|slack here|worst|PASS|FAIL)' $$log || echo "FAIL no comparison, log $$log"; \
 	  grep -q '^PASS' $$log || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
 eco-correlation-path:
-	@BUILD_DIR=$(ECO_TOP_BUILD) ECO_CORNER=fast ECO_MODE=func ECO_DATABASE=$(ECO_TOP_BUILD)/6_final.odb \
-	  ECO_SPEF=$(ECO_TOP_BUILD)/correlation.spef ECO_SIGNOFF=$(ECO_CORRELATION_SIGNOFF) ECO_PATH_TO='$(ECO_PATH_TO)' $(ECO_TOP_VIEWS) \
+	@BUILD_DIR=$(ECO_TOP_BUILD) ECO_CORNER=$(ECO_CORNER) ECO_MODE=$(ECO_MODE) ECO_PATH_DELAY=$(ECO_PATH_DELAY) \
+	  ECO_DATABASE=$(ECO_TOP_BUILD)/6_final.odb \
+	  ECO_SPEF=$(ECO_TOP_BUILD)/correlation.spef ECO_SIGNOFF=$(ECO_CORRELATION_SIGNOFF) ECO_PATH_TO= $(ECO_TOP_VIEWS) \
 	  $(call PNR,flow/eco_timing_path.tcl,$(ECO_PATH_LOG))
 
 # hand-off package of the delivered design, from the ECO's root
 ECO_HANDOFF = HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_ROUTED_WITH=$(CURDIR)/build \
   HANDOFF_SHIFT_LOG=build/checks/shift/rvq_top/scan_shift.log \
-  HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) and the release 1.2 database of rvq_top, assembled again'
+  HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) and the database of rvq_top laid out again on their views with the trunk clock (release 1.4)'
