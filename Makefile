@@ -113,12 +113,12 @@ $(eval $(call layout_stage,3_2_place,$(BUILD)/3_1_global.odb,place,flow/report.t
 
 # clock tree, routing and fill
 CTS_SETTINGS = $(CTS_LEAF_GATE_LOADS) $(CTS_LEAF_GATE_SPAN) $(CTS_LEAF_GATE_CELLS) $(HOLD_CELLS) $(PARTITION_CLOCK_DRIVER) $(CLOCK_INSERTION) $(CLOCK_INSERTION_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)
-TIMED_STAGE := flow/corners.tcl flow/report.tcl flow/clock_report.tcl flow/contexts.tcl
+TIMED_STAGE := flow/stage_open.tcl flow/corners.tcl flow/report.tcl flow/clock_report.tcl flow/contexts.tcl
 
 # a level may build its clock with a script of its own (CTS_SCRIPT), whose settings and sourced files join the stamp
 CTS_STAMP_SETTINGS = $(CTS_SETTINGS) $(MACRO_FAST_LIBS)$(if $(CTS_SCRIPT_SETTINGS), $(CTS_SCRIPT_SETTINGS))
 
-$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_2_place.odb,$(or $(CTS_SCRIPT),cts),$(TIMED_STAGE) flow/clock_partitions.tcl flow/clock_insertion.tcl flow/clock_delay.tcl$(if $(CTS_SCRIPT_FILES), $(CTS_SCRIPT_FILES)),$(CTS_STAMP_SETTINGS)))
+$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_2_place.odb,$(or $(CTS_SCRIPT),cts),$(TIMED_STAGE) flow/cts_end.tcl flow/clock_partitions.tcl flow/clock_insertion.tcl flow/clock_delay.tcl$(if $(CTS_SCRIPT_FILES), $(CTS_SCRIPT_FILES)),$(CTS_STAMP_SETTINGS)))
 # and its global route likewise (GRT_SCRIPT)
 GRT_STAMP_SETTINGS = $(HOLD_CELLS) $(PORT_CLOCK_DELAY) $(PORT_CLOCK_EARLY) $(PORT_CLOCK_LATE) $(PARTITION_CLOCK_EARLY) $(CLOCK_ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)$(if $(GRT_SCRIPT_SETTINGS), $(GRT_SCRIPT_SETTINGS))
 $(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,$(or $(GRT_SCRIPT),global_route),$(TIMED_STAGE) flow/clock_ports.tcl flow/clock_delay.tcl$(if $(GRT_SCRIPT_FILES), $(GRT_SCRIPT_FILES)),$(GRT_STAMP_SETTINGS)))

@@ -177,22 +177,18 @@ FAULT_CHECK_clock_driver_weak = $(CHECK_MAKE) check-clock LEVEL=rvq_top CHECK_CL
   CHECK_CLOCK_DIR=$(FAULT_DIR)/clock_driver_weak
 FAULT_EXPECT_clock_driver_weak = partition clock pins driven by BUFx12_ASAP7_75t_L, BUFx4_ASAP7_75t_L, not one cell
 
-FAULT_MAKE_budget_late_arrival = rm -rf $(FAULT_DIR)/budget_late_arrival && mkdir -p $(FAULT_DIR)/budget_late_arrival && \
-  cp -r $(FLAT_BUILD)/timing $(FAULT_DIR)/budget_late_arrival/timing && \
-  sed -f tests/faults/budget_late_arrival.sed $(FLAT_BUILD)/timing/func_slow/handoff_budget.txt \
-    > $(FAULT_DIR)/budget_late_arrival/timing/func_slow/handoff_budget.txt && \
-  ! cmp -s $(FLAT_BUILD)/timing/func_slow/handoff_budget.txt $(FAULT_DIR)/budget_late_arrival/timing/func_slow/handoff_budget.txt
-FAULT_CHECK_budget_late_arrival = $(CHECK_MAKE) check-budgets CHECK_BUDGET_FLAT=$(FAULT_DIR)/budget_late_arrival/timing \
-  CHECK_BUDGET_TABLES=$(FAULT_DIR)/budget_late_arrival
+# a budget case edits one session's arrivals in a copy of the flat timing: $(1) the case, $(2) the session
+fault_budget = rm -rf $(FAULT_DIR)/$(1) && mkdir -p $(FAULT_DIR)/$(1) && cp -r $(FLAT_BUILD)/timing $(FAULT_DIR)/$(1)/timing && \
+  sed -f tests/faults/$(1).sed $(FLAT_BUILD)/timing/$(2)/handoff_budget.txt > $(FAULT_DIR)/$(1)/timing/$(2)/handoff_budget.txt && \
+  ! cmp -s $(FLAT_BUILD)/timing/$(2)/handoff_budget.txt $(FAULT_DIR)/$(1)/timing/$(2)/handoff_budget.txt
+check_budget_fault = $(CHECK_MAKE) check-budgets CHECK_BUDGET_FLAT=$(FAULT_DIR)/$(1)/timing CHECK_BUDGET_TABLES=$(FAULT_DIR)/$(1)
+
+FAULT_MAKE_budget_late_arrival = $(call fault_budget,budget_late_arrival,func_slow)
+FAULT_CHECK_budget_late_arrival = $(call check_budget_fault,budget_late_arrival)
 FAULT_EXPECT_budget_late_arrival = FAIL u_stage3 cb_even\[5\] func slow: late 999.00 ps
 
-FAULT_MAKE_budget_early_margin = rm -rf $(FAULT_DIR)/budget_early_margin && mkdir -p $(FAULT_DIR)/budget_early_margin && \
-  cp -r $(FLAT_BUILD)/timing $(FAULT_DIR)/budget_early_margin/timing && \
-  sed -f tests/faults/budget_early_margin.sed $(FLAT_BUILD)/timing/func_fast/handoff_budget.txt \
-    > $(FAULT_DIR)/budget_early_margin/timing/func_fast/handoff_budget.txt && \
-  ! cmp -s $(FLAT_BUILD)/timing/func_fast/handoff_budget.txt $(FAULT_DIR)/budget_early_margin/timing/func_fast/handoff_budget.txt
-FAULT_CHECK_budget_early_margin = $(CHECK_MAKE) check-budgets CHECK_BUDGET_FLAT=$(FAULT_DIR)/budget_early_margin/timing \
-  CHECK_BUDGET_TABLES=$(FAULT_DIR)/budget_early_margin
+FAULT_MAKE_budget_early_margin = $(call fault_budget,budget_early_margin,func_fast)
+FAULT_CHECK_budget_early_margin = $(call check_budget_fault,budget_early_margin)
 FAULT_EXPECT_budget_early_margin = FAIL u_front issue_credit func fast: early 20.00 ps, budget 7.0 plus the top margin 22
 
 check-faults:

@@ -1,10 +1,6 @@
-set build $::env(BUILD_DIR)
-
-set corners {slow fast}
-source flow/corners.tcl
-read_db $build/3_2_place.odb
-source flow/timing.tcl
-source flow/contexts.tcl
+set stage_input 3_2_place
+set clock_built 0
+source flow/stage_open.tcl
 source flow/port_hold.tcl
 
 # clock wires
@@ -646,22 +642,4 @@ foreach inst $trunk_cells {
 }
 hold_trunk
 
-# port budgets after the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
-
-# repair at both corners
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_contexts
-repair_hold
-detailed_placement
-check_placement -verbose
-
-write_db $build/4_1_cts.odb
-write_def $build/4_1_cts.def
-
-set stage cts
-source flow/report.tcl
-source flow/clock_report.tcl
+source flow/cts_end.tcl

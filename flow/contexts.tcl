@@ -27,3 +27,14 @@ proc repair_hold {} {
     $inst setDoNotTouch 0
   }
 }
+
+# repair at both corners, as the clock and global route stages run it: design rules, setup in every
+# context, hold, and legal places for the new cells
+proc repair_all {} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_contexts
+  repair_hold
+  detailed_placement
+  check_placement -verbose
+}

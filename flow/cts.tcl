@@ -1,10 +1,6 @@
-set build $::env(BUILD_DIR)
-
-set corners {slow fast}
-source flow/corners.tcl
-read_db $build/3_2_place.odb
-source flow/timing.tcl
-source flow/contexts.tcl
+set stage_input 3_2_place
+set clock_built 0
+source flow/stage_open.tcl
 
 # clock wires
 # the tree runs on M5 and above, so it is estimated with M5's values rather than the platform's mean
@@ -80,24 +76,4 @@ if {[info exists ::env(CLOCK_INSERTION)] && $::env(CLOCK_INSERTION) ne ""} {
   source flow/clock_insertion.tcl
 }
 
-# port budgets after the tree
-# the constraints place every port delay at the mean clock arrival of the registers, which is only
-# known now, so they are read again before any repair
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
-
-# repair at both corners
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_contexts
-repair_hold
-detailed_placement
-check_placement -verbose
-
-write_db $build/4_1_cts.odb
-write_def $build/4_1_cts.def
-
-set stage cts
-source flow/report.tcl
-source flow/clock_report.tcl
+source flow/cts_end.tcl

@@ -2,14 +2,9 @@
 # release 1.4): the routed layout is extracted as sign-off extracts it and timed with sign-off's timer
 # settings, setup and hold are repaired on it, the hold aims at the partitions' inputs included, and
 # the new cells are placed and routed in the same session
-set build $::env(BUILD_DIR)
-
-set corners {slow fast}
-source flow/corners.tcl
-read_db $build/5_1_grt.odb
-set ::clock_tree_built 1
-source flow/timing.tcl
-source flow/contexts.tcl
+set stage_input 5_1_grt
+set clock_built 1
+source flow/stage_open.tcl
 source flow/port_hold.tcl
 source flow/signoff_parasitics.tcl
 

@@ -1,11 +1,6 @@
-set build $::env(BUILD_DIR)
-
-set corners {slow fast}
-source flow/corners.tcl
-read_db $build/4_1_cts.odb
-set ::clock_tree_built 1
-source flow/timing.tcl
-source flow/contexts.tcl
+set stage_input 4_1_cts
+set clock_built 1
+source flow/stage_open.tcl
 
 # first global route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
@@ -18,12 +13,7 @@ if {[info exists ::env(PORT_CLOCK_DELAY)] && $::env(PORT_CLOCK_DELAY) ne ""} {
   global_route
   estimate_parasitics -global_routing
 }
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_contexts
-repair_hold
-detailed_placement
-check_placement -verbose
+repair_all
 
 # final global route
 # the repaired netlist is routed afresh, so the detailed router's guides and the overflow figure
