@@ -173,10 +173,13 @@ the specification. The figures in the covering runs are in the run record
        19.0 ps or later (28.1 ps in the sign-off run). ``issue_credit`` was returned to zero in one build;
        the top's tree, rebuilt from the changed front-end views, then missed
        the clock distribution check (a scan head 26.9 ps from the mean at
-       FF, partition pins 14.3 ps apart at SS), so it keeps 7 ps in this
-       release and the finding stays open. A build that moves either below
-       its minimum fails the check.
-     - ``make check-budgets`` in CI and in ``make signoff``
+       FF, partition pins 14.3 ps apart at SS), so it kept 7 ps. Release
+       1.4 keeps the minimums and holds each input that the top launches at
+       its minimum plus 22 ps by the top's hold repair (specification, Clock
+       structure of release 1.4): ``issue_credit`` arrives at 47.2 ps or
+       later in its four builds against 29 ps. Closed in release 1.4.
+     - ``make check-budgets`` with release 1.4's margins, in CI and in
+       ``make signoff``; run record "Release 1.4 clock"
    * - C2
      - medium
      - The 14 ps margin covers the spread between partition clock pins,
@@ -186,9 +189,13 @@ the specification. The figures in the covering runs are in the run record
      - The scan inputs keep the share with a 20 ps margin (earliest 37.5
        and 26.9 ps in the sign-off run). ``issue_credit`` keeps 7 ps (C1), and the broadcast its
        release 1.1 figure of -5 ps, which a 20 ps margin on its 9.6 ps of
-       1.1 would lower to -11 ps; both stay open.
-     - ``make check-budgets``; ``make check-clock`` (port registers within
-       20 ps of the mean)
+       1.1 would lower to -11 ps. Release 1.4 derives the margin from the
+       launching register (22 ps for the top's) and the top's hold repair
+       holds the broadcast at its minimum plus that margin: 26.6 ps or later
+       in its four builds against 17 ps. Closed in release 1.4.
+     - ``make check-budgets`` with release 1.4's margins; ``make
+       check-clock`` (port registers within 20 ps of the mean); run record
+       "Release 1.4 clock"
    * - C3
      - low
      - The delay cell ahead of each partition ``scan_in`` pin drives a port
@@ -311,8 +318,9 @@ Review of the release 1.4 clock plan
 The plan of the top's new clock structure (specification, Clock structure of
 release 1.4) was reviewed by one reviewer who had only the requirements and
 the specification, before that structure was built into the project. The
-plan was revised for each finding. No release 1.4 build has been signed off
-yet, so every row stays open until its covering run exists.
+plan was revised for each finding. The covering runs are release 1.4's four
+builds (run record "Release 1.4 clock") and its sign-off run (run record
+"Sign-off run"). Where the build differs from the fix, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +341,9 @@ yet, so every row stays open until its covering run exists.
        partitions' tree cells. Trims only take up the residual, chosen for
        the worse of the SS and FF errors, and every figure is bounded at
        both corners.
-     - ``make check-clock`` at SS and FF on the release 1.4 builds (not yet
-       run)
+     - ``make check-clock`` at SS and FF on the four release 1.4 builds: the
+       partitions' registers within 3.6 to 9.9 ps at SS and 11.5 to 12.1 ps
+       at FF (limit 14 ps; the plan's 10 ps missed at FF, open)
    * - E2
      - high
      - A quantized trim is within half a step of its aim in each build but
@@ -346,7 +355,10 @@ yet, so every row stays open until its covering run exists.
        partition registers 8 ps). Trims are set again after detailed
        routing by a flavor swap, so the route's shift does not remain. The
        margins become 16 ps and 22 ps.
-     - three release 1.4 builds side by side (not yet run)
+     - four release 1.4 builds side by side: every figure moves by less than
+       the plan allows (6.3 ps between the partitions' registers at SS, 3.3
+       ps for port registers against the aim). The taps' trims are not set
+       again after detailed routing; only the front end's chain is.
    * - E3
      - high
      - A port register 12 ps from the aim with the top's mean 10 ps on the
@@ -354,7 +366,10 @@ yet, so every row stays open until its covering run exists.
        and the scan delay cells' assumption.
      - Port registers within 10 ps of their tap's aim, the mean within
        5 ps, at SS and FF; ``make check-clock`` measures against both.
-     - ``make check-clock`` (not yet extended)
+     - ``make check-clock`` measures port registers against the aim and the
+       mean: within 20 ps of the mean in every build (9.6 to 14.8 ps), but
+       15.7 to 19.0 ps from the aim at SS and the mean 5.1 to 10.0 ps from it,
+       past the plan's 10 ps and 5 ps (open)
    * - E4
      - high
      - With a larger margin, recorded arrivals (``vec_*`` 13.9 ps, the
@@ -363,7 +378,9 @@ yet, so every row stays open until its covering run exists.
      - Minimums come from release 1.4's builds only; where an arrival is
        short of its margin, the top's hold repair keeps that path's hold
        delay at or above the margin at FF. The partitions' budgets stay.
-     - ``make check-budgets`` with the new margins (not yet run)
+     - ``make check-budgets`` with the new margins passes in the four builds
+       and the sign-off run; the hold aims apply to the inputs that the top
+       launches
    * - E5
      - high
      - The aim counted from the partition pins, and the front end's chain
@@ -373,7 +390,9 @@ yet, so every row stays open until its covering run exists.
        corner, from its extracted final timing. The front end's chain is
        sized to the stage's registers. The clock check records each
        partition's insertion.
-     - ``make check-clock`` (not yet extended)
+     - ``make check-clock`` records each partition's insertion and measures
+       the registers; all taps share one aim, the mean of the partitions'
+       registers, rather than the facing partition's
    * - E6
      - medium
      - The two trunks share only the root, so a crossing loses the
@@ -383,22 +402,24 @@ yet, so every row stays open until its covering run exists.
      - Every figure and margin is stated under the sign-off derates; the
        lost common path is part of every sign-off run's timing and is not
        taken from the margins.
-     - sign-off ``slack`` and flat timing of the release 1.4 builds (not
-       yet run)
+     - sign-off ``slack`` at ``rvq_top.eco`` and flat timing of the four
+       builds (+6.33 ps setup, +6.82 ps hold in each)
    * - E7
      - medium
      - The stream ports' groups hold several hundred registers in columns
        138 um tall, beyond the 6 ps skew assumed for a port tap.
      - Port taps are banded at 160 sinks like the others, each band with its
        own tap and trim.
-     - ``make check-clock`` per tap (not yet extended)
+     - banded taps in every build; ``make check-clock`` measures the port
+       registers, not each tap (open)
    * - E8
      - medium
      - The unit's clock latency to its registers changes by hundreds of ps,
        and chip integration is not told its value or movement.
      - The latency at SS and FF and its movement between builds go into
        the hand-off package's flat timing reports.
-     - ``make handoff-unit`` (not yet extended)
+     - the flat timing's clock latency section, in the package from ``make
+       handoff-unit``; its movement between builds in the run record
    * - E9
      - low
      - Aims of groups facing two partitions, the remedy for a late tap
@@ -406,4 +427,6 @@ yet, so every row stays open until its covering run exists.
        were undefined or contradicted Clock distribution.
      - A group takes the earlier partition's aim; a late tap moves up the
        register trunk or is sized up; port registers' gates keep a buffer.
-     - release 1.4 builds (not yet run)
+     - the four release 1.4 builds: one aim for all taps; a late group would
+       delay its trunk's root (the partition trunk for a port group), which no
+       build needed; port registers' gates keep a buffer

@@ -599,12 +599,13 @@ about 12 ps ahead of the stage pins at SS), 30 ps of slew at a partition
 clock pin at SS, and 20 ps from a port register to the mean of the top's
 registers. It reports the figures of the table above against their bounds
 in a build, as a miss of the plan where one is past its bound; its verdict
-rests on its limits. The three builds of this release (run record "Release
-1.4 clock") pass the check and miss three of the plan's bounds: the
-partitions' registers spread 11.8 to 13.4 ps at FF (the front end's chain
+rests on its limits. The four builds of this release (run record "Release
+1.4 clock") pass the check, and every figure moves between them by less than
+the table allows, but they miss three of the plan's bounds in a build: the
+partitions' registers spread 11.5 to 12.1 ps at FF (the front end's chain
 stays later at FF than at SS, as its wire does), port registers stand up to
-18.7 ps from the aim at SS (west port registers early under their taps'
-leaf trees), and the top's mean stands up to 9.7 ps ahead of the aim at SS.
+19.0 ps from the aim at SS (west port registers early under their taps' leaf
+trees), and the top's mean stands up to 10.0 ps ahead of the aim at SS.
 
 Every figure above and every margin below is under the sign-off derates. The
 partition trunk and the register trunk share only the clock net, so a

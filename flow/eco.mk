@@ -142,7 +142,7 @@ eco-top: $(ECO_ROOT)/.linked
 # project root of the delivered design
 # the unit's checks run from a root whose build folder is the ECO's and whose sources are the patched
 # copies, so that they read the ECO partitions and the base top as the base's checks read the base
-ECO_ROOT_LINKS := Makefile ci.mk checks constraints designs doc eco flow signoff tools
+ECO_ROOT_LINKS := Makefile ci.mk checks constraints designs doc eco flow runs signoff tools
 # the ECO's root builds and checks the delivered top, whose clock is the trunk (flow/rvq_top.mk)
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) TOP_CLOCK=trunk
 

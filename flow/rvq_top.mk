@@ -54,6 +54,9 @@ PARTITION_CLOCK_DRIVER := BUFx12_ASAP7_75t_L
 #          builds the delivered top so, on the ECO partitions' views (make eco-top).
 TOP_CLOCK ?= tree
 ifeq ($(TOP_CLOCK),trunk)
+# the ECO partitions are made from the project's root (make eco-partition), never by the top's flow in the
+# ECO's root, whose build folder holds them under the base flow's file names
+PARTITIONS :=
 # the top builds its own trunk to the partition drivers and to one tap for each group of its registers,
 # and the tree builder grows only the trees under the taps
 CTS_SCRIPT := clock_trunk
