@@ -1,11 +1,11 @@
 # the top's detailed route, with its repair on sign-off's extraction (specification, Clock structure of
 # release 1.4): the routed layout is extracted as sign-off extracts it and timed with sign-off's timer
-# settings, setup and hold are repaired on it, the hold aims at the partitions' inputs included, and
-# the new cells are placed and routed in the same session
+# settings, the front end's chain is set again on it, and hold is repaired on it at FF, the hold aims at
+# the partitions' inputs included, with the new cells placed and routed (flow/route_repair_top.tcl)
 set stage_input 5_1_grt
 set clock_built 1
 source flow/stage_open.tcl
-source flow/port_hold.tcl
+source flow/clock_views.tcl
 source flow/signoff_parasitics.tcl
 
 set reports $build/reports
@@ -106,23 +106,16 @@ dict for {master pins} $masters {
   }
 }
 
-set before [list [worst_slack -max] [worst_slack -min]]
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-# on sign-off's parasitics the repair keeps its margin and pads nothing (flow/port_hold.tcl)
-set ::env(HOLD_MARGIN) $::env(ROUTE_HOLD_MARGIN)
-set ::env(PORT_HOLD_ALLOWANCE) $::env(ROUTE_PORT_HOLD_ALLOWANCE)
-set ::env(HOLD_PADDING) off
-repair_hold
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-puts [format "repair on sign-off's extraction: setup %.1f ps, hold %.1f ps before it" {*}$before]
-route
+write_db $build/5_2_route.chain.odb
 
-# antennas
-# the kit's LEF gives no antenna rules, so this records that there is nothing to repair
-check_antennas -report_file $reports/antenna.rpt
-
-write_db $build/5_2_route.odb
-write_def $build/5_2_route.def
+# hold repair on sign-off's parasitics, at FF in a session of that corner alone, as sign-off and the
+# project's timing on sign-off's extraction time each corner (flow/eco_timing.tcl); the stage's
+# database is that session's
+set ::env(ROUTE_REPAIR_INPUT) $build/5_2_route.chain.odb
+set ::env(ROUTE_REPAIR_SPEF) $build/5_2_route.first.spef
+file delete $build/5_2_route.odb $build/5_2_route.def
+if {[catch {exec [info nameofexecutable] -threads $::env(THREADS) -no_init -no_splash -exit flow/route_repair_top.tcl \
+    > $build/logs/5_2_route.repair.log 2>@1} failure] || ![file isfile $build/5_2_route.odb]} {
+  error "hold repair after detailed routing failed, log $build/logs/5_2_route.repair.log: $failure"
+}
+puts [exec grep {^hold repair after detailed routing} $build/logs/5_2_route.repair.log]

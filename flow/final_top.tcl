@@ -12,3 +12,21 @@ source $::env(PNR_TIMING)
 set stage final
 source flow/report.tcl
 source flow/clock_report.tcl
+
+# the figures as sign-off reads them, one mode and corner a session (flow/eco_timing.tcl)
+set summary [open $build/reports/final.summary.txt a]
+puts $summary "on sign-off's extraction and timer settings, one mode and corner a session:"
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    set ::env(FINAL_MODE) $mode
+    set ::env(FINAL_CORNER) $corner
+    set log $build/logs/6_final.$mode.$corner.log
+    if {[catch {exec [info nameofexecutable] -threads $::env(THREADS) -no_init -no_splash -exit flow/final_timing_top.tcl \
+        > $log 2>@1} failure]} {
+      error "final timing of $mode at $corner failed, log $log: $failure"
+    }
+    set line [exec grep "^$mode $corner: setup WNS" $log]
+    puts $summary "  $line"
+  }
+}
+close $summary

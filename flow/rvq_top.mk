@@ -102,19 +102,20 @@ PARTITION_CLOCK_EARLY :=
 REPAIR_CONTEXTS :=
 # the top's repairs at the clock stage and at global route keep the unit's 5 ps of hold and the 4 ps that
 # detailed routing takes from what they leave; the detailed route stage then extracts the layout as
-# sign-off does and repairs setup and hold on it with the sign-off timer's settings, keeping 5 ps and
-# 1 ps for the wires of the cells that it adds, and the final stage reports on that extraction
+# sign-off does and repairs hold on it with the sign-off timer's settings at FF, one corner in its
+# session as sign-off times it, keeping 5 ps and 1 ps for the wires of the cells that it adds, and the
+# final stage reports on that extraction, one mode and corner a session
 HOLD_MARGIN := 9
 ROUTE_HOLD_MARGIN := 6
 # the hold aims at the partitions' inputs keep the same 1 ps there in place of their allowance
 ROUTE_PORT_HOLD_ALLOWANCE := 1
 SIGNOFF_RC_FILES := flow/signoff_parasitics.tcl flow/eco_parasitics.tcl tools/timing.tcl
 ROUTE_SCRIPT := detail_route_top
-ROUTE_SCRIPT_FILES = $(TIMED_STAGE) $(PORT_HOLD_FILES) $(SIGNOFF_RC_FILES)
-ROUTE_SCRIPT_SETTINGS = $(ROUTE_SCRIPT) $(ROUTE_HOLD_MARGIN) $(ROUTE_PORT_HOLD_ALLOWANCE) $(SETUP_MARGIN) $(HOLD_CELLS) $(PORT_HOLD_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT)
+ROUTE_SCRIPT_FILES = $(TIMED_STAGE) $(PORT_HOLD_FILES) $(SIGNOFF_RC_FILES) flow/route_repair_top.tcl flow/eco_timing.tcl
+ROUTE_SCRIPT_SETTINGS = $(ROUTE_SCRIPT) $(OPENROAD_EXE) $(ROUTE_HOLD_MARGIN) $(ROUTE_PORT_HOLD_ALLOWANCE) $(SETUP_MARGIN) $(HOLD_CELLS) $(PORT_HOLD_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT)
 FINAL_SCRIPT := final_top
-FINAL_SCRIPT_FILES := flow/final.tcl $(SIGNOFF_RC_FILES)
-FINAL_SCRIPT_SETTINGS = $(FINAL_SCRIPT)
+FINAL_SCRIPT_FILES := flow/final.tcl $(SIGNOFF_RC_FILES) flow/final_timing_top.tcl flow/eco_timing.tcl
+FINAL_SCRIPT_SETTINGS = $(FINAL_SCRIPT) $(OPENROAD_EXE)
 else ifeq ($(TOP_CLOCK),tree)
 # detailed routing takes up to 4 ps of hold from what repair left at global route, sign-off reads
 # the top's hold up to 5 ps worse than its final report, and the unit keeps 5 ps
