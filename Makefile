@@ -169,7 +169,8 @@ route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb
 	@cat $(BUILD)/reports/final.summary.txt $(BUILD)/reports/final.clock.txt
 
-handoff: final gds $(if $(PARTITIONS),,views)
+# a partition writes its views for the top; the top, which has partitions of its own, writes none
+handoff: final gds $(if $(BLACKBOXES),,views)
 
 place: $(BUILD)/3_2_place.odb
 	@cat $(BUILD)/reports/place.summary.txt

@@ -12,22 +12,26 @@ GDS, flat netlist, parasitics, constraints and flat timing reports, together
 with the partitions' abstracts and timing views. Beat formats, handshakes and
 reset behaviour are specified in the Parula-RVQ interface manual.
 
-The figures below come from the sign-off run of release 1.3.1, one
-``make signoff`` on a clean checkout of commit ``2a00a88`` on 24 December,
-which rebuilt every level as release 1.2, applied the ECO to both partitions,
-assembled the unit again, ran the sign-off command on each level's ECO
-configuration and then the project's own scripts (run records "Sign-off run"
-and "Release 1.3 ECO"). The sign-off command gave SIGNOFF PASS at the stage,
-the front end and the top, and its release runs passed at all three. Release
-1.3.1 has release 1.3's design and figures. Its steps are named where their
-figures are used.
+The figures below come from the sign-off run of release 1.4, one
+``make signoff`` on a clean checkout of commit ``ae9d29f`` on 24 December,
+which rebuilt every level as release 1.2, applied the release 1.3 ECO to both
+partitions, laid the top out again on the ECO partitions' views with the
+trunk clock of release 1.4, ran the sign-off command on each level's ECO
+configuration and then the project's own scripts (run records "Sign-off run",
+"Release 1.3 ECO" and "Release 1.4 clock"). The sign-off command gave SIGNOFF
+PASS at the stage, the front end and the top, and its release runs passed at
+all three. The partitions are release 1.3's; the top keeps release 1.3.1's
+ports, pins, pin order and outline (the top's frozen table). Its steps are
+named where their figures are used.
 
 ==================  ==========================================================
 step                what was run
 ==================  ==========================================================
 routed builds       the layout flow of every level, as release 1.2
 ECO                 ``make eco-partition eco-timing`` on the stage and the
-                    front end, ``make eco-top`` for the unit
+                    front end
+top                 ``make eco-top``: the top laid out again on the ECO
+                    partitions' views with the trunk clock
 sign-off runs       ``signoff run`` of ``rvq_stage.eco``, ``rvq_front.eco``
                     and ``rvq_top.eco``, the top with its levels tied to the
                     partitions' runs
@@ -93,8 +97,12 @@ Each partition scan chain starts at a register of the top (``scan_head``)
 beside the partition's ``scan_in`` pins, so the partitions' scan inputs keep
 the share in both modes. The scan outputs keep 5 ns in shift mode. ``make check-budgets`` holds every
 arrival at every partition pin of the flat timing, in every slot, mode and
-corner, to these budgets and fails on any that lies outside, naming the pin,
-slot, mode, corner and excess. The package's ``rvq_stage/rvq_stage.budgets.txt``
+corner, inside these budgets by the margin of the register that launches it
+(22 ps for a register or input of the top, 16 ps for a partition's; an
+output's inside delay keeps none), and fails on any that does not, naming
+the pin, slot, mode, corner and shortfall. The top's hold repair keeps the
+inputs that it launches there (specification, Clock structure of release
+1.4). The package's ``rvq_stage/rvq_stage.budgets.txt``
 and ``rvq_front/rvq_front.budgets.txt`` are its tables: the budgets, and the
 latest and earliest arrival of each group in each slot against them.
 
@@ -102,43 +110,58 @@ Clock
 -----
 
 ``clk`` is an M5 pin at the middle of the south edge (x = 225.516 um). The
-top's tree runs from it in the south strip on M5 to M7, and each partition
-clock pin has its own ``BUFx12_ASAP7_75t_L`` in the strip below it
-(specification, Clocks and constraints, Clock distribution).
+top's clock is a trunk drawn by the project's script in the south strip
+(specification, Clock structure of release 1.4): a binary tree to the four
+stage pins, a chain of four cells from the clock net to the front end's pin,
+and a register trunk to taps under the top's register groups, whose leaf
+trees the tree builder grows. Each partition clock pin has its own
+``BUFx12_ASAP7_75t_L`` in the strip below it. The trunk brings the
+partitions' registers together, not their pins: the front end's tree is
+about 11 ps longer than the stage's, so its pin stands about 15 ps ahead of
+the stage pins at SS.
 
 ==========================================  ==============  ==============
 figure (ps)                                 SS              FF
 ==========================================  ==============  ==============
-mean arrival at the top's registers         404.5           236.1
-spread of the top's registers               89.1            55.0
-port registers from that mean               14.8            10.7
-largest slew at a top register clock pin    81.6            37.3
-partition clock pins, latency               138.2 to 146.9  83.0 to 88.7
-partition clock pins, spread                8.8             5.6
-partition clock pins, slew                  11.9 to 14.0    6.2 to 8.2
-mean insertion inside the stage             259.4           141.4
-mean insertion inside the front end         271.6           154.8
+mean arrival at the top's registers         398.1           233.2
+mean arrival at the unit's registers        402.5           229.5
+spread of the top's registers               59.6            42.6
+port registers from the top's mean          12.4            14.7
+largest slew at a top register clock pin    63.4            31.6
+partition clock pins, latency               129.2 to 145.5  84.2 to 87.4
+partition clock pins, slew                  11.9 to 12.3    6.3 to 6.6
+mean insertion inside the stage (view)      260.2           143.6
+mean insertion inside the front end (view)  271.6           153.9
+partitions' registers (pin plus insertion)  400.8 to 405.7  227.8 to 239.6
 ==========================================  ==============  ==============
 
-The top's figures and the partitions' own insertion are from the final
-reports of the sign-off run's routed builds, and the partition pins from its
-clock check.
-The partitions' insertion is measured from their own clock pin, driven as in
-their sign-off. Both partitions' trees are padded at their root to one
-insertion (specification, Clock distribution), which puts the unit's
-registers about 40 ps later behind ``clk`` than in release 1.0. Inside the
-partitions, clock gates with a few close flops drive them without a buffer of
-their own.
+The top's figures are from the final report of the sign-off run's routed
+top, the partitions' from its clock check, and the unit's latency from its
+flat timing (``timing/flat_timing.rpt`` in the package lists it for the top,
+the unit and each partition at every corner). Inside the partitions, clock
+gates with a few close flops drive them without a buffer of their own.
 
 The unit was signed off with ``clk`` driven by a ``BUFx4f_ASAP7_75t_R`` and
 no source latency (the top's locked limits name that driver on ``clk``). The
 chip's clock must arrive at the pin with an edge at least as fast as that
 cell gives. The stream budgets count from the mean arrival at the top's
 registers, so the chip must clock the KV writer's and the write queue's port
-registers 404.5 ps (SS) and 236.1 ps (FF) after the edge at ``clk``, or take
+registers 398.1 ps (SS) and 233.2 ps (FF) after the edge at ``clk``, or take
 any difference out of the 300 ps and 360 ps outside delays. Uncertainty is
 20 ps for setup and 8 ps for hold in both modes, with 5% derates on cells and
 nets, and the chip clock's jitter must fit within it.
+
+What a chip team may change without a new draw of the unit's clock: its own
+tree and the source latency at ``clk``, within the edge above; the clock of
+its port registers, by the latency above; and the outside delays within the
+budgets of the port table. The trunk is drawn by ``make eco-top`` from
+queries of the layout, so a change to the partitions' views, the top's
+placement or its repair settings draws it again the same way; four such
+builds moved the mean at the top's registers by up to 7.0 ps at SS and 5.8
+ps at FF and the unit's by 3.6 and 3.0 ps (run record "Release 1.4 clock"),
+and each must pass ``make check-clock`` and ``make check-budgets`` again. A
+change of the unit's pins, outline, partition places or floorplan changes
+what the trunk is drawn from and needs a new plan.
 
 Scan shift runs at 100 MHz (10 ns) on the same root and the same pin. There
 is no separate test clock and no asynchronous domain.
@@ -213,7 +236,7 @@ the first shift edge until that reset ends, since ``s_axis_tready`` and
 ``m_axis_tvalid`` come from registers on the chains.
 
 =========================================  ===================================
-check (release 1.3.1 sign-off run)         result
+check (release 1.4 sign-off run)           result
 =========================================  ===================================
 shift through every chain, every macro     no enable asserted at any of the
 watched, stage, front end and unit         1,857 shift edges, no word of the
@@ -297,26 +320,41 @@ under ``build/eco``, and ``make eco-synth`` resynthesizes the copy with the
 base settings. The ECO's script then adds 12 cells beside the memories of each
 stage and 4 in the front end on the routed databases, in place of fill cells,
 and writes the same views as the base flow into ``build/eco/rvq_stage`` and
-``build/eco/rvq_front``. The top's database is not changed, and
-``build/eco/rvq_top`` holds it with a stream that takes the new partition
-streams. The partitions' pins, abstracts and timing arcs at their ports are
+``build/eco/rvq_front``. In release 1.3 the top's database was not changed.
+The partitions' pins, abstracts and timing arcs at their ports are
 unchanged, so a chip that integrated release 1.2 takes the new GDS, netlists,
 parasitics and views in their place.
+
+Release 1.4 top
+---------------
+
+Release 1.4 lays the top out again, on the ECO partitions' views, with the
+clock of Clock above, the hold aims at the partition inputs and the repair
+on sign-off's extraction (specification, Clock structure of release 1.4).
+The flow runs in the ECO's project root, ``build/eco/root``, whose
+``build/`` is the ECO's folder, and writes the top to ``build/eco/rvq_top``;
+``TOP_CLOCK=trunk`` selects the trunk there. The project's root still builds
+release 1.3.1's top in ``build/rvq_top``, which the delivered top's frozen
+table compares with: ports, pins, pin order and outline are unchanged, so the
+unit's abstract is release 1.3.1's. A chip that integrated release 1.3.1
+takes the new GDS, netlist, parasitics and constraints in their place, and
+the clock figures above in place of release 1.3.1's.
 
 Hand-off package
 ----------------
 
 The package is built from the ECO's databases: the partitions' ECO layouts and
-views and the top's release 1.2 database, assembled again. Its manifest says
+views and the top laid out again on them. Its manifest says
 so in its ``built from`` line. It is built into ``build/eco/package`` after
 every level is routed, the ECO applied and the unit timed flat:
 
 #. ``make handoff LEVEL=rvq_top`` routes every level as release 1.2 and writes
    the partition views (the top brings its partitions up to date first).
 #. ``make eco-partition eco-timing LEVEL=rvq_stage`` and the same for
-   ``rvq_front`` apply the ECO, and ``make eco-synth eco-top LEVEL=rvq_top``
-   assembles the unit again. ``make eco-root`` makes the delivered design's
-   project root, ``build/eco/root``, from which the unit's steps below run.
+   ``rvq_front`` apply the ECO, and ``make eco-top LEVEL=rvq_top`` lays the
+   top out again on them from the delivered design's project root,
+   ``build/eco/root`` (``make eco-root``), from which the unit's steps below
+   run.
 #. ``make flat-timing`` times the unit flat in both modes at three corners.
 #. ``make handoff-unit`` copies and derives the views. It fails if a
    partition's abstract differs from the one the top was routed with, or if a

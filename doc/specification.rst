@@ -551,11 +551,15 @@ An input that another partition launches is a plain wire from that
 partition's facing output pin (Port budgets), so the top adds nothing there.
 
 The top's detailed route stage (``flow/detail_route_top.tcl``) extracts the
-routed layout as sign-off does, from its DEF in a session of its own
-(``flow/eco_parasitics.tcl``), reads it with sign-off's timer settings, sets
-the front end's chain again, repairs setup and hold on it, and routes the new
-cells in the same session. The final stage reports on that extraction too,
-so the flow's final figures are sign-off's (run record "Release 1.4 clock",
+routed layout as sign-off does, from its DEF in an OpenROAD session of its own
+(``flow/eco_parasitics.tcl``; the layout tool's own extraction read the worst
+hold path 4 ps better than sign-off), reads it with sign-off's timer
+settings and sets the front end's chain again. It then repairs hold on it at
+FF in a session of that corner alone, as sign-off times each corner
+(``flow/route_repair_top.tcl``), and routes the new cells there. Setup is not
+repaired after routing; it keeps about 38 ps at SS. The final stage replaces
+the flow's parasitics with that extraction and adds sign-off's figures, one
+mode and corner a session, to its summary (run record "Release 1.4 clock",
 Correlation). The hold repairs keep 9 ps before detailed routing (the unit's
 5 ps and the 4 ps that detailed routing takes from what they leave) and 6 ps
 after it (5 ps and 1 ps for the wires of the cells that it adds), where

@@ -212,19 +212,19 @@ OpenROAD-flow-scripts.
 |---|---|
 | `make ci` | the test command, about 14 minutes on 15 cores: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the port budgets, the hand-off package, the bench checks and every fault case, as one graph of steps with their times in `build/ci` |
 | `make handoff LEVEL=rvq_stage` | one level to GDS, netlist, SPEF, SDC and (partitions) LEF and Liberty views |
-| `make signoff` | every level from a clean checkout as release 1.2, the ECO, the sign-off command in full on the ECO configurations, and the project's own scripts; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | every level from a clean checkout as release 1.2, the ECO of both partitions, release 1.3.1's top and the delivered top laid out again on the ECO partitions, the sign-off command in full on the ECO configurations, and the project's own scripts; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make flat-timing`, `make flat-bench` | flat timing of the unit and the bench on the flat netlist |
-| `make check-clock` | latency and slew at every partition clock pin and the top's port registers, SS and FF |
-| `make check-budgets` | every arrival at every partition pin of the flat timing, in every slot, mode and corner, against the partitions' port budgets |
+| `make check-clock` | latency and slew at every partition clock pin, the partitions' registers, and the top's port registers against the mean and the aim, SS and FF |
+| `make check-budgets` | every arrival at every partition pin of the flat timing, in every slot, mode and corner, against the partitions' port budgets by the margin of its launching register |
 | `make bench-checks` | the bench with the input store's assertions and the handoff checks, on the RTL and the flat netlist |
 | `make handoff-unit`, `make handoff-load-check` | the hand-off package and its load into the timer |
 | `make accounting` | routed buffers by origin and power by group, from the build and its sign-off |
 | `make picture-floorplan` | the floorplan picture above, from the placed levels |
 | `make eco-partition eco-timing LEVEL=rvq_stage` | the ECO of one partition on its routed database, and its timing as sign-off reads it |
-| `make eco-top LEVEL=rvq_top`, `make eco-root` | the unit assembled again, and the delivered design's project root under `build/eco/root` |
+| `make eco-top LEVEL=rvq_top`, `make eco-root` | the delivered top laid out again with the trunk clock on the ECO partitions' views, from the delivered design's project root under `build/eco/root` |
+| `make eco-correlation LEVEL=rvq_top` | the top's worst setup path at SS and hold path at FF in each mode on sign-off's extraction, against the sign-off run |
 | `make eco-check-shift`, `make check-scan-exit` | the scan shift with every macro watched, and the exit from scan test |
 | `make eco-equiv`, `make eco-equiv-base` | the ECO's netlists against the patched RTL and against release 1.2 |
-| `make eco-top-unchanged LEVEL=rvq_top` | the top's database and both partition abstracts against release 1.2's, byte for byte |
 
 The documents are in doc/: the specification (with floorplan and clocking),
 the interface manual, the design review and the integration notes. Run
