@@ -176,7 +176,7 @@ the specification. The figures in the covering runs are in the run record
        FF, partition pins 14.3 ps apart at SS), so it kept 7 ps. Release
        1.4 keeps the minimums and holds each input that the top launches at
        its minimum plus 22 ps by the top's hold repair (specification, Clock
-       structure of release 1.4): ``issue_credit`` arrives at 47.2 ps or
+       structure of release 1.4): ``issue_credit`` arrives at 44.0 ps or
        later in its four builds against 29 ps. Closed in release 1.4.
      - ``make check-budgets`` with release 1.4's margins, in CI and in
        ``make signoff``; run record "Release 1.4 clock"
@@ -191,7 +191,7 @@ the specification. The figures in the covering runs are in the run record
        release 1.1 figure of -5 ps, which a 20 ps margin on its 9.6 ps of
        1.1 would lower to -11 ps. Release 1.4 derives the margin from the
        launching register (22 ps for the top's) and the top's hold repair
-       holds the broadcast at its minimum plus that margin: 26.6 ps or later
+       holds the broadcast at its minimum plus that margin: 23.1 ps or later
        in its four builds against 17 ps. Closed in release 1.4.
      - ``make check-budgets`` with release 1.4's margins; ``make
        check-clock`` (port registers within 20 ps of the mean); run record
@@ -342,8 +342,8 @@ builds (run record "Release 1.4 clock") and its sign-off run (run record
        the worse of the SS and FF errors, and every figure is bounded at
        both corners.
      - ``make check-clock`` at SS and FF on the four release 1.4 builds: the
-       partitions' registers within 3.6 to 9.9 ps at SS and 11.5 to 12.1 ps
-       at FF (limit 14 ps; the plan's 10 ps missed at FF, open)
+       partitions' registers within 6.1 to 10.0 ps at SS and 9.7 to 12.5 ps
+       at FF (limit 14 ps; the plan's 10 ps missed at FF in three, open)
    * - E2
      - high
      - A quantized trim is within half a step of its aim in each build but
@@ -355,10 +355,11 @@ builds (run record "Release 1.4 clock") and its sign-off run (run record
        partition registers 8 ps). Trims are set again after detailed
        routing by a flavor swap, so the route's shift does not remain. The
        margins become 16 ps and 22 ps.
-     - four release 1.4 builds side by side: every figure moves by less than
-       the plan allows (6.3 ps between the partitions' registers at SS, 3.3
-       ps for port registers against the aim). The taps' trims are not set
-       again after detailed routing; only the front end's chain is.
+     - four release 1.4 builds side by side: the partitions' registers move
+       by 3.9 ps and port registers against the aim by 3.9 ps, within the
+       plan, but the top's mean against the aim moves 6.7 ps at SS and 5.2
+       ps at FF against 5 ps (open). The taps' trims are not set again after
+       detailed routing; only the front end's chain is.
    * - E3
      - high
      - A port register 12 ps from the aim with the top's mean 10 ps on the
@@ -367,8 +368,8 @@ builds (run record "Release 1.4 clock") and its sign-off run (run record
      - Port registers within 10 ps of their tap's aim, the mean within
        5 ps, at SS and FF; ``make check-clock`` measures against both.
      - ``make check-clock`` measures port registers against the aim and the
-       mean: within 20 ps of the mean in every build (9.6 to 14.8 ps), but
-       15.7 to 19.0 ps from the aim at SS and the mean 5.1 to 10.0 ps from it,
+       mean: within 20 ps of the mean in every build (8.4 to 15.8 ps), but
+       19.5 to 22.3 ps from the aim at SS and the mean 8.2 to 14.9 ps from it,
        past the plan's 10 ps and 5 ps (open)
    * - E4
      - high
@@ -403,7 +404,7 @@ builds (run record "Release 1.4 clock") and its sign-off run (run record
        lost common path is part of every sign-off run's timing and is not
        taken from the margins.
      - sign-off ``slack`` at ``rvq_top.eco`` and flat timing of the four
-       builds (+6.33 ps setup, +6.82 ps hold in each)
+       builds (+6.33 ps setup in each, hold +6.17 to +6.82 ps)
    * - E7
      - medium
      - The stream ports' groups hold several hundred registers in columns

@@ -123,16 +123,16 @@ the stage pins at SS.
 ==========================================  ==============  ==============
 figure (ps)                                 SS              FF
 ==========================================  ==============  ==============
-mean arrival at the top's registers         398.1           233.2
-mean arrival at the unit's registers        402.5           229.5
-spread of the top's registers               59.6            42.6
-port registers from the top's mean          12.4            14.7
-largest slew at a top register clock pin    63.4            31.6
-partition clock pins, latency               129.2 to 145.5  84.2 to 87.4
-partition clock pins, slew                  11.9 to 12.3    6.3 to 6.6
-mean insertion inside the stage (view)      260.2           143.6
+mean arrival at the top's registers         399.3           234.5
+mean arrival at the unit's registers        407.1           232.5
+spread of the top's registers               65.6            43.5
+port registers from the top's mean          11.7            15.4
+largest slew at a top register clock pin    64.8            32.7
+partition clock pins, latency               133.6 to 150.9  87.0 to 90.8
+partition clock pins, slew                  11.9 to 12.4    6.4 to 6.8
+mean insertion inside the stage (view)      260.3           143.7
 mean insertion inside the front end (view)  271.6           153.9
-partitions' registers (pin plus insertion)  400.8 to 405.7  227.8 to 239.6
+partitions' registers (pin plus insertion)  405.1 to 411.2  230.7 to 242.8
 ==========================================  ==============  ==============
 
 The top's figures are from the final report of the sign-off run's routed
@@ -146,7 +146,7 @@ no source latency (the top's locked limits name that driver on ``clk``). The
 chip's clock must arrive at the pin with an edge at least as fast as that
 cell gives. The stream budgets count from the mean arrival at the top's
 registers, so the chip must clock the KV writer's and the write queue's port
-registers 398.1 ps (SS) and 233.2 ps (FF) after the edge at ``clk``, or take
+registers 399.3 ps (SS) and 234.5 ps (FF) after the edge at ``clk``, or take
 any difference out of the 300 ps and 360 ps outside delays. Uncertainty is
 20 ps for setup and 8 ps for hold in both modes, with 5% derates on cells and
 nets, and the chip clock's jitter must fit within it.
@@ -157,8 +157,8 @@ its port registers, by the latency above; and the outside delays within the
 budgets of the port table. The trunk is drawn by ``make eco-top`` from
 queries of the layout, so a change to the partitions' views, the top's
 placement or its repair settings draws it again the same way; four such
-builds moved the mean at the top's registers by up to 7.0 ps at SS and 5.8
-ps at FF and the unit's by 3.6 and 3.0 ps (run record "Release 1.4 clock"),
+builds moved the mean at the top's registers by up to 6.1 ps at SS and 4.8
+ps at FF and the unit's by 1.5 and 1.4 ps (run record "Release 1.4 clock"),
 and each must pass ``make check-clock`` and ``make check-budgets`` again. A
 change of the unit's pins, outline, partition places or floorplan changes
 what the trunk is drawn from and needs a new plan.

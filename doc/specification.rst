@@ -557,7 +557,7 @@ hold path 4 ps better than sign-off), reads it with sign-off's timer
 settings and sets the front end's chain again. It then repairs hold on it at
 FF in a session of that corner alone, as sign-off times each corner
 (``flow/route_repair_top.tcl``), and routes the new cells there. Setup is not
-repaired after routing; it keeps about 38 ps at SS. The final stage replaces
+repaired after routing; it keeps 37.9 to 44.7 ps at SS in the four builds. The final stage replaces
 the flow's parasitics with that extraction and adds sign-off's figures, one
 mode and corner a session, to its summary (run record "Release 1.4 clock",
 Correlation). The hold repairs keep 9 ps before detailed routing (the unit's
@@ -604,12 +604,14 @@ clock pin at SS, and 20 ps from a port register to the mean of the top's
 registers. It reports the figures of the table above against their bounds
 in a build, as a miss of the plan where one is past its bound; its verdict
 rests on its limits. The four builds of this release (run record "Release
-1.4 clock") pass the check, and every figure moves between them by less than
-the table allows, but they miss three of the plan's bounds in a build: the
-partitions' registers spread 11.5 to 12.1 ps at FF (the front end's chain
-stays later at FF than at SS, as its wire does), port registers stand up to
-19.0 ps from the aim at SS (west port registers early under their taps' leaf
-trees), and the top's mean stands up to 10.0 ps ahead of the aim at SS.
+1.4 clock") pass the check. Every figure but one moves between them by less
+than the table allows: the top's mean against the aim moves 6.7 ps at SS and
+5.2 ps at FF, against 5 ps, in the build with a denser placement. They miss
+three of the plan's bounds in a build: the partitions' registers spread up
+to 12.5 ps at FF (the front end's chain stays later at FF than at SS, as its
+wire does), port registers stand up to 22.3 ps from the aim at SS and 16.4
+ps at FF (port registers early under their taps' leaf trees), and the top's
+mean stands up to 14.9 ps ahead of the aim at SS.
 
 Every figure above and every margin below is under the sign-off derates. The
 partition trunk and the register trunk share only the clock net, so a
@@ -944,7 +946,12 @@ against a start. That the top is unchanged is shown by the project's own check
 ``make eco-top-unchanged``: every file of the top's database in the ECO's
 folder, and each partition's abstract from its ECO, equals release 1.2's byte
 for byte. Its fault case moves one component of a copy of the top's DEF by
-one database unit, and the check must then fail.
+one database unit, and the check must then fail. Release 1.4 lays the top out
+again (Clock structure of release 1.4), so that check no longer applies and
+is gone: the top's configuration holds a frozen table against release
+1.3.1's top instead, which keeps its ports, pins, pin order and outline, and
+each partition's ECO abstract must still equal its base flow's before the
+top is built on it.
 
 Every target that release 1.2 met is met again: at least 5 ps of setup and
 hold at every level in every mode and corner, the flat timing, the unit's

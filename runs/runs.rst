@@ -32,6 +32,8 @@ rvq_stage   final, 1.2   +6.3      0.0       +6.8       1         0           4,
 rvq_front   final, 1.2   +7.0      0.0       +6.9       1         0           1,879
 rvq_top     final, 1.2   +31.2     0.0       +7.9       1         0           3,242
 unit flat   final, 1.2   +6.33     0.0       +6.82      --        --          --
+rvq_top     final, 1.4   +37.9     0.0       +8.5       1         0           3,178
+unit flat   final, 1.4   +6.33     0.0       +6.82      --        --          --
 ==========  ===========  ========  ========  =========  ========  ==========  ==========
 
 Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
@@ -48,6 +50,11 @@ ECO of release 1.3's sign-off run (commit ``936dd5d``) on those databases,
 whose top is release 1.2's unchanged; its global route was incremental and
 reported no overflow figure. Release 1.3.1's sign-off run (commit
 ``2a00a88``) rebuilt the same databases, and every figure equals those rows.
+The row marked 1.4 is the top of release 1.4's sign-off run (commit
+``b970218``), laid out again with the trunk clock on the ECO partitions'
+views, its timing on sign-off's extraction one mode and corner a session;
+the partitions' rows are release 1.2's with the ECO, unchanged. Its three
+sibling builds are in the run record "Release 1.4 clock".
 
 The test command's runs, each ``.ci/run`` on a clean clone with an empty
 ``HOME`` and ``build/`` a fresh link:
@@ -62,6 +69,9 @@ commit                     length      steps       note
                                                    beside the top's sign-off run
 ``3f2d00f``                12:45       42 of 42    the same; beside the top's release run
 ``821007e``                14:05       42 of 42    the same; machine otherwise idle
+``b292cb7``                13:11       41 of 41    release 1.4's top laid out again on the ECO
+                                                   views (before its repair on sign-off's
+                                                   extraction); the unchanged check gone
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
@@ -75,5 +85,7 @@ sign-off runs), ``rvq_top_route.rst`` (the unit's pin access and congestion),
 ``eco_1.3.rst`` (release 1.3: the ECO, its frozen figures, the shift and exit
 checks, shift power, equivalence and the timing correlation),
 ``margin_area_power.rst`` (release 1.2: the accounting, the stage's margin,
-area and power), ``accounting_1.1.rst`` and ``accounting_1.2.rst`` (the
-accounting's output for each release).
+area and power), ``accounting_1.1.rst``, ``accounting_1.2.rst`` and
+``accounting_1.4.rst`` (the accounting's output for each release; 1.4 the top
+alone), ``clock_1.4.rst`` (release 1.4: the top's clock builds side by side,
+the trials, the correlation and the hold accounting).

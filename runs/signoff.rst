@@ -1,6 +1,120 @@
 Sign-off run
 ============
 
+Release 1.4 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit ``b970218`` beside the locked limits, with ``build/`` a
+fresh link. It ran from 23:35 on 24 December to 00:42 UTC on 25 December (66
+minutes 56 seconds) and passed 31 of its 32 steps. It rebuilt every level as
+release 1.2, applied the release 1.3 ECO to both partitions, built release
+1.3.1's top in ``build/rvq_top`` and laid the delivered top out again on the
+ECO partitions' views with the trunk clock (specification, Clock structure of
+release 1.4), and ran the sign-off command on each level's ECO configuration.
+The top's configuration holds a frozen table against release 1.3.1's top
+(ports, pins, pin order, outline), which passed. ``--record`` renewed the
+top's rows of ``runs/signoff.csv``; the partitions' figures are unchanged.
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.eco``           ``SIGNOFF PASS rvq_stage.eco: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_top.eco``             ``SIGNOFF PASS rvq_top.eco: 30 passed; not applicable:
+                            antenna, rebuilt, faults, record``
+==========================  ================================================================
+
+The failed step is ``eco-correlation``: the top's worst hold paths at FF
+agree with sign-off within 0.008 ps in both modes, and its worst setup paths
+at SS, which start at input ports, differ by 2.39 and 2.37 ps against the
+check's 1 ps, through the clock that each timer reads at the ports' reference
+register (run record "Release 1.4 clock", Correlation). The top's sign-off
+run was the longest step (31:08 to 66:28).
+
+A first run on commit ``ae9d29f`` (22:37 to 23:33 UTC) was stopped during the
+top's sign-off run, after its ``slack`` check had passed with the top's
+worst hold path at +3.05 ps at FF, short of the release's +5.0 ps; the flow
+had read it at +7.0 ps on the layout tool's own extraction (run record
+"Release 1.4 clock", Trials).
+
+Figures
+-------
+
+Setup is at SS in the functional mode and hold is the worst of SS and FF. The
+partitions' setup and hold are their own sign-off runs, and the top's are
+timed with the partitions' timing views. Release 1.3.1's figures are in
+parentheses where they differ.
+
+===========================  ==============  ==============  ==============  ==========================
+figure                       stage           front end       top             limit
+===========================  ==============  ==============  ==============  ==========================
+setup slack (ps)             +11.2           +11.6           +40.3 (+22.4)   0
+hold slack (ps)              +6.6            +7.2            +8.5 (+9.8)     0
+cell area (um2)              4,649.6         1,843.8         2,987.7         --
+                                                             (3,052.3)
+power at the workload (mW)   44.43           16.04           199.20          --
+                                                             (197.61)
+IR drop (%)                  0.54            0.89            1.97 (1.54)     1 (partitions), 2 (top)
+mutants, all / control (%)   96.7/80         96.7/90         86.7/85         85/70
+coverage, lines/branches     100/100         100/99.4        100/99.7        90/90
+(%)
+ECO cells added, moved       12, 0           4, 0            laid out again  12 and 4, 0
+nets rerouted                21              7               --              42, 14
+frozen                       as release 1.2  as release 1.2  ports, pins,    --
+                                                             pin order and
+                                                             outline as
+                                                             release 1.3.1
+die area (um2)               11,944          3,822.1         66,244          the frozen outlines
+===========================  ==============  ==============  ==============  ==========================
+
+The top's power is the unit's: its own cells (5.43 mW, release 1.3.1 3.84)
+and each partition copy's own run. The project's own scripts in the same run:
+
+==================================  ===============================================================
+step                                result
+==================================  ===============================================================
+checks of the base layout           floorplan, scan and reset checks pass at every level
+ECO                                 12 cells in the stage and 4 in the front end; the new paths keep
+                                    332 ps of setup and 31.8 ps of hold
+delivered top                       laid out again on the ECO views: 20,015 cells, 3,110 hold
+                                    buffers; on sign-off's extraction +37.9 ps setup at SS, +8.5 ps
+                                    hold at FF
+equivalence                         every level's ECO netlist equals the patched RTL; both partitions'
+                                    equal release 1.2's with ``scan_en`` at 0
+per-macro power                     stage and front end pass (each SRAM at or above its estimate)
+clock distribution                  PASS: the partitions' registers within 6.1 ps (SS) and 12.1 ps
+                                    (FF), slew at most 12.4 ps, port registers within 11.7 ps (SS)
+                                    and 15.4 ps (FF) of the top's mean; the plan's bounds missed at
+                                    port registers against the aim (21.1 and 15.8 ps), the top's mean
+                                    at SS (9.3 ps) and the register spread at FF
+flat timing                         PASS: func SS setup +6.33 ps, FF hold +6.82 ps; the same in
+                                    shift; every mode and corner passes
+port budgets                        PASS with release 1.4's margins: 21,240 arrivals of the stage's
+                                    four slots and 2,190 of the front end, func and shift at SS, TT
+                                    and FF
+bench on the flat netlist           11 of 11 runs pass, 2,112 cycles per vector
+bench checks, RTL and flat          4 cycles at all five handoff boundaries
+scan shift, every macro watched     PASS on the ECO netlists and the delivered top at the stage, front
+                                    end and unit (1,856 shift cycles); its fault case fails on the 1.2
+                                    netlists for the macros alone
+scan exit                           all 4,096 codebook words kept on both seeds; the random last load
+                                    writes words on all four seeds
+shift power                         23.20 mW (release 1.2 netlists 23.40), estimate; the table's
+                                    ``1.3-eco`` column is the delivered design
+timing correlation                  FAIL: hold within 0.008 ps in both modes; setup 2.39 and 2.37 ps
+                                    apart on input-port paths (above)
+hand-off package and load check     built from the ECO partitions and the delivered top; the load
+                                    gives every flat slack back
+==================================  ===============================================================
+
+Release runs
+------------
+
+RELEASE_RUNS_PLACEHOLDER
+
+Release 1.3.1
+-------------
+
 Release 1.3.1 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
 clean clone of commit ``2a00a88`` beside the locked limits, with ``build/`` a
 fresh link. It ran from 16:28 to 17:38 UTC on 24 December (69 minutes) and
@@ -33,8 +147,8 @@ reports, which its ``levels`` check reads, and was the longest step (31:05 to
 68:50). ``make eco-top-unchanged`` found all ten files of the top's database
 and both abstracts equal to release 1.2's in the same run.
 
-Figures
--------
+Its figures:
+
 
 Setup is at SS in the functional mode and hold is the worst of SS and FF. The
 partitions' setup and hold are their own sign-off runs, and the top's are
@@ -92,8 +206,8 @@ hand-off package and load check     built from the ECO's databases; the load giv
                                     back with an offset of 0.00 ps
 ==================================  ===============================================================
 
-Release runs
-------------
+
+Its release runs:
 
 ``signoff run --release`` was run on each of the three configurations on the
 sign-off run's own build, each with its own ``--out``, from the same clone
@@ -171,8 +285,7 @@ Not run
 
 The sign-off command has no antenna rules for the kit, and no ``[[fault]]``
 entries are listed, so those checks are not applicable. ``frozen`` runs at
-both partitions; at the top, which the ECO does not change, it has no table
-and is not applicable, and ``make eco-top-unchanged`` shows the top unchanged
-(above). Flat
+every level: at the partitions against release 1.2, at the top against
+release 1.3.1's ports, pins, pin order and outline. Flat
 timing judges setup and hold only, not slew, capacitance or fanout. The bench
 on the flat netlist runs without cell or wire delays.

@@ -18,66 +18,95 @@ the east edge, and the clock, reset and scan pins are on the south edge. The
 routed layout is in [runs/rvq_top_route.png](runs/rvq_top_route.png). The RTL
 is frozen at these outlines (specification, Floorplan).
 
-Release 1.3.1 signs off release 1.3's design at every level. Release 1.3 is a
-functional ECO on the signed-off release 1.2 design: no memory is read or
-written while `scan_en` is 1 (specification, Memories in scan test). The ECO
-changes the two partitions only. The top's sign-off configuration therefore
-holds the locked limits and the partitions' ECO views but no frozen table or
-ECO goals, and `make eco-top-unchanged` shows the top's database and both
-partition abstracts equal to release 1.2's byte for byte (specification,
-Release 1.3 ECO). One `make signoff` from a clean checkout of commit
-`2a00a88`, beside the locked limits, rebuilt every level as release 1.2,
-applied the ECO to both partitions, assembled the unit again and ran the
+Release 1.4 lays the top out again and signs off the unit at every level. The
+partitions are release 1.3's (release 1.2 with the release 1.3 ECO) and do not
+change; the top keeps release 1.3.1's ports, pins, pin order and outline, which
+its sign-off configuration holds in a frozen table. Its clock is now a trunk
+drawn by the project's script, with taps for the top's register groups and
+the tree builder only under them, built the same way in every build; its hold
+repair keeps the partition inputs that it launches at their budget's minimum
+plus a margin derived from the clock's movement between builds, follows the
+clock leaves in its scan order, and repairs after routing on the extraction
+that sign-off uses (specification, Clock structure of release 1.4). One `make
+signoff` from a clean checkout of commit `b970218`, beside the locked limits,
+rebuilt every level, applied the ECO, laid the top out again and ran the
 sign-off command on each level's ECO configuration. It gave SIGNOFF PASS at
 `rvq_stage.eco`, `rvq_front.eco` and `rvq_top.eco`, and `signoff run
---release` passed at all three on its build. Every project script passed:
-the checks of the base layout, equivalence to the patched RTL and to release
-1.2, per-macro power, the unit's clock, flat timing, the port budgets, the
-bench and its handoff checks on the flat netlist, the scan shift and scan
-exit checks with their fault cases, shift power, the timing correlation and
-the hand-off package with its load check
-([runs/signoff.rst](runs/signoff.rst), [runs/eco_1.3.rst](runs/eco_1.3.rst)).
+--release` passed at all three on its build. Every project script passed but
+the timing correlation, which fails on two input-port setup paths, 2.4 ps
+apart through the reference register's clock (open items;
+[runs/signoff.rst](runs/signoff.rst), [runs/clock_1.4.rst](runs/clock_1.4.rst)).
 
 ## Targets and results
 
 Every figure is from that sign-off run. Sign-off rows name the check of
 `signoff run` on the level's ECO configuration, and `flat` is the project's
 flat timing of the whole unit ([runs/flat_timing.rst](runs/flat_timing.rst)).
-Release 1.2's figure follows in parentheses where this release moved it.
+Release 1.3.1's figure follows in parentheses where this release moved it.
 
 | target | required | measured | run |
 |---|---|---|---|
 | clock | 1.4 GHz (714 ps), SS with 5% OCV, at least +5 ps of setup and hold | stage setup +11.2 ps, hold +6.6 ps | sign-off `rvq_stage.eco` |
 | | | front end setup +11.6 ps, hold +7.2 ps | sign-off `rvq_front.eco` |
-| | | top setup +22.4 ps, hold +9.8 ps, partitions by their views | sign-off `rvq_top.eco` |
+| | | top setup +40.3 ps, hold +8.5 ps, partitions by their views | sign-off `rvq_top.eco` |
 | | | unit flat: setup +6.33 ps at SS, hold +6.82 ps at FF, both modes | `flat` |
-| power | unit at most 205.0 mW at the workload | 197.61 mW (197.60); stage 44.43, front end 16.04, top's own 3.84 | sign-off `power` at `rvq_top.eco` |
-| area | unit standard cells at most 23,700 um2 | 23,494.5 um2 (23,490.8): stage 4,649.6 x 4, front end 1,843.8, top 3,052.3 | sign-off `cell_area_um2` |
+| power | unit at most 205.0 mW at the workload | 199.20 mW (197.61); stage 44.43, front end 16.04, top's own 5.43 (3.84) | sign-off `power` at `rvq_top.eco` |
+| area | unit standard cells at most 23,700 um2 | 23,429.9 um2 (23,494.5): stage 4,649.6 x 4, front end 1,843.8, top 2,987.7 (3,052.3) | sign-off `cell_area_um2` |
 | memories in shift | no enable asserted, contents unchanged | 0 enables asserted and 0 words changed in 18 macros over 1,856 shift cycles (release 1.2: every macro, 3,227 words) | `make eco-check-shift`, `make eco-check-shift-base` |
 | leaving scan test | codebooks kept by the specified sequence | all 4,096 codebook words kept; a random last load writes some | `make check-scan-exit` |
 | ECO goals | stage 12 cells, front end 4, none moved; at most 42 and 14 nets rerouted | stage 12, 0 moved, 21 nets; front end 4, 0 moved, 7 nets | sign-off `frozen`, `goals` at both partitions |
-| top unchanged | the top's database and both abstracts as release 1.2 | all ten files and both abstracts equal byte for byte | `make eco-top-unchanged` |
+| top's abstract | ports, pins, pin order and outline as release 1.3.1 | all four kept | sign-off `frozen` at `rvq_top.eco` |
+| top's hold repair | fewer hold buffers, less own area and power than release 1.3.1 | 3,110 hold buffers (3,224), 2,987.7 um2 (3,052.3); own power 5.43 mW (3.84), missed | `flow/accounting.py`, sign-off `power` |
+| correlation | the flow's worst setup (SS) and hold (FF) slack in each mode within 1 ps of sign-off's | hold within 0.008 ps; setup 2.39 and 2.37 ps apart on input-port paths, missed | `make eco-correlation` |
 | functional mode unchanged | ECO netlists equal release 1.2's with `scan_en` at 0 | proved at both partitions | `make eco-equiv-base` |
-| shift power | recorded | 23.29 mW (23.40), estimate | `make eco-shift-power` |
-| clock distribution | partition pins within 14 ps, slew under 30 ps, port registers within 20 ps of the mean | 8.8 ps (SS), 5.6 ps (FF); 14.0 ps; 14.8 ps | `make check-clock` |
-| port budgets | every arrival of every slot within its partition's budget | 21,240 arrivals of the stage's four slots and 2,190 of the front end, all within | `make check-budgets` |
+| shift power | recorded | 23.20 mW (23.40), estimate | `make eco-shift-power` |
+| clock distribution | partitions' registers within 14 ps, slew under 30 ps, port registers within 20 ps of the mean | 6.1 ps (SS), 12.1 ps (FF); 12.4 ps; 11.7 ps (SS), 15.4 ps (FF); the same check passes on four builds (run record "Release 1.4 clock") | `make check-clock` |
+| port budgets | every arrival of every slot within its partition's budget by its launching register's margin (22 ps top, 16 ps partition) | 21,240 arrivals of the stage's four slots and 2,190 of the front end, all within; `issue_credit` 52.8 ps against 29, the broadcast 27.5 against 17 | `make check-budgets` |
 | throughput | 2,112 cycles per vector | 2,112 (RTL and flat netlist) | bench `test=workload`, `make flat-bench` |
 | handoff | 4 cycles at every boundary | 4 at all five boundaries, RTL and flat netlist | `make bench-checks` |
 | function | bench passes | 12 of 12 runs at every level (11 locked and `scan_hold`); 11 of 11 on the flat netlist | sign-off `bench`, `gatesim`, `make flat-bench` |
 | coverage, mutants | 90% lines and branches; 85% and 70% mutants | stage 100/100%, 96.7/80%; front 100/99.4%, 96.7/90%; top 100/99.7%, 86.7/85% | sign-off `coverage`, `mutants` |
-| SLVT share | at most 28% | stage 6.0%, front end 6.9%, top 3.1% | flow final reports |
-| IR drop | 3% per rail (1% partition, 2% top) | stage 0.54%, front end 0.89%, top 1.54% at its bump array | sign-off `ir` |
+| SLVT share | at most 28% | stage 6.0%, front end 6.9%, top 5.6% | flow final reports |
+| IR drop | 3% per rail (1% partition, 2% top) | stage 0.54%, front end 0.89%, top 1.97% (1.54%) at its bump array | sign-off `ir` |
 | SRAM power | 5 mW per 256x64, 4 mW per two-port | 5.06 mW each 256x64; two-port 4.0 and 6.75 mW | `make check-macro-power` |
 | unit outline | about 3:1, frozen | 451.008 x 146.88 um, 3.07:1 | floorplan check, sign-off `goals` |
 | channels | at most 12 um | 10.368 um | floorplan check |
 | utilization | 62% starting figure | stage 53.3%, front end 59.1% after routing | flow final reports |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; deck markers only in rules that stock blocks break too; LVS passes | sign-off `drc`, `lvs`, `routing` |
-| equivalence | last netlist equals the RTL | proved at every level against the patched RTL | `make eco-equiv`, sign-off `equiv`, `rtl` |
+| equivalence | last netlist equals the RTL | proved at every level against the patched RTL, the delivered top included | `make eco-equiv`, sign-off `equiv`, `rtl` |
 
 ## Open items
 
-`signoff/pending` is empty and has been removed: every check of the sign-off
-command passes at every level. The items below fail no check.
+There is no `signoff/pending`: every check of the sign-off command passes at
+every level. These targets of release 1.4 are missed, each with its figure
+and cause (run record "Release 1.4 clock"):
+
+- The top's own power rose from 3.84 to 5.43 mW, all in its clock network
+  (2.95 to 4.54 mW): the two trunks, the taps and their 97 delay cells drive
+  long wires at every edge, and the leaf trees are held to 8 ps of skew. The
+  unit stays within its limit (199.20 of 205.0 mW). No attempt in this
+  release addressed it.
+- `make eco-correlation` fails on the top's worst setup paths at SS, which
+  start at input ports: the flow reads them 2.39 ps (func) and 2.37 ps
+  (shift) below sign-off, because the two timers put the ports' reference
+  register's clock 2.4 ps apart. The hold paths agree within 0.008 ps. It is
+  the sign-off run's only failed step.
+- The clock check passes its limits in every build, but the plan's bounds in
+  a build are missed: the partitions' registers spread up to 12.5 ps at FF
+  (10 ps), port registers stand up to 22.3 ps from the aim at SS (10 ps) and
+  the top's mean up to 14.9 ps from it (5 ps); between builds the top's mean
+  moved 6.7 ps at SS (5 ps). The taps' trims are set at SS on the global
+  routes and not again after detailed routing, all taps share one aim
+  rather than their facing partition's, and the check measures port
+  registers rather than each tap (design review, E2, E3, E7).
+- The top's hold buffers fell only from 3,224 to 3,110: the scan order
+  removed 1,011 on scan inputs, but the port budgets' new margins take 736 at
+  the partition pins. A build on the partitions' base views holds 3,225.
+- The timer's hold repair pads narrow endpoints against coupling before
+  routing; a build without that padding at every stage held 2,642 hold
+  buffers but lost its setup margin (+1.9 ps), so the padding stays there.
+
+These fail no check:
 
 - `scan_en` is held by case analysis in both modes, so its own changes are not
   timed. The interface allows them only at a falling edge in a cycle run at
@@ -90,23 +119,10 @@ command passes at every level. The items below fail no check.
   read gating removed, shows at no port, so no bench run can catch it; the
   scan shift check on the netlists does.
 
-- The port budgets rest on the recorded builds' arrivals with a margin of
-  14 ps (20 ps on the scan inputs). A later build whose arrivals move by more
-  fails `make check-budgets` and needs new figures and a re-closure of the
-  partitions. The handoff inputs' 5 ps and the issue credit's 7 ps minimums
-  bind the top to keep those inputs late, and the issue credit's and the
-  broadcast's are launched by registers of the top, which may sit further
-  from the mean than the margin (design review, C1 and C2; specification,
-  Port budgets).
-- The top's clock tree comes out differently after any change to the
-  partitions' views or the top's repair. Four builds of this release missed
-  the clock distribution check (by up to 10.1 ps on a port register, a scan
-  head among them), and the sign-off build passed it. The top's hold repair
-  aims at 12 ps, because sign-off reads the top's hold up to 5 ps worse than
-  its own final report. A new structure for the top's clock, a trunk drawn by
-  script with the tree builder only under its taps, is planned and reviewed
-  (specification, Clock structure of release 1.4; design review, E1 to E9)
-  but not yet part of the flow.
+- The port budgets' minimums are release 1.1's and 1.2's, held by the top's
+  hold repair at release 1.4's margins; a later top that cannot hold them
+  fails `make check-budgets` (design review, C1 and C2, closed in release
+  1.4).
 - The QN polarity inverters, 905 um2 and 3.6 mW over the unit, stay: the
   scan flops have only QN and synthesis keeps every register's polarity
   ([runs/margin_area_power.rst](runs/margin_area_power.rst)).
@@ -126,6 +142,31 @@ command passes at every level. The items below fail no check.
   against its 4 mW estimate.
 - No ATPG patterns exist; the scan checks cover the shift and the exit from
   scan test (integration notes).
+
+## Release 1.4
+
+Release 1.4 lays out the top again so that its clock comes out the same way
+in every build, and repairs its hold at the causes. The plan came first: the
+specification's Clock structure of release 1.4, reviewed afresh (design
+review, E1 to E9). The trunk is drawn by `flow/clock_trunk.tcl` from queries
+of the placed top; the front end's chain is sized to the stage's registers
+and set again after routing by flavor swaps; the top's own scan chains
+follow the clock leaves; the hold repairs keep each partition input that the
+top launches at its minimum plus 22 ps; and after detailed routing the top
+is extracted in OpenROAD as sign-off extracts it and its hold repaired at FF
+on that, keeping 6 ps where the flow kept 12 ps before routing in release
+1.3.1 (9 ps now). `make check-budgets` holds the new margins, which close
+review rows C1 and C2, `make check-clock` measures the partitions' registers
+and reports the plan's bounds, and the flat timing writes the unit's clock
+latency into the hand-off package. Four builds that differ in the
+partitions' views, the top's hold margin and its placement density all pass
+the clock, flat timing and budget checks, side by side in
+[runs/clock_1.4.rst](runs/clock_1.4.rst) with the correlation and the hold
+accounting ([runs/accounting_1.4.rst](runs/accounting_1.4.rst)). The RTL,
+the partitions and their budgets are unchanged. Its figures come from the
+sign-off run on commit `b970218`; the commits after it add records and
+documents, and make the top's `handoff` write no views of the top.
+RELEASE_PLACEHOLDER
 
 ## Release 1.3.1
 
