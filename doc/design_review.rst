@@ -428,6 +428,7 @@ builds (run record "Release 1.4 clock") and its sign-off run (run record
        were undefined or contradicted Clock distribution.
      - A group takes the earlier partition's aim; a late tap moves up the
        register trunk or is sized up; port registers' gates keep a buffer.
-     - the four release 1.4 builds: one aim for all taps; a late group would
-       delay its trunk's root (the partition trunk for a port group), which no
-       build needed; port registers' gates keep a buffer
+     - the four release 1.4 builds: one aim for all taps; a port group later
+       than the aim would delay the partition trunk, which no build needed,
+       rather than move up the register trunk; port registers' gates keep a
+       buffer

@@ -533,9 +533,10 @@ slew. The plan gave each tap the register arrival of the partition that its
 group faces; the partitions' registers stand within the spread below of that
 mean, so a single aim moves a group by at most half of it. A tap that comes out
 early at SS on the global routes is brought to the aim with ``BUFx2`` delay
-cells ahead of it, in the flavor that comes nearest; a port group later than
-the aim delays the partition trunk, and a register group later than the aim
-delays the register trunk's root. The plan's second setting of the taps'
+cells ahead of it, in the flavor that comes nearest. When even the latest
+register group is ahead of the aim, the register trunk's root takes the delay
+cells; a port group later than the aim would delay the partition trunk, which
+none of the recorded builds needed. The plan's second setting of the taps'
 trims after detailed routing is not built: only the front end's chain is set
 again there.
 
