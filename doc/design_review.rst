@@ -432,3 +432,94 @@ builds (run record "Release 1.4 clock") and its sign-off run (run record
        than the aim would delay the partition trunk, which no build needed,
        rather than move up the register trunk; port registers' gates keep a
        buffer
+
+Review of release 1.4 as built
+------------------------------
+
+The section Clock structure of release 1.4, rewritten to describe what was
+built, was reviewed again by one reviewer who had only the requirements, the
+plan and the specification. Rows that stay open are listed in the README's
+open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - high
+     - The 22 ps margin assumes that a launching register of the top moves
+       at most 14 ps against the partitions' registers between builds, but
+       ``make check-clock`` limits port registers only to 20 ps from the
+       top's own mean and reports the aim figures without failing. The
+       builds already stand 14.9 ps from the aim.
+     - Open. ``make check-budgets`` holds every arrival at its minimum plus
+       the margin in every build, so a rebuild that moves a launching
+       register further fails there; the clock bounds themselves are not
+       enforced.
+     - ``make check-budgets`` in CI and ``make signoff`` (four builds pass)
+   * - F2
+     - high
+     - The stage's ``in_*`` minimum of 5 ps came from release 1.1's 19.0 ps
+       less the old 14 ps margin; with 16 ps it would be 3 ps, and the top
+       adds no delay on those wires.
+     - The minimum stays; release 1.4's builds arrive at 29.8 to 30.8 ps,
+       above 21 ps, and ``make check-budgets`` fails a build that does not.
+     - ``make check-budgets`` on the four builds (run record "Release 1.4
+       clock")
+   * - F3
+     - medium
+     - The bounds cite half a trim step after the route, but the taps' trims
+       are not set again after detailed routing, are chosen at SS only and
+       only delay early taps.
+     - Open: the post-route setting of the taps is not built; the section
+       says so and the builds' figures are recorded against the bounds.
+     - run record "Release 1.4 clock"
+   * - F4
+     - medium
+     - The registers that drive partition pins (broadcast hops, the credit
+       relay's last hop, the ingress's ``vec_*``) are not port registers for
+       the taps or the clock check, yet the margin table gives them the port
+       registers' 14 ps.
+     - Open. Their arrivals at the partition pins are held by the hold aims
+       and by ``make check-budgets``; they have no clock bound of their own.
+     - ``make check-budgets``
+   * - F5
+     - medium
+     - Hold is repaired after routing at FF only, although hold is signed
+       off at SS too, and the final parasitics might predate the repair.
+     - The final stage extracts the final layout, after the repair, in the
+       same way, and sign-off reads the top's hold at SS as +22.9 ps; SS
+       needs no repair after routing.
+     - sign-off ``slack`` at ``rvq_top.eco`` (SS hold +22.9 ps, FF +8.5 ps)
+   * - F6
+     - medium
+     - The stream budgets count from the mean of the top's registers, but
+       the stream port registers' own latency is not reported, nor its
+       movement between builds or the ``clk`` transition assumed.
+     - Open. The clock check holds those registers within 20 ps of the
+       top's mean, which the integration notes give with its movement.
+     - ``make check-clock``; integration notes, Clock
+   * - F7
+     - low
+     - The three branches from ``clk`` share no cell, so the lost
+       common-path credit differs by slot, and the hold cost was given
+       without release 1.3.1's count.
+     - The sign-off run times every crossing with it; the hold count is
+       compared with release 1.3.1's (3,224 to 3,110). The lost credit per
+       crossing is not tabled (open).
+     - sign-off ``slack``; flat timing; run record "Release 1.4 clock"
+   * - F8
+     - low
+     - Port budgets and Clock distribution still state release 1.3.1's
+       margins and pin basis, and the scan chain map changes with every
+       build of the top.
+     - Port budgets points to the new margins, and Clock structure of
+       release 1.4 states that release 1.3.1's top is built as Clock
+       distribution describes; the chain map comes with every hand-off
+       package from its own build.
+     - ``make handoff-unit`` (chain map in the package)

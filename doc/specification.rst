@@ -558,7 +558,10 @@ hold path 4 ps better than sign-off), reads it with sign-off's timer
 settings and sets the front end's chain again. It then repairs hold on it at
 FF in a session of that corner alone, as sign-off times each corner
 (``flow/route_repair_top.tcl``), and routes the new cells there. Setup is not
-repaired after routing; it keeps 37.9 to 44.7 ps at SS in the four builds. The final stage replaces
+repaired after routing; it keeps 37.9 to 44.7 ps at SS in the four builds,
+and hold at SS keeps 16.9 ps or more. The top's own scan chains are linked
+again in every build, so the chain map comes with each build's hand-off
+package. The final stage replaces
 the flow's parasitics with that extraction and adds sign-off's figures, one
 mode and corner a session, to its summary (run record "Release 1.4 clock",
 Correlation). The hold repairs keep 9 ps before detailed routing (the unit's

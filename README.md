@@ -106,6 +106,14 @@ and cause (run record "Release 1.4 clock"):
   routing; a build without that padding at every stage held 2,642 hold
   buffers but lost its setup margin (+1.9 ps), so the padding stays there.
 
+- A fresh review of the clock structure as built left five rows open
+  (design review, F1, F3, F4, F6 and F7): the margins rest on clock bounds
+  that the clock check reports but does not enforce, the taps are not set
+  again after routing, the registers that drive partition pins have no clock
+  bound of their own, the stream port registers' latency is not reported on
+  its own, and the lost common-path credit is not tabled by crossing. The
+  port budget check holds the resulting arrivals in every build.
+
 These fail no check:
 
 - `scan_en` is held by case analysis in both modes, so its own changes are not
