@@ -72,6 +72,8 @@ commit                     length      steps       note
 ``b292cb7``                13:11       41 of 41    release 1.4's top laid out again on the ECO
                                                    views (before its repair on sign-off's
                                                    extraction); the unchanged check gone
+``fb4f8b1``                12:30       41 of 41    release 1.4's design and records; beside
+                                                   the top's release run at first
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,

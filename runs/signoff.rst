@@ -110,7 +110,21 @@ hand-off package and load check     built from the ECO partitions and the delive
 Release runs
 ------------
 
-RELEASE_RUNS_PLACEHOLDER
+``signoff run --release`` was run on each of the three configurations on the
+sign-off run's own build, each with its own ``--out``, from the same clone
+beside the locked limits (00:48 to 01:26 UTC on 25 December). ``lock`` and
+``record`` passed at every level, and ``frozen`` at every level.
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.eco``           ``SIGNOFF PASS rvq_stage.eco: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_top.eco``             ``SIGNOFF PASS rvq_top.eco: 31 passed; not applicable:
+                            antenna, rebuilt, faults``
+==========================  ================================================================
 
 Release 1.3.1
 -------------

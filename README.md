@@ -174,7 +174,11 @@ accounting ([runs/accounting_1.4.rst](runs/accounting_1.4.rst)). The RTL,
 the partitions and their budgets are unchanged. Its figures come from the
 sign-off run on commit `b970218`; the commits after it add records and
 documents, and make the top's `handoff` write no views of the top.
-RELEASE_PLACEHOLDER
+`signoff run --release` gave SIGNOFF PASS at
+all three configurations on that run's build (verdict lines in
+[runs/signoff.rst](runs/signoff.rst)), and the test command passed 41 of 41
+steps in 12:30 on commit `fb4f8b1`. The release is tagged `v1.4`. Release
+1.3.1 stays buildable from its own commit, `b7bd337`.
 
 ## Release 1.3.1
 
