@@ -177,7 +177,7 @@ documents, and make the top's `handoff` write no views of the top.
 `signoff run --release` gave SIGNOFF PASS at
 all three configurations on that run's build (verdict lines in
 [runs/signoff.rst](runs/signoff.rst)), and the test command passed 41 of 41
-steps in 12:30 on commit `fb4f8b1`. The release is tagged `v1.4`. Release
+steps in 12:30 on commit `fb4f8b1`. The release is commit `d1173ea`, tagged `v1.4`. Release
 1.3.1 stays buildable from its own commit, `b7bd337`.
 
 ## Release 1.3.1
