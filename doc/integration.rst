@@ -431,19 +431,21 @@ and are estimates:
 Open items
 ----------
 
-#. The budgets were set from the arrivals of the recorded builds with a
-   14 ps margin. A later build whose arrivals move by more fails
-   ``make check-budgets`` and needs new figures and a re-closure. The
-   minimums above zero (``in_*`` 5 ps, ``issue_credit`` 7 ps) hold the top
-   to keep those inputs late, and the broadcast's and the issue credit's are
-   launched by registers of the top, which may sit further from the mean
-   than the margin (design review, C1 and C2).
+#. The budgets' minimums were set from earlier builds' arrivals. Release 1.4
+   holds every arrival above them by the launching register's margin (22 ps
+   for the top's, 16 ps for a partition's), the top's hold repair keeping
+   the inputs that it launches there; a later build that cannot fails
+   ``make check-budgets``. The clock bounds that the margins assume are
+   reported by ``make check-clock`` but not enforced (design review, F1).
+#. The top's own power rose from 3.84 to 5.43 mW in release 1.4, in its
+   clock network, and its flow's worst setup paths at input ports read
+   2.4 ps below sign-off's (run record "Release 1.4 clock").
 #. The flat timing is the project's own script, not part of the sign-off
    command. Slew, capacitance and fanout were not judged flat, and the bench
    on the flat netlist runs without delays.
 #. Hold repair adds buffers and delay cells, and keeps 5 ps of margin inside
-   the partitions and 12 ps at the top (run record "Margin, area and
-   power").
+   the partitions and, at the top, 9 ps before routing and 6 ps after it on
+   sign-off's extraction (run record "Release 1.4 clock").
 #. The design is far below the plan's cell count, with 113,583 synthesized
    cells over all levels against about 290,000 (specification, Sizing, and
    sign-off run ``rvq_top``).
