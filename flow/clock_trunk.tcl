@@ -64,10 +64,21 @@ proc move_loads {from to} {
   $from setDoNotTouch $held
 }
 
-# a buffer ahead of every load of a net, beside a given place
-proc delay_net {net master name x y} {
+# a buffer ahead of every load of a net, or of one pin of it, beside a given place
+proc delay_net {net master name x y {pin {}}} {
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
+  if {$pin ne ""} {
+    set output [trunk_buffer $name $master $x $y $net]
+    set inst [$pin getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $pin disconnect
+    $pin connect $output
+    $inst setDoNotTouch $kept
+    $net setDoNotTouch $held
+    return [lindex $::trunk_cells end]
+  }
   set loads [odb::dbNet_create $::block ${name}_loads]
   move_loads $net $loads
   set output [trunk_buffer $name $master $x $y $net]
@@ -208,13 +219,23 @@ proc group_of {x y} {
 proc middle_y {inst} {
   micron [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
 }
-# the port registers of each place get taps of their own, one for those on the clock and one for the
-# gates that clock them, since the port budgets count from the mean arrival and the trunk can then
-# set theirs directly, and a tree over flops alone or gates alone keeps its sinks closest together
+# the port registers of each place, and the registers that drive partition inputs, get taps of their
+# own, one for those on the clock and one for the gates that clock them, since the port budgets count
+# from the mean arrival and the trunk can then set theirs directly, and a tree over flops alone or
+# gates alone keeps its sinks closest together
 set inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] eq "scan_en" ? [continue] : $port} }]
+set partition_inputs {}
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend partition_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
 set port_cells {}
 foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+  [get_fanin -to $partition_inputs -startpoints_only -only_cells]] {
   dict set port_cells [string map {\\ {}} [get_full_name $cell]] 1
 }
 proc port_sink {inst} {
@@ -243,6 +264,31 @@ foreach iterm [$clock_net getITerms] {
     set group [expr {[string match ICG* [[$inst getMaster] getName]] ? "${group}_gated_ports" : "${group}_ports"}]
   }
   dict lappend groups $group $iterm
+}
+
+# a group with fewer sinks than CLOCK_TAP_MIN_SINKS joins the largest group of its place, of its own
+# kind where there is one, since each tap costs a buffer, the tree's root and delay cells at every edge
+set places {}
+dict for {group iterms} $groups {
+  regexp {^([a-z]+[0-9]*)} $group -> place
+  dict lappend places $place $group
+}
+foreach group [dict keys $groups] {
+  set iterms [dict get $groups $group]
+  if {[llength $iterms] >= $::env(CLOCK_TAP_MIN_SINKS)} {
+    continue
+  }
+  regexp {^([a-z]+[0-9]*)} $group -> place
+  set kind [string match *ports $group]
+  set others [lmap other [dict get $places $place] { expr {$other ne $group && [dict exists $groups $other] ? $other : [continue]} }]
+  set same [lmap other $others { expr {[string match *ports $other] == $kind ? $other : [continue]} }]
+  set candidates [expr {[llength $same] ? $same : $others}]
+  if {![llength $candidates]} {
+    continue
+  }
+  set target [lindex [lsort -command {apply {{a b} {expr {[llength [dict get $::groups $b]] - [llength [dict get $::groups $a]]}}}} $candidates] 0]
+  dict set groups $target [concat [dict get $groups $target] $iterms]
+  dict unset groups $group
 }
 
 # a strip or channel with more sinks than CLOCK_TAP_SINKS is cut across into bands of equal count,
@@ -295,10 +341,8 @@ set taps [lsort -real -index 1 $taps]
 
 proc make_tap {tap input} {
   lassign $tap group x y iterms
-  set net [odb::dbNet_create $::block clock_tap_input_$group]
-  $net setSigType CLOCK
   set inst [odb::dbInst_create $::block [$::db findMaster $::trunk_cell] clock_tap_buffer_$group]
-  [$inst findITerm A] connect $net
+  [$inst findITerm A] connect $input
   lappend ::trunk_cells $inst
   set output [odb::dbNet_create $::block clock_tap_$group]
   $output setSigType CLOCK
@@ -311,17 +355,7 @@ proc make_tap {tap input} {
     $iterm disconnect
     $iterm connect $output
   }
-
-  # the tap's wire from the strip leaves the trunk through a cell of its own, so that the delay
-  # cells ahead of the tap load no node of the trunk
-  set bridge [odb::dbInst_create $::block [$::db findMaster $::trunk_cell] clock_tap_bridge_$group]
-  [$bridge findITerm A] connect $input
-  [$bridge findITerm Y] connect $net
-  set row [expr {int(round($::register_y * $::units / $::row_height))}]
-  $bridge setLocation [expr {int(round($x * $::units - $width / 2.0))}] [expr {$row * $::row_height}]
-  $bridge setPlacementStatus PLACED
-  lappend ::trunk_cells $bridge
-  dict set ::tap_nets $group [list $net $output $x [micron [[$inst getBBox] yMin]]]
+  dict set ::tap_nets $group [list $input $output $x [micron [[$inst getBBox] yMin]]]
 }
 
 # the register trunk halves the strip at every level, with a node at the middle of each half that
@@ -469,11 +503,16 @@ foreach group [dict keys $tap_nets] {
 # trees is shared with them
 set port_taps [lmap {group info} $tap_nets { expr {[string match *ports* $group] ? [[lindex $info 1] getName] : [continue]} }]
 set other_taps [lmap {group info} $tap_nets { expr {[string match *ports* $group] ? [continue] : [[lindex $info 1] getName]} }]
+# the register taps' trees may leave the registers behind a clock gate later than the free ones, since
+# the port budgets count only from the port and partition driver taps, and sign-off times the rest
+set balance [expr {$::env(CLOCK_REGISTER_TAPS_BALANCED) ? {} : {-no_insertion_delay}}]
 clock_tree_synthesis -clk_nets $other_taps -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $tap_skew -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
+  -max_skew $tap_skew -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing {*}$balance \
+  -sink_clustering_size $::env(CLOCK_TAP_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_TAP_CLUSTER_DIAMETER)
 if {[llength $port_taps]} {
   clock_tree_synthesis -clk_nets $port_taps -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $tap_skew -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing
+    -max_skew $tap_skew -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none -no_timing \
+    -sink_clustering_size $::env(CLOCK_TAP_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_TAP_CLUSTER_DIAMETER)
 }
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -546,10 +585,10 @@ proc partition_spread {corner} {
 # ahead of that gets delay cells ahead of its tap, and the partition trunk gets them when the
 # latest port group is already past the aim
 set delay_cells $::env(CLOCK_TRUNK_DELAY_CELLS)
-proc arrival_shift {net master name x y probe amount} {
+proc arrival_shift {net master name x y probe amount {pin {}}} {
   set base [clock_at $probe slow]
   global_route -start_incremental
-  set inst [delay_net $net $master $name $x $y]
+  set inst [delay_net $net $master $name $x $y $pin]
   detailed_placement
   global_route -end_incremental
   set best [list NULL [expr {abs($amount)}]]
@@ -593,15 +632,19 @@ while {$latest_port > $aim + 2} {
   }
   set aim [expr {$aim + $shift}]
 }
+# the taps' trees read up to 25 ps faster at SS on sign-off's extraction after routing than on the
+# global routes, so the taps aim later by an allowance and are set again after routing by the flavors
+# of their delay cells (flow/detail_route_top.tcl), which can take delay off but add little
+set tap_allowance $::env(CLOCK_TAP_ROUTE_ALLOWANCE)
 set added 0
-while {$latest < $aim - 2} {
+while {$latest < $aim + $tap_allowance - 2} {
   foreach iterm [$register_root getITerms] {
     if {![$iterm isOutputSignal]} {
       set spine [$iterm getInst]
     }
   }
   set shift [arrival_shift $register_root [lindex $delay_cells 0] clock_trunk_register_delay[incr added] \
-    $port_x $register_y [get_pins [$spine getName]/A] [expr {$aim - $latest}]]
+    $port_x $register_y [get_pins [$spine getName]/A] [expr {$aim + $tap_allowance - $latest}]]
   if {$shift <= 0} {
     break
   }
@@ -618,10 +661,12 @@ foreach round {1 2} {
   dict for {group mean} [group_means slow] {
     lassign [dict get $tap_nets $group] net output x y
     set probe [get_pins clock_tap_buffer_$group/A]
-    set needed [expr {$aim - $mean}]
+    set needed [expr {$aim + $tap_allowance - $mean}]
     while {$needed > 2} {
-      set shift [arrival_shift [[[$block findInst clock_tap_buffer_$group] findITerm A] getNet] [lindex $delay_cells 0] \
-        clock_tap_delay_${group}_[incr step] $x $y $probe $needed]
+      # the delay cells go ahead of the tap's own input, since its trunk node feeds other taps too
+      set tap_pin [[$block findInst clock_tap_buffer_$group] findITerm A]
+      set shift [arrival_shift [$tap_pin getNet] [lindex $delay_cells 0] \
+        clock_tap_delay_${group}_[incr step] $x $y $probe $needed $tap_pin]
       if {$shift <= 0} {
         break
       }

@@ -106,6 +106,82 @@ dict for {master pins} $masters {
   }
 }
 
+# taps
+# each tap's delay cells are set again on this extraction by their flavors, as the chains are: the mix
+# that brings the mean of the tap's registers nearest the partitions' registers at SS and FF, the
+# worse of the two errors being the one minimized. Flavors only move a tap by a few ps each, so a tap
+# keeps the cells that the global routes gave it
+proc tap_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set pins [concat $pins [tap_registers [[$inst findITerm GCLK] getNet]]]
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } else {
+      set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+      set pins [concat $pins [tap_registers [$output getNet]]]
+    }
+  }
+  return $pins
+}
+proc mean_at {pins corner} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_at $pin $corner }]] / [llength $pins]}
+}
+set partition_iterms [concat {*}[dict values $masters]]
+set aims [lmap corner {slow fast} {
+  expr {[tcl::mathop::+ {*}[lmap iterm $partition_iterms { registers_at $iterm $corner }]] / [llength $partition_iterms]}
+}]
+set taps [open $reports/taps.txt w]
+puts $taps "tap\tregisters\tdelay_cells\tflavors\tslow_before_ps\tfast_before_ps\tslow_ps\tfast_ps"
+foreach tap [lsort [lmap inst [$block getInsts] { expr {[string match clock_tap_buffer_* [$inst getName]] ? $inst : [continue]} }]] {
+  set group [string range [$tap getName] [string length clock_tap_buffer_] end]
+  set pins [tap_registers [[$tap findITerm Y] getNet]]
+  set cells [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
+    expr {[regexp "^clock_tap_delay_${group}_(\\d+)\$" [$inst getName] -> index] ? [list $index $inst] : [continue]}
+  }]]
+  set cells [lmap item $cells { lindex $item 1 }]
+  set errors {}
+  foreach corner {slow fast} aim $aims {
+    lappend errors [expr {[mean_at $pins $corner] - $aim}]
+  }
+  set first $errors
+  set best [list [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]] [lmap inst $cells { [$inst getMaster] getName }] $errors]
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+  }
+  set count [llength $cells]
+  for {set slow 0} {$slow <= $count} {incr slow} {
+    for {set low [expr {$count - $slow}]} {$low >= 0} {incr low -1} {
+      set flavors [concat [lrepeat $slow R] [lrepeat $low L] [lrepeat [expr {$count - $slow - $low}] SL]]
+      set masters_now {}
+      foreach inst $cells flavor $flavors {
+        regsub {_(R|L|SL)$} [[$inst getMaster] getName] _$flavor cell
+        $inst swapMaster [$db findMaster $cell]
+        lappend masters_now $cell
+      }
+      set errors [lmap corner {slow fast} aim $aims { expr {[mean_at $pins $corner] - $aim} }]
+      set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $masters_now $errors]
+      }
+    }
+  }
+  foreach inst $cells cell [lindex $best 1] {
+    $inst swapMaster [$db findMaster $cell]
+    $inst setDoNotTouch 1
+  }
+  set flavors [lmap cell [lindex $best 1] { regsub {.*_} $cell {} }]
+  puts $taps [format "%s\t%d\t%d\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $group [llength $pins] $count [join $flavors ,] {*}$first {*}[lindex $best 2]]
+}
+close $taps
+puts [format "clock taps on sign-off's extraction: aim %.1f ps at SS and %.1f ps at FF, taps in %s" {*}$aims $reports/taps.txt]
+
 write_db $build/5_2_route.chain.odb
 
 # hold repair on sign-off's parasitics, at FF in a session of that corner alone, as sign-off and the

@@ -67,12 +67,25 @@ CLOCK_TRUNK_CELLS := $(foreach size,8 12 16f,$(foreach flavor,L SL,BUFx$(size)_A
 CLOCK_TRUNK_DELAY_CELLS := $(CLOCK_DELAY_CELLS)
 # a strip or channel with more sinks than this gets a tap for each band across it
 CLOCK_TAP_SINKS := 160
+# a group with fewer sinks joins a larger group of its place
+CLOCK_TAP_MIN_SINKS := 8
 # the register trunk halves the unit's width down to stretches of at most this many um, a quarter
 # of the unit, whose middle node feeds the taps in them
 CLOCK_TRUNK_SPAN := 120
 # the trees under the taps and under the clock gates keep their sinks within this many ps, so that
 # neighbouring registers need no hold delay between them
 CLOCK_TAP_SKEW := 8
+# the tree builder's own clusters under a tap held a few clock gates each, with chains of single
+# buffers between them; clusters of up to this many sinks within this many um take a third fewer
+# cells at the same skew (run record "Release 1.4.1 clock")
+CLOCK_TAP_CLUSTER_SIZE := 32
+CLOCK_TAP_CLUSTER_DIAMETER := 40
+# the trees under the register taps balance the branches behind clock gates against the free
+# registers (1) or not (0); the port and partition driver taps always do
+CLOCK_REGISTER_TAPS_BALANCED := 0
+# the taps are set on the global routes this many ps at SS later than the partitions' registers, and
+# again after routing on sign-off's extraction, where they came out 10 to 26 ps earlier
+CLOCK_TAP_ROUTE_ALLOWANCE := 15
 # the hold repairs at the clock stage and at global route aim the earliest arrival of each partition
 # input that the top launches at its budget's minimum plus the top's 22 ps margin (specification, Clock
 # structure of release 1.4), plus an allowance for the change from the stage's parasitics to the routed
@@ -90,8 +103,8 @@ GRT_SCRIPT_FILES := flow/global_route.tcl $(PORT_HOLD_FILES)
 GRT_SCRIPT_SETTINGS = $(GRT_SCRIPT) $(PORT_HOLD_SETTINGS)
 # after the trees, the top's own chains are put in order of their flops' leaf clock nets
 CTS_SCRIPT_FILES := flow/scan_order.tcl $(PORT_HOLD_FILES)
-CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS) $(CLOCK_TAP_SINKS) $(CLOCK_TRUNK_SPAN) $(CLOCK_TAP_SKEW) $(PORT_HOLD_SETTINGS)
-export CLOCK_TAP_SKEW
+CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS) $(CLOCK_TAP_SINKS) $(CLOCK_TAP_MIN_SINKS) $(CLOCK_TRUNK_SPAN) $(CLOCK_TAP_SKEW) $(CLOCK_TAP_CLUSTER_SIZE) $(CLOCK_TAP_CLUSTER_DIAMETER) $(CLOCK_REGISTER_TAPS_BALANCED) $(CLOCK_TAP_ROUTE_ALLOWANCE) $(PORT_HOLD_SETTINGS)
+export CLOCK_TAP_SKEW CLOCK_TAP_MIN_SINKS CLOCK_TAP_CLUSTER_SIZE CLOCK_TAP_CLUSTER_DIAMETER CLOCK_REGISTER_TAPS_BALANCED CLOCK_TAP_ROUTE_ALLOWANCE
 # the trunk needs no clock delay buffers after global route
 PORT_CLOCK_DELAY :=
 CLOCK_INSERTION :=
