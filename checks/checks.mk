@@ -75,33 +75,45 @@ check-reset: $(CHECK_NETLISTS)
 	@$(PYTHON) checks/reset_state.py $(CHECK_SIM_ARGS) --reset-cycles $(CHECK_RESET_CYCLES) \
 	  --check-cycles $(CHECK_AFTER_RESET) --work $(CHECK_DIR)/reset
 
-# clock at the partition clock pins and the top's port registers, on the routed unit
-# the specification's targets (Clock distribution): spread between the partitions' registers (each
+# clock at the partition clock pins and the top's registers, on the routed unit
+# the specification's limits (Clock distribution): spread between the partitions' registers (each
 # partition's clock pin plus its view's insertion, since the port budgets count from the registers and
 # release 1.4's trunk brings the registers together, not the pins), slew at a partition clock pin at SS,
 # offset of a port register from the mean arrival
 CHECK_CLOCK_SPREAD := 14
 CHECK_CLOCK_SLEW := 30
 CHECK_CLOCK_PORT_OFFSET := 20
-# It also reports the figures of Clock structure of release 1.4 against that plan's bounds in a build: the
-# partitions' registers (pin plus the view's insertion) within 10 ps, each port register within 10 ps of
-# the aim (their mean) and the top's mean within 5 ps of it, at SS and FF. A figure past its bound is
-# printed as a miss of the plan; the verdict rests on the limits above.
-CHECK_CLOCK_PLAN_REGISTER_SPREAD := 10
+
+# the plan's bounds in a build, at SS and FF, each a failure of the check; the aim is the mean of the
+# partitions' registers
+# spread between the partitions' registers (specification, Clock structure of release 1.4)
+CHECK_CLOCK_PLAN_REGISTER_SPREAD := 13
+# slew at a partition clock pin, SS only (specification, Clock structure of release 1.4)
+CHECK_CLOCK_PLAN_SLEW := 30
+# port register from the aim (specification, Clock structure of release 1.4)
 CHECK_CLOCK_PLAN_AIM_OFFSET := 10
+# mean of the top's registers from the aim (specification, Clock structure of release 1.4)
 CHECK_CLOCK_PLAN_MEAN_OFFSET := 5
+# register of the top that drives a partition input, from the aim (specification, Clock structure of
+# release 1.4)
+CHECK_CLOCK_PLAN_DRIVER_OFFSET := 40
+
 CHECK_CLOCK_DATABASE ?= build/rvq_top/6_final.odb
 CHECK_CLOCK_DIR ?= $(CHECK_BUILD)/rvq_top/clock
 
 check-clock:
 	@test -f $(CHECK_CLOCK_DATABASE) || { echo "FAIL no routed database $(CHECK_CLOCK_DATABASE)"; exit 1; }
 	@mkdir -p $(CHECK_CLOCK_DIR)
-	@rm -f $(CHECK_CLOCK_DIR)/clock_pins.tsv
-	@CLOCK_DATABASE=$(CHECK_CLOCK_DATABASE) CLOCK_SPEF=build/rvq_top/final_CORNER.spef CLOCK_REPORT=$(CHECK_CLOCK_DIR)/clock_pins.tsv 	  $(call PNR,checks/clock_pins.tcl,$(CHECK_CLOCK_DIR)/clock_pins.log) > /dev/null 	  || { tail -20 $(CHECK_CLOCK_DIR)/clock_pins.log; echo "FAIL clock measurement did not finish"; exit 1; }
+	@rm -f $(CHECK_CLOCK_DIR)/clock_pins.tsv $(CHECK_CLOCK_DIR)/clock_check.log
+	@CLOCK_DATABASE=$(CHECK_CLOCK_DATABASE) CLOCK_SPEF=build/rvq_top/final_CORNER.spef CLOCK_REPORT=$(CHECK_CLOCK_DIR)/clock_pins.tsv \
+	  $(call PNR,checks/clock_pins.tcl,$(CHECK_CLOCK_DIR)/clock_pins.log) > /dev/null \
+	  || { tail -20 $(CHECK_CLOCK_DIR)/clock_pins.log; echo "FAIL clock measurement did not finish"; exit 1; }
 	@$(PYTHON) checks/clock_pins.py --report $(CHECK_CLOCK_DIR)/clock_pins.tsv --corners slow fast --partitions 5 \
 	  --max-spread $(CHECK_CLOCK_SPREAD) --max-slew $(CHECK_CLOCK_SLEW) --max-port-offset $(CHECK_CLOCK_PORT_OFFSET) \
-	  --plan-register-spread $(CHECK_CLOCK_PLAN_REGISTER_SPREAD) --plan-aim-offset $(CHECK_CLOCK_PLAN_AIM_OFFSET) \
-	  --plan-mean-offset $(CHECK_CLOCK_PLAN_MEAN_OFFSET)
+	  --plan-register-spread $(CHECK_CLOCK_PLAN_REGISTER_SPREAD) --plan-slew $(CHECK_CLOCK_PLAN_SLEW) \
+	  --plan-aim-offset $(CHECK_CLOCK_PLAN_AIM_OFFSET) --plan-mean-offset $(CHECK_CLOCK_PLAN_MEAN_OFFSET) \
+	  --plan-driver-offset $(CHECK_CLOCK_PLAN_DRIVER_OFFSET) > $(CHECK_CLOCK_DIR)/clock_check.log 2>&1; \
+	  status=$$?; cat $(CHECK_CLOCK_DIR)/clock_check.log; exit $$status
 
 # port budgets
 # every arrival at a partition pin in each flat timing session against that partition's budget
@@ -130,7 +142,8 @@ check-budgets:
 # each case makes a bad copy of a stage input under build/checks/faults, and the check must fail on it
 # with the line that names the fault; a copy equal to the good input means the case no longer applies
 CHECK_FAULTS := floorplan_macro_flipped floorplan_pin_moved floorplan_corridor_wire floorplan_scan_link_cut \
-  scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak budget_late_arrival budget_early_margin
+  scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak clock_relay_hop_late budget_late_arrival \
+  budget_early_margin
 FAULT_DIR := $(CHECK_BUILD)/faults
 FAULT_STAGE_DEF := build/rvq_stage/3_2_place.def
 FAULT_STAGE_NETLIST := $(CHECK_BUILD)/rvq_stage/netlist.v
@@ -176,6 +189,14 @@ FAULT_MAKE_clock_driver_weak = CLOCK_DATABASE=build/rvq_top/6_final.odb CLOCK_FA
 FAULT_CHECK_clock_driver_weak = $(CHECK_MAKE) check-clock LEVEL=rvq_top CHECK_CLOCK_DATABASE=$(FAULT_DIR)/clock_driver_weak.odb \
   CHECK_CLOCK_DIR=$(FAULT_DIR)/clock_driver_weak
 FAULT_EXPECT_clock_driver_weak = partition clock pins driven by BUFx12_ASAP7_75t_L, BUFx4_ASAP7_75t_L, not one cell
+
+# the delivered top in the ECO's project root, which the check reads with its own parasitics and views
+FAULT_MAKE_clock_relay_hop_late = $(CHECK_MAKE) eco-root > /dev/null && CLOCK_DATABASE=$(ECO_DIR)/rvq_top/6_final.odb \
+  CLOCK_FAULT_DATABASE=$(FAULT_DIR)/clock_relay_hop_late.odb \
+  $(call PNR,tests/faults/clock_relay_hop_late.tcl,$(FAULT_DIR)/clock_relay_hop_late.make.log) > /dev/null
+FAULT_CHECK_clock_relay_hop_late = $(ECO_MAKE) check-clock LEVEL=rvq_top \
+  CHECK_CLOCK_DATABASE=$(CURDIR)/$(FAULT_DIR)/clock_relay_hop_late.odb CHECK_CLOCK_DIR=$(CURDIR)/$(FAULT_DIR)/clock_relay_hop_late
+FAULT_EXPECT_clock_relay_hop_late = FAIL slow: partition driver u_credit_relay.hop\[3\]
 
 # a budget case edits one session's arrivals in a copy of the flat timing: $(1) the case, $(2) the session
 fault_budget = rm -rf $(FAULT_DIR)/$(1) && mkdir -p $(FAULT_DIR)/$(1) && cp -r $(FLAT_BUILD)/timing $(FAULT_DIR)/$(1)/timing && \
