@@ -120,7 +120,8 @@ ci-step-macro-power-fault:
 ci-step-bench-faults: ci-step-bench-checks-rtl
 	$(call ci_step,bench-faults,$(CI_SUBMAKE) bench-faults LEVEL=rvq_top)
 ci-step-handoff-faults: ci-step-handoff-unit
-	$(call ci_step,handoff-faults,$(CI_SUBMAKE) handoff-faults LEVEL=rvq_top PACKAGE_DIR=$(ECO_DIR)/package FLAT_BUILD=$(ECO_DIR)/flat)
+	$(call ci_step,handoff-faults,$(CI_SUBMAKE) handoff-faults LEVEL=rvq_top PACKAGE_DIR=$(ECO_DIR)/package FLAT_BUILD=$(ECO_DIR)/flat \
+	  && $(CI_SUBMAKE) flat-credit-fault FLAT_BUILD=$(ECO_DIR)/flat)
 ci-step-eco-equiv-fault: ci-step-eco-equiv-base
 	$(call ci_step,eco-equiv-fault,$(foreach level,$(ECO_LEVELS),$(CI_SUBMAKE) eco-equiv-base-fault LEVEL=$(level) &&) true)
 ci-step-eco-check-shift-base: ci-step-flow-rvq_top

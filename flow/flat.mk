@@ -46,3 +46,25 @@ flat-bench:
 	  --cell-models $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) --macro-models $(wildcard tb/macros/*.sv) \
 	  --bench tb/rvq_tb.sv --cases tests/cases --tests $(FLAT_TESTS) --cycles-per-vector $(FLAT_CYCLES_PER_VECTOR) \
 	  --simulator '$(GATE_SIM)' --work $(FLAT_BUILD)/bench
+
+# fault case
+# the summary must fail on a credit report that lacks a line, here the pessimism line of one path
+FLAT_FAULT_DIR = $(FLAT_BUILD)/faults/flat_credit_pessimism_removed
+FLAT_FAULT_SESSION := func_fast
+
+.PHONY: flat-credit-fault
+
+flat-credit-fault:
+	@rm -rf $(FLAT_FAULT_DIR) && mkdir -p $(FLAT_FAULT_DIR) && cp -r $(FLAT_BUILD)/timing $(FLAT_FAULT_DIR)/timing
+	@sed -f tests/faults/flat_credit_pessimism_removed.sed $(FLAT_BUILD)/timing/$(FLAT_FAULT_SESSION)/credit.rpt \
+	  > $(FLAT_FAULT_DIR)/timing/$(FLAT_FAULT_SESSION)/credit.rpt
+	@if cmp -s $(FLAT_BUILD)/timing/$(FLAT_FAULT_SESSION)/credit.rpt $(FLAT_FAULT_DIR)/timing/$(FLAT_FAULT_SESSION)/credit.rpt; then \
+	  echo "fault flat_credit_pessimism_removed: FAIL (the bad input equals the good one)"; exit 1; fi
+	@if $(PYTHON) flow/flat_summary.py --reports $(FLAT_FAULT_DIR)/timing --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --out $(FLAT_FAULT_DIR)/flat_timing.rpt > $(FLAT_FAULT_DIR)/summary.log 2>&1; then \
+	  echo "fault flat_credit_pessimism_removed: FAIL (the summary passed the bad input)"; exit 1; fi
+	@grep -q '^FAIL  clock credit: .*/$(FLAT_FAULT_SESSION)/credit.rpt, hold rvq_front>rvq_stage worst: 0 clock reconvergence pessimism lines' \
+	  $(FLAT_FAULT_DIR)/summary.log || { tail -5 $(FLAT_FAULT_DIR)/summary.log; \
+	  echo "fault flat_credit_pessimism_removed: FAIL (the summary failed for another reason)"; exit 1; }
+	@grep '^FAIL\|^flat timing:' $(FLAT_FAULT_DIR)/summary.log
+	@echo "fault flat_credit_pessimism_removed: PASS (the summary failed on the bad input)"

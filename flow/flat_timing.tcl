@@ -231,6 +231,9 @@ dict for {owner times} $arrivals {
 # hand-off reports
 source flow/handoff_flat.tcl
 
+# clock reconvergence credit by kind of crossing
+source flow/flat_credit.tcl
+
 # verdict
 set failures {}
 if {$setup_wns < 0} {

@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 TIMING_FILES = ("summary.txt", "handoff.txt", "handoff_budget.txt", "unit.sdc", "worst.rpt", "crossing.rpt",
-                "handoff_crossing.rpt", "inside.rpt", "annotation.rpt")
+                "handoff_crossing.rpt", "inside.rpt", "annotation.rpt", "credit.rpt")
 
 
 def fail(message):
@@ -155,6 +155,7 @@ DESCRIPTIONS = (
     (r"timing/(\w+)_(\w+)/crossing\.rpt", "full paths through each partition boundary, {0} mode, {1} corner"),
     (r"timing/(\w+)_(\w+)/worst\.rpt", "worst setup and hold paths, {0} mode, {1} corner"),
     (r"timing/(\w+)_(\w+)/inside\.rpt", "worst paths inside each level, {0} mode, {1} corner"),
+    (r"timing/(\w+)_(\w+)/credit\.rpt", "clock paths of the worst path of each kind of crossing, for its clock reconvergence credit, {0} mode, {1} corner"),
     (r"timing/(\w+)_(\w+)/annotation\.rpt", "drivers without parasitics, {0} mode, {1} corner"),
 )
 
