@@ -242,7 +242,7 @@ def account(level, options, sizes, outputs):
         if master.startswith(TIES):
             ties[stages[name]] += 1
 
-    groups, partitions, read = defaultdict(Counter), Counter(), 0
+    groups, partitions, clock, read = defaultdict(Counter), Counter(), [], 0
     with open(need(options.signoff / level / "power" / "instances.tsv")) as tsv:
         rows = csv.DictReader(tsv, delimiter="\t")
         if tuple(rows.fieldnames or ()) != POWER_COLUMNS:
@@ -255,7 +255,10 @@ def account(level, options, sizes, outputs):
             if master in LEVELS:
                 partitions[master] += 1
                 continue
-            group = groups[power_group(master, labels[name], stages[name], macros)]
+            kind = power_group(master, labels[name], stages[name], macros)
+            if kind == "clock network":
+                clock.append((name, master, *(1e3 * float(row[key]) for key in ("internal_w", "switching_w", "leakage_w"))))
+            group = groups[kind]
             group["cells"] += 1
             group["dynamic"] += 1e3 * (float(row["internal_w"]) + float(row["switching_w"]))
             group["leakage"] += 1e3 * float(row["leakage_w"])
@@ -265,7 +268,7 @@ def account(level, options, sizes, outputs):
                 groups["macro_mw additions"]["total"] += macro_mw[master]
     if read != len(final):
         fail(f"{level}: instances.tsv holds {read} of the {len(final)} instances of final.def")
-    return dict(counts=counts, areas=areas, ties=ties, groups=groups, partitions=partitions,
+    return dict(counts=counts, areas=areas, ties=ties, groups=groups, partitions=partitions, clock=clock,
                 own=sum(group["total"] for group in groups.values()),
                 chains=hold_chains(read_netlist(level_dir / "final.v"), outputs, macros))
 
@@ -353,6 +356,50 @@ def print_power(levels, reports):
           rows + [["share of the unit %"] + shares + ["100.0", ""]])
 
 
+# the parts of a top clock drawn as a trunk (specification, Clock structure of release 1.4), by instance name
+CLOCK_PARTS = [
+    ("partition trunk and drivers", r"clock_trunk_partition|clock_driver"),
+    ("register trunk (nodes and tap bridges)", r"clock_trunk_register|clock_tap_bridge"),
+    ("front end chain", r"clock_trunk_"),
+    ("port taps: tap buffers", r"clock_tap_buffer_.*ports"),
+    ("port taps: delay cells", r"clock_tap_delay_.*ports"),
+    ("port taps: leaf trees", r"clk(buf|load).*clock_tap_.*ports"),
+    ("register taps: tap buffers", r"clock_tap_buffer_"),
+    ("register taps: delay cells", r"clock_tap_delay_"),
+    ("register taps: leaf trees", r"clk(buf|load).*clock_tap_"),
+    ("trees behind clock gates", r"clk(buf|load)"),
+    ("clock gates", r"ICG"),
+]
+
+
+def print_clock(levels):
+    for level, data in levels.items():
+        if not any(name.startswith("clock_trunk_") for name, *_ in data["clock"]):
+            continue
+        section(f"{level} clock network by part", "~",
+                "Cell is the cells' internal power and net the switching power of the nets that they drive, wire and "
+                "load pins together. The registers' own clock pins count with the registers, not here.")
+        parts, taps = defaultdict(Counter), defaultdict(Counter)
+        for name, master, internal, switching, leakage in data["clock"]:
+            part = next((label for label, pattern in CLOCK_PARTS if re.match(pattern, name if label != "clock gates" else master)),
+                        None)
+            if part is None:
+                fail(f"{level}: clock network cell {name} ({master}) belongs to no part")
+            for counter in [parts[part]] + ([taps[re.sub(r"_\d+$", "", name[len("clock_tap_delay_"):])]]
+                                            if name.startswith("clock_tap_delay_") else []):
+                counter["cells"] += 1
+                counter["cell"] += internal
+                counter["net"] += switching + leakage
+        total = sum(part["cell"] + part["net"] for part in parts.values())
+        rows = [[label, parts[label]["cells"], f"{parts[label]['cell']:.3f}", f"{parts[label]['net']:.3f}",
+                 f"{parts[label]['cell'] + parts[label]['net']:.3f}", f"{100 * (parts[label]['cell'] + parts[label]['net']) / total:.1f}"]
+                for label, _ in CLOCK_PARTS if parts[label]["cells"]]
+        table(["part", "cells", "cell mW", "net mW", "total mW", "share %"],
+              rows + [["clock network", sum(part["cells"] for part in parts.values()), "", "", f"{total:.3f}", "100.0"]])
+        table(["tap", "delay cells", "mW"], [[tap, taps[tap]["cells"], f"{taps[tap]['cell'] + taps[tap]['net']:.3f}"]
+                                             for tap in sorted(taps)])
+
+
 def print_chains(levels):
     section("Hold buffer chains", "-",
             "A chain runs from a hold buffer with any other driver through the hold buffers behind it in final.v. It is "
@@ -385,6 +432,7 @@ def main():
     section("Buffers and power by origin", "=", f"Generated by flow/accounting.py from {options.build} and {options.signoff}.")
     print_buffers(levels, reports)
     print_power(levels, reports)
+    print_clock(levels)
     print_chains(levels)
     print(f"accounting: {time.time() - started:.1f} s", file=sys.stderr)
 

@@ -1,8 +1,9 @@
 # the top's chains in clock order
 # each chain keeps its flops, its ends and its wiring, and its flops are put in order of their leaf
 # clock net, so that a flop's scan input comes from a flop on the same leaf buffer wherever possible
-# and shift hold needs no delay cell there. The leaves follow one another in the chain's own order,
-# and the leaf of the chain's last flop comes last, since that flop drives the scan output.
+# and shift hold needs no delay cell there. The leaves follow one another in the chain's own order.
+# The chain's first flop stays first and its last flop last, with their leaves, since the scan input
+# reaches the one and the other drives the scan output, and both hang on port taps.
 # the flop whose scan input hangs on a net, through buffers
 proc scan_next {net} {
   set pending [list $net]
@@ -73,16 +74,18 @@ proc order_scan_chains {} {
       dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
       incr index
     }
+    set first [lindex $flops 0]
+    set first_leaf [[[$first findITerm CLK] getNet] getName]
     set last_leaf [[[$last findITerm CLK] getNet] getName]
     set ranked {}
     dict for {leaf members} $leaves {
       set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
-      lappend ranked [list [expr {$leaf eq $last_leaf ? 1e9 : $mean}] $leaf]
+      lappend ranked [list [expr {$leaf eq $last_leaf ? 1e9 : $leaf eq $first_leaf ? -1e9 : $mean}] $leaf]
     }
-    set order {}
+    set order [list $first]
     foreach item [lsort -real -index 0 $ranked] {
       foreach member [dict get $leaves [lindex $item 1]] {
-        if {[lindex $member 1] ne $last} {
+        if {[lindex $member 1] ne $last && [lindex $member 1] ne $first} {
           lappend order [lindex $member 1]
         }
       }
