@@ -59,7 +59,7 @@ shift-base-%: FORCE
 # the dump is about 2.4 GB and is removed once the power is written
 SHIFT_POWER_RELEASES := base eco
 SHIFT_POWER_LABEL_base := 1.2
-SHIFT_POWER_LABEL_eco := 1.3-eco
+SHIFT_POWER_LABEL_eco := delivered
 SHIFT_POWER_DIR = $(SHIFT_BUILD)/shift_power
 SHIFT_POWER_SCOPE := scan_shift_tb/dut/level
 shift_spefs = $(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst =, ,$(pair)))=$(1)/$(word 2,$(subst =, ,$(pair)))/final_typical.spef)

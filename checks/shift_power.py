@@ -49,7 +49,7 @@ def main():
     present = {label: data for label, data in releases.items() if data}
 
     labels = list(releases)
-    width = 15
+    width = max(15, 2 + max(len(label) for label in labels) + len(" cells"))
     lines = ["Shift power of the unit at the typical corner, clk 10 ns, scan_en 1, in mW"]
     for label, data in present.items():
         first, last = data["window"]

@@ -99,8 +99,8 @@ scan shift, every macro watched     PASS on the ECO netlists and the delivered t
                                     netlists for the macros alone
 scan exit                           all 4,096 codebook words kept on both seeds; the random last load
                                     writes words on all four seeds
-shift power                         23.20 mW (release 1.2 netlists 23.40), estimate; the table's
-                                    ``1.3-eco`` column is the delivered design
+shift power                         23.20 mW (release 1.2 netlists 23.40), estimate, in the
+                                    table's ``delivered`` column, which this run labelled ``1.3-eco``
 timing correlation                  FAIL: hold within 0.008 ps in both modes; setup 2.39 and 2.37 ps
                                     apart on input-port paths (above)
 hand-off package and load check     built from the ECO partitions and the delivered top; the load
@@ -270,8 +270,8 @@ Release 1.2
 Release 1.2 was signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
 clean clone of commit ``bb0c1b4`` (04:43 to 06:08 UTC on 24 December, 20 of 20
 steps), with SIGNOFF PASS at every level, and its release runs passed at every
-level. Its figures are those in parentheses above and in the README's release
-1.2 section.
+level. Its figures are those in parentheses above and in the release
+history (Release 1.2).
 
 Release 1.1
 -----------

@@ -1,0 +1,200 @@
+Parula-RVQ release history
+==========================
+
+Parula-RVQ is released as a tagged commit of the project repository. The
+figures of a release come from one ``make signoff`` on an earlier commit,
+and ``signoff run --release`` is then run at every level on that run's
+build. The commits between the sign-off run and the release add records and
+documents, together with the changes that the release's section names. The
+run record "Sign-off run" describes the sign-off run of every release.
+
+=======  ===============  ============  ============  =============================================
+release  commit           tag           sign-off run  result
+=======  ===============  ============  ============  =============================================
+1.4      ``d1173ea``      ``v1.4``      ``b970218``   SIGNOFF PASS at ``rvq_stage.eco``,
+                                                      ``rvq_front.eco`` and ``rvq_top.eco``, and
+                                                      in the release runs; the timing correlation
+                                                      fails
+1.3.1    ``b7bd337``      ``v1.3.1``    ``2a00a88``   SIGNOFF PASS at all three ECO
+                                                      configurations, and in the release runs
+1.3      ``dbe9113``      ``v1.3``      ``936dd5d``   SIGNOFF PASS at both partitions and SIGNOFF
+                                                      OPEN at the top, whose release run failed
+1.2      ``5ed8b45``      ``v1.2``      ``bb0c1b4``   SIGNOFF PASS at every level, and in the
+                                                      release runs
+1.1      ``4783b5e``      ``v1.1``      ``959e07d``   SIGNOFF PASS at every level, and in the
+                                                      release runs
+1.0      tagged ``v1.0``  ``v1.0``      ``889b613``   SIGNOFF PASS at every level, and in the
+                                                      release runs
+=======  ===============  ============  ============  =============================================
+
+Release 1.4
+-----------
+
+Release 1.4 lays the top out again so that its clock comes out the same way
+in every build, and repairs the top's hold at its causes. The plan came
+first, as the specification's Clock structure of release 1.4, and was
+reviewed afresh (design review, E1 to E9). The RTL, the partitions and their
+budgets are unchanged. The partitions are release 1.3's (release 1.2 with the
+release 1.3 ECO), and the top keeps release 1.3.1's ports, pins, pin order
+and outline, which its sign-off configuration holds in a frozen table.
+
+The top's clock is a trunk drawn by ``flow/clock_trunk.tcl`` from queries of
+the placed top, with taps for the top's register groups and the tree builder
+only under them. The front end's clock chain is sized to the stage's
+registers and set again after routing by flavor swaps. The top's own scan
+chains follow the clock leaves. The hold repairs keep each partition input
+that the top launches at its budget's minimum plus 22 ps, a margin derived
+from the clock's movement between builds. After detailed routing the top is
+extracted in OpenROAD as sign-off extracts it, and its hold is repaired at FF
+on that extraction, keeping 6 ps. Before routing the flow keeps 9 ps, where
+release 1.3.1 kept 12 ps.
+
+``make check-budgets`` holds the new margins, which close review rows C1 and
+C2. ``make check-clock`` measures the partitions' registers and reports the
+plan's bounds, and the flat timing writes the unit's clock latency into the
+hand-off package. Four builds that differ in the partitions' views, the top's
+hold margin and its placement density all pass the clock, flat timing and
+budget checks. They are compared in the run record "Release 1.4 clock",
+together with the timing correlation and the hold accounting, and the
+delivered top's accounting is in its generated run record "Buffers and power
+by origin".
+
+The figures come from the sign-off run on commit ``b970218``. One ``make
+signoff`` from a clean checkout of that commit, beside the locked limits,
+rebuilt every level, applied the ECO, laid the top out again and ran the
+sign-off command on each level's ECO configuration. It gave SIGNOFF PASS at
+``rvq_stage.eco``, ``rvq_front.eco`` and ``rvq_top.eco``. Every project
+script passed except the timing correlation, which fails on two input-port
+setup paths, 2.4 ps apart through the clock of the ports' reference register.
+``signoff run --release`` gave SIGNOFF PASS at all three configurations on
+that run's build (run record "Sign-off run", Release runs). The commits after
+``b970218`` add records and documents, and make the top's ``handoff`` write
+no views of the top. The test command passed 41 of 41 steps in 12:30 on
+commit ``fb4f8b1``.
+
+The figures that release 1.4 moved, against release 1.3.1:
+
+==============================  ==============  ==============
+figure                          release 1.3.1   release 1.4
+==============================  ==============  ==============
+unit power at the workload      197.61 mW       199.20 mW
+(estimate)
+top's own power                 3.84 mW         5.43 mW
+unit standard-cell area         23,494.5 um2    23,429.9 um2
+top's standard-cell area        3,052.3 um2     2,987.7 um2
+top's hold buffers              3,224           3,110
+top's IR drop                   1.54%           1.97%
+unit shift power (estimate)     23.29 mW        23.20 mW
+==============================  ==============  ==============
+
+Both sign-off runs also measured the release 1.2 netlists in shift, at 23.40 mW.
+
+The release is commit ``d1173ea``, tagged ``v1.4``. Release 1.3.1 stays
+buildable from its own commit, ``b7bd337``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 signs off release 1.3's design without changing it. The top's
+ECO configuration drops the frozen table and goals that could not apply to a
+level that the ECO leaves unchanged. In this release ``make
+eco-top-unchanged`` (formerly ``eco-top-frozen``) is the project's own check
+that the top and both abstracts are release 1.2's, and ``signoff/pending`` is
+removed.
+
+The test command now runs its 42 steps as one graph, each step waiting only
+for the results that it reads. It took 14:01 on commit ``2a00a88``, against
+38:54 for release 1.3 (run record "Test command time"), and ``make signoff``
+runs the same way in 69 minutes.
+
+The figures come from the sign-off run on commit ``2a00a88``. The commits
+after it add records and documents, make the sign-off run's patched copy of
+the sources a step of its own, and point the ECO root's ``model`` link at the
+patched copy. ``signoff run --release`` gave SIGNOFF PASS at all three
+configurations on that run's build (run record "Sign-off run", Release
+1.3.1), where the test command also passed 42 of 42 steps in 12:45 on the
+records commit ``3f2d00f``. The release is commit ``b7bd337``, tagged
+``v1.3.1``.
+
+Release 1.3
+-----------
+
+Release 1.3 holds every memory enable at 0 while ``scan_en`` is 1, as an ECO
+on release 1.2, and changes nothing in the functional mode. The RTL,
+constraints and base flow of release 1.2 stay as they are. The RTL change is
+``eco/rtl.patch`` and the bench's new run ``scan_hold`` is ``eco/tb.patch``,
+which make applies to copies under ``build/eco``. The ECO's script adds an
+inverter of ``scan_en`` and an AND in front of each gated enable beside every
+macro, in place of fill cells, on each partition's routed database (12 cells
+in a stage, 4 in the front end). The unit is assembled again from the top's
+unchanged database.
+
+The specification states what a capture cycle can do to a memory and the
+sequence that leaves scan test with the codebooks kept, and the hand-off
+package now holds the scan chain map. The change was reviewed afresh (design
+review, Review of release 1.3), and release 1.2's rows C1 and C2 stay open.
+
+The figures come from the sign-off run on commit ``936dd5d``, which gave
+SIGNOFF PASS at both partitions and SIGNOFF OPEN at the top, on a frozen table
+that the top's configuration should not have held. The top's release run
+failed on it. The release is commit ``dbe9113``, tagged ``v1.3``, and stays
+buildable from that commit.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers margin, area and power at their causes and changes no
+function. ``flow/accounting.py`` counts the routed buffers by origin and the
+unit's power by group, before and after the change (the generated run records
+"Buffers and power by origin" of releases 1.1 and 1.2). A clock gate with a
+few close flops now drives them itself instead of through a ``BUFx12`` of its
+own, hold repair may use the kit's delay cells, every partition scan chain
+starts at a register of the top beside the partition, and the handoff inputs
+take a minimum budget above zero. The RTL gains the 72 scan heads, and the
+outlines are unchanged. The change was reviewed afresh (design review, Review
+of release 1.2).
+
+The stage's worst paths no longer start at a scan input, and every level keeps
+at least 5 ps of setup and hold (run record "Margin, area and power"):
+
+==============================  ==============  ==============
+figure                          release 1.1     release 1.2
+==============================  ==============  ==============
+unit power at the workload      213.55 mW       197.60 mW
+(estimate)
+unit cell area                  24,436 um2      23,491 um2
+==============================  ==============  ==============
+
+The figures come from the sign-off run on commit ``bb0c1b4``, and the commits
+after it add records and documents only. ``signoff run --release`` gave
+SIGNOFF PASS at every level on that build (run record "Sign-off run",
+Release 1.2). The open items listed at the time stayed open. The release is
+commit ``5ed8b45``, tagged ``v1.2``, whose figures are those of the run on
+``bb0c1b4``, and it stays buildable from that commit.
+
+Release 1.1
+-----------
+
+Release 1.1 makes the partitions' port budget files true. The broadcast
+registers and the credit relay's last hop stand beside the pins that they
+feed, the budgets come from the measured arrivals with a stated margin, both
+partitions are closed again against them, and ``make check-budgets`` holds
+every arrival of every slot to them in CI and in ``make signoff`` (run record
+"Port budgets"). The RTL and the outlines are unchanged.
+
+The release is commit ``4783b5e``, tagged ``v1.1``, signed off on commit
+``959e07d``. That sign-off run took 70 minutes and passed 20 of 20 steps, and
+the unit's flat timing kept +15.26 ps of setup and +7.31 ps of hold (run
+record "Sign-off run", Release 1.1).
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release. It is the commit tagged ``v1.0``, signed
+off by a ``make signoff`` on commit ``889b613`` that passed 19 of 19 steps.
+That run gave SIGNOFF PASS at ``rvq_stage``, ``rvq_front`` and ``rvq_top``,
+the top with its ``levels`` check tied to the partitions' runs, and the
+project's own scripts passed, the hand-off package and its load check among
+them. The unit's flat timing kept +5.60 ps of setup and +6.16 ps of hold, and
+the release runs passed at every level (run record "Sign-off run", Release
+1.0).
