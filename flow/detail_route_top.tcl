@@ -108,9 +108,11 @@ dict for {master pins} $masters {
 
 # taps
 # each tap's delay cells are set again on this extraction by their flavors, as the chains are: the mix
-# that brings the mean of the tap's registers nearest the partitions' registers at SS and FF, the
-# worse of the two errors being the one minimized. Flavors only move a tap by a few ps each, so a tap
-# keeps the cells that the global routes gave it
+# that brings the tap's registers nearest the partitions' registers at SS and FF, the worse of the two
+# errors being the one minimized. A register tap is set by its registers' mean, which makes the top's
+# mean, and a port tap by the middle of its earliest and latest registers, since each of those is
+# held to the aim. Flavors only move a tap by a few ps each, so a tap keeps the cells that the global
+# routes gave it
 proc tap_registers {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -130,8 +132,12 @@ proc tap_registers {net} {
   }
   return $pins
 }
-proc mean_at {pins corner} {
-  expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_at $pin $corner }]] / [llength $pins]}
+proc tap_at {pins corner ports} {
+  set times [lmap pin $pins { clock_at $pin $corner }]
+  if {$ports} {
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 set partition_iterms [concat {*}[dict values $masters]]
 set aims [lmap corner {slow fast} {
@@ -146,9 +152,10 @@ foreach tap [lsort [lmap inst [$block getInsts] { expr {[string match clock_tap_
     expr {[regexp "^clock_tap_delay_${group}_(\\d+)\$" [$inst getName] -> index] ? [list $index $inst] : [continue]}
   }]]
   set cells [lmap item $cells { lindex $item 1 }]
+  set ports [string match *ports* $group]
   set errors {}
   foreach corner {slow fast} aim $aims {
-    lappend errors [expr {[mean_at $pins $corner] - $aim}]
+    lappend errors [expr {[tap_at $pins $corner $ports] - $aim}]
   }
   set first $errors
   set best [list [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]] [lmap inst $cells { [$inst getMaster] getName }] $errors]
@@ -165,7 +172,7 @@ foreach tap [lsort [lmap inst [$block getInsts] { expr {[string match clock_tap_
         $inst swapMaster [$db findMaster $cell]
         lappend masters_now $cell
       }
-      set errors [lmap corner {slow fast} aim $aims { expr {[mean_at $pins $corner] - $aim} }]
+      set errors [lmap corner {slow fast} aim $aims { expr {[tap_at $pins $corner $ports] - $aim} }]
       set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
       if {$miss < [lindex $best 0]} {
         set best [list $miss $masters_now $errors]
