@@ -212,7 +212,7 @@ eco-correlation: $(ECO_TOP_BUILD)/correlation.spef
 
 eco-correlation-path:
 	@BUILD_DIR=$(ECO_TOP_BUILD) ECO_CORNER=$(ECO_CORNER) ECO_MODE=$(ECO_MODE) ECO_PATH_DELAY=$(ECO_PATH_DELAY) \
-	  ECO_DATABASE=$(ECO_TOP_BUILD)/6_final.odb \
+	  ECO_DATABASE=$(ECO_TOP_BUILD)/6_final.odb ECO_DEF=$(ECO_TOP_BUILD)/final.def \
 	  ECO_SPEF=$(ECO_TOP_BUILD)/correlation.spef ECO_SIGNOFF=$(ECO_CORRELATION_SIGNOFF) ECO_PATH_TO= $(ECO_TOP_VIEWS) \
 	  $(call PNR,flow/eco_timing_path.tcl,$(ECO_PATH_LOG))
 

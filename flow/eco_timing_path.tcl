@@ -1,7 +1,8 @@
 # one path under flow/eco_timing.tcl beside sign-off's figure for it
-# ECO_CORNER (fast), ECO_MODE (func), ECO_DATABASE and ECO_SPEF choose the session, ECO_SIGNOFF the sign-off
-# run (build/signoff/LEVEL), ECO_PATH_TO and ECO_PATH_FROM the path (sign-off's worst hold path at that
-# corner if unset), ECO_PATH_DELAY min or max (min); it fails when the slacks differ by over ECO_TOLERANCE ps (1)
+# ECO_CORNER (fast), ECO_MODE (func), ECO_DATABASE, ECO_DEF (the same layout) and ECO_SPEF choose the session,
+# ECO_SIGNOFF the sign-off run (build/signoff/LEVEL), ECO_PATH_TO and ECO_PATH_FROM the path (sign-off's worst
+# hold path at that corner if unset), ECO_PATH_DELAY min or max (min); it fails when the slacks differ by over
+# ECO_TOLERANCE ps (1)
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
@@ -48,6 +49,10 @@ if {$reference eq ""} {
   error "eco timing path: sign-off lists no $side path to $to"
 }
 
+source flow/signoff_constraints.tcl
+set build $::env(BUILD_DIR)
+signoff_constraints [setting ECO_DEF $build/final.def] [setting ECO_SPEF $build/final_$::eco_corner.spef] $::eco_mode \
+  $::eco_corner $build/path_$::eco_mode.$::eco_corner.sdc $build/logs/path_$::eco_mode.$::eco_corner.sdc.log
 source flow/eco_timing.tcl
 
 # the path here

@@ -2,6 +2,9 @@
 set ::eco_corner $::env(ECO_CORNER)
 set ::eco_mode $::env(ECO_MODE)
 set ::eco_spef $::env(ECO_SPEF)
+source flow/signoff_constraints.tcl
+set resolved [file rootname $::env(ECO_REPORT)]
+signoff_constraints $::env(BUILD_DIR)/final.def $::eco_spef $::eco_mode $::eco_corner $resolved.sdc $resolved.sdc.log
 source flow/eco_timing.tcl
 
 set report [open $::env(ECO_REPORT) w]

@@ -125,7 +125,7 @@ proc hold_uncertainty {} {
   set file [open $::env(SDC_FUNC)]
   set text [read $file]
   close $file
-  if {![regexp -line {^set_clock_uncertainty -hold (\S+) (\[get_clocks .*\])$} $text -> value clocks]} {
+  if {![regexp -line {^set_clock_uncertainty -hold (\S+) (\[get_clocks .*\]|\S+)$} $text -> value clocks]} {
     error "no hold uncertainty in $::env(SDC_FUNC)"
   }
   list $value $clocks

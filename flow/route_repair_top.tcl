@@ -5,6 +5,9 @@ set ::eco_corner fast
 set ::eco_mode func
 set ::eco_database $::env(ROUTE_REPAIR_INPUT)
 set ::eco_spef $::env(ROUTE_REPAIR_SPEF)
+source flow/signoff_constraints.tcl
+signoff_constraints [file rootname $::eco_database].def $::eco_spef func fast $::env(BUILD_DIR)/5_2_route.func.fast.sdc \
+  $::env(BUILD_DIR)/logs/5_2_route.sdc.log
 source flow/eco_timing.tcl
 source flow/contexts.tcl
 source flow/port_hold.tcl
