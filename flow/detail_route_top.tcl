@@ -107,12 +107,11 @@ dict for {master pins} $masters {
 }
 
 # taps
-# each tap's delay cells are set again on this extraction by their flavors, as the chains are: the mix
-# that brings the tap's registers nearest the partitions' registers at SS and FF, the worse of the two
-# errors being the one minimized. A register tap is set by its registers' mean, which makes the top's
-# mean, and a port tap by the middle of its earliest and latest registers, since each of those is
-# held to the aim. Flavors only move a tap by a few ps each, so a tap keeps the cells that the global
-# routes gave it
+# each tap's delay cells are set again on this extraction by their flavors, as the chains are, at SS
+# and FF together. A register tap is set by its registers' mean, which makes the top's mean. A tap that
+# holds port registers or partition drivers is set so that the one furthest from the aim, against its
+# kind's bound, comes nearest, since each of those registers is held to the aim by itself. Flavors only
+# move a tap by a few ps each, so a tap keeps the cells that the global routes gave it
 proc tap_registers {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -132,31 +131,67 @@ proc tap_registers {net} {
   }
   return $pins
 }
-proc tap_at {pins corner ports} {
-  set times [lmap pin $pins { clock_at $pin $corner }]
-  if {$ports} {
-    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+
+# bounds by register, as the clock check finds the port registers and partition drivers
+set inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] eq "scan_en" ? [continue] : $port} }]
+set partition_inputs {}
+foreach iterms [dict values $masters] {
+  foreach clock_pin $iterms {
+    foreach iterm [[$clock_pin getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend partition_inputs [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
   }
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set bounds {}
+foreach cell [get_fanin -to $partition_inputs -startpoints_only -only_cells] {
+  dict set bounds [get_full_name $cell] $::env(CLOCK_TAP_DRIVER_BOUND)
+}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set bounds [get_full_name $cell] $::env(CLOCK_TAP_PORT_BOUND)
+}
+
+# the error of a tap at each corner: its mean, or its worst bounded register's offset scaled to the
+# port registers' bound
+proc tap_errors {pins bounded aims} {
+  lmap corner {slow fast} aim $aims {
+    if {![llength $bounded]} {
+      expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_at $pin $corner }]] / [llength $pins] - $aim}
+    } else {
+      set worst 0.0
+      foreach {pin bound} $bounded {
+        set error [expr {([clock_at $pin $corner] - $aim) * $::env(CLOCK_TAP_PORT_BOUND) / $bound}]
+        if {abs($error) > abs($worst)} {
+          set worst $error
+        }
+      }
+      set worst
+    }
+  }
 }
 set partition_iterms [concat {*}[dict values $masters]]
 set aims [lmap corner {slow fast} {
   expr {[tcl::mathop::+ {*}[lmap iterm $partition_iterms { registers_at $iterm $corner }]] / [llength $partition_iterms]}
 }]
 set taps [open $reports/taps.txt w]
-puts $taps "tap\tregisters\tdelay_cells\tflavors\tslow_before_ps\tfast_before_ps\tslow_ps\tfast_ps"
+puts $taps "tap\tregisters\tbounded\tdelay_cells\tflavors\tslow_before_ps\tfast_before_ps\tslow_ps\tfast_ps"
 foreach tap [lsort [lmap inst [$block getInsts] { expr {[string match clock_tap_buffer_* [$inst getName]] ? $inst : [continue]} }]] {
   set group [string range [$tap getName] [string length clock_tap_buffer_] end]
   set pins [tap_registers [[$tap findITerm Y] getNet]]
+  set bounded {}
+  foreach pin $pins {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $bounds $name]} {
+      lappend bounded $pin [dict get $bounds $name]
+    }
+  }
   set cells [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
     expr {[regexp "^clock_tap_delay_${group}_(\\d+)\$" [$inst getName] -> index] ? [list $index $inst] : [continue]}
   }]]
   set cells [lmap item $cells { lindex $item 1 }]
-  set ports [string match *ports* $group]
-  set errors {}
-  foreach corner {slow fast} aim $aims {
-    lappend errors [expr {[tap_at $pins $corner $ports] - $aim}]
-  }
+  set errors [tap_errors $pins $bounded $aims]
   set first $errors
   set best [list [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]] [lmap inst $cells { [$inst getMaster] getName }] $errors]
   foreach inst $cells {
@@ -172,7 +207,7 @@ foreach tap [lsort [lmap inst [$block getInsts] { expr {[string match clock_tap_
         $inst swapMaster [$db findMaster $cell]
         lappend masters_now $cell
       }
-      set errors [lmap corner {slow fast} aim $aims { expr {[tap_at $pins $corner $ports] - $aim} }]
+      set errors [tap_errors $pins $bounded $aims]
       set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
       if {$miss < [lindex $best 0]} {
         set best [list $miss $masters_now $errors]
@@ -184,12 +219,14 @@ foreach tap [lsort [lmap inst [$block getInsts] { expr {[string match clock_tap_
     $inst setDoNotTouch 1
   }
   set flavors [lmap cell [lindex $best 1] { regsub {.*_} $cell {} }]
-  puts $taps [format "%s\t%d\t%d\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $group [llength $pins] $count [join $flavors ,] {*}$first {*}[lindex $best 2]]
+  puts $taps [format "%s\t%d\t%d\t%d\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $group [llength $pins] [expr {[llength $bounded] / 2}] $count \
+    [join $flavors ,] {*}$first {*}[lindex $best 2]]
 }
 close $taps
 puts [format "clock taps on sign-off's extraction: aim %.1f ps at SS and %.1f ps at FF, taps in %s" {*}$aims $reports/taps.txt]
 
 write_db $build/5_2_route.chain.odb
+write_def $build/5_2_route.chain.def
 
 # hold repair on sign-off's parasitics, at FF in a session of that corner alone, as sign-off and the
 # project's timing on sign-off's extraction time each corner (flow/eco_timing.tcl); the stage's

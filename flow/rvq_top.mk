@@ -86,6 +86,10 @@ CLOCK_REGISTER_TAPS_BALANCED := 0
 # the taps are set on the global routes this many ps at SS later than the partitions' registers, and
 # again after routing on sign-off's extraction, where they came out 10 to 26 ps earlier
 CLOCK_TAP_ROUTE_ALLOWANCE := 15
+# the clock check's bounds on a port register and on a partition driver from the aim (checks/checks.mk),
+# by which the taps are set again after routing
+CLOCK_TAP_PORT_BOUND := 10
+CLOCK_TAP_DRIVER_BOUND := 40
 # the hold repairs at the clock stage and at global route aim the earliest arrival of each partition
 # input that the top launches at its budget's minimum plus the top's 22 ps margin (specification, Clock
 # structure of release 1.4), plus an allowance for the change from the stage's parasitics to the routed
@@ -104,7 +108,7 @@ GRT_SCRIPT_SETTINGS = $(GRT_SCRIPT) $(PORT_HOLD_SETTINGS)
 # after the trees, the top's own chains are put in order of their flops' leaf clock nets
 CTS_SCRIPT_FILES := flow/scan_order.tcl $(PORT_HOLD_FILES)
 CTS_SCRIPT_SETTINGS = $(CTS_SCRIPT) $(CLOCK_TRUNK_CELLS) $(CLOCK_TRUNK_DELAY_CELLS) $(CLOCK_TAP_SINKS) $(CLOCK_TAP_MIN_SINKS) $(CLOCK_TRUNK_SPAN) $(CLOCK_TAP_SKEW) $(CLOCK_TAP_CLUSTER_SIZE) $(CLOCK_TAP_CLUSTER_DIAMETER) $(CLOCK_REGISTER_TAPS_BALANCED) $(CLOCK_TAP_ROUTE_ALLOWANCE) $(PORT_HOLD_SETTINGS)
-export CLOCK_TAP_SKEW CLOCK_TAP_MIN_SINKS CLOCK_TAP_CLUSTER_SIZE CLOCK_TAP_CLUSTER_DIAMETER CLOCK_REGISTER_TAPS_BALANCED CLOCK_TAP_ROUTE_ALLOWANCE
+export CLOCK_TAP_PORT_BOUND CLOCK_TAP_DRIVER_BOUND CLOCK_TAP_SKEW CLOCK_TAP_MIN_SINKS CLOCK_TAP_CLUSTER_SIZE CLOCK_TAP_CLUSTER_DIAMETER CLOCK_REGISTER_TAPS_BALANCED CLOCK_TAP_ROUTE_ALLOWANCE
 # the trunk needs no clock delay buffers after global route
 PORT_CLOCK_DELAY :=
 CLOCK_INSERTION :=
@@ -117,17 +121,20 @@ REPAIR_CONTEXTS :=
 # detailed routing takes from what they leave; the detailed route stage then extracts the layout as
 # sign-off does and repairs hold on it with the sign-off timer's settings at FF, one corner in its
 # session as sign-off times it, keeping 5 ps and 1 ps for the wires of the cells that it adds, and the
-# final stage reports on that extraction, one mode and corner a session
+# final stage reports on that extraction, one mode and corner a session, both with the constraints as
+# OpenROAD resolves them (flow/signoff_constraints.tcl)
 HOLD_MARGIN := 9
 ROUTE_HOLD_MARGIN := 6
 # the hold aims at the partitions' inputs keep the same 1 ps there in place of their allowance
 ROUTE_PORT_HOLD_ALLOWANCE := 1
 SIGNOFF_RC_FILES := flow/signoff_parasitics.tcl flow/eco_parasitics.tcl tools/timing.tcl
 ROUTE_SCRIPT := detail_route_top
-ROUTE_SCRIPT_FILES = $(TIMED_STAGE) $(PORT_HOLD_FILES) $(SIGNOFF_RC_FILES) flow/route_repair_top.tcl flow/eco_timing.tcl
-ROUTE_SCRIPT_SETTINGS = $(ROUTE_SCRIPT) $(OPENROAD_EXE) $(ROUTE_HOLD_MARGIN) $(ROUTE_PORT_HOLD_ALLOWANCE) $(SETUP_MARGIN) $(HOLD_CELLS) $(PORT_HOLD_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT)
+ROUTE_SCRIPT_FILES = $(TIMED_STAGE) $(PORT_HOLD_FILES) $(SIGNOFF_RC_FILES) flow/route_repair_top.tcl flow/eco_timing.tcl \
+  flow/signoff_constraints.tcl flow/eco_constraints.tcl
+ROUTE_SCRIPT_SETTINGS = $(ROUTE_SCRIPT) $(CLOCK_TAP_PORT_BOUND) $(CLOCK_TAP_DRIVER_BOUND) $(OPENROAD_EXE) $(ROUTE_HOLD_MARGIN) $(ROUTE_PORT_HOLD_ALLOWANCE) $(SETUP_MARGIN) $(HOLD_CELLS) $(PORT_HOLD_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT)
 FINAL_SCRIPT := final_top
-FINAL_SCRIPT_FILES := flow/final.tcl $(SIGNOFF_RC_FILES) flow/final_timing_top.tcl flow/eco_timing.tcl
+FINAL_SCRIPT_FILES := flow/final.tcl $(SIGNOFF_RC_FILES) flow/final_timing_top.tcl flow/eco_timing.tcl flow/signoff_constraints.tcl \
+  flow/eco_constraints.tcl
 FINAL_SCRIPT_SETTINGS = $(FINAL_SCRIPT) $(OPENROAD_EXE)
 else ifeq ($(TOP_CLOCK),tree)
 # detailed routing takes up to 4 ps of hold from what repair left at global route, sign-off reads
