@@ -25,7 +25,7 @@ CHECK_NETLISTS = $(CHECK_DIR)/netlist.v $(if $(filter rvq_top,$(LEVEL)),$(foreac
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_KINDS := check-floorplan check-scan check-reset
 
-.PHONY: checks check-floorplan check-scan check-reset check-budgets check-faults FORCE
+.PHONY: checks check-floorplan check-scan check-reset check-budgets clock-moves check-faults FORCE
 
 # every level
 # each level runs in its own make call, which reads that level's settings
@@ -98,6 +98,13 @@ CHECK_CLOCK_PLAN_MEAN_OFFSET := 5
 # release 1.4)
 CHECK_CLOCK_PLAN_DRIVER_OFFSET := 40
 
+# movement between builds (specification, Clock structure of release 1.4): CLOCK_MOVE_BUILDS lists
+# NAME=clock_pins.tsv of each build's clock check
+CLOCK_MOVE_SPREAD := 8
+CLOCK_MOVE_MEAN := 5
+CLOCK_MOVE_REGISTER := 14
+CLOCK_MOVE_BUILDS ?=
+
 CHECK_CLOCK_DATABASE ?= build/rvq_top/6_final.odb
 CHECK_CLOCK_DIR ?= $(CHECK_BUILD)/rvq_top/clock
 
@@ -114,6 +121,10 @@ check-clock:
 	  --plan-aim-offset $(CHECK_CLOCK_PLAN_AIM_OFFSET) --plan-mean-offset $(CHECK_CLOCK_PLAN_MEAN_OFFSET) \
 	  --plan-driver-offset $(CHECK_CLOCK_PLAN_DRIVER_OFFSET) > $(CHECK_CLOCK_DIR)/clock_check.log 2>&1; \
 	  status=$$?; cat $(CHECK_CLOCK_DIR)/clock_check.log; exit $$status
+
+clock-moves:
+	@$(PYTHON) checks/clock_moves.py $(CLOCK_MOVE_BUILDS) --max-spread-move $(CLOCK_MOVE_SPREAD) \
+	  --max-mean-move $(CLOCK_MOVE_MEAN) --max-register-move $(CLOCK_MOVE_REGISTER)
 
 # port budgets
 # every arrival at a partition pin in each flat timing session against that partition's budget
