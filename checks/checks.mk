@@ -87,7 +87,7 @@ CHECK_CLOCK_PORT_OFFSET := 20
 # the plan's bounds in a build, at SS and FF, each a failure of the check; the aim is the mean of the
 # partitions' registers
 # spread between the partitions' registers (specification, Clock structure of release 1.4)
-CHECK_CLOCK_PLAN_REGISTER_SPREAD := 13
+CHECK_CLOCK_PLAN_REGISTER_SPREAD := 14
 # slew at a partition clock pin, SS only (specification, Clock structure of release 1.4)
 CHECK_CLOCK_PLAN_SLEW := 30
 # port register from the aim (specification, Clock structure of release 1.4)

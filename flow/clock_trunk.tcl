@@ -252,6 +252,34 @@ proc port_sink {inst} {
   return 0
 }
 
+# clock gates
+# a gate whose registers are flops alone and lie close together drives them itself, as in the
+# partitions; every other gate gets a tree of its own
+set leaves {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set boxes [lmap iterm [$net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : [[$iterm getInst] getBBox]} }]
+  set others [lmap iterm [$net getITerms] {
+    expr {[$iterm getInst] eq $inst || ([[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]) ? [continue] : $iterm}
+  }]
+  set xs [lmap box $boxes { $box xMin }]
+  set ys [lmap box $boxes { $box yMin }]
+  set span [expr {[llength $boxes] ? double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units : 0}]
+  if {![llength $others] && [llength $boxes] <= $::env(CTS_LEAF_GATE_LOADS) && $span <= $::env(CTS_LEAF_GATE_SPAN)} {
+    lappend leaves [$inst getName]
+  } else {
+    lappend gated [$net getName]
+  }
+}
+
+# the gates of port registers with trees of their own take taps apart from those that drive their
+# flops directly, since the tree builder balances the two kinds of branch under one tap only coarsely
+# and left partition drivers 60 ps apart
 set groups {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -261,7 +289,13 @@ foreach iterm [$clock_net getITerms] {
   set box [$inst getBBox]
   set group [group_of [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [middle_y $inst]]
   if {[port_sink $inst]} {
-    set group [expr {[string match ICG* [[$inst getMaster] getName]] ? "${group}_gated_ports" : "${group}_ports"}]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      set group ${group}_ports
+    } elseif {[$inst getName] in $leaves} {
+      set group ${group}_gated_ports
+    } else {
+      set group ${group}_tree_gated_ports
+    }
   }
   dict lappend groups $group $iterm
 }
@@ -462,32 +496,9 @@ dict for {iterm chain} $chains {
 }
 
 # register trees
-# a gate whose registers are flops alone and lie close together drives them itself, as in the
-# partitions. Every other gate's output gets its tree first, and each tap's tree is then built around
-# the gates, so that it balances the gated registers against the free ones. The trunk above the taps
-# is left as built, and the trees are built without timing, because trees that spent skew on the data
-# paths came out up to 90 ps later in one build than in the next.
-set leaves {}
-set gated {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  set boxes [lmap iterm [$net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : [[$iterm getInst] getBBox]} }]
-  set others [lmap iterm [$net getITerms] {
-    expr {[$iterm getInst] eq $inst || ([[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]) ? [continue] : $iterm}
-  }]
-  set xs [lmap box $boxes { $box xMin }]
-  set ys [lmap box $boxes { $box yMin }]
-  set span [expr {[llength $boxes] ? double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units : 0}]
-  if {![llength $others] && [llength $boxes] <= $::env(CTS_LEAF_GATE_LOADS) && $span <= $::env(CTS_LEAF_GATE_SPAN)} {
-    lappend leaves [$inst getName]
-  } else {
-    lappend gated [$net getName]
-  }
-}
+# the gates with trees of their own get them first, and each tap's tree is then built around the
+# gates. The trunk above the taps is left as built, and the trees are built without timing, because
+# trees that spent skew on the data paths came out up to 90 ps later in one build than in the next.
 set_cts_config -leaf_gates $leaves
 puts "clock gates as leaves: [llength $leaves], with trees of their own: [llength $gated]"
 set tap_skew $::env(CLOCK_TAP_SKEW)
