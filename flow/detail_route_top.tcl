@@ -49,6 +49,30 @@ proc registers_at {iterm corner} {
   expr {[clock_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner] + \
     [partition_insertion $iterm $corner]}
 }
+# the cells take each list of masters in turn, and keep the one whose worse error at SS and FF is the
+# least; it returns the errors before, the masters kept and their errors
+proc best_flavors {cells candidates measure} {
+  set first [{*}$measure]
+  set best [list [tcl::mathfunc::max {*}[lmap error $first { expr {abs($error)} }]] [lmap inst $cells { [$inst getMaster] getName }] $first]
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+  }
+  foreach masters $candidates {
+    foreach inst $cells cell $masters {
+      $inst swapMaster [$::db findMaster $cell]
+    }
+    set errors [{*}$measure]
+    set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+    if {$miss < [lindex $best 0]} {
+      set best [list $miss $masters $errors]
+    }
+  }
+  foreach inst $cells cell [lindex $best 1] {
+    $inst swapMaster [$::db findMaster $cell]
+    $inst setDoNotTouch 1
+  }
+  list $first [lindex $best 1] [lindex $best 2]
+}
 proc chain_errors {iterm aims} {
   list [expr {[registers_at $iterm slow] - [lindex $aims 0]}] [expr {[registers_at $iterm fast] - [lindex $aims 1]}]
 }
@@ -70,39 +94,25 @@ dict for {master pins} $masters {
     if {![llength $chain]} {
       error "no clock chain to [[$iterm getInst] getName]"
     }
-    foreach inst $chain {
-      $inst setDoNotTouch 0
-    }
     # every flavor of each cell's size, the cells' choices counted through like digits
     set choices [lmap inst $chain {
       regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} base
       lmap flavor {R L SL} { expr {[$db findMaster ${base}_$flavor] ne "NULL" ? "${base}_$flavor" : [continue]} }
     }]
-    set first [chain_errors $iterm $aims]
-    set best [list [tcl::mathfunc::max {*}[lmap error $first { expr {abs($error)} }]] [lmap inst $chain { [$inst getMaster] getName }] $first]
     set counts [lmap list $choices { llength $list }]
-    set total [tcl::mathop::* {*}$counts]
-    for {set index 0} {$index < $total} {incr index} {
+    set candidates {}
+    for {set index 0} {$index < [tcl::mathop::* {*}$counts]} {incr index} {
       set rest $index
       set cells {}
-      foreach inst $chain list $choices count $counts {
-        set cell [lindex $list [expr {$rest % $count}]]
+      foreach list $choices count $counts {
+        lappend cells [lindex $list [expr {$rest % $count}]]
         set rest [expr {$rest / $count}]
-        lappend cells $cell
-        $inst swapMaster [$db findMaster $cell]
       }
-      set errors [chain_errors $iterm $aims]
-      set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
-      if {$miss < [lindex $best 0]} {
-        set best [list $miss $cells $errors]
-      }
+      lappend candidates $cells
     }
-    foreach inst $chain cell [lindex $best 1] {
-      $inst swapMaster [$db findMaster $cell]
-      $inst setDoNotTouch 1
-    }
+    lassign [best_flavors $chain $candidates [list chain_errors $iterm $aims]] first cells errors
     puts [format "clock chain to %s on sign-off's extraction: %s, its registers %+.1f ps at SS and %+.1f ps at FF from the stage's (were %+.1f and %+.1f)" \
-      [[$iterm getInst] getName] [join [lindex $best 1] {, }] {*}[lindex $best 2] {*}$first]
+      [[$iterm getInst] getName] [join $cells {, }] {*}$errors {*}$first]
   }
 }
 
@@ -191,36 +201,21 @@ foreach tap [lsort [lmap inst [$block getInsts] { expr {[string match clock_tap_
     expr {[regexp "^clock_tap_delay_${group}_(\\d+)\$" [$inst getName] -> index] ? [list $index $inst] : [continue]}
   }]]
   set cells [lmap item $cells { lindex $item 1 }]
-  set errors [tap_errors $pins $bounded $aims]
-  set first $errors
-  set best [list [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]] [lmap inst $cells { [$inst getMaster] getName }] $errors]
-  foreach inst $cells {
-    $inst setDoNotTouch 0
-  }
+  # the cells are alike, so only how many take each flavor counts
   set count [llength $cells]
+  set candidates {}
   for {set slow 0} {$slow <= $count} {incr slow} {
     for {set low [expr {$count - $slow}]} {$low >= 0} {incr low -1} {
-      set flavors [concat [lrepeat $slow R] [lrepeat $low L] [lrepeat [expr {$count - $slow - $low}] SL]]
-      set masters_now {}
-      foreach inst $cells flavor $flavors {
+      lappend candidates [lmap inst $cells flavor [concat [lrepeat $slow R] [lrepeat $low L] [lrepeat [expr {$count - $slow - $low}] SL]] {
         regsub {_(R|L|SL)$} [[$inst getMaster] getName] _$flavor cell
-        $inst swapMaster [$db findMaster $cell]
-        lappend masters_now $cell
-      }
-      set errors [tap_errors $pins $bounded $aims]
-      set miss [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
-      if {$miss < [lindex $best 0]} {
-        set best [list $miss $masters_now $errors]
-      }
+        set cell
+      }]
     }
   }
-  foreach inst $cells cell [lindex $best 1] {
-    $inst swapMaster [$db findMaster $cell]
-    $inst setDoNotTouch 1
-  }
-  set flavors [lmap cell [lindex $best 1] { regsub {.*_} $cell {} }]
+  lassign [best_flavors $cells $candidates [list tap_errors $pins $bounded $aims]] first masters errors
+  set flavors [lmap cell $masters { regsub {.*_} $cell {} }]
   puts $taps [format "%s\t%d\t%d\t%d\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $group [llength $pins] [expr {[llength $bounded] / 2}] $count \
-    [join $flavors ,] {*}$first {*}[lindex $best 2]]
+    [join $flavors ,] {*}$first {*}$errors]
 }
 close $taps
 puts [format "clock taps on sign-off's extraction: aim %.1f ps at SS and %.1f ps at FF, taps in %s" {*}$aims $reports/taps.txt]
