@@ -84,8 +84,9 @@ CLOCK_TAP_CLUSTER_DIAMETER := 40
 # registers (1) or not (0); the port and partition driver taps always do
 CLOCK_REGISTER_TAPS_BALANCED := 0
 # the taps are set on the global routes this many ps at SS later than the partitions' registers, and
-# again after routing on sign-off's extraction, where they came out 10 to 26 ps earlier
-CLOCK_TAP_ROUTE_ALLOWANCE := 15
+# again after routing on sign-off's extraction, where they came out 10 to 26 ps earlier; the flavors can
+# then take a tap's delay off but add none beyond its cells in their slowest flavor
+CLOCK_TAP_ROUTE_ALLOWANCE := 25
 # the clock check's bounds on a port register and on a partition driver from the aim (checks/checks.mk),
 # by which the taps are set again after routing
 CLOCK_TAP_PORT_BOUND := 10
