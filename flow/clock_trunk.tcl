@@ -300,9 +300,8 @@ foreach iterm [$clock_net getITerms] {
   dict lappend groups $group $iterm
 }
 
-# a group with fewer sinks than CLOCK_TAP_MIN_SINKS joins the largest group of its place and kind, or
-# else of its place and of port or register sinks alike, since each tap costs a buffer, the tree's root
-# and delay cells at every edge; gates with trees of their own join only their own kind
+# a group with fewer sinks than CLOCK_TAP_MIN_SINKS joins the largest group of its place, of its own
+# kind where there is one, since each tap costs a buffer, the tree's root and delay cells at every edge
 set places {}
 dict for {group iterms} $groups {
   regexp {^([a-z]+[0-9]*)} $group -> place
@@ -313,15 +312,11 @@ foreach group [dict keys $groups] {
   if {[llength $iterms] >= $::env(CLOCK_TAP_MIN_SINKS)} {
     continue
   }
-  regexp {^([a-z]+[0-9]*)(.*)$} $group -> place kind
+  regexp {^([a-z]+[0-9]*)} $group -> place
+  set kind [string match *ports $group]
   set others [lmap other [dict get $places $place] { expr {$other ne $group && [dict exists $groups $other] ? $other : [continue]} }]
-  set candidates [lmap other $others { expr {[string range $other [string length $place] end] eq $kind ? $other : [continue]} }]
-  if {![llength $candidates] && $kind ne "_tree_gated_ports"} {
-    set ports [string match *ports $group]
-    set candidates [lmap other $others {
-      expr {[string match *ports $other] == $ports && ![string match *tree_gated_ports $other] ? $other : [continue]}
-    }]
-  }
+  set same [lmap other $others { expr {[string match *ports $other] == $kind ? $other : [continue]} }]
+  set candidates [expr {[llength $same] ? $same : $others}]
   if {![llength $candidates]} {
     continue
   }
