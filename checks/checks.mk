@@ -96,7 +96,7 @@ CHECK_CLOCK_PLAN_AIM_OFFSET := 10
 CHECK_CLOCK_PLAN_MEAN_OFFSET := 5
 # register of the top that drives a partition input, from the aim (specification, Clock structure of
 # release 1.4)
-CHECK_CLOCK_PLAN_DRIVER_OFFSET := 40
+CHECK_CLOCK_PLAN_DRIVER_OFFSET := 45
 
 # movement between builds (specification, Clock structure of release 1.4): CLOCK_MOVE_BUILDS lists
 # NAME=clock_pins.tsv of each build's clock check

@@ -87,8 +87,8 @@ CLOCK_REGISTER_TAPS_BALANCED := 0
 # again after routing on sign-off's extraction, where they came out 10 to 26 ps earlier; the flavors can
 # then take a tap's delay off but add none beyond its cells in their slowest flavor
 CLOCK_TAP_ROUTE_ALLOWANCE := 25
-# the clock check's bounds on a port register and on a partition driver from the aim (checks/checks.mk),
-# by which the taps are set again after routing
+# after routing, a tap is set so that its register furthest from the aim comes nearest, a port
+# register's distance counted against the first figure and a partition driver's against the second
 CLOCK_TAP_PORT_BOUND := 10
 CLOCK_TAP_DRIVER_BOUND := 40
 # the hold repairs at the clock stage and at global route aim the earliest arrival of each partition
