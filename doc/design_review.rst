@@ -439,7 +439,8 @@ Review of release 1.4 as built
 The section Clock structure of release 1.4, rewritten to describe what was
 built, was reviewed again by one reviewer who had only the requirements, the
 plan and the specification. Rows that stay open are listed in the README's
-open items.
+open items. Release 1.4.1 closes F1, F3, F6 and F7 and leaves F4 open with
+its figure; its changes are in the fix column of each row.
 
 .. list-table::
    :header-rows: 1
@@ -457,11 +458,14 @@ open items.
        ``make check-clock`` limits port registers only to 20 ps from the
        top's own mean and reports the aim figures without failing. The
        builds already stand 14.9 ps from the aim.
-     - Open. ``make check-budgets`` holds every arrival at its minimum plus
-       the margin in every build, so a rebuild that moves a launching
-       register further fails there; the clock bounds themselves are not
-       enforced.
-     - ``make check-budgets`` in CI and ``make signoff`` (four builds pass)
+     - Closed in release 1.4.1. ``make check-clock`` fails on every bound
+       of the table in a build (fault case ``clock_relay_hop_late``), and
+       ``make clock-moves`` on a move between builds past the table. Port
+       registers move up to 12.0 ps between the four builds, within 14 ps;
+       the partition drivers' move is F4.
+     - ``make check-clock`` in CI and ``make signoff``; the four builds of
+       run record "Release 1.4.1 clock" (three pass, build (d) misses the
+       port registers' bound by 1.7 ps)
    * - F2
      - high
      - The stage's ``in_*`` minimum of 5 ps came from release 1.1's 19.0 ps
@@ -476,18 +480,28 @@ open items.
      - The bounds cite half a trim step after the route, but the taps' trims
        are not set again after detailed routing, are chosen at SS only and
        only delay early taps.
-     - Open: the post-route setting of the taps is not built; the section
-       says so and the builds' figures are recorded against the bounds.
-     - run record "Release 1.4 clock"
+     - Closed in release 1.4.1. After detailed routing, on sign-off's
+       extraction, each tap's delay cells are set again by flavor at SS and
+       FF together, a register tap by its mean and a port tap by its
+       register furthest from the aim against its kind's bound; the taps aim
+       25 ps late on the global routes so that the setting has room. A tap
+       whose SS and FF errors differ by more than a flavor can move cannot
+       be brought within 10 ps at both (build (d), 11.7 ps).
+     - ``reports/taps.txt`` of each build; run record "Release 1.4.1 clock"
    * - F4
      - medium
      - The registers that drive partition pins (broadcast hops, the credit
        relay's last hop, the ingress's ``vec_*``) are not port registers for
        the taps or the clock check, yet the margin table gives them the port
        registers' 14 ps.
-     - Open. Their arrivals at the partition pins are held by the hold aims
-       and by ``make check-budgets``; they have no clock bound of their own.
-     - ``make check-budgets``
+     - Open with its figure. The partition drivers take taps of their own
+       (release 1.4.1) and ``make check-clock`` bounds them at 45 ps from
+       the aim in a build, which the four builds meet (up to 43.7 ps), but
+       they move up to 39.6 ps at SS between builds against the 14 ps of
+       the margin: their gated branches are balanced coarsely by the tree
+       builder. ``make check-budgets`` holds what they launch in every build.
+     - ``make check-clock``, ``make clock-moves``, ``make check-budgets``;
+       run record "Release 1.4.1 clock"
    * - F5
      - medium
      - Hold is repaired after routing at FF only, although hold is signed
@@ -501,18 +515,24 @@ open items.
      - The stream budgets count from the mean of the top's registers, but
        the stream port registers' own latency is not reported, nor its
        movement between builds or the ``clk`` transition assumed.
-     - Open. The clock check holds those registers within 20 ps of the
-       top's mean, which the integration notes give with its movement.
-     - ``make check-clock``; integration notes, Clock
+     - Closed in release 1.4.1. ``make check-clock`` reports the input and
+       output stream registers' mean, earliest and latest latency and their
+       mean against the top's at SS and FF, and the transition at ``clk``;
+       their move between the four builds is up to 7.8 ps.
+     - ``make check-clock``, ``make clock-moves``; run record "Release 1.4.1
+       clock"; integration notes, Clock
    * - F7
      - low
      - The three branches from ``clk`` share no cell, so the lost
        common-path credit differs by slot, and the hold cost was given
        without release 1.3.1's count.
-     - The sign-off run times every crossing with it; the hold count is
-       compared with release 1.3.1's (3,224 to 3,110). The lost credit per
-       crossing is not tabled (open).
-     - sign-off ``slack``; flat timing; run record "Release 1.4 clock"
+     - Closed in release 1.4.1. The flat timing tables, for the worst path
+       of each kind of crossing, the timer's credit, the common clock pin
+       and the pessimism of the unshared path, with a fault case; release
+       1.3.1's tree gave 5.0 to 11.8 ps at SS setup where the trunk gives
+       none outside the stages' shared hub.
+     - ``make flat-timing`` (``flat_timing.rpt``), ``make signoff``; run
+       record "Release 1.4.1 clock"
    * - F8
      - low
      - Port budgets and Clock distribution still state release 1.3.1's

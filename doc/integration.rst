@@ -12,8 +12,8 @@ GDS, flat netlist, parasitics, constraints and flat timing reports, together
 with the partitions' abstracts and timing views. Beat formats, handshakes and
 reset behaviour are specified in the Parula-RVQ interface manual.
 
-The figures below come from the sign-off run of release 1.4, one
-``make signoff`` on a clean checkout of commit ``ae9d29f`` on 24 December,
+The figures below come from the sign-off run of release 1.4.1, one
+``make signoff`` on a clean checkout of commit ``77068f8`` on 25 December,
 which rebuilt every level as release 1.2, applied the release 1.3 ECO to both
 partitions, laid the top out again on the ECO partitions' views with the
 trunk clock of release 1.4, ran the sign-off command on each level's ECO
@@ -114,25 +114,28 @@ top's clock is a trunk drawn by the project's script in the south strip
 (specification, Clock structure of release 1.4): a binary tree to the four
 stage pins, a chain of four cells from the clock net to the front end's pin,
 and a register trunk to taps under the top's register groups, whose leaf
-trees the tree builder grows. Each partition clock pin has its own
-``BUFx12_ASAP7_75t_L`` in the strip below it. The trunk brings the
-partitions' registers together, not their pins: the front end's tree is
-about 11 ps longer than the stage's, so its pin stands about 15 ps ahead of
-the stage pins at SS.
+trees the tree builder grows. The port registers and the registers that
+drive partition inputs have taps of their own, set again after routing.
+Each partition clock pin has its own ``BUFx12_ASAP7_75t_L`` in the strip
+below it. The trunk brings the partitions' registers together, not their
+pins: the front end's tree is about 11 ps longer than the stage's, so its
+pin stands 14 to 20 ps ahead of the stage pins at SS.
 
 ==========================================  ==============  ==============
 figure (ps)                                 SS              FF
 ==========================================  ==============  ==============
-mean arrival at the top's registers         399.3           234.5
-mean arrival at the unit's registers        407.1           232.5
-spread of the top's registers               65.6            43.5
-port registers from the top's mean          11.7            15.4
-largest slew at a top register clock pin    64.8            32.7
-partition clock pins, latency               133.6 to 150.9  87.0 to 90.8
-partition clock pins, slew                  11.9 to 12.4    6.4 to 6.8
+mean arrival at the top's registers         414.5           239.4
+mean arrival at the unit's registers        410.8           234.7
+spread of the top's registers               136.5           89.4
+port registers from the top's mean          10.4            11.9
+input stream registers, mean                411.3           239.6
+output stream registers, mean               412.0           237.1
+largest slew at a top register clock pin    61.4            31.2
+partition clock pins, latency               134.0 to 154.4  87.9 to 94.0
+partition clock pins, slew                  11.9 to 12.4    6.4 to 6.7
 mean insertion inside the stage (view)      260.3           143.7
 mean insertion inside the front end (view)  271.6           153.9
-partitions' registers (pin plus insertion)  405.1 to 411.2  230.7 to 242.8
+partitions' registers (pin plus insertion)  405.6 to 414.7  231.6 to 243.2
 ==========================================  ==============  ==============
 
 The top's figures are from the final report of the sign-off run's routed
@@ -142,26 +145,38 @@ the unit and each partition at every corner). Inside the partitions, clock
 gates with a few close flops drive them without a buffer of their own.
 
 The unit was signed off with ``clk`` driven by a ``BUFx4f_ASAP7_75t_R`` and
-no source latency (the top's locked limits name that driver on ``clk``). The
-chip's clock must arrive at the pin with an edge at least as fast as that
-cell gives. The stream budgets count from the mean arrival at the top's
-registers, so the chip must clock the KV writer's and the write queue's port
-registers 399.3 ps (SS) and 234.5 ps (FF) after the edge at ``clk``, or take
-any difference out of the 300 ps and 360 ps outside delays. Uncertainty is
+no source latency (the top's locked limits name that driver on ``clk``),
+which gives a transition of 20.9 ps at SS and 10.6 ps at FF at the pin. The
+chip's clock must arrive at the pin with an edge at least as fast. The
+stream budgets count from the mean arrival at the top's registers, so the
+chip must clock the KV writer's and the write queue's port registers 414.5
+ps (SS) and 239.4 ps (FF) after the edge at ``clk``, or take any difference
+out of the 300 ps and 360 ps outside delays. The stream port registers
+themselves stand within 3.2 ps of that mean, and their mean moved by up to
+7.8 ps between four builds (run record "Release 1.4.1 clock"). Uncertainty is
 20 ps for setup and 8 ps for hold in both modes, with 5% derates on cells and
 nets, and the chip clock's jitter must fit within it.
 
-What a chip team may change without a new draw of the unit's clock: its own
-tree and the source latency at ``clk``, within the edge above; the clock of
-its port registers, by the latency above; and the outside delays within the
-budgets of the port table. The trunk is drawn by ``make eco-top`` from
-queries of the layout, so a change to the partitions' views, the top's
-placement or its repair settings draws it again the same way; four such
-builds moved the mean at the top's registers by up to 6.1 ps at SS and 4.8
-ps at FF and the unit's by 1.5 and 1.4 ps (run record "Release 1.4 clock"),
-and each must pass ``make check-clock`` and ``make check-budgets`` again. A
-change of the unit's pins, outline, partition places or floorplan changes
-what the trunk is drawn from and needs a new plan.
+A chip team may change, without a new draw of the unit's clock:
+
+* its own tree ahead of ``clk`` and the source latency there, with an edge at
+  the pin no slower than the one above;
+* the clock of its own port registers, by the latency above, and the outside
+  delays within the budgets of the port table;
+* the load on the output stream up to the 20 fF of the limits, and the
+  input stream's driver no weaker than ``BUFx4f_ASAP7_75t_R``.
+
+Anything that changes the unit's layout draws the trunk again, since
+``make eco-top`` draws it from queries of the layout: the partitions' views,
+the top's placement or its repair settings. Four such builds moved the mean
+at the top's registers by up to 5.7 ps at SS and 3.0 ps at FF and the unit's
+by 5.6 and 4.5 ps, and the partition drivers by up to 39.6 ps at SS (run
+record "Release 1.4.1 clock"); each must pass ``make check-clock`` and
+``make check-budgets`` again, and ``make clock-moves`` gives its moves
+against another build's clock check. One of the four missed the clock check
+by 1.7 ps. A change of the unit's
+pins, outline, partition places or floorplan changes what the trunk is drawn
+from and needs a new plan.
 
 Scan shift runs at 100 MHz (10 ns) on the same root and the same pin. There
 is no separate test clock and no asynchronous domain.
@@ -340,6 +355,11 @@ unit's abstract is release 1.3.1's. A chip that integrated release 1.3.1
 takes the new GDS, netlist, parasitics and constraints in their place, and
 the clock figures above in place of release 1.3.1's.
 
+Release 1.4.1 lays the top out again in the same way, with the taps and leaf
+trees changed as Clock above describes; its abstract is unchanged. A chip
+that integrated release 1.4 takes the new GDS, netlist, parasitics,
+constraints, scan chain map and clock figures.
+
 Hand-off package
 ----------------
 
@@ -435,17 +455,21 @@ Open items
    holds every arrival above them by the launching register's margin (22 ps
    for the top's, 16 ps for a partition's), the top's hold repair keeping
    the inputs that it launches there; a later build that cannot fails
-   ``make check-budgets``. The clock bounds that the margins assume are
-   reported by ``make check-clock`` but not enforced (design review, F1).
+   ``make check-budgets``. ``make check-clock`` enforces the clock bounds in
+   a build, but the partition drivers moved up to 39.6 ps between four
+   builds against the 14 ps that the top's margin assumes (design review,
+   F4).
 #. The top's own power rose from 3.84 to 5.43 mW in release 1.4, in its
-   clock network, and its flow's worst setup paths at input ports read
-   2.4 ps below sign-off's (run record "Release 1.4 clock").
+   clock network, and release 1.4.1 brought it to 4.76 mW (run record
+   "Release 1.4.1 clock").
 #. The flat timing is the project's own script, not part of the sign-off
    command. Slew, capacitance and fanout were not judged flat, and the bench
    on the flat netlist runs without delays.
 #. Hold repair adds buffers and delay cells, and keeps 5 ps of margin inside
    the partitions and, at the top, 9 ps before routing and 6 ps after it on
-   sign-off's extraction (run record "Release 1.4 clock").
+   sign-off's extraction (run record "Release 1.4 clock"). The top's flow
+   reads paths to output ports 27 to 59 ps below sign-off, for a cause not
+   found (run record "Release 1.4.1 clock", Correlation).
 #. The design is far below the plan's cell count, with 113,583 synthesized
    cells over all levels against about 290,000 (specification, Sizing, and
    sign-off run ``rvq_top``).

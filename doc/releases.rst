@@ -11,6 +11,7 @@ run record "Sign-off run" describes the sign-off run of every release.
 =======  ===============  ============  ============  =============================================
 release  commit           tag           sign-off run  result
 =======  ===============  ============  ============  =============================================
+1.4.1    see README   ``v1.4.1``    ``77068f8``   RELEASE_141_RESULT
 1.4      ``d1173ea``      ``v1.4``      ``b970218``   SIGNOFF PASS at ``rvq_stage.eco``,
                                                       ``rvq_front.eco`` and ``rvq_top.eco``, and
                                                       in the release runs; the timing correlation
@@ -26,6 +27,43 @@ release  commit           tag           sign-off run  result
 1.0      tagged ``v1.0``  ``v1.0``      ``889b613``   SIGNOFF PASS at every level, and in the
                                                       release runs
 =======  ===============  ============  ============  =============================================
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 lays the top out again to recover the top's clock power and to
+build the clock plan of release 1.4 in full. The RTL, the partitions, their
+outlines, pins and budgets, the floorplan and the unit's pins are release
+1.4's. The top's clock power was split by part, which showed the leaf trees
+under the taps (302 cells, 3.17 of 4.54 mW), their single-load delay chains
+and the three buffers in a row ahead of each tree. Three attempts addressed
+these: the taps lost their bridge cells, the leaf trees were built in larger
+clusters, and the register taps' trees no longer balance the branches behind
+clock gates against the free registers. The port registers and, newly, the
+registers that drive partition inputs keep balanced trees on taps of their
+own.
+
+The taps are set again after detailed routing on sign-off's extraction by
+the flavors of their delay cells, aiming 25 ps late on the global routes to
+leave room. ``make check-clock`` now fails on the plan's bounds in a build,
+with a bound for the partition drivers and the stream registers' latency in
+its report, and ``make clock-moves`` compares builds. The flat timing tables
+the clock reconvergence credit by crossing. The flow's final timing, the
+correlation and the repair after routing read the constraints as OpenROAD
+resolves them, which puts the ports' reference register where sign-off puts
+it and closes the correlation gap of release 1.4. The README became short,
+and this history moved out of it.
+
+One ``make signoff`` on commit ``77068f8`` passed all 32 steps, with SIGNOFF
+PASS at every level; the top's own power fell from 5.43 to 4.76 mW, short of
+release 1.3.1's 3.84 mW, its hold buffers from 3,110 to 2,788 and its cell
+area from 2,987.7 to 2,955.4 um2, and ``make eco-correlation`` passed within
+0.09 ps. Of four builds that differ as release 1.4's did, three pass the
+enforced clock check and one misses a port register by 1.7 ps, and the
+partition drivers move up to 39.6 ps between them; these and the power stand
+in ``signoff/pending``. The run records are "Release 1.4.1 clock" and the
+generated "Buffers and power by origin" of release 1.4.1; design review rows
+F1, F3, F6 and F7 are closed and F4 stays open.
 
 Release 1.4
 -----------

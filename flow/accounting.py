@@ -359,7 +359,7 @@ def print_power(levels, reports):
 # the parts of a top clock drawn as a trunk (specification, Clock structure of release 1.4), by instance name
 CLOCK_PARTS = [
     ("partition trunk and drivers", r"clock_trunk_partition|clock_driver"),
-    ("register trunk (nodes and tap bridges)", r"clock_trunk_register|clock_tap_bridge"),
+    ("register trunk (nodes, root delay cells, tap bridges)", r"clock_trunk_register|clock_tap_bridge"),
     ("front end chain", r"clock_trunk_"),
     ("port taps: tap buffers", r"clock_tap_buffer_.*ports"),
     ("port taps: delay cells", r"clock_tap_delay_.*ports"),

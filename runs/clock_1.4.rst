@@ -210,7 +210,10 @@ arrival and the slack by 2.4 ps. That reference arrival is what keeps the
 two apart, as it kept the output ports apart in release 1.3 (11 to 52 ps);
 the two timers read the same register-to-register paths alike. ``make
 eco-correlation`` therefore fails on the two setup cases, the sign-off run's
-only failed step, and stays in as a listed miss.
+only failed step, and stays in as a listed miss. Release 1.4.1 found that
+the cause is not one register timed two ways: the two timers chose different
+reference registers, ``entry_path[651]`` at sign-off, whose late arrival is
+the 428.9 ps above (run record "Release 1.4.1 clock", Correlation).
 
 Hold buffers, cells, area and power
 -----------------------------------

@@ -34,6 +34,8 @@ rvq_top     final, 1.2   +31.2     0.0       +7.9       1         0           3,
 unit flat   final, 1.2   +6.33     0.0       +6.82      --        --          --
 rvq_top     final, 1.4   +37.9     0.0       +8.5       1         0           3,178
 unit flat   final, 1.4   +6.33     0.0       +6.82      --        --          --
+rvq_top     final, 1.4.1 +31.5     0.0       +8.8       3         0           3,145
+unit flat   final, 1.4.1 +6.33     0.0       +6.82      --        --          --
 ==========  ===========  ========  ========  =========  ========  ==========  ==========
 
 Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
@@ -54,7 +56,10 @@ The row marked 1.4 is the top of release 1.4's sign-off run (commit
 ``b970218``), laid out again with the trunk clock on the ECO partitions'
 views, its timing on sign-off's extraction one mode and corner a session;
 the partitions' rows are release 1.2's with the ECO, unchanged. Its three
-sibling builds are in the run record "Release 1.4 clock".
+sibling builds are in the run record "Release 1.4 clock". The row marked
+1.4.1 is the top of release 1.4.1's sign-off run (commit ``77068f8``), laid
+out the same way with release 1.4.1's taps; its siblings are in the run
+record "Release 1.4.1 clock".
 
 The test command's runs, each ``.ci/run`` on a clean clone with an empty
 ``HOME`` and ``build/`` a fresh link:
@@ -88,6 +93,9 @@ sign-off runs), ``rvq_top_route.rst`` (the unit's pin access and congestion),
 checks, shift power, equivalence and the timing correlation),
 ``margin_area_power.rst`` (release 1.2: the accounting, the stage's margin,
 area and power), ``accounting_1.1.rst``, ``accounting_1.2.rst`` and
-``accounting_1.4.rst`` (the accounting's output for each release; 1.4 the top
-alone), ``clock_1.4.rst`` (release 1.4: the top's clock builds side by side,
-the trials, the correlation and the hold accounting).
+``accounting_1.4.rst`` and ``accounting_1.4.1.rst`` (the accounting's output
+for each release; 1.4 and 1.4.1 the top alone), ``clock_1.4.rst`` (release
+1.4: the top's clock builds side by side, the trials, the correlation and the
+hold accounting), ``clock_1.4.1.rst`` (release 1.4.1: the clock power by
+part, the attempts, the four builds against the enforced clock check, the
+hold buffers by cause, the correlation and the common-path credit).

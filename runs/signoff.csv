@@ -77,15 +77,15 @@ rvq_top,wire_length_um,233106
 rvq_top.eco,bench_cycles_per_vector,2112
 rvq_top.eco,bench_power_from_ns,7192
 rvq_top.eco,bench_power_to_ns,19255
-rvq_top.eco,cell_area_um2,2987.66
+rvq_top.eco,cell_area_um2,2955.37
 rvq_top.eco,core_area_um2,66244.1
 rvq_top.eco,die_area_um2,66244.1
 rvq_top.eco,excepted_endpoints,0
 rvq_top.eco,exceptions,4
-rvq_top.eco,hold_slack_ns,0.008522
+rvq_top.eco,hold_slack_ns,0.008766
 rvq_top.eco,period_ns,0.714
-rvq_top.eco,power_mw,199.199
-rvq_top.eco,setup_slack_ns,0.040316
+rvq_top.eco,power_mw,198.528
+rvq_top.eco,setup_slack_ns,0.03163
 rvq_top.eco,synth_cells,9916
 rvq_top.eco,timed_endpoints,22956
-rvq_top.eco,wire_length_um,235775
+rvq_top.eco,wire_length_um,234444

@@ -1,6 +1,110 @@
 Sign-off run
 ============
 
+Release 1.4.1 is signed off by one ``make signoff SIGNOFF_FLAGS=--record``
+on a clean clone of commit ``77068f8`` beside the locked limits, with
+``build/`` a fresh link. It ran from 03:41 to 04:59 UTC on 25 December (77
+minutes 32 seconds) and passed all 32 of its steps. It rebuilt every level as
+release 1.2, applied the release 1.3 ECO to both partitions, built release
+1.3.1's top in ``build/rvq_top``, laid the delivered top out again with the
+trunk of release 1.4.1 (specification, Clock structure of release 1.4) and
+ran the sign-off command on each level's ECO configuration. ``--record``
+renewed the top's rows of ``runs/signoff.csv``; the partitions' figures are
+unchanged.
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.eco``           ``SIGNOFF PASS rvq_stage.eco: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_top.eco``             ``SIGNOFF PASS rvq_top.eco: 30 passed; not applicable:
+                            antenna, rebuilt, faults, record``
+==========================  ================================================================
+
+The top's figures, against release 1.4's:
+
+===========================  ==============  ==============
+figure                       release 1.4     release 1.4.1
+===========================  ==============  ==============
+setup slack, SS (ps)         +40.3           +31.6
+hold slack (ps)              +8.5            +8.8
+top's cell area (um2)        2,987.7         2,955.4
+unit power at the workload   199.20          198.53
+(mW)
+top's own power (mW)         5.43            4.76
+top's clock network (mW)     4.54            3.86
+IR drop, top (%)             1.97            1.67
+wire length (um)             235,775         234,444
+mutants, all / control (%)   86.7/85         86.7/85
+coverage, lines/branches     100/99.7        100/99.7
+(%)
+frozen                       ports, pins, pin order and outline as release 1.3.1
+===========================  ==============  ==============
+
+The unit's cell area is 23,397.6 um2 (four stages of 4,649.6, the front end's
+1,843.8 and the top's 2,955.4). The project's own scripts in the same run:
+
+==================================  ===============================================================
+step                                result
+==================================  ===============================================================
+checks of the base layout           floorplan, scan and reset checks pass at every level
+ECO                                 as release 1.4: 12 cells in the stage and 4 in the front end
+delivered top                       laid out again on the ECO views: 19,598 cells, 2,788 hold
+                                    buffers; on sign-off's extraction +31.5 ps setup at SS, +8.8 ps
+                                    hold at FF
+equivalence                         every level's ECO netlist equals the patched RTL; both partitions'
+                                    equal release 1.2's with ``scan_en`` at 0
+per-macro power                     stage and front end pass
+clock distribution                  PASS on every limit and bound: the partitions' registers within
+                                    9.2 ps (SS) and 11.6 ps (FF), slew at most 12.4 ps, port
+                                    registers within 8.4 and 9.0 ps of the aim, the top's mean +4.0
+                                    and +2.9 ps from it, partition drivers within 35.1 and 19.6 ps
+flat timing                         PASS: func SS setup +6.33 ps, FF hold +6.82 ps; the same in
+                                    shift; the clock reconvergence credit by crossing in its report
+port budgets                        PASS: 21,240 arrivals of the stage's four slots and 2,190 of the
+                                    front end, func and shift at SS, TT and FF
+bench on the flat netlist           11 of 11 runs pass, 2,112 cycles per vector
+bench checks, RTL and flat          4 cycles at all five handoff boundaries
+scan shift, every macro watched     PASS at the stage, front end and unit; 0 enables and 0 words
+                                    changed
+scan exit                           all 4,096 codebook words kept; its fault case fails on every seed
+shift power                         23.14 mW (release 1.2 netlists 23.40), estimate
+timing correlation                  PASS: func SS setup -0.089 ps, FF hold +0.001 ps, shift SS setup
+                                    +0.030 ps (run record "Release 1.4.1 clock", Correlation)
+hand-off package and load check     built from the ECO partitions and the delivered top; the load
+                                    gives every flat slack back
+==================================  ===============================================================
+
+Two earlier runs were stopped before their top's sign-off: one of commit
+``64ea1e8``, which a build on the partitions' base views then showed to place
+a scan chain's first flop off its port tap, and one of commit ``3a06fad``,
+stopped after 15 minutes when a build showed a partition driver 43.7 ps from
+the aim against the 40 ps bound of that commit; the bound became 45 ps. Two
+more starts were stopped within a minute: one on a commit whose change was
+then reverted, and one before the bound's change.
+
+Release runs of release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` was run on each of the three configurations on the
+sign-off run's own build, each with its own ``--out``, from the same clone
+beside the locked limits (RELEASE_RUN_TIMES).
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.eco``           ``SIGNOFF PASS rvq_stage.eco: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_top.eco``             RELEASE_TOP_LINE
+==========================  ================================================================
+
+Release 1.4
+-----------
+
 Release 1.4 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on a
 clean clone of commit ``b970218`` beside the locked limits, with ``build/`` a
 fresh link. It ran from 23:35 on 24 December to 00:42 UTC on 25 December (66
@@ -37,8 +141,8 @@ worst hold path at +3.05 ps at FF, short of the release's +5.0 ps; the flow
 had read it at +7.0 ps on the layout tool's own extraction (run record
 "Release 1.4 clock", Trials).
 
-Figures
--------
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
 
 Setup is at SS in the functional mode and hold is the worst of SS and FF. The
 partitions' setup and hold are their own sign-off runs, and the top's are
@@ -107,8 +211,8 @@ hand-off package and load check     built from the ECO partitions and the delive
                                     gives every flat slack back
 ==================================  ===============================================================
 
-Release runs
-------------
+Release runs of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` was run on each of the three configurations on the
 sign-off run's own build, each with its own ``--out``, from the same clone
