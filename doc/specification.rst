@@ -527,9 +527,11 @@ strip. No coordinate of one build is written into it.
   each group (those that an input port of the unit reaches or that drive an
   output port) and, from release 1.4.1, the partition drivers (the top's
   registers that a partition input's fan-in reaches) take taps of their own,
-  banded in the same way, one for those on the clock and one for the clock
-  gates that clock them. These are the port taps; the others are register
-  taps.
+  banded in the same way: one for those on the clock, one for the clock gates
+  that drive them directly and, from release 1.4.1, one for the clock gates
+  with trees of their own, since the tree builder balances the two kinds of
+  gate under one tap only coarsely. These are the port taps; the others are
+  register taps.
 * The tree builder grows only the trees under the taps and the clock gates,
   without timing, with leaf clusters of up to 32 sinks within 40 um. Under
   the port taps it balances the branches behind clock gates against the free

@@ -22,7 +22,7 @@ same in both releases).
 part                                         cells  cell mW  net mW  total mW  share %
 ===========================================  =====  =======  ======  ========  =======
 partition trunk and drivers                      9    0.076   0.047     0.123      2.7
-register trunk (nodes, root delay cells, tap bridges)     32    0.275   0.096     0.371      8.2
+register trunk (nodes and tap bridges)          32    0.275   0.096     0.371      8.2
 front end chain                                  4    0.048   0.026     0.074      1.6
 port taps: tap buffers                          13    0.108   0.033     0.141      3.1
 port taps: delay cells                          68    0.095   0.036     0.132      2.9
@@ -65,8 +65,9 @@ gates and flops on taps of their own, with 1              4.76         302      
 leaf aim 65 ps instead of 55, with 1                      4.55         308      dropped
 2: leaf clusters of up to 32 sinks within 40 um, with 1   4.28         240      kept
 gates keep a buffer of their own, with 1                  4.46         268      dropped
-3: register taps' trees not balanced against gated        4.06; routed 181      kept
-branches, with 1                                          3.85
+3: register taps' trees not balanced against gated        4.06         181      kept
+branches, with 1                                          (routed
+                                                          3.85)
 3 with leaf aim 65 ps                                     3.99         166      dropped: the register pins' slew at TT
                                                                                 rose toward sign-off's 60 ps
 3 without ``BUFx12`` in the trees                         4.08         237      dropped
@@ -86,20 +87,19 @@ The delivered top (build (a) below, the sign-off run's) has a clock network of
 above release 1.3.1's 3.84 mW (``flow/accounting.py`` on the sign-off run of
 commit ``77068f8``, generated record ``runs/accounting_1.4.1.rst``):
 
-=======================================  ==========  ==========
-part (mW)                                release 1.4 release
-                                                     1.4.1
-=======================================  ==========  ==========
-partition trunk, drivers and front end   0.197       0.198
+=======================================  ===========  =============
+part (mW)                                release 1.4  release 1.4.1
+=======================================  ===========  =============
+partition trunk, drivers and front end   0.197        0.198
 chain
-register trunk (and 1.4's tap bridges)   0.371       0.145
-tap buffers                              0.284       0.280
-tap delay cells                          0.191       0.115
-leaf trees                               3.171       2.806
-clock gates and the trees behind them    0.322       0.322
-clock network                            4.536       3.865
-the top's own power                      5.428       4.757
-=======================================  ==========  ==========
+register trunk (and 1.4's tap bridges)   0.371        0.145
+tap buffers                              0.284        0.280
+tap delay cells                          0.191        0.115
+leaf trees                               3.171        2.806
+clock gates and the trees behind them    0.322        0.322
+clock network                            4.536        3.865
+the top's own power                      5.428        4.757
+=======================================  ===========  =============
 
 The rest of the miss is structural: the taps' leaf trees start in the south strip and climb
 their channel or strip to every group, where release 1.3.1's tree shared its
@@ -138,10 +138,10 @@ figure                                         bound    (a)          (b)        
 partitions' registers, spread                  14       9.2 / 11.6   9.4 / 8.9    5.8 / 13.6   6.4 / 7.0    3.7 / 6.6    8
 slew at a partition clock pin, SS              30       12.4         12.4         12.4         12.5         --           --
 port registers from the aim                    10       8.4 / 9.0    6.2 / 7.3    8.5 / 8.3    11.7 / 9.7   11.1 / 12.0  14
-                                                                                                            (a register)
+                                                                                                            (register)
 the top's mean from the aim                    5        +4.0 / +2.9  +0.6 / +2.1  +3.3 / +2.5  +0.3 / +1.1  3.7 / 1.8    5
 partition drivers from the aim                 45       35.1 / 19.6  22.2 / 13.3  43.7 / 20.7  16.2 / 12.8  39.6 / 20.6  14
-                                                                                                            (a register)
+                                                                                                            (register)
 port registers from the top's mean (limit)     20       10.4 / 11.9  6.4 / 9.4    10.0 / 10.8  12.0 / 8.6   --           --
 aim                                            --       410.5 /      409.5 /      409.7 /      415.5 /      6.0 / 4.2    --
                                                         236.6        235.8        235.7        239.9

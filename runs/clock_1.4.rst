@@ -194,8 +194,8 @@ mode, corner       path                                            flow (ps)   s
 func, SS, setup    ``m_axis_tready`` to ``u_packer.m_axis_tlast``  +37.926     +40.316     -2.390
 func, FF, hold     ``u_ingress.queue_data[791]`` to                +8.530      +8.522      +0.008
                    ``u_ingress.queue_data[533]/SI``
-shift, SS, setup   ``scan_in[78]`` to ``u_packer.entry_scale[18]``  +4,693.083  +4,695.454  -2.371
-                   ``/SI``
+shift, SS, setup   ``scan_in[78]`` to                              +4,693.083  +4,695.454  -2.371
+                   ``u_packer.entry_scale[18]/SI``
 shift, FF, hold    as func                                         +8.530      +8.522      +0.008
 =================  ==============================================  ==========  ==========  ==========
 

@@ -7,36 +7,36 @@ Placement rows are on ideal clocks. Routed rows are the flow's final reports
 on extracted parasitics. Overflow is global routing's last count of
 overflowing tracks. Area is that of the standard cells and taps.
 
-==========  ===========  ========  ========  =========  ========  ==========  ==========
-level       reached      WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC         area (um2)
-==========  ===========  ========  ========  =========  ========  ==========  ==========
-rvq_stage   placement    -3.1      -3.1      -12.8      --        not routed  4,387
-rvq_front   placement    +34.9     0.0       -12.0      --        not routed  1,723
-rvq_top     placement    +141.9    0.0       -12.6      --        not routed  2,435
-rvq_stage   final        +6.9      0.0       +6.6       1         0           4,913
-rvq_stage   final, 15ps  +17.6     0.0       +6.0       2         0           4,910
-rvq_front   final        +16.5     0.0       +7.4       1         0           1,971
-rvq_top     final        +54.6     0.0       +7.9       4         0           3,156
-unit flat   final        -3.7      -16.5     +6.6       --        --          --
-rvq_top     final, 15ps  +48.3     0.0       +8.0       1         0           3,147
-unit flat   final, 15ps  +4.3      0.0       +6.0       --        --          --
-rvq_stage   final, slot  +5.6      0.0       +6.2       1         0           4,916
-rvq_front   final, slot  +16.5     0.0       +7.4       0         0           1,971
-rvq_top     final, clk   +29.6     0.0       +8.0       3         0           3,095
-unit flat   final, slot  +5.60     0.0       +6.16      --        --          --
-rvq_stage   final, 1.1   +2.6      0.0       +3.8       1         0           4,933
-rvq_front   final, 1.1   +15.3     0.0       +7.3       1         0           1,974
-rvq_top     final, 1.1   +26.8     0.0       +8.0       3         0           3,174
-unit flat   final, 1.1   +15.26    0.0       +7.31      --        --          --
-rvq_stage   final, 1.2   +6.3      0.0       +6.8       1         0           4,703
-rvq_front   final, 1.2   +7.0      0.0       +6.9       1         0           1,879
-rvq_top     final, 1.2   +31.2     0.0       +7.9       1         0           3,242
-unit flat   final, 1.2   +6.33     0.0       +6.82      --        --          --
-rvq_top     final, 1.4   +37.9     0.0       +8.5       1         0           3,178
-unit flat   final, 1.4   +6.33     0.0       +6.82      --        --          --
-rvq_top     final, 1.4.1 +31.5     0.0       +8.8       3         0           3,145
-unit flat   final, 1.4.1 +6.33     0.0       +6.82      --        --          --
-==========  ===========  ========  ========  =========  ========  ==========  ==========
+==========  ============  ========  ========  =========  ========  ==========  ==========
+level       reached       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC         area (um2)
+==========  ============  ========  ========  =========  ========  ==========  ==========
+rvq_stage   placement     -3.1      -3.1      -12.8      --        not routed  4,387
+rvq_front   placement     +34.9     0.0       -12.0      --        not routed  1,723
+rvq_top     placement     +141.9    0.0       -12.6      --        not routed  2,435
+rvq_stage   final         +6.9      0.0       +6.6       1         0           4,913
+rvq_stage   final, 15ps   +17.6     0.0       +6.0       2         0           4,910
+rvq_front   final         +16.5     0.0       +7.4       1         0           1,971
+rvq_top     final         +54.6     0.0       +7.9       4         0           3,156
+unit flat   final         -3.7      -16.5     +6.6       --        --          --
+rvq_top     final, 15ps   +48.3     0.0       +8.0       1         0           3,147
+unit flat   final, 15ps   +4.3      0.0       +6.0       --        --          --
+rvq_stage   final, slot   +5.6      0.0       +6.2       1         0           4,916
+rvq_front   final, slot   +16.5     0.0       +7.4       0         0           1,971
+rvq_top     final, clk    +29.6     0.0       +8.0       3         0           3,095
+unit flat   final, slot   +5.60     0.0       +6.16      --        --          --
+rvq_stage   final, 1.1    +2.6      0.0       +3.8       1         0           4,933
+rvq_front   final, 1.1    +15.3     0.0       +7.3       1         0           1,974
+rvq_top     final, 1.1    +26.8     0.0       +8.0       3         0           3,174
+unit flat   final, 1.1    +15.26    0.0       +7.31      --        --          --
+rvq_stage   final, 1.2    +6.3      0.0       +6.8       1         0           4,703
+rvq_front   final, 1.2    +7.0      0.0       +6.9       1         0           1,879
+rvq_top     final, 1.2    +31.2     0.0       +7.9       1         0           3,242
+unit flat   final, 1.2    +6.33     0.0       +6.82      --        --          --
+rvq_top     final, 1.4    +37.9     0.0       +8.5       1         0           3,178
+unit flat   final, 1.4    +6.33     0.0       +6.82      --        --          --
+rvq_top     final, 1.4.1  +31.5     0.0       +8.8       3         0           3,145
+unit flat   final, 1.4.1  +6.33     0.0       +6.82      --        --          --
+==========  ============  ========  ========  =========  ========  ==========  ==========
 
 Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
 timing record explains. Rows marked slot and clk are the builds of the sign-off
@@ -79,6 +79,8 @@ commit                     length      steps       note
                                                    extraction); the unchanged check gone
 ``fb4f8b1``                12:30       41 of 41    release 1.4's design and records; beside
                                                    the top's release run at first
+``4b9c8f7``                21:58       41 of 41    release 1.4.1's design and records; beside
+                                                   the top's release run for 16 minutes
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,

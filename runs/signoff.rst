@@ -40,7 +40,9 @@ wire length (um)             235,775         234,444
 mutants, all / control (%)   86.7/85         86.7/85
 coverage, lines/branches     100/99.7        100/99.7
 (%)
-frozen                       ports, pins, pin order and outline as release 1.3.1
+frozen against release       ports, pins,    ports, pins,
+1.3.1's top                  pin order and   pin order and
+                             outline kept    outline kept
 ===========================  ==============  ==============
 
 The unit's cell area is 23,397.6 um2 (four stages of 4,649.6, the front end's
@@ -90,7 +92,9 @@ Release runs of release 1.4.1
 
 ``signoff run --release`` was run on each of the three configurations on the
 sign-off run's own build, each with its own ``--out``, from the same clone
-beside the locked limits (RELEASE_RUN_TIMES).
+beside the locked limits: the stage's and the front end's from 04:22 UTC,
+beside the top's sign-off run, and the top's from 04:59 to 05:19. ``lock``,
+``frozen`` and ``record`` passed at every level.
 
 ==========================  ================================================================
 level                       verdict line
@@ -99,7 +103,8 @@ level                       verdict line
                             antenna, rebuilt, levels, faults``
 ``rvq_front.eco``           ``SIGNOFF PASS rvq_front.eco: 30 passed; not applicable:
                             antenna, rebuilt, levels, faults``
-``rvq_top.eco``             RELEASE_TOP_LINE
+``rvq_top.eco``             ``SIGNOFF PASS rvq_top.eco: 31 passed; not applicable:
+                            antenna, rebuilt, faults``
 ==========================  ================================================================
 
 Release 1.4

@@ -34,7 +34,8 @@ commit `77068f8`, beside the locked limits, gave SIGNOFF PASS at
 `rvq_stage.eco`, `rvq_front.eco` and `rvq_top.eco`, every project script
 passed, and `signoff run --release` passed at all three on its build. The
 top's own power and two clock figures of the four builds miss their targets
-and stand in `signoff/pending` (open items). CI_LINE
+and stand in `signoff/pending` (open items). The test command passed 41 of
+41 steps in 21:58 on commit `4b9c8f7`, beside the top's release run.
 
 ## Targets and results
 
