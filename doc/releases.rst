@@ -11,7 +11,7 @@ run record "Sign-off run" describes the sign-off run of every release.
 =======  ===============  ============  ============  =============================================
 release  commit           tag           sign-off run  result
 =======  ===============  ============  ============  =============================================
-1.4.1    see the README   ``v1.4.1``    ``77068f8``   SIGNOFF PASS at all three ECO
+1.4.1    ``193e090``      ``v1.4.1``    ``77068f8``   SIGNOFF PASS at all three ECO
                                                       configurations and in the release runs;
                                                       three missed targets in ``signoff/pending``
 1.4      ``d1173ea``      ``v1.4``      ``b970218``   SIGNOFF PASS at ``rvq_stage.eco``,

@@ -20,8 +20,8 @@ is frozen at these outlines (specification, Floorplan).
 
 ## Current release
 
-The current release is 1.4.1, tagged `v1.4.1` (release commit in the
-[release history](doc/releases.rst)). It lays the top out again to recover
+The current release is 1.4.1, commit `193e090`, tagged `v1.4.1`; the
+[release history](doc/releases.rst) gives every release's commits and tags. It lays the top out again to recover
 the top's clock power and to build release 1.4's clock plan in full: taps
 without bridge cells, taps of their own for the registers that drive
 partition inputs, leaf trees in larger clusters that do not balance the
