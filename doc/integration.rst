@@ -468,8 +468,10 @@ Open items
 #. Hold repair adds buffers and delay cells, and keeps 5 ps of margin inside
    the partitions and, at the top, 9 ps before routing and 6 ps after it on
    sign-off's extraction (run record "Release 1.4 clock"). The top's flow
-   reads paths to output ports 27 to 59 ps below sign-off, for a cause not
-   found (run record "Release 1.4.1 clock", Correlation).
+   reads paths to output ports up to 62 ps below sign-off, since the layout
+   tool reads an output delay's reference register as a capture clock (run
+   record "Release 1.4.1 clock", Correlation); the repair after routing is
+   pessimistic there.
 #. The design is far below the plan's cell count, with 113,583 synthesized
    cells over all levels against about 290,000 (specification, Sizing, and
    sign-off run ``rvq_top``).

@@ -328,12 +328,27 @@ shift, SS, setup   ``scan_in[64]`` to ``scan_head[64]``            +4,675.792   
 shift, FF, hold    as func                                         +8.767        +8.766        +0.001
 =================  ==============================================  ============  ============  ==========
 
-Paths to output ports still read 27 to 59 ps below sign-off's in the flow's
-sessions, at setup and hold, although the reference register is the same:
-the flow's worst setup in the shift mode, 4,666.2 ps, is such a path, where
-sign-off's worst is the scan input path above. ``make eco-correlation``
-compares sign-off's worst paths and does not see it; the cause was not
-found.
+Paths to output ports still read 31 to 62 ps below sign-off's at SS and up
+to 35 ps at FF in the flow's sessions, at setup and hold, although the
+reference register is the same: the flow's worst setup in the shift mode,
+4,666.2 ps, is such a path, where sign-off's worst is the scan input path
+above. ``make eco-correlation`` compares sign-off's worst paths and does not
+see it. After the release, the cause was found on the sign-off run's build:
+for an output delay with ``-reference_pin``, sign-off's timer takes the
+reference register's arrival on the data's side (late for setup, early for
+hold) and gives no reconvergence credit, where the layout tool takes it as a
+capture clock, on the other side, and gives back only the clock path that
+the reference register shares with the launching one. For ``s_axis_tready``
+at SS setup the reference register's early and late arrivals are 383.6 and
+445.3 ps, less 30.8 ps of credit, which is the whole 30.9 ps gap (76.3 ps in
+the flow, 107.3 ps at sign-off). Rewriting each such output delay, in the
+resolved constraints, as a plain delay less the reference register's
+arrival on the data's side brought every output port of both modes at SS
+and FF within 0.84 ps of sign-off in a trial on that build, with the four
+correlation cases unchanged. The change was not made: it changes the
+constraints that the repair after routing reads, so the top would be laid
+out again, and the hold repair at FF would see output ports up to 35 ps
+better than now. Until then the flow is pessimistic at the output ports.
 
 Common-path credit by crossing
 ------------------------------

@@ -90,7 +90,7 @@ of the design and its checks.
 | top's own power | 4.76 mW against 3.84, after three attempts (release 1.4: 5.43) | the taps' leaf trees (244 cells, 2.81 mW) climb each channel and strip from the south strip, where release 1.3.1's tree shared its upper levels | [run record "Release 1.4.1 clock"](runs/clock_1.4.1.rst), Attempts; `signoff/pending` |
 | partition drivers between builds | move up to 39.6 ps at SS against the 14 ps of the top's budget margin | their gated branches under the port taps are balanced coarsely by the tree builder; `make check-budgets` holds what they launch in every build | run record "Release 1.4.1 clock", Builds; [design review](doc/design_review.rst), F4; `signoff/pending` |
 | clock check in one of four builds | build (d), placement density 0.55: a port register 11.7 ps from the aim at SS against 10 | its tap stands 11.8 ps early at SS and 9.7 ps late at FF, which no flavor of its delay cells closes | run record "Release 1.4.1 clock", Builds; `signoff/pending` |
-| output-port paths in the flow | 27 to 59 ps below sign-off's at setup and hold | not found; the correlation compares sign-off's worst paths, which are not these | run record "Release 1.4.1 clock", Correlation |
+| output-port paths in the flow | up to 62 ps below sign-off's at setup and hold, pessimistic | the layout tool reads an output delay's reference register as a capture clock (other side, shared-path credit), sign-off on the data's side; a rewrite of those delays came within 0.84 ps in a trial, not applied since it lays the top out again | run record "Release 1.4.1 clock", Correlation |
 | hold padding | without it 2,642 hold buffers in release 1.4, but only +1.9 ps of setup | the repair pads narrow endpoints against coupling before routing, and the padding stays | [run record "Release 1.4 clock"](runs/clock_1.4.rst), Trials |
 | `scan_en` timing | its own changes are not timed | held by case analysis in both modes; the interface allows a change only at a falling edge of a cycle at the shift period | design review, D1 |
 | shift power | hides most of the ECO's change | the SRAM Liberty charges every clock edge, accessed or not, and the macro clocks run in shift; the access counts show it | [run record "Release 1.3 ECO"](runs/eco_1.3.rst), Shift power |
