@@ -301,7 +301,14 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # a group with fewer sinks than CLOCK_TAP_MIN_SINKS joins the largest group of its place, of its own
-# kind where there is one, since each tap costs a buffer, the tree's root and delay cells at every edge
+# kind where there is one, since each tap costs a buffer, the tree's root and delay cells at every edge.
+# A group of port clock gates joins only gates, and keeps its own tap otherwise: a leaf gate of port
+# registers that joined a tap of free port registers came out 30 ps ahead of them, since the tree
+# builder balances the two kinds of branch only coarsely.
+proc tap_kind {group} {
+  regexp {(_tree_gated_ports|_gated_ports|_ports)$} $group -> kind
+  expr {[info exists kind] ? $kind : ""}
+}
 set places {}
 dict for {group iterms} $groups {
   regexp {^([a-z]+[0-9]*)} $group -> place
@@ -313,10 +320,17 @@ foreach group [dict keys $groups] {
     continue
   }
   regexp {^([a-z]+[0-9]*)} $group -> place
-  set kind [string match *ports $group]
+  set kind [tap_kind $group]
   set others [lmap other [dict get $places $place] { expr {$other ne $group && [dict exists $groups $other] ? $other : [continue]} }]
-  set same [lmap other $others { expr {[string match *ports $other] == $kind ? $other : [continue]} }]
-  set candidates [expr {[llength $same] ? $same : $others}]
+  set same [lmap other $others { expr {[tap_kind $other] eq $kind ? $other : [continue]} }]
+  set ports [lmap other $others { expr {[string match *ports $other] == [string match *ports $group] ? $other : [continue]} }]
+  if {[llength $same]} {
+    set candidates $same
+  } elseif {[string match *gated_ports $group]} {
+    set candidates [lmap other $others { expr {[string match *gated_ports $other] ? $other : [continue]} }]
+  } else {
+    set candidates [expr {[llength $ports] ? $ports : $others}]
+  }
   if {![llength $candidates]} {
     continue
   }

@@ -1,6 +1,6 @@
 # constraints of one mode and corner as sign-off resolves them, for flow/eco_timing.tcl
 # this runs in OpenROAD itself, on the DEF in ECO_DEF and the SPEF in ECO_SPEF, and writes ECO_SDC with
-# the reference register of every port delay named
+# the reference register of every input delay named and every output delay resolved against its own
 set upper [string toupper $::env(ECO_CORNER)]
 set lefs [concat [list $::env(TECH_LEF)] $::env(CELL_LEFS) $::env(MACRO_LEFS)]
 set libraries [concat $::env(${upper}_LIBS) $::env(MACRO_${upper}_LIBS)]
@@ -52,3 +52,38 @@ if {![llength $references]} {
 }
 puts "reference registers: [join $references {, }]"
 write_sdc -no_timestamp $::env(ECO_SDC)
+
+# output delays against the reference register
+# the layout tool takes an output delay's reference arrival from the other side of the check (early at
+# setup, late at hold) and credits the clock path that it shares with the launch. Sign-off's timer takes
+# the arrival on the data's own side, so each such delay is written as a plain value less that arrival.
+worst_slack -max
+proc reference_arrival {name clock side} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set times [dict filter [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] key [list $clock * rise]]
+  if {[dict size $times] != 1} {
+    error "eco constraints: no single $side arrival of $clock at $name"
+  }
+  sta::time_sta_ui [lindex [dict values $times] 0]
+}
+set file [open $::env(ECO_SDC)]
+set lines [split [read -nonewline $file] \n]
+close $file
+set resolved 0
+set rewritten {}
+foreach line $lines {
+  if {[string match {set_output_delay *-reference_pin *} $line]} {
+    if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports .*\])$} \
+        $line -> value clock side pin ports]} {
+      error "eco constraints: no reading of '$line'"
+    }
+    set line [format "set_output_delay %.4f -clock \[get_clocks {%s}\] -%s -add_delay %s" \
+      [expr {$value - [reference_arrival $pin $clock $side]}] $clock $side $ports]
+    incr resolved
+  }
+  lappend rewritten $line
+}
+set file [open $::env(ECO_SDC) w]
+puts $file [join $rewritten \n]
+close $file
+puts "output delays resolved: $resolved"
