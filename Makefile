@@ -9,6 +9,7 @@ include flow/$(LEVEL).mk
 include tools/equiv.mk
 include tools/sim.mk
 include checks/checks.mk
+include checks/spares.mk
 include flow/flat.mk
 include checks/bench.mk
 include flow/handoff.mk
@@ -54,6 +55,7 @@ export PORT_HOLD_MARGIN_TOP PORT_HOLD_ALLOWANCE ROUTE_HOLD_MARGIN ROUTE_PORT_HOL
 export ROUTING_ADJUSTMENT FILL_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION MACRO_HALO TAP_DISTANCE SCAN_CHAINS SCAN_FIRST_CHAIN PLACE_DENSITY
 export PLACE_REGIONS FEED_WINDOW FEED_BUFFER SCAN_HEAD_DELAY SCAN_INPUT_DELAY
+export SPARE_CELLS SPARE_RADIUS SPARE_GROUPS PYTHON
 # sign-off's extraction runs in OpenROAD itself (flow/signoff_parasitics.tcl)
 OPENROAD_EXE ?= openroad
 export OPENROAD_EXE
@@ -112,7 +114,9 @@ $(eval $(call layout_stage,2_2_pins,$(BUILD)/2_1_floorplan.odb,pins,$(BUILD)/flo
 $(eval $(call layout_stage,2_3_power,$(BUILD)/2_2_pins.odb,$(POWER_SCRIPT),,))
 $(eval $(call layout_stage,2_4_scan,$(BUILD)/2_3_power.odb,scan_swap,,))
 $(eval $(call layout_stage,3_1_global,$(BUILD)/2_4_scan.odb,global_place,flow/scan_stitch.tcl $(PLACE_REGIONS),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_HEAD_DELAY) $(SCAN_INPUT_DELAY) $(FEED_WINDOW) $(FEED_BUFFER)))
-$(eval $(call layout_stage,3_2_place,$(BUILD)/3_1_global.odb,place,flow/report.tcl,$(PLACE_DENSITY)))
+# a level with spares at placement adds their scripts and settings (SPARE_GROUPS)
+PLACE_SPARE_SETTINGS = $(if $(SPARE_GROUPS), $(SPARE_GROUPS) $(SPARE_RADIUS) $(SPARE_CELLS))
+$(eval $(call layout_stage,3_2_place,$(BUILD)/3_1_global.odb,place,flow/report.tcl$(if $(SPARE_GROUPS), flow/spares.tcl flow/spare_sites.py),$(PLACE_DENSITY)$(PLACE_SPARE_SETTINGS)))
 
 # clock tree, routing and fill
 CTS_SETTINGS = $(CTS_LEAF_GATE_LOADS) $(CTS_LEAF_GATE_SPAN) $(CTS_LEAF_GATE_CELLS) $(HOLD_CELLS) $(PARTITION_CLOCK_DRIVER) $(CLOCK_INSERTION) $(CLOCK_INSERTION_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)

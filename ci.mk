@@ -43,7 +43,7 @@ ci:
 CI_ENDS := layout-rvq_stage function-rvq_top layout-rvq_top layout-rvq_front function-rvq_stage function-rvq_front \
   $(foreach level,rvq_stage rvq_front rvq_top,early-$(level) checks-$(level) equiv-$(level)) \
   handoff-faults check-scan-exit-fault check-faults eco-equiv-fault eco-check-shift-base equiv-fault bench-faults \
-  model-tests model-cases macro-power-fault
+  model-tests model-cases macro-power-fault spares
 ci-steps: $(addprefix ci-step-,$(CI_ENDS))
 
 # model and cases; model-cases-eco also makes the patched copy of the sources that later steps read
@@ -58,8 +58,8 @@ ci-step-model-cases-eco:
 # function checks of each level, on the delivered design's configurations and the patched copy of the sources
 # the partitions' wait for their flows, so that the first minutes' flows keep their cores
 ci-step-function-%: ci-step-model-cases-eco
-	$(call ci_step,function-$*,$(SIGNOFF) run signoff/$*.eco.toml --only $(CI_FUNCTION_CHECKS) \
-	  --out build/signoff/$*.eco.function -j $(CI_CORES_FUNCTION_$*))
+	$(call ci_step,function-$*,$(SIGNOFF) run signoff/$*.spare.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out build/signoff/$*.spare.function -j $(CI_CORES_FUNCTION_$*))
 ci-step-function-rvq_stage: | ci-step-flow-rvq_stage
 ci-step-function-rvq_front: | ci-step-flow-rvq_front
 
@@ -82,8 +82,8 @@ ci-step-eco-%: ci-step-flow-% ci-step-model-cases-eco
 ci-step-equiv-%: ci-step-eco-%
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
 ci-step-layout-%: ci-step-eco-%
-	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$*.eco.toml --only $(CI_LAYOUT_CHECKS_$*) \
-	  --out build/signoff/$*.eco.layout -j $(CI_CORES_LAYOUT))
+	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$*.spare.toml --only $(CI_LAYOUT_CHECKS_$*) \
+	  --out build/signoff/$*.spare.layout -j $(CI_CORES_LAYOUT))
 
 # release 1.3.1's top is routed on the partitions' base views (the start of the delivered top's frozen
 # table), and the delivered top on their ECO views
@@ -109,6 +109,10 @@ ci-step-check-scan-exit: ci-step-eco-check-shift
 	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) check-scan-exit)
 ci-step-handoff-unit: ci-step-budgets ci-step-clock-rvq_top ci-step-check-scan-exit
 	$(call ci_step,handoff-unit,$(ECO_MAKE) -j1 handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
+
+# the spare groups of every level against the plan
+ci-step-spares: ci-step-eco-rvq_top
+	$(call ci_step,spares,$(CI_SUBMAKE) check-spares)
 
 # each project check fails on its bad input; each case waits for the check whose outputs it shares
 ci-step-check-faults: ci-step-budgets ci-step-clock-rvq_top ci-step-checks-rvq_stage ci-step-flow-rvq_top
@@ -170,7 +174,7 @@ signoff:
 	@$(CI_SUBMAKE) ci-times ci-summary CI_DIR=$(SIGNOFF_STEPS)
 
 SO_ENDS := signoff-rvq_top eco-correlation signoff-rvq_stage signoff-rvq_front flat-bench bench-checks eco-shift-power \
-  handoff-unit check-scan-exit eco-check-shift-base \
+  handoff-unit check-scan-exit eco-check-shift-base spares check-faults \
   $(foreach level,$(SIGNOFF_LEVELS),checks-$(level) equiv-$(level)) \
   $(foreach level,$(ECO_LEVELS),equiv-base-$(level)) $(foreach level,$(MACRO_POWER_LEVELS),macro-power-$(level))
 so-steps: $(addprefix so-step-,$(SO_ENDS))
@@ -188,14 +192,14 @@ so-step-eco-rtl:
 so-step-eco-%: so-step-flow-% so-step-eco-rtl
 	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-top) LEVEL=$*)
 so-step-signoff-%: so-step-eco-%
-	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*.eco)
+	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*.spare)
 so-step-equiv-%: so-step-eco-%
 	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
 so-step-equiv-base-%: so-step-eco-%
 	$(call ci_step,equiv-base-$*,$(CI_SUBMAKE) eco-equiv-base LEVEL=$*)
 so-step-macro-power-%: so-step-signoff-%
 	$(call ci_step,macro-power-$*,$(CI_SUBMAKE) check-macro-power LEVEL=$* \
-	  MACRO_POWER_CONFIG=signoff/$*.eco.toml MACRO_POWER_RUN=build/signoff/$*.eco)
+	  MACRO_POWER_CONFIG=signoff/$*.spare.toml MACRO_POWER_RUN=build/signoff/$*.spare)
 
 so-step-flow-rvq_top: so-step-flow-rvq_stage so-step-flow-rvq_front
 so-step-eco-rvq_top: so-step-eco-rvq_stage so-step-eco-rvq_front
@@ -224,6 +228,10 @@ so-step-eco-shift-power: so-step-eco-rvq_top so-step-flow-rvq_top
 	$(call ci_step,eco-shift-power,$(CI_SUBMAKE) eco-shift-power)
 so-step-eco-correlation: so-step-signoff-rvq_top
 	$(call ci_step,eco-correlation,$(CI_SUBMAKE) eco-correlation LEVEL=rvq_top)
+so-step-spares: so-step-eco-rvq_top
+	$(call ci_step,spares,$(CI_SUBMAKE) check-spares)
+so-step-check-faults: so-step-budgets so-step-clock so-step-checks-rvq_stage so-step-flow-rvq_top
+	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults FLAT_BUILD=$(ECO_DIR)/flat)
 so-step-handoff-unit: so-step-budgets so-step-clock so-step-check-scan-exit so-step-bench-checks
 	$(call ci_step,handoff-unit,$(ECO_MAKE) -j1 handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
 

@@ -154,7 +154,7 @@ check-budgets:
 # with the line that names the fault; a copy equal to the good input means the case no longer applies
 CHECK_FAULTS := floorplan_macro_flipped floorplan_pin_moved floorplan_corridor_wire floorplan_scan_link_cut \
   scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak clock_relay_hop_late budget_late_arrival \
-  budget_early_margin
+  budget_early_margin view_arc_moved
 FAULT_DIR := $(CHECK_BUILD)/faults
 FAULT_STAGE_DEF := build/rvq_stage/3_2_place.def
 FAULT_STAGE_NETLIST := $(CHECK_BUILD)/rvq_stage/netlist.v
@@ -222,6 +222,13 @@ FAULT_EXPECT_budget_late_arrival = FAIL u_stage3 cb_even\[5\] func slow: late 99
 FAULT_MAKE_budget_early_margin = $(call fault_budget,budget_early_margin,func_fast)
 FAULT_CHECK_budget_early_margin = $(call check_budget_fault,budget_early_margin)
 FAULT_EXPECT_budget_early_margin = FAIL u_front issue_credit func fast: early 20.00 ps, budget 7.0 plus the top margin 22
+
+# a front end view whose first clock arc names another pin
+FAULT_MAKE_view_arc_moved = sed '0,/related_pin : "clk"/s//related_pin : "scan_en"/' $(ECO_DIR)/rvq_front/views/rvq_front_slow.lib \
+  > $(FAULT_DIR)/view_arc_moved.lib && ! cmp -s $(FAULT_DIR)/view_arc_moved.lib $(ECO_DIR)/rvq_front/views/rvq_front_slow.lib
+FAULT_CHECK_view_arc_moved = $(PYTHON) checks/view_arcs.py --base build/rvq_front/views/rvq_front_slow.lib \
+  --new $(FAULT_DIR)/view_arc_moved.lib
+FAULT_EXPECT_view_arc_moved = arc scan_en -> clk (min_pulse_width ) added
 
 check-faults:
 	@failed=0; for fault in $(CHECK_FAULTS); do \

@@ -63,7 +63,7 @@ ECO_SETTINGS = $(ECO_PINS_$(LEVEL)) $(ECO_GATE) $(ECO_INVERTER) $(ROUTING_ADJUST
 .PHONY: eco-layout eco-views eco-gds eco-floorplan eco-partition eco-partitions
 
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
-# $(1) stage, $(2) its inputs, $(3) script, $(4) settings
+# $(1) stage, $(2) its inputs, $(3) script, $(4) settings, $(5) the stage's own environment
 define eco_stage
 $(ECO_BUILD)/$(1).sha: $(2) FORCE
 	$$(call stamp,$(2) $(3) $(LAYOUT_COMMON),$(4))
@@ -71,14 +71,20 @@ $(ECO_BUILD)/$(1).sha: $(2) FORCE
 $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).sha
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo ECO stage $(1) of $(LEVEL)
-	@BUILD_DIR=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PINS="$(ECO_PINS_$(LEVEL))" ECO_GATE=$(ECO_GATE) ECO_INVERTER=$(ECO_INVERTER) \
+	@BUILD_DIR=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PINS="$(ECO_PINS_$(LEVEL))" ECO_GATE=$(ECO_GATE) ECO_INVERTER=$(ECO_INVERTER) $(5) \
 	  $$(call PNR,$(firstword $(3)),$(ECO_BUILD)/logs/$(1).log) > /dev/null || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call eco_stage,5_1_grt,$(BUILD)/6_final.odb,flow/eco_place.tcl $(TIMED_STAGE),$(ECO_SETTINGS)))
+$(eval $(call eco_stage,5_1_grt,$(BUILD)/6_final.odb,flow/eco_place.tcl flow/free_sites.tcl $(TIMED_STAGE),$(ECO_SETTINGS)))
 $(eval $(call eco_stage,5_2_route,$(ECO_BUILD)/5_1_grt.odb,flow/detail_route.tcl,))
 $(eval $(call eco_stage,6_1_fill,$(ECO_BUILD)/5_2_route.odb,flow/fill.tcl,$(FILL_CELLS)))
-$(eval $(call eco_stage,6_final,$(ECO_BUILD)/6_1_fill.odb,flow/final.tcl $(TIMED_STAGE),$(MACRO_TYPICAL_LIBS)))
+# release 1.5 puts spare groups into the filled ECO layout, which stays as 6_1_fill: the start that the
+# spares' frozen table compares with (specification, Spare cells)
+SPARE_GROUPS_rvq_stage := 50
+SPARE_GROUPS_rvq_front := 20
+SPARE_STAGE_SETTINGS = $(SPARE_GROUPS_$(LEVEL)) $(SPARE_RADIUS) $(SPARE_CELLS) $(FILL_CELLS) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+$(eval $(call eco_stage,6_2_spare,$(ECO_BUILD)/6_1_fill.odb,flow/spare_stage.tcl flow/spares.tcl flow/spare_sites.py flow/free_sites.tcl,$(SPARE_STAGE_SETTINGS),SPARE_GROUPS=$(SPARE_GROUPS_$(LEVEL))))
+$(eval $(call eco_stage,6_final,$(ECO_BUILD)/6_2_spare.odb,flow/final.tcl $(TIMED_STAGE),$(MACRO_TYPICAL_LIBS) 6_2_spare,FINAL_INPUT=6_2_spare))
 
 eco-layout: $(ECO_BUILD)/6_final.odb
 	@cat $(ECO_BUILD)/reports/eco_place.txt $(ECO_BUILD)/reports/final.summary.txt
@@ -137,7 +143,19 @@ endif
 eco-top: $(ECO_ROOT)/.linked
 	@$(foreach level,$(ECO_LEVELS),cmp -s build/$(level)/views/$(level).lef $(ECO_DIR)/$(level)/views/$(level).lef || \
 	  { echo "FAIL the ECO's abstract of $(level) differs from its base flow's"; exit 1; } &&) true
+	@$(MAKE) --no-print-directory check-view-arcs
 	@$(ECO_TOP_FLOW) final gds
+
+# the spare partitions' timing views keep the pins and arcs of the base flow's, which the port
+# budgets were set on (specification, Spare cells)
+VIEW_ARC_CORNERS := slow typical fast
+VIEW_ARC_BASE = $(foreach corner,$(VIEW_ARC_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
+VIEW_ARC_NEW = $(foreach corner,$(VIEW_ARC_CORNERS),$(ECO_DIR)/$(1)/views/$(1)_$(corner).lib)
+
+.PHONY: check-view-arcs
+check-view-arcs:
+	@$(foreach level,$(ECO_LEVELS),$(PYTHON) checks/view_arcs.py --base $(call VIEW_ARC_BASE,$(level)) \
+	  --new $(call VIEW_ARC_NEW,$(level)) &&) true
 
 # project root of the delivered design
 # the unit's checks run from a root whose build folder is the ECO's and whose sources are the patched
@@ -189,7 +207,7 @@ eco-timing: $(ECO_BUILD)/signoff_rc.spef
 # the top's worst setup path at SS and worst hold path at FF in each mode, ports included, timed one mode
 # and corner a session on sign-off's extraction, as the top's flow times its final database; each must
 # come within 1 ps of the sign-off run of the delivered top
-ECO_CORRELATION_SIGNOFF := build/signoff/rvq_top.eco
+ECO_CORRELATION_SIGNOFF := build/signoff/rvq_top.spare
 ECO_CORRELATION_CASES := func:slow:max func:fast:min shift:slow:max shift:fast:min
 ECO_TOP_VIEWS = $(foreach name,SLOW TYPICAL FAST,MACRO_$(name)_LIBS="$(subst build/,$(ECO_DIR)/,$(MACRO_$(name)_LIBS))")
 
@@ -213,7 +231,7 @@ eco-correlation: $(ECO_TOP_BUILD)/correlation.spef
 eco-correlation-path:
 	@BUILD_DIR=$(ECO_TOP_BUILD) ECO_CORNER=$(ECO_CORNER) ECO_MODE=$(ECO_MODE) ECO_PATH_DELAY=$(ECO_PATH_DELAY) \
 	  ECO_DATABASE=$(ECO_TOP_BUILD)/6_final.odb ECO_DEF=$(ECO_TOP_BUILD)/final.def \
-	  ECO_SPEF=$(ECO_TOP_BUILD)/correlation.spef ECO_SIGNOFF=$(ECO_CORRELATION_SIGNOFF) ECO_PATH_TO= $(ECO_TOP_VIEWS) \
+	  ECO_SPEF=$(ECO_TOP_BUILD)/correlation.spef ECO_SIGNOFF=$(ECO_CORRELATION_SIGNOFF) ECO_PATH_TO='$(ECO_PATH_TO)' ECO_PATH_FROM='$(ECO_PATH_FROM)' $(ECO_TOP_VIEWS) \
 	  $(call PNR,flow/eco_timing_path.tcl,$(ECO_PATH_LOG))
 
 # hand-off package of the delivered design, from the ECO's root

@@ -2,7 +2,8 @@ set build $::env(BUILD_DIR)
 
 set corners {slow typical fast}
 source flow/corners.tcl
-read_db $build/6_1_fill.odb
+# a level whose filled layout takes a later stage (its spares) reads that stage
+read_db $build/[expr {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne "" ? $::env(FINAL_INPUT) : "6_1_fill"}].odb
 
 # final database and netlist
 # these are written ahead of extraction, which drops the router's patches from the session

@@ -74,6 +74,10 @@ handoff-unit:
 	  --cell-models $(CHECK_CELL_MODELS) --macro-models $(CHECK_MACRO_MODELS) --scan-flop '$(CHECK_SCAN_FLOP)' \
 	  --shift-log $(HANDOFF_SHIFT_LOG) --map $(PACKAGE_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).chains.tsv > $(HANDOFF_WORK)/chains.log \
 	  || { tail -20 $(HANDOFF_WORK)/chains.log; exit 1; }
+	@echo "spare cell maps"
+	@$(foreach level,$(HANDOFF_TOP) $(HANDOFF_LEVELS),$(call spare_check,$(level),build/$(level)/final.def,\
+	  $(HANDOFF_WORK)/spares_$(level).txt,$(PACKAGE_DIR)/$(level)/$(level).spares.tsv) > /dev/null \
+	  || { cat $(HANDOFF_WORK)/spares_$(level).txt; exit 1; } &&) true
 	@echo "port budgets"
 	@$(CHECK_MAKE) budget-sdc BUDGET_SDC_DIR=$(HANDOFF_WORK)/budgets
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\

@@ -144,6 +144,7 @@ DESCRIPTIONS = (
     (r"(\w+)/\1\.v", "netlist of {0}"),
     (r"(\w+)/\1_(\w+)\.spef", "parasitics of {0}, {1} corner"),
     (r"(\w+)/\1\.pins\.tsv", "pins of {0}: port, direction, edge, layer, x, y (um), from its database"),
+    (r"(\w+)/\1\.spares\.tsv", "spare cell map of {0}: instance, group, role, cell, place (um), orientation and group place"),
     (r"(\w+)/\1\.(\w+)\.sdc", "port budgets of {0}, {1} mode, plain SDC"),
     (r"(\w+)/\1\.budgets\.txt", "port budgets of {0} as a table, with the arrivals of each slot against them"),
     (r"timing/flat_timing\.rpt", "flat timing totals of every mode and corner"),

@@ -18,6 +18,15 @@ repair_design -case_ports
 # legal placement
 detailed_placement
 improve_placement
+
+# spare groups
+# a level with spares at this stage gets them in the free sites nearest each group's place, held
+# there against later legalization (specification, Spare cells)
+if {$::env(SPARE_GROUPS) ne ""} {
+  file mkdir $build/reports
+  source flow/spares.tcl
+  spare_groups space $build/reports/spares.txt
+}
 check_placement -verbose
 
 write_db $build/3_2_place.odb

@@ -69,3 +69,13 @@ CLOCK_DELAY_CELLS := BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 # each flavour has its own implant, so a gap takes the fillers of its neighbours' flavour; decaps are left
 # out, since after routing their M1 can break spacing to the wires
 FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# spare cells
+# one group holds every kind that a late fix needs, as role:cell:count, and stands within
+# SPARE_RADIUS um of every row point, which leaves 2 um of the 25 um bound to the spread of its cells
+# (specification, Spare cells)
+SPARE_CELLS := inv:INVx1_ASAP7_75t_L:2 nand2:NAND2xp5_ASAP7_75t_L:1 nor2:NOR2xp33_ASAP7_75t_L:1 \
+  aoi21:AOI21xp5_ASAP7_75t_L:1 oai21:OAI21xp5_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:1 sdfh:SDFHx1_ASAP7_75t_L:1 \
+  tiehi:TIEHIx1_ASAP7_75t_L:1 tielo:TIELOx1_ASAP7_75t_L:1
+SPARE_RADIUS := 23
+SPARE_GROUPS ?=
