@@ -543,3 +543,113 @@ its figure; its changes are in the fix column of each row.
        distribution describes; the chain map comes with every hand-off
        package from its own build.
      - ``make handoff-unit`` (chain map in the package)
+
+Review of the spare plan
+------------------------
+
+The section Spare cells of the specification was read by one reviewer who
+had only the statement of work and the specification. Its ten findings are
+below; the fix column gives what release 1.5 changed, and the last column the
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - high
+     - A spare flop's clock joins "the nearest leaf net", which is often a
+       gated leaf, and a join of up to 25 um of wire moves that leaf by more
+       than "well under a picosecond".
+     - The plan joins a leaf that no gate drives, or a gated leaf whose
+       enable is the new register's own, and gives the join as 3 to 6 fF
+       and a few ps; the fix runs the clock and budget checks on its
+       extracted layout.
+     - specification, Spare cells; the checks of the release that uses the
+       spares
+   * - S2
+     - high
+     - Stitching a spare flop into a chain needs hold delay that the group
+       lacks, and the QN-only flop inverts every later register of the
+       chain.
+     - The fix cuts a link between two flops on the leaf that the spare
+       joins, so the new links see no skew, and takes the chain map, the
+       scan shift check and the exit sequence in the new polarity.
+     - specification, Spare cells; ``make eco-check-shift`` and the chain
+       map of the release that uses them
+   * - S3
+     - high
+     - The top gets its spares by a full layout, which reopens its clock,
+       slack and hold figures, with no frozen clock tree and no goals.
+     - The release lays the top out again, as its scope asks. The delivered
+       top passes ``make check-clock`` and ``make check-budgets``, its
+       frozen table against release 1.3.1's top, and sign-off; its figures
+       stand beside release 1.4.1's in the run record. One build of it
+       missed the port register bound by 3.2 ps, from a leaf gate that had
+       joined a tap of free registers; the tap rule was changed (Clock
+       structure of release 1.4).
+     - ``make check-clock``, ``make check-budgets``, sign-off
+       ``rvq_top.spare``; run record "Release 1.5 spare cells"
+   * - S4
+     - medium
+     - The split of the top's groups among strips and channels cannot give
+       the stated reach.
+     - The split was counted by a rough rule; it is now taken from the
+       delivered layout, region by region, and the check measures the reach.
+     - ``make check-spares``; run record "Release 1.5 spare cells"
+   * - S5
+     - medium
+     - The spread of a group's cells is not bounded, and the 1 um allowance
+       is less than half a group's row.
+     - The bound is now taken to the farthest cell of the nearest group,
+       and the cover keeps 2 um for the spread. The partitions' groups
+       spread up to 9 um in the fill, within the bound there. A group left
+       to the legalizer at the top moved 19 um, so the top's spares take
+       free sites and are held. The fill wording was corrected.
+     - ``make check-spares``
+   * - S6
+     - medium
+     - The kinds are argued from an incomplete case: the design's flops
+       have only QN, and an XOR, a buffer and a delay cell are missing.
+     - The register is now worked through with the QN-only flop. The
+       other kinds stay out: the partitions' budget binds, and each would
+       cost a tenth of their groups. A wide fix takes the gates of two
+       groups.
+     - specification, Spare cells
+   * - S7
+     - medium
+     - How flops with tied clocks pass constraint coverage and equivalence
+       is not stated.
+     - Sign-off's structure, constrained and equiv checks pass with the
+       spares in place, with no entry of their own; the plan says so.
+     - sign-off ``structure``, ``constrained``, ``equiv`` and ``rtl`` at all
+       three spare configurations
+   * - S8
+     - medium
+     - ``make check-spares`` fails on the first real fix, and its fault case
+       tests one condition.
+     - A fix lists its used spares (``SPARE_CHECK_USED``), which the check
+       leaves out of the tie and load checks; a second fault case moves a
+       logic cell beyond every group.
+     - fault cases ``spares_input_untied`` and ``spares_cell_uncovered``
+   * - S9
+     - low
+     - Group numbers are not stable, and "200 groups" at the stage overstates
+       what a fix to the master can use.
+     - Groups are numbered by x and then y, and the hand-off package carries
+       each level's spare cell map; the text now counts 50 for the master.
+     - hand-off package, ``*.spares.tsv``
+   * - S10
+     - low
+     - The top's groups are placed by geometry alone, and the power target
+       that the plan cites is not in the specification.
+     - The top's cover reaches every strip, the ingress and the packer
+       among them; a heavier weight there is left to the release that needs
+       it. The top's own power target is the project's, release 1.3.1's
+       figure, and stands in ``signoff/pending``.
+     - ``signoff/pending``; README, open items

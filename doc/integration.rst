@@ -360,6 +360,46 @@ trees changed as Clock above describes; its abstract is unchanged. A chip
 that integrated release 1.4 takes the new GDS, netlist, parasitics,
 constraints, scan chain map and clock figures.
 
+Spare cells
+-----------
+
+From release 1.5 every level carries spare cell groups in its base layers
+(specification, Spare cells): 50 in the stage master, 20 in the front end
+and TOPN in the top's strips and channels. A group holds two inverters, a
+NAND2, a NOR2, an AOI21, an OAI21, an AO22 for a 2:1 mux, a scan flop and a
+high and a low tie cell. Every input is on the group's own low tie net, the
+flop's clock, D, SI and SE included, and no output is loaded. Each level's
+spare cell map in the package (``LEVEL.spares.tsv``) gives every spare's
+instance, group, role, cell, place and orientation, and the group's place.
+Every logic cell lies within 25 um of every cell of some group.
+
+A late fix in metal alone goes as follows:
+
+#. Find the groups nearest the logic to change in the map of its level. A
+   fix inside the stage changes the master, so all four slots; a fix to one
+   slot alone is made in the top.
+#. On the level's routed database, take each spare input that the fix needs
+   off its tie net and connect it, connect the outputs, and leave the
+   cells where they are. The other inputs stay tied.
+#. For a register, join the spare flop's CLK to a leaf net of its region
+   that no clock gate drives, or to the gated leaf whose enable is the new
+   register's load enable. Cut the scan link between two flops on that leaf,
+   wire the first flop's QN to the spare's SI and the spare's QN to the
+   second flop's SI, and join SE to the nearest branch of ``scan_en``.
+   Every register after it on that chain then loads in the other polarity.
+#. Destroy the wires of every changed net and route them again with the
+   router held to M1 to M4, so that M5 to M9 and the fill stay as they are.
+#. Extract and time the level in both modes at every corner, and run the
+   spare check with the used cells listed (``SPARE_CHECK_USED``), the clock
+   and port budget checks, the scan shift check on the new chain map, and
+   equivalence against the changed RTL.
+
+The partitions' spares were added in their fill, so the release 1.3 ECO's
+cells and wires are otherwise unchanged and the partitions' abstracts, pins
+and timing arcs are release 1.2's. The top was laid out again with its
+spares, so a chip that integrated release 1.4.1 takes the new GDS, netlist,
+parasitics, constraints, chain map and spare maps.
+
 Hand-off package
 ----------------
 
@@ -417,6 +457,9 @@ file                                      contents
 ``LEVEL/LEVEL_CORNER.spef``               partition parasitics
 ``LEVEL/LEVEL.MODE.sdc``                  partition port budgets, plain SDC
 ``LEVEL/LEVEL.pins.tsv``                  partition pins
+``LEVEL/LEVEL.spares.tsv``                spare cell map of the level (the
+                                          top's too): instance, group, role,
+                                          cell, place, orientation
 ``LEVEL/LEVEL.budgets.txt``               port budgets and their use in each
                                           slot
 ``timing/flat_timing.rpt``                flat totals, crossings and clock

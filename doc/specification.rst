@@ -523,7 +523,11 @@ strip. No coordinate of one build is written into it.
   between partitions, the east strip and the stretches of the south strip
   between channel middles. A group of more than 160 sinks is cut into bands,
   each with its own tap, and a group of fewer than 8 joins the largest group
-  of its place, of its own kind where there is one. The port registers of
+  of its place, of its own kind where there is one. From release 1.5 a group
+  of port clock gates joins only another group of gates, and keeps its own
+  tap where its place has none: in a build of release 1.5 a leaf gate of
+  port registers that joined a tap of free port registers came out 30 ps
+  ahead of them. The port registers of
   each group (those that an input port of the unit reaches or that drive an
   output port) and, from release 1.4.1, the partition drivers (the top's
   registers that a partition input's fan-in reaches) take taps of their own,
@@ -1011,3 +1015,177 @@ hold at every level in every mode and corner, the flat timing, the unit's
 power and cell area within their limits, the port budgets and clock
 distribution, and the checks of the bench. The ECO adds 3.9 um2 of cells to
 the unit.
+
+Spare cells
+-----------
+
+Every level carries spare cells in its base layers, so that a late
+functional fix can be made in the metal layers alone. Release 1.5 adds them
+without changing the RTL, the outlines, the partitions' places, the unit's
+pins, the partitions' pins and budgets or the clock structure. The spares
+stand in groups, and every group holds the same cells:
+
+==========  ========================  =====  ===========  ==========================================
+role        cell                      count  area (um2)   use in a fix
+==========  ========================  =====  ===========  ==========================================
+``inv``     ``INVx1_ASAP7_75t_L``     2      0.0875       a polarity, or the select of the mux
+``nand2``   ``NAND2xp5_ASAP7_75t_L``  1      0.0583       an AND or OR term with an inverter
+``nor2``    ``NOR2xp33_ASAP7_75t_L``  1      0.0583       the dual term
+``aoi21``   ``AOI21xp5_ASAP7_75t_L``  1      0.0729       an enable or a term of three inputs
+``oai21``   ``OAI21xp5_ASAP7_75t_L``  1      0.0729       the dual term
+``ao22``    ``AO22x1_ASAP7_75t_L``    1      0.1312       a 2:1 mux, with an ``inv`` on its select
+``sdfh``    ``SDFHx1_ASAP7_75t_L``    1      0.3645       a register, the design's own scan flop
+``tiehi``   ``TIEHIx1_ASAP7_75t_L``   1      0.0437       a constant 1
+``tielo``   ``TIELOx1_ASAP7_75t_L``   1      0.0437       a constant 0, and the group's ties
+==========  ========================  =====  ===========  ==========================================
+
+A group is 10 cells and 0.933 um2. The counts are those of the smallest
+usual fix, a register with a load enable. The flop has only QN, so the
+register is held by the mux with its select on an ``inv`` (D = en ? new :
+held), the held value is QN through the second ``inv``, and a synchronous
+clear or an enable term takes the NAND2, NOR2, AOI21 or OAI21. The cells
+are the smallest of each kind in the design's flop flavour (LVT). A spare
+drives a net of at most 25 um, whose slew and delay the fix's own timing
+checks. Wider fixes (a comparison, a parity) take the gates of two
+groups. A buffer, an XOR and a hold delay cell were left out, since the
+partitions' area budget binds and each would cost a tenth of the groups.
+
+Instances are named ``spare_gNN_ROLE_K`` (``spare_g07_inv_0`` and
+``spare_g07_inv_1``), with the group's tie net ``spare_gNN_tie_lo``, so
+that reports and the frozen tables find them by the prefix ``spare_``.
+Groups are numbered from 00 in order of their place, by x and then y. The
+names of the top's groups hold for one layout only, so the hand-off package
+carries each level's spare cell map (instance, group, role, cell, place and
+orientation).
+
+Group pitch
+~~~~~~~~~~~
+
+Two figures set the groups of a level. Every logic cell must lie within
+25 um (Manhattan) of every cell of a group, so that a fix never runs a long
+wire, and the spares should take about 1% of the level's standard-cell
+area. A group's place is the centre of its cells' bounding box. The flow
+covers the level's rows within 23 um of a place, leaving 2 um for the
+spread of a group's cells around it, by a k-centre cover of the rows outside
+the macros and partitions (in coordinates turned by 45 degrees the
+Manhattan distance is the larger axis distance, and a cluster's best centre
+is the middle of its bounding box).
+
+==============  ==================  ==========  ======  ==========  =========
+level           cell area, release  1% budget   groups  spare area  share
+                1.4.1 (um2)         (um2)               (um2)
+==============  ==================  ==========  ======  ==========  =========
+``rvq_stage``   4,649.6             46.5        50      46.66       1.00%
+``rvq_front``   1,843.8             18.4        20      18.66       1.01%
+``rvq_top``     2,955.4             29.6        TOPN    TOPAREA     TOPSHARE
+==============  ==================  ==========  ======  ==========  =========
+
+In the partitions the budget binds. Fifty groups at the stage and twenty at
+the front end reach every row within 14 um of a place, about a 13 um pitch,
+and a group's cells, each in the nearest stretch of fill of its width,
+spread up to 9 um around it, so a fix in a partition finds a whole group
+within 18 um. A fix to the stage master uses the same group in all four
+slots, so 50 groups serve the stage; a fix to one slot alone is made in the
+top.
+
+At the top the bound binds. Its logic lies in strips and channels 8.6 to
+22.5 um wide, and a group covers only a short length of such a strip: 31
+groups, the budget, leave parts of the strips up to 28.5 um from the
+nearest. The cover needs TOPN groups (TOPSHARE), and they stand TOPSPLIT.
+The unit's spares are UNITAREA um2, UNITSHARE of its cells.
+
+Placement
+~~~~~~~~~
+
+The partitions' spares are added to their delivered routed databases, the
+release 1.3 ECO's, by a scripted stage. Each cell takes the nearest stretch
+of whole fill cells of its own width to its group's place, so no other cell
+moves; the fill stage that follows found no gap to fill. The tie nets are
+routed by the incremental global and detailed router, and the views are
+written as the base flow writes them. The abstract must equal the base
+flow's, and ``make check-view-arcs`` holds the timing views' pins and arcs
+to the base flow's in every corner, so the stage's one set of port budgets
+holds in all four slots.
+
+The top is laid out again as release 1.4.1 lays it out, on the spare
+partitions' views. Its groups are placed after global and detailed
+placement: each cell takes the nearest free stretch of sites to its group's
+place and is then held there (FIRM), since a group that the legalizer was
+left to place in a crowded channel moved 19 um. Every spare cell and tie net
+is marked do-not-touch, so the repairs and the clock tree leave them alone.
+The output delays are read in the flow as sign-off reads them (Clock
+structure of release 1.4), which changes the top's repair; the run record
+gives what it changed.
+
+Ties and the spare flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flop's D, SI, SE and CLK among them, is tied to
+the group's ``tielo`` output, and no output is loaded. The ``tiehi`` stays
+free as a spare constant. A fix cuts an input from the tie net and wires it
+to its new driver; the tie cell stays in place for the inputs that remain.
+A spare flop with its clock tied holds no timing path: sign-off's design
+structure, constraint coverage and equivalence checks pass with the 259
+spare flops in place, with no entry of their own.
+
+The spare flop's clock is tied and joined later. The two choices cost:
+
+==========================  =========================================  ==========================================
+choice                      now                                        in a fix
+==========================  =========================================  ==========================================
+clock pin on a leaf net     1.7 uW a flop at TT (0.95 fJ internal and  only D and QN are rewired
+from the start              0.49 fF of pin a cycle), 0.43 mW over
+                            the unit's 259 flops; every leaf tree
+                            rebuilt around them; no hold path, since
+                            D is constant
+tied, joined later          nothing                                    CLK joins a leaf net of its region: one
+                                                                       pin and up to 25 um of wire, 3 to 6 fF,
+                                                                       which moves that leaf's sinks by a few ps;
+                                                                       the fix times them and the new register
+==========================  =========================================  ==========================================
+
+The partitions' trees are the signed-off trees of their routed databases,
+and the top's own power is already over the project's target for it, so
+every level ties the clock. A fix joins the flop to a leaf net that no clock
+gate drives, or to a gated leaf whose enable is the new register's own load
+enable, which then needs no mux. The fix runs ``make check-clock`` and
+``make check-budgets`` and the sign-off timing on its extracted layout.
+
+A spare flop is not on a scan chain. A fix that uses it as a register cuts
+the link between two chain flops on the leaf net that the spare joins, wires
+the first one's QN to the spare's SI and the spare's QN to the second one's
+SI, and joins SE to the nearest branch of ``scan_en``. Flops on one leaf
+share their clock arrival, so the new links see no skew; the fix times
+them in shift mode. Since the flop has only QN, every register after it on the chain is loaded
+in the other polarity: the chain map, the scan shift check and the
+sequence that leaves scan test take the new map.
+
+Checks
+~~~~~~
+
+``make check-spares`` reads each level's delivered layout and fails on a
+group that lacks a role or holds one too many, an input off its group's tie
+net, a loaded output, a logic cell more than 25 um from every cell of the
+nearest group, or a spare area outside the plan (0.9 to 1.1% in the
+partitions, at most 1.4% at the top). Its fault cases take one spare input
+off its tie net and move one logic cell 48 um from every group. A fix that
+uses spares lists them for the check (``SPARE_CHECK_USED``), which then
+leaves them out of the tie and load checks.
+
+Each partition's spare sign-off configuration holds a frozen table against
+the release 1.3 ECO's filled layout: ports, pins, pin order, outline, clock
+tree and the place of every start cell. The fill cells that the spares
+replace are not start cells to that check. The clock tree table counts the
+spare flops as added sinks although their clocks are tied, so they stand
+under except with that reason. Its goals are the spares' own:
+
+==============  ===============  ===============  =================
+level           ``cells_added``  ``cells_moved``  ``nets_rerouted``
+==============  ===============  ===============  =================
+``rvq_stage``   at most 500      0                at most 100
+``rvq_front``   at most 200      0                at most 40
+==============  ===============  ===============  =================
+
+The rerouted nets are the groups' tie nets and the neighbours that the router
+moves to reach them, at most one for each. The top keeps its frozen table
+against release 1.3.1's top (ports, pins, pin order and outline).
