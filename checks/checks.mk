@@ -10,6 +10,8 @@ CHECK_ASPECT := 3 0.05
 CHECK_SLVT_MAX := 0.28
 CHECK_CHAIN_MAX := 800
 CHECK_SCAN_FLOP := SDFH*
+# the spare flops stand on no chain until a fix joins them (specification, Spare cells)
+CHECK_SPARE_FLOPS := spare_g*_sdfh_*
 
 # the specification's minimum reset length, and the idle cycles checked after it
 CHECK_RESET_CYCLES := 8

@@ -15,12 +15,14 @@ EXIT_IDLE_CYCLES ?= 64
 # chain map
 scan-chains:
 	@$(PYTHON) checks/scan_chains.py --netlists $(EXIT_NETLISTS) --cell-models $(CHECK_CELL_MODELS) \
-	  --macro-models $(CHECK_MACRO_MODELS) --scan-flop '$(CHECK_SCAN_FLOP)' --shift-log $(EXIT_SHIFT_LOG) \
+	  --macro-models $(CHECK_MACRO_MODELS) --scan-flop '$(CHECK_SCAN_FLOP)' --spare-flops '$(CHECK_SPARE_FLOPS)' \
+	  --shift-log $(EXIT_SHIFT_LOG) \
 	  --map $(EXIT_DIR)/chains.tsv --show $(foreach pattern,$(EXIT_SHOW),'$(pattern)')
 
 # exit sequence
 EXIT_SIM_ARGS = --netlists $(EXIT_NETLISTS) --cell-models $(CHECK_CELL_MODELS) --macro-models $(CHECK_MACRO_MODELS) \
-  --simulator '$(GATE_SIM)' --scan-flop '$(CHECK_SCAN_FLOP)' --map $(EXIT_DIR)/chains.tsv --preload $(EXIT_PRELOAD) \
+  --simulator '$(GATE_SIM)' --scan-flop '$(CHECK_SCAN_FLOP)' --spare-flops '$(CHECK_SPARE_FLOPS)' \
+  --map $(EXIT_DIR)/chains.tsv --preload $(EXIT_PRELOAD) \
   --reset-cycles $(CHECK_RESET_CYCLES) --idle-cycles $(EXIT_IDLE_CYCLES)
 
 check-scan-exit: scan-chains

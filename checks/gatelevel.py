@@ -59,13 +59,14 @@ def read_modules(paths):
     return modules
 
 
-def count_cells(modules, top, pattern):
-    """Cells of a master pattern under a module, through every level of hierarchy that the netlists define."""
+def count_cells(modules, top, pattern, skip=None):
+    """Cells of a master pattern under a module, through every level of hierarchy that the netlists define,
+    less those whose instance name matches skip."""
     total = 0
-    for master, _ in modules[top].instances:
+    for master, instance in modules[top].instances:
         if master in modules:
-            total += count_cells(modules, master, pattern)
-        elif fnmatch.fnmatch(master, pattern):
+            total += count_cells(modules, master, pattern, skip)
+        elif fnmatch.fnmatch(master, pattern) and not (skip and fnmatch.fnmatchcase(instance.lstrip("\\"), skip)):
             total += 1
     return total
 

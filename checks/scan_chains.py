@@ -291,7 +291,7 @@ class ChainEntry:
         self.inverted = inverted
 
 
-def trace_chains(design, scan_flop):
+def trace_chains(design, scan_flop, spare_flops=""):
     """Walk every chain back from its scan_out bit to a scan_in bit, through links and scan flops."""
     chains = []
     count = len(design.top.vectors.get("scan_out", []))
@@ -333,7 +333,8 @@ def trace_chains(design, scan_flop):
                 entries.append(ChainEntry(chain, len(entries) + 1, design.leaves[value][0], inverted))
                 inverted = not inverted
         chains.append((entries, inverted))
-    flops = [path for path, master, _, _ in design.leaves if fnmatch.fnmatch(master, scan_flop)]
+    flops = [path for path, master, _, _ in design.leaves if fnmatch.fnmatch(master, scan_flop)
+             and not (spare_flops and fnmatch.fnmatchcase(re.split(r"[./]", path)[-1], spare_flops))]
     if len(seen) != len(flops):
         off = sorted(set(flops) - {design.leaves[index][0] for index in seen})
         raise NetlistError(f"{len(off)} scan flops are on no chain, the first {', '.join(off[:5])}")
@@ -390,6 +391,7 @@ def main():
     parser.add_argument("--cell-models", nargs="+", required=True)
     parser.add_argument("--macro-models", nargs="*", default=[])
     parser.add_argument("--scan-flop", required=True)
+    parser.add_argument("--spare-flops", default="", help="instance names of spare flops, which are on no chain")
     parser.add_argument("--shift-log", required=True, help="output of the scan shift simulation of the same level")
     parser.add_argument("--show", nargs="*", default=[], help="register patterns whose places are printed")
     parser.add_argument("--map", required=True)
@@ -407,7 +409,7 @@ def main():
 
     try:
         design = load_design(options.netlists, options.cell_models, options.macro_models, options.top)
-        chains = trace_chains(design, options.scan_flop)
+        chains = trace_chains(design, options.scan_flop, options.spare_flops)
     except NetlistError as error:
         print(f"FAIL  {error}")
         print("scan chain map: FAIL")

@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--level", required=True)
     gatelevel.add_netlist_arguments(parser)
     parser.add_argument("--scan-flop", required=True)
+    parser.add_argument("--spare-flops", default="", help="instance names of spare flops, which are on no chain")
     parser.add_argument("--chain-max", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--macros", action="store_true",
@@ -186,9 +187,12 @@ def main():
         return 1
     level = modules[options.level]
     chains = level.width("scan_in")
-    flops = gatelevel.count_cells(modules, options.level, options.scan_flop)
+    flops = gatelevel.count_cells(modules, options.level, options.scan_flop, options.spare_flops or None)
+    spares = gatelevel.count_cells(modules, options.level, options.scan_flop) - flops
     cycles = 2 * options.chain_max + WINDOW
     print(f"  scan chains {chains}, scan flops {flops}, {cycles} shift cycles")
+    if spares:
+        print(f"  spare flops {spares}, on no chain")
     if chains == 0 or level.width("scan_out") != chains or flops == 0:
         print(f"FAIL  input: {chains} scan_in, {level.width('scan_out')} scan_out and {flops} scan flops")
         print(f"{options.level} scan shift: FAIL")

@@ -14,7 +14,8 @@ shift_netlists = $(2)/$(1)/final.v $(if $(filter rvq_top,$(1)),$(foreach level,$
 # arguments: level, release folder, work folder, further options
 shift_check = $(PYTHON) checks/scan_shift.py --level $(1) --netlists $(call shift_netlists,$(1),$(2)) \
   --cell-models $(CHECK_CELL_MODELS) --macro-models $(CHECK_MACRO_MODELS) --simulator '$(GATE_SIM)' \
-  --scan-flop '$(CHECK_SCAN_FLOP)' --chain-max $(CHECK_CHAIN_MAX) --macros --work $(3) $(4)
+  --scan-flop '$(CHECK_SCAN_FLOP)' --spare-flops '$(CHECK_SPARE_FLOPS)' --chain-max $(CHECK_CHAIN_MAX) --macros \
+  --work $(3) $(4)
 
 # ECO netlists
 eco-check-shift:

@@ -264,6 +264,8 @@ def main():
                 lines.append(f"       missing {item}")
             for gap in session["gaps"]:
                 lines.append(f"       constraint gap: {gap}")
+            if session.get("spare_clocks", "0") != "0":
+                lines.append(f"       spare flops with tied clocks, apart from the unclocked count: {session['spare_clocks']}")
             if session.get("unannotated", "0") != "0" or session.get("partial", "0") != "0":
                 lines.append(f"       drivers without parasitics: {session.get('unannotated')} loaded, "
                              f"{session.get('partial')} in part")

@@ -122,9 +122,27 @@ with_output_to_variable coverage { check_setup -verbose -unconstrained_endpoints
 set file [open $reports/check_setup.rpt w]
 puts $file $coverage
 close $file
+# the spare flops' clocks are tied until a fix joins them to the tree (specification, Spare cells), so
+# their clock pins are left out of the unclocked count, and counted apart
 set gaps {}
-foreach {-> count what} [regexp -all -inline {There (?:are|is) (\d+) ([^.\n]+)} $coverage] {
-  lappend gaps "$count $what"
+set spare_clocks 0
+set what ""
+foreach line [split $coverage \n] {
+  if {[regexp {There (?:are|is) (\d+) ([^.]+)} $line -> count what]} {
+    dict set sections $what $count
+  } elseif {$what eq "unclocked register/latch pins" && [string match {*spare_g*_sdfh_*/CLK} [string trim $line]]} {
+    incr spare_clocks
+  }
+}
+if {[info exists sections]} {
+  dict for {what count} $sections {
+    if {$what eq "unclocked register/latch pins"} {
+      set count [expr {$count - $spare_clocks}]
+    }
+    if {$count > 0} {
+      lappend gaps "$count $what"
+    }
+  }
 }
 
 # totals
@@ -141,6 +159,7 @@ puts $summary "dangling $dangling"
 foreach gap $gaps {
   puts $summary "gap $gap"
 }
+puts $summary "spare_clocks $spare_clocks"
 
 # clock at each partition pin
 foreach instance $partitions {

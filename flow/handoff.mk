@@ -72,6 +72,7 @@ handoff-unit:
 	@echo "scan chain map"
 	@$(PYTHON) checks/scan_chains.py --netlists $(foreach level,$(HANDOFF_TOP) $(HANDOFF_LEVELS),build/$(level)/final.v) \
 	  --cell-models $(CHECK_CELL_MODELS) --macro-models $(CHECK_MACRO_MODELS) --scan-flop '$(CHECK_SCAN_FLOP)' \
+	  --spare-flops '$(CHECK_SPARE_FLOPS)' \
 	  --shift-log $(HANDOFF_SHIFT_LOG) --map $(PACKAGE_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).chains.tsv > $(HANDOFF_WORK)/chains.log \
 	  || { tail -20 $(HANDOFF_WORK)/chains.log; exit 1; }
 	@echo "spare cell maps"
