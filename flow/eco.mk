@@ -237,4 +237,4 @@ eco-correlation-path:
 # hand-off package of the delivered design, from the ECO's root
 ECO_HANDOFF = HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_ROUTED_WITH=$(CURDIR)/build \
   HANDOFF_SHIFT_LOG=build/checks/shift/rvq_top/scan_shift.log \
-  HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) and the database of rvq_top laid out again on their views with the trunk clock (release 1.4)'
+  HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) with their spare groups (release 1.5) and the database of rvq_top laid out again on their views with the trunk clock and its own spare groups (release 1.5)'

@@ -14,21 +14,6 @@ rvq_front,setup_slack_ns,0.011618
 rvq_front,synth_cells,8756
 rvq_front,timed_endpoints,12152
 rvq_front,wire_length_um,60834.7
-rvq_front.eco,bench_cycles_per_vector,2112
-rvq_front.eco,bench_power_from_ns,7192
-rvq_front.eco,bench_power_to_ns,19255
-rvq_front.eco,cell_area_um2,1843.82
-rvq_front.eco,core_area_um2,3822.06
-rvq_front.eco,die_area_um2,3822.06
-rvq_front.eco,excepted_endpoints,0
-rvq_front.eco,exceptions,2
-rvq_front.eco,hold_slack_ns,0.007223
-rvq_front.eco,period_ns,0.714
-rvq_front.eco,power_mw,16.0389
-rvq_front.eco,setup_slack_ns,0.011618
-rvq_front.eco,synth_cells,8801
-rvq_front.eco,timed_endpoints,12150
-rvq_front.eco,wire_length_um,60877.9
 rvq_stage,bench_cycles_per_vector,2112
 rvq_stage,bench_power_from_ns,7192
 rvq_stage,bench_power_to_ns,19255
@@ -44,21 +29,6 @@ rvq_stage,setup_slack_ns,0.011241
 rvq_stage,synth_cells,23880
 rvq_stage,timed_endpoints,28518
 rvq_stage,wire_length_um,178488
-rvq_stage.eco,bench_cycles_per_vector,2112
-rvq_stage.eco,bench_power_from_ns,7192
-rvq_stage.eco,bench_power_to_ns,19255
-rvq_stage.eco,cell_area_um2,4649.61
-rvq_stage.eco,core_area_um2,11943.9
-rvq_stage.eco,die_area_um2,11943.9
-rvq_stage.eco,excepted_endpoints,0
-rvq_stage.eco,exceptions,2
-rvq_stage.eco,hold_slack_ns,0.006646
-rvq_stage.eco,period_ns,0.714
-rvq_stage.eco,power_mw,44.433
-rvq_stage.eco,setup_slack_ns,0.011241
-rvq_stage.eco,synth_cells,23889
-rvq_stage.eco,timed_endpoints,28510
-rvq_stage.eco,wire_length_um,178660
 rvq_top,bench_cycles_per_vector,2112
 rvq_top,bench_power_from_ns,7192
 rvq_top,bench_power_to_ns,19255
@@ -74,18 +44,3 @@ rvq_top,setup_slack_ns,0.022418
 rvq_top,synth_cells,9928
 rvq_top,timed_endpoints,22956
 rvq_top,wire_length_um,233106
-rvq_top.eco,bench_cycles_per_vector,2112
-rvq_top.eco,bench_power_from_ns,7192
-rvq_top.eco,bench_power_to_ns,19255
-rvq_top.eco,cell_area_um2,2955.37
-rvq_top.eco,core_area_um2,66244.1
-rvq_top.eco,die_area_um2,66244.1
-rvq_top.eco,excepted_endpoints,0
-rvq_top.eco,exceptions,4
-rvq_top.eco,hold_slack_ns,0.008766
-rvq_top.eco,period_ns,0.714
-rvq_top.eco,power_mw,198.528
-rvq_top.eco,setup_slack_ns,0.03163
-rvq_top.eco,synth_cells,9916
-rvq_top.eco,timed_endpoints,22956
-rvq_top.eco,wire_length_um,234444
