@@ -12,31 +12,33 @@ GDS, flat netlist, parasitics, constraints and flat timing reports, together
 with the partitions' abstracts and timing views. Beat formats, handshakes and
 reset behaviour are specified in the Parula-RVQ interface manual.
 
-The figures below come from the sign-off run of release 1.4.1, one
-``make signoff`` on a clean checkout of commit ``77068f8`` on 25 December,
+The figures below come from the sign-off run of release 1.5, one
+``make signoff`` on a clean checkout of commit ``b905f88`` on 25 December,
 which rebuilt every level as release 1.2, applied the release 1.3 ECO to both
-partitions, laid the top out again on the ECO partitions' views with the
-trunk clock of release 1.4, ran the sign-off command on each level's ECO
-configuration and then the project's own scripts (run records "Sign-off run",
-"Release 1.3 ECO" and "Release 1.4 clock"). The sign-off command gave SIGNOFF
-PASS at the stage, the front end and the top, and its release runs passed at
-all three. The partitions are release 1.3's; the top keeps release 1.3.1's
-ports, pins, pin order and outline (the top's frozen table). Its steps are
-named where their figures are used.
+partitions, added the spare groups of release 1.5 to them, laid the top out
+again on their views with the trunk clock of release 1.4 and its own spare
+groups, ran the sign-off command on each level's spare configuration and then
+the project's own scripts (run records "Sign-off run", "Release 1.3 ECO",
+"Release 1.4 clock" and "Release 1.5 spare cells"). The sign-off command gave
+SIGNOFF PASS at the stage, the front end and the top, and its release runs
+passed at all three. The partitions are release 1.3's with spares in their
+fill; the top keeps release 1.3.1's ports, pins, pin order and outline (the
+top's frozen table). Its steps are named where their figures are used.
 
 ==================  ==========================================================
 step                what was run
 ==================  ==========================================================
 routed builds       the layout flow of every level, as release 1.2
 ECO                 ``make eco-partition eco-timing`` on the stage and the
-                    front end
-top                 ``make eco-top``: the top laid out again on the ECO
-                    partitions' views with the trunk clock
-sign-off runs       ``signoff run`` of ``rvq_stage.eco``, ``rvq_front.eco``
-                    and ``rvq_top.eco``, the top with its levels tied to the
-                    partitions' runs
+                    front end, with the spare stage after the ECO's fill
+top                 ``make eco-top``: the top laid out again on the spare
+                    partitions' views with the trunk clock and its spares
+sign-off runs       ``signoff run`` of ``rvq_stage.spare``,
+                    ``rvq_front.spare`` and ``rvq_top.spare``, the top with
+                    its levels tied to the partitions' runs
 clock check         ``make check-clock`` on the routed unit
-flat timing         ``make flat-timing`` on the unit with the ECO partitions
+spares              ``make check-spares`` on every level
+flat timing         ``make flat-timing`` on the unit with the spare partitions
 scan checks         ``make eco-check-shift`` (every chain, every macro) and
                     ``make check-scan-exit``
 package             ``make handoff-unit`` and ``make handoff-load-check``
@@ -365,7 +367,7 @@ Spare cells
 
 From release 1.5 every level carries spare cell groups in its base layers
 (specification, Spare cells): 50 in the stage master, 20 in the front end
-and TOPN in the top's strips and channels. A group holds two inverters, a
+and 40 in the top's strips and channels. A group holds two inverters, a
 NAND2, a NOR2, an AOI21, an OAI21, an AO22 for a 2:1 mux, a scan flop and a
 high and a low tie cell. Every input is on the group's own low tie net, the
 flop's clock, D, SI and SE included, and no output is loaded. Each level's
@@ -503,21 +505,22 @@ Open items
    builds against the 14 ps that the top's margin assumes (design review,
    F4).
 #. The top's own power rose from 3.84 to 5.43 mW in release 1.4, in its
-   clock network, and release 1.4.1 brought it to 4.76 mW (run record
-   "Release 1.4.1 clock").
+   clock network, release 1.4.1 brought it to 4.76 mW (run record
+   "Release 1.4.1 clock"), and release 1.5's new layout of the top took it
+   to 5.25 mW (run record "Release 1.5 spare cells").
 #. The flat timing is the project's own script, not part of the sign-off
    command. Slew, capacitance and fanout were not judged flat, and the bench
    on the flat netlist runs without delays.
 #. Hold repair adds buffers and delay cells, and keeps 5 ps of margin inside
    the partitions and, at the top, 9 ps before routing and 6 ps after it on
-   sign-off's extraction (run record "Release 1.4 clock"). The top's flow
-   reads paths to output ports up to 62 ps below sign-off, since the layout
-   tool reads an output delay's reference register as a capture clock (run
-   record "Release 1.4.1 clock", Correlation); the repair after routing is
-   pessimistic there.
-#. The design is far below the plan's cell count, with 113,583 synthesized
-   cells over all levels against about 290,000 (specification, Sizing, and
-   sign-off run ``rvq_top``).
+   sign-off's extraction (run record "Release 1.4 clock"). From release
+   1.5 the top's flow writes each output delay against its reference
+   register as sign-off reads it, which put an output path within 0.4 ps of
+   sign-off (run record "Release 1.5 spare cells").
+#. The design is far below the plan's cell count, with 113,807 synthesized
+   cells over all levels against about 290,000 (specification, Sizing; the
+   sign-off command's ``all_levels_cells`` at ``rvq_top.spare`` in the
+   sign-off run of release 1.5).
 #. The top-level mutant score is at its bar, 26 of 30 with a bar of 26 (run
    record "Bench checks inside the unit").
 #. The package holds no abstract or timing view of the unit itself, only of

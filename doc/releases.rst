@@ -11,6 +11,9 @@ run record "Sign-off run" describes the sign-off run of every release.
 =======  ===============  ============  ============  =============================================
 release  commit           tag           sign-off run  result
 =======  ===============  ============  ============  =============================================
+1.5      ``REL_COMMIT``   ``v1.5``      ``b905f88``   SIGNOFF PASS at all three spare
+                                                      configurations and in the release runs;
+                                                      the top's own power in ``signoff/pending``
 1.4.1    ``193e090``      ``v1.4.1``    ``77068f8``   SIGNOFF PASS at all three ECO
                                                       configurations and in the release runs;
                                                       three missed targets in ``signoff/pending``
@@ -29,6 +32,45 @@ release  commit           tag           sign-off run  result
 1.0      tagged ``v1.0``  ``v1.0``      ``889b613``   SIGNOFF PASS at every level, and in the
                                                       release runs
 =======  ===============  ============  ============  =============================================
+
+Release 1.5
+-----------
+
+Release 1.5 puts spare cells into the base layers of every level, so that a
+late functional fix can be made in metal alone (specification, Spare cells).
+A group holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an AO22 for
+a 2:1 mux, a scan flop and a high and a low tie cell, every input on the
+group's own low tie net. The stage master has 50 groups and the front end 20,
+about 1% of their cells, placed by a scripted stage in the fill of their
+release 1.3 ECO databases with nothing else moved; the top, laid out again
+as release 1.4.1 lays it out on those views, has 40 in its strips and
+channels, as many as keep every logic cell within 25 um of a whole group.
+The RTL, the outlines, the partitions' places, pins and budgets and the
+unit's pins are unchanged; the partitions' abstracts and timing arcs equal
+release 1.2's.
+
+Each partition has a spare sign-off configuration with a frozen table against
+its release 1.3 ECO layout. ``make check-spares`` holds every level to the
+plan and ``make check-view-arcs`` the partitions' views to the base flow's,
+each with fault cases, and the hand-off package carries a spare cell map for
+every level. A group of port clock gates too small for a tap of its own no
+longer joins the tap of free port registers, which had left a port register
+13.2 ps from the aim; the flow reads output delays as sign-off does; the
+project's own rows of ``signoff/pending`` have keys without a colon; and
+``make eco-correlation-path`` takes a port from its command line.
+
+One ``make signoff`` on commit ``b905f88`` passed all 34 steps in 65
+minutes, with SIGNOFF PASS at every level. The spares take 1.00% of the
+stage's cells, 1.01% of the front end's and 1.25% of the top's, and the unit's
+cell area is 23,673.6 um2. The top's new layout raised its own power from
+4.76 to 5.25 mW and its hold buffers from 2,788 to 3,264: the top
+synthesized anew on the spare partitions' views, whose numbers the spare
+stage's rerouted wires had changed, and drew a placement whose port taps
+needed more delay cells; on release 1.4.1's views the same flow gave 2,791
+hold buffers. The own power stays in ``signoff/pending``. The run record is
+"Release 1.5 spare cells", with the generated "Buffers and power by origin"
+of release 1.5; design review rows S1 to S10 come from one reading of the
+plan.
 
 Release 1.4.1
 -------------

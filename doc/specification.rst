@@ -57,6 +57,10 @@ its synthesized cells (48,000 for the stage, 18,000 for the front end and
 plan. Each level's die area is held at its frozen outline (Floorplan, RTL
 freeze).
 
+The delivered unit synthesizes to 113,807 cells over all levels, the
+sign-off command's ``all_levels_cells`` at ``rvq_top.spare`` in the sign-off
+run of release 1.5 (commit ``b905f88``).
+
 Front end
 ---------
 
@@ -1077,7 +1081,7 @@ level           cell area, release  1% budget   groups  spare area  share
 ==============  ==================  ==========  ======  ==========  =========
 ``rvq_stage``   4,649.6             46.5        50      46.66       1.00%
 ``rvq_front``   1,843.8             18.4        20      18.66       1.01%
-``rvq_top``     2,955.4             29.6        TOPN    TOPAREA     TOPSHARE
+``rvq_top``     2,955.4             29.6        40      37.32       1.25%
 ==============  ==================  ==========  ======  ==========  =========
 
 In the partitions the budget binds. Fifty groups at the stage and twenty at
@@ -1091,8 +1095,11 @@ top.
 At the top the bound binds. Its logic lies in strips and channels 8.6 to
 22.5 um wide, and a group covers only a short length of such a strip: 31
 groups, the budget, leave parts of the strips up to 28.5 um from the
-nearest. The cover needs TOPN groups (TOPSHARE), and they stand TOPSPLIT.
-The unit's spares are UNITAREA um2, UNITSHARE of its cells.
+nearest. The cover needs 40 groups (1.25% of the top's other cells in the delivered
+build), and they stand 12 in the south strip, 4 in each of the four
+channels, 5 in the west strip beside the ingress and 7 in the east strip
+beside the packer.
+The unit's spares are 242.6 um2, 1.02% of its 23,673.6 um2 of cells.
 
 Placement
 ~~~~~~~~~
@@ -1125,7 +1132,7 @@ the group's ``tielo`` output, and no output is loaded. The ``tiehi`` stays
 free as a spare constant. A fix cuts an input from the tie net and wires it
 to its new driver; the tie cell stays in place for the inputs that remain.
 A spare flop with its clock tied holds no timing path: sign-off's design
-structure, constraint coverage and equivalence checks pass with the 259
+structure, constraint coverage and equivalence checks pass with the 260
 spare flops in place, with no entry of their own.
 
 The spare flop's clock is tied and joined later. The two choices cost:
@@ -1135,7 +1142,7 @@ choice                      now                                        in a fix
 ==========================  =========================================  ==========================================
 clock pin on a leaf net     1.7 uW a flop at TT (0.95 fJ internal and  only D and QN are rewired
 from the start              0.49 fF of pin a cycle), 0.43 mW over
-                            the unit's 259 flops; every leaf tree
+                            the unit's 260 flops; every leaf tree
                             rebuilt around them; no hold path, since
                             D is constant
 tied, joined later          nothing                                    CLK joins a leaf net of its region: one
@@ -1168,7 +1175,7 @@ group that lacks a role or holds one too many, an input off its group's tie
 net, a loaded output, a logic cell more than 25 um from every cell of the
 nearest group, or a spare area outside the plan (0.9 to 1.1% in the
 partitions, at most 1.4% at the top). Its fault cases take one spare input
-off its tie net and move one logic cell 48 um from every group. A fix that
+off its tie net and move one logic cell 50 um from every group. A fix that
 uses spares lists them for the check (``SPARE_CHECK_USED``), which then
 leaves them out of the tie and load checks.
 

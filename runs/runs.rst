@@ -36,6 +36,10 @@ rvq_top     final, 1.4    +37.9     0.0       +8.5       1         0           3
 unit flat   final, 1.4    +6.33     0.0       +6.82      --        --          --
 rvq_top     final, 1.4.1  +31.5     0.0       +8.8       3         0           3,145
 unit flat   final, 1.4.1  +6.33     0.0       +6.82      --        --          --
+rvq_stage   final, 1.5    +6.3      0.0       +6.8       --        0           4,751
+rvq_front   final, 1.5    +7.0      0.0       +6.9       --        0           1,898
+rvq_top     final, 1.5    +34.2     0.0       +8.2       3         0           3,216
+unit flat   final, 1.5    +6.33     0.0       +6.82      --        --          --
 ==========  ============  ========  ========  =========  ========  ==========  ==========
 
 Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
@@ -59,7 +63,11 @@ the partitions' rows are release 1.2's with the ECO, unchanged. Its three
 sibling builds are in the run record "Release 1.4 clock". The row marked
 1.4.1 is the top of release 1.4.1's sign-off run (commit ``77068f8``), laid
 out the same way with release 1.4.1's taps; its siblings are in the run
-record "Release 1.4.1 clock".
+record "Release 1.4.1 clock". The rows marked 1.5 are release 1.5's sign-off
+run (commit ``b905f88``): the partitions with their spares, routed
+incrementally on the release 1.3 ECO's layout (no global route of their
+own), and the top laid out again on them with its own spares (run record
+"Release 1.5 spare cells").
 
 The test command's runs, each ``.ci/run`` on a clean clone with an empty
 ``HOME`` and ``build/`` a fresh link:
@@ -100,4 +108,6 @@ for each release; 1.4 and 1.4.1 the top alone), ``clock_1.4.rst`` (release
 1.4: the top's clock builds side by side, the trials, the correlation and the
 hold accounting), ``clock_1.4.1.rst`` (release 1.4.1: the clock power by
 part, the attempts, the four builds against the enforced clock check, the
-hold buffers by cause, the correlation and the common-path credit).
+hold buffers by cause, the correlation and the common-path credit),
+``spares_1.5.rst`` (release 1.5: the spares of each level, the builds of the
+top, the top against release 1.4.1 and the causes of its rises).

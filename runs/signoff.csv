@@ -14,6 +14,21 @@ rvq_front,setup_slack_ns,0.011618
 rvq_front,synth_cells,8756
 rvq_front,timed_endpoints,12152
 rvq_front,wire_length_um,60834.7
+rvq_front.spare,bench_cycles_per_vector,2112
+rvq_front.spare,bench_power_from_ns,7192
+rvq_front.spare,bench_power_to_ns,19255
+rvq_front.spare,cell_area_um2,1862.48
+rvq_front.spare,core_area_um2,3822.06
+rvq_front.spare,die_area_um2,3822.06
+rvq_front.spare,excepted_endpoints,0
+rvq_front.spare,exceptions,2
+rvq_front.spare,hold_slack_ns,0.007223
+rvq_front.spare,period_ns,0.714
+rvq_front.spare,power_mw,16.0394
+rvq_front.spare,setup_slack_ns,0.011613
+rvq_front.spare,synth_cells,8801
+rvq_front.spare,timed_endpoints,12150
+rvq_front.spare,wire_length_um,61083.2
 rvq_stage,bench_cycles_per_vector,2112
 rvq_stage,bench_power_from_ns,7192
 rvq_stage,bench_power_to_ns,19255
@@ -29,6 +44,21 @@ rvq_stage,setup_slack_ns,0.011241
 rvq_stage,synth_cells,23880
 rvq_stage,timed_endpoints,28518
 rvq_stage,wire_length_um,178488
+rvq_stage.spare,bench_cycles_per_vector,2112
+rvq_stage.spare,bench_power_from_ns,7192
+rvq_stage.spare,bench_power_to_ns,19255
+rvq_stage.spare,cell_area_um2,4696.26
+rvq_stage.spare,core_area_um2,11943.9
+rvq_stage.spare,die_area_um2,11943.9
+rvq_stage.spare,excepted_endpoints,0
+rvq_stage.spare,exceptions,2
+rvq_stage.spare,hold_slack_ns,0.006647
+rvq_stage.spare,period_ns,0.714
+rvq_stage.spare,power_mw,44.435
+rvq_stage.spare,setup_slack_ns,0.011241
+rvq_stage.spare,synth_cells,23889
+rvq_stage.spare,timed_endpoints,28510
+rvq_stage.spare,wire_length_um,179145
 rvq_top,bench_cycles_per_vector,2112
 rvq_top,bench_power_from_ns,7192
 rvq_top,bench_power_to_ns,19255
@@ -44,3 +74,18 @@ rvq_top,setup_slack_ns,0.022418
 rvq_top,synth_cells,9928
 rvq_top,timed_endpoints,22956
 rvq_top,wire_length_um,233106
+rvq_top.spare,bench_cycles_per_vector,2112
+rvq_top.spare,bench_power_from_ns,7192
+rvq_top.spare,bench_power_to_ns,19255
+rvq_top.spare,cell_area_um2,3025.87
+rvq_top.spare,core_area_um2,66244.1
+rvq_top.spare,die_area_um2,66244.1
+rvq_top.spare,excepted_endpoints,0
+rvq_top.spare,exceptions,4
+rvq_top.spare,hold_slack_ns,0.008205
+rvq_top.spare,period_ns,0.714
+rvq_top.spare,power_mw,199.033
+rvq_top.spare,setup_slack_ns,0.034218
+rvq_top.spare,synth_cells,9937
+rvq_top.spare,timed_endpoints,22956
+rvq_top.spare,wire_length_um,228573

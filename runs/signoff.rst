@@ -1,6 +1,97 @@
 Sign-off run
 ============
 
+Release 1.5 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean clone of commit ``b905f88`` beside the locked limits, with ``build/``
+a fresh link. It ran from 07:19 to 08:24 UTC on 25 December (65 minutes 8
+seconds) and passed all 34 of its steps. It rebuilt every level as release
+1.2, applied the release 1.3 ECO to both partitions and then their spare
+stage, built release 1.3.1's top in ``build/rvq_top``, laid the delivered top
+out again on the spare partitions' views with its own spares, and ran the
+sign-off command on each level's spare configuration. ``--record`` wrote the
+rows of the three spare configurations into ``runs/signoff.csv``. Every
+layout of the run equals the development build's byte for byte.
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.spare``         ``SIGNOFF PASS rvq_stage.spare: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_front.spare``         ``SIGNOFF PASS rvq_front.spare: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_top.spare``           ``SIGNOFF PASS rvq_top.spare: 30 passed; not applicable:
+                            antenna, rebuilt, faults, record``
+==========================  ================================================================
+
+==============================  ==============  ==============  ==============
+figure                          stage           front end       top
+==============================  ==============  ==============  ==============
+setup slack, SS (ps)            +11.2           +11.6           +34.2 (+31.6)
+hold slack (ps)                 +6.6            +7.2            +8.2 (+8.8)
+cell area (um2)                 4,696.3         1,862.5         3,025.9
+                                (4,649.6)       (1,843.8)       (2,955.4)
+power at the workload (mW)      44.44           16.04           5.25 own,
+                                                                199.03 unit
+IR drop (%)                     0.54            0.89            1.62 (1.67)
+frozen                          against the release 1.3 ECO's   against release
+                                filled layout: ports, pins,     1.3.1's top:
+                                pin order, outline, clock       ports, pins, pin
+                                tree, placement kept            order, outline
+cells added, moved              450, 0          180, 0          --
+nets rerouted                   85 (at most     31 (at most     --
+                                100)            40)
+mutants, all / control (%)      96.7/80         96.7/90         86.7/85
+coverage, lines/branches (%)    100/100         100/99.4        100/99.7
+==============================  ==============  ==============  ==============
+
+Release 1.4.1's figure is in parentheses where this release moved it. The
+frozen check counts 9 of each group's 10 cells as added: the ``tiehi``,
+which is on no net, is not counted. The unit's cell area is 23,673.6 um2.
+The project's own scripts in the same run:
+
+==================================  ===============================================================
+step                                result
+==================================  ===============================================================
+checks of the base layout           floorplan, scan and reset checks pass at every level
+ECO and spares                      as release 1.4 with the spare stage after it: 500 spare cells in
+                                    the stage and 200 in the front end; views' pins and arcs equal
+                                    the base flow's
+delivered top                       laid out again on the spare views: 20,544 cells, 400 of them
+                                    spares, 3,264 hold buffers; on sign-off's extraction +34.2 ps
+                                    setup at SS, +8.2 ps hold at FF
+spares                              PASS at every level (run record "Release 1.5 spare cells")
+equivalence                         every level's ECO netlist equals the patched RTL; both partitions'
+                                    equal release 1.2's with ``scan_en`` at 0
+per-macro power                     stage and front end pass
+clock distribution                  PASS on every limit and bound: the partitions' registers within
+                                    2.1 ps (SS) and 12.5 ps (FF), slew at most 12.3 ps, port
+                                    registers within 5.3 and 7.2 ps of the aim, the top's mean -0.2
+                                    and +2.6 ps from it, partition drivers within 25.8 and 18.3 ps
+flat timing                         PASS: func SS setup +6.33 ps, FF hold +6.82 ps; the same in
+                                    shift; the 260 spare flops' tied clocks counted apart
+port budgets                        PASS: 21,240 arrivals of the stage's four slots and 2,190 of the
+                                    front end, func and shift at SS, TT and FF
+bench on the flat netlist           11 of 11 runs pass, 2,112 cycles per vector
+bench checks, RTL and flat          4 cycles at all five handoff boundaries
+scan shift, every macro watched     PASS at the stage, front end and unit; 0 enables and 0 words
+                                    changed; the spare flops counted apart
+scan exit                           all 4,096 codebook words kept; its fault case fails on every seed
+fault cases                         every case fails its check, the three spare and view cases among
+                                    them
+shift power                         23.20 mW (release 1.2 netlists 23.40), estimate
+timing correlation                  PASS: func SS setup -0.061 ps, FF hold -0.002 ps, shift SS setup
+                                    -0.080 ps, FF hold -0.002 ps
+hand-off package and load check     built from the spare partitions and the delivered top, with a
+                                    spare cell map for every level; the load gives every flat slack
+                                    back
+==================================  ===============================================================
+
+The release runs, ``signoff run --release`` on each spare configuration with
+its own ``--out`` on this run's build: RELEASE_RUNS.
+
+Release 1.4.1
+-------------
+
 Release 1.4.1 is signed off by one ``make signoff SIGNOFF_FLAGS=--record``
 on a clean clone of commit ``77068f8`` beside the locked limits, with
 ``build/`` a fresh link. It ran from 03:41 to 04:59 UTC on 25 December (77
