@@ -1093,13 +1093,12 @@ slots, so 50 groups serve the stage; a fix to one slot alone is made in the
 top.
 
 At the top the bound binds. Its logic lies in strips and channels 8.6 to
-22.5 um wide, and a group covers only a short length of such a strip: 31
-groups, the budget, leave parts of the strips up to 28.5 um from the
-nearest. The cover needs 40 groups (1.25% of the top's other cells in the delivered
-build), and they stand 12 in the south strip, 4 in each of the four
-channels, 5 in the west strip beside the ingress and 7 in the east strip
-beside the packer.
-The unit's spares are 242.6 um2, 1.02% of its 23,673.6 um2 of cells.
+22.5 um wide, and a group covers only a short length of such a strip: 32
+groups, about the budget, leave parts of the strips up to 28.5 um from the
+nearest. The cover needs 40 groups (1.25% of the top's other cells in the
+delivered build), and they stand 12 in the south strip, 4 in each of the
+four channels, 5 in the west strip beside the ingress and 7 in the east
+strip beside the packer. The unit's spares are 242.6 um2, 1.02% of its 23,673.6 um2 of cells.
 
 Placement
 ~~~~~~~~~
@@ -1121,8 +1120,12 @@ place and is then held there (FIRM), since a group that the legalizer was
 left to place in a crowded channel moved 19 um. Every spare cell and tie net
 is marked do-not-touch, so the repairs and the clock tree leave them alone.
 The output delays are read in the flow as sign-off reads them (Clock
-structure of release 1.4), which changes the top's repair; the run record
-gives what it changed.
+structure of release 1.4), which puts an output path within 0.4 ps of
+sign-off and changed no repair cell of the delivered build. The top's
+synthesis reads the spare partitions' views, whose numbers the rerouted
+wires of the spare stage moved a little, so the top's netlist is a new
+synthesis (9,937 cells, 9,916 in release 1.4.1) and its layout a new draw
+(run record "Release 1.5 spare cells").
 
 Ties and the spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~

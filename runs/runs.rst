@@ -89,6 +89,8 @@ commit                     length      steps       note
                                                    the top's release run at first
 ``4b9c8f7``                21:58       41 of 41    release 1.4.1's design and records; beside
                                                    the top's release run for 16 minutes
+``c628362``                21:05       42 of 42    release 1.5's design and records; beside
+                                                   the three release runs
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,

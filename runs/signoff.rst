@@ -87,7 +87,19 @@ hand-off package and load check     built from the spare partitions and the deli
 ==================================  ===============================================================
 
 The release runs, ``signoff run --release`` on each spare configuration with
-its own ``--out`` on this run's build: RELEASE_RUNS.
+its own ``--out`` on this run's build, from 08:30 UTC beside the test
+command's run:
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.spare``         ``SIGNOFF PASS rvq_stage.spare: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_front.spare``         ``SIGNOFF PASS rvq_front.spare: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_top.spare``           ``SIGNOFF PASS rvq_top.spare: 31 passed; not applicable:
+                            antenna, rebuilt, faults``
+==========================  ================================================================
 
 Release 1.4.1
 -------------
