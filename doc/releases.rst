@@ -11,7 +11,7 @@ run record "Sign-off run" describes the sign-off run of every release.
 =======  ===============  ============  ============  =============================================
 release  commit           tag           sign-off run  result
 =======  ===============  ============  ============  =============================================
-1.5      tagged ``v1.5``  ``v1.5``      ``b905f88``   SIGNOFF PASS at all three spare
+1.5      ``c0465af``      ``v1.5``      ``b905f88``   SIGNOFF PASS at all three spare
                                                       configurations and in the release runs;
                                                       the top's own power in ``signoff/pending``
 1.4.1    ``193e090``      ``v1.4.1``    ``77068f8``   SIGNOFF PASS at all three ECO

@@ -20,7 +20,7 @@ is frozen at these outlines (specification, Floorplan).
 
 ## Current release
 
-The current release is 1.5, tagged `v1.5`; the
+The current release is 1.5, commit `c0465af`, tagged `v1.5`; the
 [release history](doc/releases.rst) gives every release's commits and tags.
 It puts spare cells into the base layers of every level, so that a late
 functional fix can be made in metal alone: groups of two inverters, a NAND2,
