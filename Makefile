@@ -155,11 +155,15 @@ views: $(BUILD)/views/$(TOP).lef
 # the cells and memories keep their own names as instances, and partitions come in from their own streams
 GDS_LIBRARIES = $(CELL_GDS) $(foreach level,$(BLACKBOXES),build/$(level)/final.gds)
 
+define gds_stream
+@echo layout stream of $(LEVEL)
+@$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --top $(TOP) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+  --layer-map $(LAYER_MAP) --libraries $(GDS_LIBRARIES) --black-boxes $(SRAM_1P) $(SRAM_2P) --out $(BUILD)/final.gds \
+  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+endef
+
 $(BUILD)/final.gds: $(BUILD)/6_final.odb flow/gds.py $(GDS_LIBRARIES)
-	@echo layout stream of $(LEVEL)
-	@$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --top $(TOP) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --layer-map $(LAYER_MAP) --libraries $(GDS_LIBRARIES) --black-boxes $(SRAM_1P) $(SRAM_2P) --out $@ \
-	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	$(gds_stream)
 
 gds: $(BUILD)/final.gds
 
@@ -192,6 +196,7 @@ FORCE:
 
 # functional ECO and its checks
 include flow/eco.mk
+include flow/metal.mk
 include tools/eco.mk
 include checks/shift.mk
 include checks/exit.mk

@@ -5,6 +5,7 @@ ECO_DIR := build/eco
 # project root of the delivered design (below)
 ECO_ROOT := $(ECO_DIR)/root
 ECO_RTL_DIR := $(ECO_DIR)/rtl
+# release 1.3's patches; a later ECO keeps its own in a folder of eco/
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BUILD = $(ECO_DIR)/$(LEVEL)
 ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL))
@@ -16,15 +17,20 @@ ECO_DESIGN = designs/$(LEVEL).eco.json
 # the RTL and the bench are copied and patched together, since a test patch may add a run to the bench
 ECO_COPIES := rtl tb tests model
 
-$(ECO_DIR)/rtl.sha: FORCE
-	$(call stamp,$(sort $(shell find $(ECO_COPIES) -type f)) $(ECO_PATCHES),)
+# $(1) folder of the copy, $(2) patches in the order they apply
+define patched_copy
+$(1)/rtl.sha: FORCE
+	$$(call stamp,$$(sort $$(shell find $(ECO_COPIES) -type f)) $(2),)
 
-$(ECO_RTL_DIR)/.patched: $(ECO_DIR)/rtl.sha
-	@rm -rf $(addprefix $(ECO_DIR)/,$(ECO_COPIES)) && mkdir -p $(ECO_DIR)
-	@cp -rp $(ECO_COPIES) $(ECO_DIR)/
-	@$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_DIR) < $(patch) &&) true
-	@touch $@
-	@echo "patched copy of the sources in $(ECO_DIR)"
+$(1)/rtl/.patched: $(1)/rtl.sha
+	@rm -rf $(addprefix $(1)/,$(ECO_COPIES)) && mkdir -p $(1)
+	@cp -rp $(ECO_COPIES) $(1)/
+	@$(foreach patch,$(2),patch -s -p1 -d $(1) < $(patch) &&) true
+	@touch $$@
+	@echo "patched copy of the sources in $(1)"
+endef
+
+$(eval $(call patched_copy,$(ECO_DIR),$(ECO_PATCHES)))
 
 eco-rtl: $(ECO_RTL_DIR)/.patched
 
@@ -165,15 +171,20 @@ ECO_ROOT_LINKS := Makefile ci.mk checks constraints designs doc eco flow runs si
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) TOP_CLOCK=trunk
 
 # the links name the checkout that made them, so a build folder that another checkout uses is linked again
-$(ECO_DIR)/root.sha: FORCE
-	$(call stamp,Makefile,$(CURDIR) $(ECO_ROOT_LINKS))
+# $(1) folder whose root it is, with the patched copy beside it
+define project_root
+$(1)/root.sha: FORCE
+	$$(call stamp,Makefile,$(CURDIR) $(ECO_ROOT_LINKS))
 
-$(ECO_ROOT)/.linked: $(ECO_RTL_DIR)/.patched $(ECO_DIR)/root.sha
-	@rm -rf $(ECO_ROOT) && mkdir -p $(ECO_ROOT)
-	@$(foreach name,$(ECO_ROOT_LINKS),ln -s $(CURDIR)/$(name) $(ECO_ROOT)/$(name) &&) true
-	@$(foreach name,$(ECO_COPIES),ln -s ../$(name) $(ECO_ROOT)/$(name) &&) true
-	@ln -s .. $(ECO_ROOT)/build
-	@touch $@
+$(1)/root/.linked: $(1)/rtl/.patched $(1)/root.sha
+	@rm -rf $(1)/root && mkdir -p $(1)/root
+	@$(foreach name,$(ECO_ROOT_LINKS),ln -s $(CURDIR)/$(name) $(1)/root/$(name) &&) true
+	@$(foreach name,$(ECO_COPIES),ln -s ../$(name) $(1)/root/$(name) &&) true
+	@ln -s .. $(1)/root/build
+	@touch $$@
+endef
+
+$(eval $(call project_root,$(ECO_DIR)))
 
 eco-root: $(ECO_ROOT)/.linked
 
