@@ -67,3 +67,5 @@ eco-equiv-fault-%: $(ECO_BUILD)/synth.v
 
 # timer settings that the ECO's own timing shares with sign-off's timer
 export PNR_TIMING := tools/timing.tcl
+# a range of layers for chosen nets, which the metal-only ECO of the top routes below the frozen layers
+export PNR_NET_LAYERS := tools/net_layers.tcl
