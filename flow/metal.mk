@@ -31,10 +31,10 @@ metal-top: metal-root
 # the stages, in the root
 ifdef METAL_STAGE
 METAL_START := build/start/6_final.odb
-METAL_STAGE_SETTINGS = $(METAL_TOP_LAYER) $(MIN_ROUTING_LAYER) $(ROUTING_ADJUSTMENT)
+METAL_STAGE_SETTINGS = $(METAL_TOP_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT)
 
 $(BUILD)/6_2_metal.sha: $(METAL_START) FORCE
-	$(call stamp,$(METAL_START) $(METAL_EDITS) flow/metal_stage.tcl $(LAYOUT_COMMON),$(METAL_STAGE_SETTINGS))
+	$(call stamp,$(METAL_START) $(METAL_EDITS) flow/metal_stage.tcl $(PNR_NET_LAYERS) $(LAYOUT_COMMON),$(METAL_STAGE_SETTINGS))
 
 $(BUILD)/6_2_metal.odb: $(BUILD)/6_2_metal.sha
 	@mkdir -p $(LOGS)

@@ -109,9 +109,14 @@ puts $log "nets touched: [llength $touched]"
 puts $log "  [join $touched "\n  "]"
 close $log
 
+source $::env(PNR_NET_LAYERS)
+hold_net_layers [get_nets $touched] $::env(MIN_ROUTING_LAYER)-$::env(METAL_TOP_LAYER)
+
 global_route -end_incremental -verbose -congestion_report_file $reports/metal_congestion.rpt
+# the detailed router takes the level's own layers, since it draws anew every net with wire above its
+# top layer; the touched nets follow their guides below the frozen layers
 detailed_route -output_drc $reports/metal_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(METAL_TOP_LAYER) -verbose 1
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas -report_file $reports/metal_antenna.rpt
 check_placement -verbose
 

@@ -29,7 +29,7 @@ max = 0
 # the rewired nets with the tie nets of the two groups used
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 21
 
 [[macro]]
 name = "rvq_stage"
