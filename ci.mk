@@ -43,7 +43,8 @@ ci:
 CI_ENDS := layout-rvq_stage function-rvq_top layout-rvq_top layout-rvq_front function-rvq_stage function-rvq_front \
   $(foreach level,rvq_stage rvq_front rvq_top,early-$(level) checks-$(level) equiv-$(level)) \
   handoff-faults check-scan-exit-fault check-faults eco-equiv-fault eco-check-shift-base equiv-fault bench-faults \
-  model-tests model-cases macro-power-fault spares
+  model-tests model-cases macro-power-fault spares metal-equiv-base metal-equiv-fault metal-check-shift-fault \
+  result-set-mutants
 ci-steps: $(addprefix ci-step-,$(CI_ENDS))
 
 # model and cases; model-cases-eco also makes the patched copy of the sources that later steps read
@@ -54,12 +55,20 @@ ci-step-model-cases:
 ci-step-model-cases-eco:
 	$(call ci_step,model-cases-eco,$(CI_SUBMAKE) eco-rtl && $(PYTHON) $(ECO_DIR)/model/rvq_cases.py $(CI_DIR)/cases_eco \
 	  && diff -r $(CI_DIR)/cases_eco $(ECO_DIR)/tests/cases)
+ci-step-model-cases-metal: ci-step-model-cases-eco
+	$(call ci_step,model-cases-metal,$(CI_SUBMAKE) metal-rtl && $(PYTHON) $(METAL_DIR)/model/rvq_cases.py $(CI_DIR)/cases_metal \
+	  && diff -r $(CI_DIR)/cases_metal $(METAL_DIR)/tests/cases)
 
-# function checks of each level, on the delivered design's configurations and the patched copy of the sources
+# function checks of each level, on the delivered design's configurations and the patched copies of the sources
 # the partitions' wait for their flows, so that the first minutes' flows keep their cores
-ci-step-function-%: ci-step-model-cases-eco
-	$(call ci_step,function-$*,$(SIGNOFF) run signoff/$*.spare.toml --only $(CI_FUNCTION_CHECKS) \
-	  --out build/signoff/$*.spare.function -j $(CI_CORES_FUNCTION_$*))
+# the delivered top is the metal-only ECO's (release 1.5.1), the partitions are release 1.5's
+DELIVERED_rvq_stage := rvq_stage.spare
+DELIVERED_rvq_front := rvq_front.spare
+DELIVERED_rvq_top := rvq_top.metal
+
+ci-step-function-%: ci-step-model-cases-metal
+	$(call ci_step,function-$*,$(SIGNOFF) run signoff/$(DELIVERED_$*).toml --only $(CI_FUNCTION_CHECKS) \
+	  --out build/signoff/$(DELIVERED_$*).function -j $(CI_CORES_FUNCTION_$*))
 ci-step-function-rvq_stage: | ci-step-flow-rvq_stage
 ci-step-function-rvq_front: | ci-step-flow-rvq_front
 
@@ -80,43 +89,58 @@ ci-step-checks-%: ci-step-flow-%
 ci-step-eco-%: ci-step-flow-% ci-step-model-cases-eco
 	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-top) LEVEL=$*)
 ci-step-equiv-%: ci-step-eco-%
-	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
+	$(call ci_step,equiv-$*,$(if $(filter $*,$(ECO_TOP)),$(METAL_MAKE) -j1 equiv,$(CI_SUBMAKE) eco-equiv LEVEL=$*))
 ci-step-layout-%: ci-step-eco-%
-	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$*.spare.toml --only $(CI_LAYOUT_CHECKS_$*) \
-	  --out build/signoff/$*.spare.layout -j $(CI_CORES_LAYOUT))
+	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$(DELIVERED_$*).toml --only $(CI_LAYOUT_CHECKS_$*) \
+	  --out build/signoff/$(DELIVERED_$*).layout -j $(CI_CORES_LAYOUT))
 
-# release 1.3.1's top is routed on the partitions' base views (the start of the delivered top's frozen
-# table), and the delivered top on their ECO views
+# release 1.3.1's top is routed on the partitions' base views (the start of release 1.5's frozen table),
+# release 1.5's top on their ECO views, and the delivered top is release 1.5's with the metal-only ECO
 ci-step-flow-rvq_top: ci-step-flow-rvq_stage ci-step-flow-rvq_front
 ci-step-eco-rvq_top: ci-step-eco-rvq_stage ci-step-eco-rvq_front
+ci-step-metal: ci-step-eco-rvq_top ci-step-model-cases-metal
+	$(call ci_step,metal,$(CI_SUBMAKE) metal-top)
+ci-step-layout-rvq_top: ci-step-metal
+ci-step-equiv-rvq_top: ci-step-metal
 
-# the unit's checks on the delivered design, from the ECO's project root
-ci-step-eco-root: ci-step-model-cases-eco
-	$(call ci_step,eco-root,$(CI_SUBMAKE) eco-root)
-ci-step-clock-rvq_top: ci-step-eco-root ci-step-eco-rvq_top
-	$(call ci_step,clock-rvq_top,$(ECO_MAKE) -j1 check-clock LEVEL=rvq_top)
-ci-step-flat-timing: ci-step-eco-root ci-step-eco-rvq_top
-	$(call ci_step,flat-timing,$(ECO_MAKE) -j1 flat-timing LEVEL=rvq_top)
+# the unit's checks on the delivered design, from the metal-only ECO's project root, whose partitions
+# are the ECO's of release 1.3 with their spares and whose top is the metal-only ECO's
+ci-step-clock-rvq_top: ci-step-metal
+	$(call ci_step,clock-rvq_top,$(METAL_MAKE) -j1 check-clock)
+ci-step-flat-timing: ci-step-metal
+	$(call ci_step,flat-timing,$(METAL_MAKE) -j1 flat-timing)
 ci-step-budgets: ci-step-flat-timing
-	$(call ci_step,budgets,$(ECO_MAKE) -j1 check-budgets LEVEL=rvq_top)
-ci-step-bench-checks-rtl: ci-step-eco-root
-	$(call ci_step,bench-checks-rtl,$(ECO_MAKE) -j1 bench-checks-rtl LEVEL=rvq_top)
+	$(call ci_step,budgets,$(METAL_MAKE) -j1 check-budgets)
+ci-step-bench-checks-rtl: ci-step-model-cases-metal
+	$(call ci_step,bench-checks-rtl,$(CI_SUBMAKE) metal-root && $(METAL_MAKE) -j1 bench-checks-rtl)
 ci-step-eco-equiv-base: ci-step-eco-rvq_stage ci-step-eco-rvq_front
 	$(call ci_step,eco-equiv-base,$(foreach level,$(ECO_LEVELS),$(CI_SUBMAKE) eco-equiv-base LEVEL=$(level) &&) true)
 ci-step-eco-check-shift: ci-step-eco-rvq_top
-	$(call ci_step,eco-check-shift,$(CI_SUBMAKE) eco-check-shift)
-ci-step-check-scan-exit: ci-step-eco-check-shift
-	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) check-scan-exit)
+	$(call ci_step,eco-check-shift,$(CI_SUBMAKE) eco-check-shift SHIFT_LEVELS="$(ECO_LEVELS)")
+ci-step-metal-check-shift: ci-step-metal
+	$(call ci_step,metal-check-shift,$(CI_SUBMAKE) metal-check-shift)
+ci-step-metal-check-shift-fault: ci-step-metal-check-shift
+	$(call ci_step,metal-check-shift-fault,$(CI_SUBMAKE) metal-check-shift-fault)
+ci-step-check-scan-exit: ci-step-metal-check-shift ci-step-eco-check-shift
+	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) metal-check-scan-exit)
 ci-step-handoff-unit: ci-step-budgets ci-step-clock-rvq_top ci-step-check-scan-exit
-	$(call ci_step,handoff-unit,$(ECO_MAKE) -j1 handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
+	$(call ci_step,handoff-unit,$(METAL_MAKE) -j1 handoff-unit handoff-load-check $(METAL_HANDOFF))
 
-# the spare groups of every level against the plan
-ci-step-spares: ci-step-eco-rvq_top
-	$(call ci_step,spares,$(CI_SUBMAKE) check-spares)
+# the metal-only ECO's top against release 1.5's, and the mutants of its new logic on the RTL bench
+ci-step-metal-equiv-base: ci-step-metal
+	$(call ci_step,metal-equiv-base,$(CI_SUBMAKE) metal-equiv-base LEVEL=rvq_top)
+ci-step-metal-equiv-fault: ci-step-metal-equiv-base
+	$(call ci_step,metal-equiv-fault,$(CI_SUBMAKE) metal-equiv-base-fault LEVEL=rvq_top)
+ci-step-result-set-mutants: ci-step-model-cases-metal
+	$(call ci_step,result-set-mutants,$(CI_SUBMAKE) check-result-set-mutants check-result-set-mutants-fault)
+
+# the spare groups of every level against the plan, the metal-only ECO's used spares left out of the top's
+ci-step-spares: ci-step-metal
+	$(call ci_step,spares,$(CI_SUBMAKE) metal-check-spares)
 
 # each project check fails on its bad input; each case waits for the check whose outputs it shares
 ci-step-check-faults: ci-step-budgets ci-step-clock-rvq_top ci-step-checks-rvq_stage ci-step-flow-rvq_top
-	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults FLAT_BUILD=$(ECO_DIR)/flat)
+	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults FLAT_BUILD=$(METAL_DIR)/flat)
 ci-step-equiv-fault: ci-step-flow-rvq_stage ci-step-equiv-rvq_stage
 	$(call ci_step,equiv-fault,$(CI_SUBMAKE) equiv-fault LEVEL=rvq_stage)
 ci-step-macro-power-fault:
@@ -124,14 +148,14 @@ ci-step-macro-power-fault:
 ci-step-bench-faults: ci-step-bench-checks-rtl
 	$(call ci_step,bench-faults,$(CI_SUBMAKE) bench-faults LEVEL=rvq_top)
 ci-step-handoff-faults: ci-step-handoff-unit
-	$(call ci_step,handoff-faults,$(CI_SUBMAKE) handoff-faults LEVEL=rvq_top PACKAGE_DIR=$(ECO_DIR)/package FLAT_BUILD=$(ECO_DIR)/flat \
-	  && $(CI_SUBMAKE) flat-credit-fault FLAT_BUILD=$(ECO_DIR)/flat)
+	$(call ci_step,handoff-faults,$(CI_SUBMAKE) handoff-faults LEVEL=rvq_top PACKAGE_DIR=$(METAL_DIR)/package FLAT_BUILD=$(METAL_DIR)/flat \
+	  && $(CI_SUBMAKE) flat-credit-fault FLAT_BUILD=$(METAL_DIR)/flat)
 ci-step-eco-equiv-fault: ci-step-eco-equiv-base
 	$(call ci_step,eco-equiv-fault,$(foreach level,$(ECO_LEVELS),$(CI_SUBMAKE) eco-equiv-base-fault LEVEL=$(level) &&) true)
 ci-step-eco-check-shift-base: ci-step-flow-rvq_top
 	$(call ci_step,eco-check-shift-base,$(CI_SUBMAKE) eco-check-shift-base)
 ci-step-check-scan-exit-fault: ci-step-check-scan-exit
-	$(call ci_step,check-scan-exit-fault,$(CI_SUBMAKE) check-scan-exit-fault)
+	$(call ci_step,check-scan-exit-fault,$(CI_SUBMAKE) metal-check-scan-exit-fault)
 
 # each step's start and length from the run's start, and the run's length
 ci-times:
@@ -174,7 +198,8 @@ signoff:
 	@$(CI_SUBMAKE) ci-times ci-summary CI_DIR=$(SIGNOFF_STEPS)
 
 SO_ENDS := signoff-rvq_top eco-correlation signoff-rvq_stage signoff-rvq_front flat-bench bench-checks eco-shift-power \
-  handoff-unit check-scan-exit eco-check-shift-base spares check-faults \
+  handoff-unit check-scan-exit eco-check-shift-base spares check-faults metal-equiv-base metal-check-shift-fault \
+  result-set-mutants \
   $(foreach level,$(SIGNOFF_LEVELS),checks-$(level) equiv-$(level)) \
   $(foreach level,$(ECO_LEVELS),equiv-base-$(level)) $(foreach level,$(MACRO_POWER_LEVELS),macro-power-$(level))
 so-steps: $(addprefix so-step-,$(SO_ENDS))
@@ -192,48 +217,62 @@ so-step-eco-rtl:
 so-step-eco-%: so-step-flow-% so-step-eco-rtl
 	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-top) LEVEL=$*)
 so-step-signoff-%: so-step-eco-%
-	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$*.spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*.spare)
+	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$(DELIVERED_$*).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(DELIVERED_$*))
 so-step-equiv-%: so-step-eco-%
-	$(call ci_step,equiv-$*,$(CI_SUBMAKE) eco-equiv LEVEL=$*)
+	$(call ci_step,equiv-$*,$(if $(filter $*,$(ECO_TOP)),$(METAL_MAKE) -j1 equiv,$(CI_SUBMAKE) eco-equiv LEVEL=$*))
 so-step-equiv-base-%: so-step-eco-%
 	$(call ci_step,equiv-base-$*,$(CI_SUBMAKE) eco-equiv-base LEVEL=$*)
 so-step-macro-power-%: so-step-signoff-%
 	$(call ci_step,macro-power-$*,$(CI_SUBMAKE) check-macro-power LEVEL=$* \
-	  MACRO_POWER_CONFIG=signoff/$*.spare.toml MACRO_POWER_RUN=build/signoff/$*.spare)
+	  MACRO_POWER_CONFIG=signoff/$(DELIVERED_$*).toml MACRO_POWER_RUN=build/signoff/$(DELIVERED_$*))
 
 so-step-flow-rvq_top: so-step-flow-rvq_stage so-step-flow-rvq_front
 so-step-eco-rvq_top: so-step-eco-rvq_stage so-step-eco-rvq_front
-so-step-signoff-rvq_top: so-step-signoff-rvq_stage so-step-signoff-rvq_front
+so-step-signoff-rvq_top: so-step-signoff-rvq_stage so-step-signoff-rvq_front so-step-metal
+so-step-equiv-rvq_top: so-step-metal
 
-# the unit's checks on the delivered design, from the ECO's project root
-so-step-eco-root: so-step-eco-rvq_top
-	$(call ci_step,eco-root,$(CI_SUBMAKE) eco-root)
-so-step-clock: so-step-eco-root
-	$(call ci_step,clock,$(ECO_MAKE) -j1 check-clock LEVEL=rvq_top)
-so-step-flat-timing: so-step-eco-root
-	$(call ci_step,flat-timing,$(ECO_MAKE) -j1 flat-timing LEVEL=rvq_top)
+# the metal-only ECO on release 1.5's top, then the unit's checks on the delivered design from its root
+so-step-metal-rtl: so-step-eco-rtl
+	$(call ci_step,metal-rtl,$(CI_SUBMAKE) metal-rtl)
+so-step-metal: so-step-eco-rvq_top so-step-metal-rtl
+	$(call ci_step,metal,$(CI_SUBMAKE) metal-top)
+so-step-clock: so-step-metal
+	$(call ci_step,clock,$(METAL_MAKE) -j1 check-clock)
+so-step-flat-timing: so-step-metal
+	$(call ci_step,flat-timing,$(METAL_MAKE) -j1 flat-timing)
 so-step-budgets: so-step-flat-timing
-	$(call ci_step,budgets,$(ECO_MAKE) -j1 check-budgets LEVEL=rvq_top)
-so-step-flat-bench: so-step-eco-root
-	$(call ci_step,flat-bench,$(ECO_MAKE) -j1 flat-bench LEVEL=rvq_top)
+	$(call ci_step,budgets,$(METAL_MAKE) -j1 check-budgets)
+so-step-flat-bench: so-step-metal
+	$(call ci_step,flat-bench,$(METAL_MAKE) -j1 flat-bench)
 so-step-bench-checks: so-step-flat-bench
-	$(call ci_step,bench-checks,$(ECO_MAKE) -j1 bench-checks LEVEL=rvq_top)
+	$(call ci_step,bench-checks,$(METAL_MAKE) -j1 bench-checks)
 so-step-eco-check-shift: so-step-eco-rvq_top
-	$(call ci_step,eco-check-shift,$(CI_SUBMAKE) eco-check-shift)
+	$(call ci_step,eco-check-shift,$(CI_SUBMAKE) eco-check-shift SHIFT_LEVELS="$(ECO_LEVELS)")
+so-step-metal-check-shift: so-step-metal
+	$(call ci_step,metal-check-shift,$(CI_SUBMAKE) metal-check-shift)
+so-step-metal-check-shift-fault: so-step-metal-check-shift
+	$(call ci_step,metal-check-shift-fault,$(CI_SUBMAKE) metal-check-shift-fault)
 so-step-eco-check-shift-base: so-step-flow-rvq_top
 	$(call ci_step,eco-check-shift-base,$(CI_SUBMAKE) eco-check-shift-base)
-so-step-check-scan-exit: so-step-eco-check-shift
-	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) check-scan-exit check-scan-exit-fault)
-so-step-eco-shift-power: so-step-eco-rvq_top so-step-flow-rvq_top
-	$(call ci_step,eco-shift-power,$(CI_SUBMAKE) eco-shift-power)
+so-step-check-scan-exit: so-step-metal-check-shift so-step-eco-check-shift
+	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) metal-check-scan-exit metal-check-scan-exit-fault)
+so-step-eco-shift-power: so-step-metal so-step-flow-rvq_top
+	$(call ci_step,eco-shift-power,$(CI_SUBMAKE) eco-shift-power SHIFT_RELEASE_eco=$(METAL_DIR) \
+	  SHIFT_BUILD=$(METAL_DIR)/checks $(METAL_CHECKS))
 so-step-eco-correlation: so-step-signoff-rvq_top
-	$(call ci_step,eco-correlation,$(CI_SUBMAKE) eco-correlation LEVEL=rvq_top)
-so-step-spares: so-step-eco-rvq_top
-	$(call ci_step,spares,$(CI_SUBMAKE) check-spares)
+	$(call ci_step,eco-correlation,$(CI_SUBMAKE) eco-correlation LEVEL=rvq_top ECO_TOP_BUILD=$(METAL_DIR)/$(ECO_TOP) \
+	  ECO_CORRELATION_SIGNOFF=build/signoff/$(DELIVERED_rvq_top))
+so-step-spares: so-step-metal
+	$(call ci_step,spares,$(CI_SUBMAKE) metal-check-spares)
+so-step-metal-equiv-base: so-step-metal
+	$(call ci_step,metal-equiv-base,$(CI_SUBMAKE) metal-equiv-base metal-equiv-base-fault LEVEL=rvq_top)
+so-step-result-set-mutants: so-step-metal-rtl
+	$(call ci_step,result-set-mutants,$(CI_SUBMAKE) check-result-set-mutants check-result-set-mutants-fault)
 so-step-check-faults: so-step-budgets so-step-clock so-step-checks-rvq_stage so-step-flow-rvq_top
-	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults FLAT_BUILD=$(ECO_DIR)/flat)
+	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults FLAT_BUILD=$(METAL_DIR)/flat)
 so-step-handoff-unit: so-step-budgets so-step-clock so-step-check-scan-exit so-step-bench-checks
-	$(call ci_step,handoff-unit,$(ECO_MAKE) -j1 handoff-unit handoff-load-check LEVEL=rvq_top $(ECO_HANDOFF))
+	$(call ci_step,handoff-unit,$(METAL_MAKE) -j1 handoff-unit handoff-load-check $(METAL_HANDOFF))
 
 # each SRAM of the level's sign-off power run against the specification's estimate
 MACRO_POWER_CONFIG ?= signoff/$(LEVEL).toml

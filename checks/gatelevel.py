@@ -59,14 +59,30 @@ def read_modules(paths):
     return modules
 
 
-def count_cells(modules, top, pattern, skip=None):
+def name_matches(path, patterns):
+    """Whether a cell matches a list of patterns: a word matches the instance's own name, and a word that
+    starts with ! takes out again the cells whose hierarchical path (a/b/name) it matches, such as the
+    spare flops that a fix at the top has put on a chain."""
+    name = re.split(r"[./]", path)[-1]
+    found = False
+    for word in (patterns or "").split():
+        if word.startswith("!"):
+            if fnmatch.fnmatchcase(path, word[1:]):
+                return False
+        elif fnmatch.fnmatchcase(name, word):
+            found = True
+    return found
+
+
+def count_cells(modules, top, pattern, skip=None, prefix=""):
     """Cells of a master pattern under a module, through every level of hierarchy that the netlists define,
-    less those whose instance name matches skip."""
+    less those that skip matches (name_matches)."""
     total = 0
     for master, instance in modules[top].instances:
+        path = prefix + instance.lstrip("\\")
         if master in modules:
-            total += count_cells(modules, master, pattern, skip)
-        elif fnmatch.fnmatch(master, pattern) and not (skip and fnmatch.fnmatchcase(instance.lstrip("\\"), skip)):
+            total += count_cells(modules, master, pattern, skip, path + "/")
+        elif fnmatch.fnmatch(master, pattern) and not name_matches(path, skip):
             total += 1
     return total
 

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import gatelevel
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|[(){}\[\]:;,.#=]")
 DECLARATIONS = {"input", "output", "inout", "wire"}
 PRIMITIVE = re.compile(r"^\s*(buf|not)\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*;", re.M)
@@ -334,7 +336,7 @@ def trace_chains(design, scan_flop, spare_flops=""):
                 inverted = not inverted
         chains.append((entries, inverted))
     flops = [path for path, master, _, _ in design.leaves if fnmatch.fnmatch(master, scan_flop)
-             and not (spare_flops and fnmatch.fnmatchcase(re.split(r"[./]", path)[-1], spare_flops))]
+             and not gatelevel.name_matches(path, spare_flops)]
     if len(seen) != len(flops):
         off = sorted(set(flops) - {design.leaves[index][0] for index in seen})
         raise NetlistError(f"{len(off)} scan flops are on no chain, the first {', '.join(off[:5])}")
@@ -391,7 +393,7 @@ def main():
     parser.add_argument("--cell-models", nargs="+", required=True)
     parser.add_argument("--macro-models", nargs="*", default=[])
     parser.add_argument("--scan-flop", required=True)
-    parser.add_argument("--spare-flops", default="", help="instance names of spare flops, which are on no chain")
+    parser.add_argument("--spare-flops", default="", help="instance names of spare flops, which are on no chain; a word with a leading ! takes names out")
     parser.add_argument("--shift-log", required=True, help="output of the scan shift simulation of the same level")
     parser.add_argument("--show", nargs="*", default=[], help="register patterns whose places are printed")
     parser.add_argument("--map", required=True)

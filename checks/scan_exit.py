@@ -224,7 +224,7 @@ def main():
     parser.add_argument("--level", default="rvq_top")
     gatelevel.add_netlist_arguments(parser)
     parser.add_argument("--scan-flop", required=True)
-    parser.add_argument("--spare-flops", default="", help="instance names of spare flops, which are on no chain")
+    parser.add_argument("--spare-flops", default="", help="instance names of spare flops, which are on no chain; a word with a leading ! takes names out")
     parser.add_argument("--map", required=True, help="chain map of the same netlists")
     parser.add_argument("--preload", choices=("start", "after-shift"), required=True,
                         help="after-shift where the shift itself writes the codebooks")
@@ -256,7 +256,7 @@ def main():
         return 1
     place = {entry.register: entry for entries in chains for entry in entries}
     flops = {path for path, master, _, _ in design.leaves if fnmatch.fnmatch(master, options.scan_flop)
-             and not (options.spare_flops and fnmatch.fnmatchcase(re.split(r"[./]", path)[-1], options.spare_flops))}
+             and not gatelevel.name_matches(path, options.spare_flops)}
     if flops != set(place):
         print(f"FAIL  the chain map {options.map} does not list the netlists' {len(flops)} scan flops")
         print(f"{options.level} {name}: FAIL")

@@ -169,7 +169,7 @@ def main():
     parser.add_argument("--level", required=True)
     gatelevel.add_netlist_arguments(parser)
     parser.add_argument("--scan-flop", required=True)
-    parser.add_argument("--spare-flops", default="", help="instance names of spare flops, which are on no chain")
+    parser.add_argument("--spare-flops", default="", help="instance names of spare flops, which are on no chain; a word with a leading ! takes names out")
     parser.add_argument("--chain-max", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--macros", action="store_true",

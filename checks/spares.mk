@@ -2,8 +2,8 @@
 SPARE_CHECK_BUILD = $(CHECK_BUILD)/spares
 SPARE_CHECK_LEVELS := rvq_stage rvq_front rvq_top
 SPARE_CHECK_RADIUS := 25
-# spares that a metal fix has used, which keep no tie and may drive loads
-SPARE_CHECK_USED ?=
+# spares that a metal fix has used at a level (SPARE_CHECK_USED_LEVEL), which keep no tie and may drive loads
+SPARE_CHECK_RELEASE ?= build/eco
 
 # groups of each level
 # the top takes as many groups as the distance bound needs, so its count is left open and only the bound
@@ -25,14 +25,14 @@ SPARE_CHECK_BLOCKS_rvq_top := $(SRAM_1P) $(SRAM_2P) rvq_stage rvq_front
 # $(1) level, $(2) layout, $(3) report, $(4) spare cell map if one is wanted
 spare_check = $(PYTHON) checks/spares.py --level $(1) --def $(2) --lefs $(CELL_LEFS) --cells '$(SPARE_CELLS)' \
   --groups '$(SPARE_CHECK_GROUPS_$(1))' --radius $(SPARE_CHECK_RADIUS) --area-percent $(SPARE_CHECK_AREA_$(1)) \
-  --blocks $(SPARE_CHECK_BLOCKS_$(1)) --report $(3)$(if $(4), --map $(4))$(if $(SPARE_CHECK_USED), --used $(SPARE_CHECK_USED))
+  --blocks $(SPARE_CHECK_BLOCKS_$(1)) --report $(3)$(if $(4), --map $(4))$(if $(SPARE_CHECK_USED_$(1)), --used $(SPARE_CHECK_USED_$(1)))
 
 .PHONY: check-spares
 
 check-spares:
 	@mkdir -p $(SPARE_CHECK_BUILD)
 	@failed=0; $(foreach level,$(SPARE_CHECK_LEVELS),\
-	  $(call spare_check,$(level),build/eco/$(level)/final.def,$(SPARE_CHECK_BUILD)/$(level).txt) || failed=1;) \
+	  $(call spare_check,$(level),$(SPARE_CHECK_RELEASE)/$(level)/final.def,$(SPARE_CHECK_BUILD)/$(level).txt) || failed=1;) \
 	  test $$failed -eq 0
 
 # fault cases on a copy of the delivered stage

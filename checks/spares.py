@@ -216,7 +216,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--report")
     parser.add_argument("--used", nargs="*", default=[], help="spare instances that a fix has used")
-    parser.add_argument("--map", help="spare cell map to write: instance, group, role, cell, place and orientation")
+    parser.add_argument("--map", help="spare cell map to write: instance, group, role, cell, place, orientation and use")
     args = parser.parse_args()
 
     lines = []
@@ -418,14 +418,14 @@ def main():
     if args.map:
         orients = {name: orient for name, _, _, _, _, orient in components}
         with open(args.map, "w") as out:
-            out.write("instance\tgroup\trole\tcell\tx_um\ty_um\torientation\tgroup_x_um\tgroup_y_um\n")
+            out.write("instance\tgroup\trole\tcell\tx_um\ty_um\torientation\tgroup_x_um\tgroup_y_um\tuse\n")
             for group in numbers:
                 boxes = np.array([member[3] for member in spares[group].values()])
                 gx = (boxes[:, 0].min() + boxes[:, 2].max()) / 2
                 gy = (boxes[:, 1].min() + boxes[:, 3].max()) / 2
                 for name, (role, index, master, box) in sorted(spares[group].items()):
                     out.write(f"{name}\tspare_g{group:02d}\t{role}\t{master}\t{box[0]:.3f}\t{box[1]:.3f}\t"
-                              f"{orients[name]}\t{gx:.3f}\t{gy:.3f}\n")
+                              f"{orients[name]}\t{gx:.3f}\t{gy:.3f}\t{'used' if name in args.used else 'free'}\n")
         say(f"spare cell map: {args.map}")
 
     far = int(np.argmax(nearest))

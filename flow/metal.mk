@@ -23,7 +23,19 @@ $(METAL_DIR)/.partitions: $(METAL_ROOT)/.linked
 
 metal-root: $(METAL_DIR)/.partitions
 
-METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_ROOT) TOP_CLOCK=trunk LEVEL=$(ECO_TOP) PARTITIONS= METAL_STAGE=1
+# spares that the connection list uses; their flops are on chains now
+METAL_SPARES_USED := $(sort $(shell awk '!/^\#/ && $$1 ~ /^spare_/ { split($$1, name, "/"); print name[1] }' $(METAL_EDITS)))
+METAL_SPARE_FLOPS = $(CHECK_SPARE_FLOPS) $(addprefix !,$(filter %_sdfh_0,$(METAL_SPARES_USED)))
+METAL_CHECKS = CHECK_SPARE_FLOPS='$(METAL_SPARE_FLOPS)' SPARE_CHECK_USED_$(ECO_TOP)='$(METAL_SPARES_USED)'
+
+# the runs of the ECO's bench, the locked ones and its own, for the bench checks and the flat netlist
+METAL_TESTS := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(run.split()[0].split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(METAL_DESIGN))
+
+# the scan run is left to sign-off's bench, as in release 1.5, since the unit's checks hold scan_en at 0
+METAL_UNIT_TESTS = $(filter-out scan_hold,$(METAL_TESTS))
+
+METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_ROOT) TOP_CLOCK=trunk LEVEL=$(ECO_TOP) PARTITIONS= METAL_STAGE=1 \
+  $(METAL_CHECKS) FLAT_TESTS="$(METAL_UNIT_TESTS)" BENCH_TESTS="$(METAL_UNIT_TESTS)"
 
 metal-top: metal-root
 	@$(METAL_MAKE) metal-layout synth
@@ -55,3 +67,35 @@ $(BUILD)/final.v: $(BUILD)/6_3_final.sha flow/gds.py $(GDS_LIBRARIES)
 
 metal-layout: $(BUILD)/final.v
 endif
+
+# scan shift at the top, with every chain, and the exit from scan test on the ECO's netlists
+.PHONY: metal-check-shift metal-check-shift-fault metal-check-scan-exit metal-check-scan-exit-fault metal-check-spares
+
+metal-check-shift:
+	@$(MAKE) --no-print-directory shift-eco-$(ECO_TOP) SHIFT_RELEASE_eco=$(METAL_DIR) SHIFT_BUILD=$(METAL_DIR)/checks $(METAL_CHECKS)
+
+# the same with the used spare flops still taken for spares, which must fail
+metal-check-shift-fault:
+	@if $(MAKE) --no-print-directory shift-eco-$(ECO_TOP) SHIFT_RELEASE_eco=$(METAL_DIR) SHIFT_BUILD=$(METAL_DIR)/checks/fault \
+	  > $(METAL_DIR)/checks/shift_fault.log 2>&1; then \
+	  echo "fault used_spares_counted_apart: FAIL (the check passed)"; exit 1; fi
+	@tail -3 $(METAL_DIR)/checks/shift_fault.log
+	@echo "fault used_spares_counted_apart: PASS (the check failed)"
+
+METAL_EXIT = $(METAL_CHECKS) EXIT_DIR=$(METAL_DIR)/checks/exit \
+  EXIT_NETLISTS="$(foreach level,$(ECO_TOP) $(ECO_LEVELS),$(METAL_DIR)/$(level)/final.v)" \
+  EXIT_SHIFT_LOG=$(METAL_DIR)/checks/shift/$(ECO_TOP)/scan_shift.log
+
+metal-check-scan-exit:
+	@$(MAKE) --no-print-directory check-scan-exit $(METAL_EXIT)
+
+metal-check-scan-exit-fault:
+	@$(MAKE) --no-print-directory check-scan-exit-fault $(METAL_EXIT)
+
+metal-check-spares:
+	@$(MAKE) --no-print-directory check-spares SPARE_CHECK_RELEASE=$(METAL_DIR) SPARE_CHECK_BUILD=$(METAL_DIR)/checks/spares $(METAL_CHECKS)
+
+# hand-off package of the delivered design, from the metal-only ECO's root
+METAL_HANDOFF = HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_ROUTED_WITH=$(CURDIR)/build \
+  HANDOFF_SHIFT_LOG=build/checks/shift/$(ECO_TOP)/scan_shift.log \
+  HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) with their spare groups (release 1.5) and the database of rvq_top of release 1.5 with the metal-only ECO of release 1.5.1 on its spares'
