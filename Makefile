@@ -198,6 +198,7 @@ FORCE:
 include flow/eco.mk
 include flow/metal.mk
 include tools/eco.mk
+include tools/metal_equiv.mk
 include checks/shift.mk
 include checks/exit.mk
 
