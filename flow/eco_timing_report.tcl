@@ -11,9 +11,10 @@ set report [open $::env(ECO_REPORT) w]
 puts $report [format "%s %s: setup %.1f ps, hold %.1f ps over the level" $::eco_mode $::eco_corner \
   [worst_slack -max] [worst_slack -min]]
 
-# paths through the new cells
-# in shift mode scan_en holds every new AND at 0, so only the functional mode times them
-set outputs [get_pins -quiet {*eco_*/Y}]
+# paths through the new cells, or the output pins that ECO_THROUGH names
+# in shift mode scan_en holds every new AND of a partition's ECO at 0, so only the functional mode times them
+set through [expr {[info exists ::env(ECO_THROUGH)] && $::env(ECO_THROUGH) ne "" ? $::env(ECO_THROUGH) : {*eco_*/Y}}]
+set outputs [get_pins -quiet $through]
 if {![llength $outputs]} {
   error "eco timing: no new cell in the database"
 }

@@ -38,7 +38,7 @@ METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_ROOT) TOP_CLOCK=trunk LEVEL
   $(METAL_CHECKS) FLAT_TESTS="$(METAL_UNIT_TESTS)" BENCH_TESTS="$(METAL_UNIT_TESTS)"
 
 metal-top: metal-root
-	@$(METAL_MAKE) metal-layout synth
+	@$(METAL_MAKE) metal-layout synth metal-timing
 
 # the stages, in the root
 ifdef METAL_STAGE
@@ -66,6 +66,24 @@ $(BUILD)/final.v: $(BUILD)/6_3_final.sha flow/gds.py $(GDS_LIBRARIES)
 	@cat $(BUILD)/reports/final.summary.txt
 
 metal-layout: $(BUILD)/final.v
+
+# paths through the used spares' outputs in each mode at SS and FF, on the final stage's sign-off
+# extraction; each must keep the unit's 5 ps
+METAL_TIMING_CASES := func:slow func:fast shift:slow shift:fast
+METAL_THROUGH = $(foreach name,$(METAL_SPARES_USED),$(name)/$(if $(findstring _sdfh_,$(name)),QN,Y))
+
+metal-timing:
+	@mkdir -p $(BUILD)/reports
+	@$(foreach case,$(METAL_TIMING_CASES),BUILD_DIR=$(BUILD) ECO_MODE=$(word 1,$(subst :, ,$(case))) \
+	  ECO_CORNER=$(word 2,$(subst :, ,$(case))) ECO_SPEF=$(BUILD)/final.spef ECO_THROUGH="$(METAL_THROUGH)" \
+	  ECO_REPORT=$(BUILD)/reports/metal_timing.$(subst :,.,$(case)).txt \
+	  $(call PNR,flow/eco_timing_report.tcl,$(LOGS)/metal_timing.$(subst :,.,$(case)).log) > /dev/null \
+	  || { tail -20 $(LOGS)/metal_timing.$(subst :,.,$(case)).log; exit 1; } &&) true
+	@cat $(foreach case,$(METAL_TIMING_CASES),$(BUILD)/reports/metal_timing.$(subst :,.,$(case)).txt) \
+	  | tee $(BUILD)/reports/metal_timing.txt
+	@awk '/through the new cells, worst slack/ { if ($$(NF - 1) + 0 < $(ECO_TIMING_MARGIN)) bad++ } \
+	  END { if (bad) { print "FAIL " bad " checks of the used spares under $(ECO_TIMING_MARGIN) ps"; exit 1 } \
+	  else print "the used spares keep at least $(ECO_TIMING_MARGIN) ps in every mode at SS and FF" }' $(BUILD)/reports/metal_timing.txt
 endif
 
 # scan shift at the top, with every chain, and the exit from scan test on the ECO's netlists
