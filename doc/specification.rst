@@ -1179,8 +1179,9 @@ net, a loaded output, a logic cell more than 25 um from every cell of the
 nearest group, or a spare area outside the plan (0.9 to 1.1% in the
 partitions, at most 1.4% at the top). Its fault cases take one spare input
 off its tie net and move one logic cell 50 um from every group. A fix that
-uses spares lists them for the check (``SPARE_CHECK_USED``), which then
-leaves them out of the tie and load checks.
+uses spares lists them for the check by level (``SPARE_CHECK_USED_rvq_top``),
+which then leaves them out of the tie and load checks, and the hand-off
+package's spare cell map marks them used.
 
 Each partition's spare sign-off configuration holds a frozen table against
 the release 1.3 ECO's filled layout: ports, pins, pin order, outline, clock
@@ -1199,3 +1200,117 @@ level           ``cells_added``  ``cells_moved``  ``nets_rerouted``
 The rerouted nets are the groups' tie nets and the neighbours that the router
 moves to reach them, at most one for each. The top keeps its frozen table
 against release 1.3.1's top (ports, pins, pin order and outline).
+
+Result set ECO
+--------------
+
+Release 1.5.1 puts the codebook set of each vector into bit [17] of output
+beat 2 (interface manual, Output beats) as a metal-only ECO of release 1.5's
+top: the base layers of that top stand, and only its spare cells and the
+wires and vias of M1 to M4 change. The partitions are release 1.5's.
+
+RTL
+~~~
+
+The packer gains two registers, ``entry_set[1:0]``, written with
+``entry_kv`` when an entry takes its sixteenth subvector, from
+``current_set``, which holds the set that came with the vector's first
+subvector. Beat 2 is ``{1, 238'b0, entry_set[send_entry],
+entry_kv[send_entry], entry_scale[send_entry]}``. The RTL of release 1.2 stays
+frozen, and the change is a patch in ``eco/result_set`` that the build applies
+after release 1.3's to a copy, with the bench, model and case patch beside it.
+The copy is synthesized with the base settings only for the equivalence
+checks; the layout is not built from it.
+
+Cells and connections
+~~~~~~~~~~~~~~~~~~~~~
+
+The change takes nine cells of two groups near the packer, group 36 at
+(441, 9) and group 34 at (435, 30). Release 1.5's netlist computes bit 17
+of the beat (``beat_data[17]``) as the inverse ``_10864_`` of an OA331,
+inverted by ``_16078_`` to the skid register and the port register's mux.
+The spares compute the new bit and take over that inverter's input, so
+only that pin and the two SI pins of the chain links move on existing cells:
+
+==================  ====================  ===================================================
+function            spare                 connections
+==================  ====================  ===================================================
+``entry_set[0]``    ``spare_g34_sdfh_0``  CLK on ``entry_kv[0]``'s gated leaf, SE and SI
+                                          from ``entry_kv[0]``, QN to ``entry_kv[0]``'s SI
+its data            ``spare_g34_inv_0``,  ``current_set`` from its QN through three
+                    ``inv_1``, ``nor2_0``  inversions (the NOR2's inputs joined)
+``entry_set[1]``    ``spare_g36_sdfh_0``  likewise on ``entry_kv[1]``'s leaf
+its data            ``spare_g36_inv_0``   ``current_set`` from its QN
+set of the sent     ``spare_g36_ao22_0``  ``~sel = send_entry & ~entry_set[1] |
+entry, inverted                           ~send_entry & ~entry_set[0]``
+new bit             ``spare_g36_oai21_0`` ``~((~beat[1] | ~sel) & _10864_)``, the old bit or
+                                          ``beat[1] & sel``
+its inverse         ``spare_g36_inv_1``   to ``_16078_``'s input, whose output is the bit
+==================  ====================  ===================================================
+
+``beat[1]`` stands for beat 2, since the beat counter never reaches 3, and
+the RTL's ``default`` arm gives the same value there. The connection list
+(``eco/result_set/connections.txt``) names each pin and its net, by name or
+as the net of another pin, and the stage reads it in order.
+
+Each register joins the gated clock leaf of the ``entry_kv`` flop of its
+entry, whose clock gate has the register's own load enable, so neither needs
+a mux (Spare cells, Ties and the spare flop). The buffered leaves of the
+entries' last path words have the same enable, but reach their flops about
+30 ps later than these, and the data from ``current_set`` then missed hold
+by 31 ps. On the ``entry_kv`` leaves the near group's flop sits 6.6 um from
+its clock gate and the far one's 20 um. The far flop went first to entry
+1's leaf and moved that leaf's sinks 8 ps later, leaving ``entry_kv[1]`` 5.1
+ps of hold at FF, so it went to entry 0's leaf, whose sinks had 4 to 10 ps
+more. Its own data from ``current_set`` then had 3.8 ps of hold, and passes
+two more stages of its group to keep 16.9 ps.
+
+Each register is cut into the chain link that enters its ``entry_kv`` flop,
+from ``entry_scale[15]`` and ``entry_scale[31]``, on the same leaf. Both
+links are on chain 77 of the top, which grows from 502 to 504 flops and
+keeps its polarity at ``scan_out``, since each new flop inverts once. The
+chain map, the scan shift check and the exit from scan test take the
+traced chains. The spare flop pattern of these checks leaves the two used
+flops out by their path at the top (``!spare_g34_sdfh_0``), so that the
+stage's flops of the same names stay spares.
+
+Layout
+~~~~~~
+
+A scripted stage (``flow/metal_stage.tcl``) reads release 1.5's final
+database, moves the 33 pins of the connection list, removes the wires of
+every net that it touched and routes those nets again with the
+incremental global and detailed routers, held to M2 to M4. The detailed
+router keeps the level's own top layer, since it draws anew every net with
+wire above its top layer, and left to the guides alone it took M5 to M7
+for four of the nets. Nothing is placed, and the fill stays. The final stage
+then runs on the result as on the base top.
+
+The top's ECO sign-off configuration (``rvq_top.metal``) holds a frozen
+table against release 1.5's top: base layers (every cell, fill included, in
+its place), ports, pins, pin order and outline, and the wires and vias of
+M5 to M9 and V4 to V9. Its goals are the change's own:
+
+=================  =====================================================
+figure             bound
+=================  =====================================================
+``cells_added``    0
+``cells_moved``    0
+``cells_removed``  0
+``nets_rerouted``  at most 21, the nets that the list touches: 10 of
+                   release 1.5, 9 new ones and the tie nets of groups
+                   34 and 36
+=================  =====================================================
+
+Checks
+~~~~~~
+
+The ECO's netlist is proved equal to the patched RTL's synthesis and to the
+patched RTL (sign-off ``equiv`` and ``rtl``). Against release 1.5's top,
+``make metal-equiv-base`` proves every output but ``m_axis_tdata[17]`` and
+every register but four equal with ``scan_en`` at 0. The four are the two new
+registers and the output and skid registers of bit 17, whose next state
+takes the new bit. ``make metal-timing`` times every path through the used
+spares' outputs at SS and FF in both modes, and each keeps 5 ps. The unit's
+clock, port budget, flat timing, bench and hand-off checks run on the
+delivered unit with the ECO's top.
