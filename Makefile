@@ -197,6 +197,7 @@ FORCE:
 # functional ECO and its checks
 include flow/eco.mk
 include flow/metal.mk
+include checks/result_set.mk
 include tools/eco.mk
 include tools/metal_equiv.mk
 include checks/shift.mk

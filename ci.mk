@@ -56,7 +56,7 @@ ci-step-model-cases-eco:
 	$(call ci_step,model-cases-eco,$(CI_SUBMAKE) eco-rtl && $(PYTHON) $(ECO_DIR)/model/rvq_cases.py $(CI_DIR)/cases_eco \
 	  && diff -r $(CI_DIR)/cases_eco $(ECO_DIR)/tests/cases)
 ci-step-model-cases-metal: ci-step-model-cases-eco
-	$(call ci_step,model-cases-metal,$(CI_SUBMAKE) metal-rtl && $(PYTHON) $(METAL_DIR)/model/rvq_cases.py $(CI_DIR)/cases_metal \
+	$(call ci_step,model-cases-metal,$(CI_SUBMAKE) metal-root && $(PYTHON) $(METAL_DIR)/model/rvq_cases.py $(CI_DIR)/cases_metal \
 	  && diff -r $(CI_DIR)/cases_metal $(METAL_DIR)/tests/cases)
 
 # function checks of each level, on the delivered design's configurations and the patched copies of the sources
@@ -89,7 +89,7 @@ ci-step-checks-%: ci-step-flow-%
 ci-step-eco-%: ci-step-flow-% ci-step-model-cases-eco
 	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-top) LEVEL=$*)
 ci-step-equiv-%: ci-step-eco-%
-	$(call ci_step,equiv-$*,$(if $(filter $*,$(ECO_TOP)),$(METAL_MAKE) -j1 equiv,$(CI_SUBMAKE) eco-equiv LEVEL=$*))
+	$(call ci_step,equiv-$*,$(if $(filter $*,$(ECO_TOP)),$(CI_SUBMAKE) metal-unit-equiv,$(CI_SUBMAKE) eco-equiv LEVEL=$*))
 ci-step-layout-%: ci-step-eco-%
 	$(call ci_step,layout-$*,$(SIGNOFF) run signoff/$(DELIVERED_$*).toml --only $(CI_LAYOUT_CHECKS_$*) \
 	  --out build/signoff/$(DELIVERED_$*).layout -j $(CI_CORES_LAYOUT))
@@ -106,13 +106,13 @@ ci-step-equiv-rvq_top: ci-step-metal
 # the unit's checks on the delivered design, from the metal-only ECO's project root, whose partitions
 # are the ECO's of release 1.3 with their spares and whose top is the metal-only ECO's
 ci-step-clock-rvq_top: ci-step-metal
-	$(call ci_step,clock-rvq_top,$(METAL_MAKE) -j1 check-clock)
+	$(call ci_step,clock-rvq_top,$(CI_SUBMAKE) metal-unit-check-clock)
 ci-step-flat-timing: ci-step-metal
-	$(call ci_step,flat-timing,$(METAL_MAKE) -j1 flat-timing)
+	$(call ci_step,flat-timing,$(CI_SUBMAKE) metal-unit-flat-timing)
 ci-step-budgets: ci-step-flat-timing
-	$(call ci_step,budgets,$(METAL_MAKE) -j1 check-budgets)
+	$(call ci_step,budgets,$(CI_SUBMAKE) metal-unit-check-budgets)
 ci-step-bench-checks-rtl: ci-step-model-cases-metal
-	$(call ci_step,bench-checks-rtl,$(CI_SUBMAKE) metal-root && $(METAL_MAKE) -j1 bench-checks-rtl)
+	$(call ci_step,bench-checks-rtl,$(CI_SUBMAKE) metal-unit-bench-checks-rtl)
 ci-step-eco-equiv-base: ci-step-eco-rvq_stage ci-step-eco-rvq_front
 	$(call ci_step,eco-equiv-base,$(foreach level,$(ECO_LEVELS),$(CI_SUBMAKE) eco-equiv-base LEVEL=$(level) &&) true)
 ci-step-eco-check-shift: ci-step-eco-rvq_top
@@ -124,7 +124,7 @@ ci-step-metal-check-shift-fault: ci-step-metal-check-shift
 ci-step-check-scan-exit: ci-step-metal-check-shift ci-step-eco-check-shift
 	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) metal-check-scan-exit)
 ci-step-handoff-unit: ci-step-budgets ci-step-clock-rvq_top ci-step-check-scan-exit
-	$(call ci_step,handoff-unit,$(METAL_MAKE) -j1 handoff-unit handoff-load-check $(METAL_HANDOFF))
+	$(call ci_step,handoff-unit,$(CI_SUBMAKE) metal-handoff)
 
 # the metal-only ECO's top against release 1.5's, and the mutants of its new logic on the RTL bench
 ci-step-metal-equiv-base: ci-step-metal
@@ -220,7 +220,7 @@ so-step-signoff-%: so-step-eco-%
 	$(call ci_step,signoff-$*,$(SIGNOFF) run signoff/$(DELIVERED_$*).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(DELIVERED_$*))
 so-step-equiv-%: so-step-eco-%
-	$(call ci_step,equiv-$*,$(if $(filter $*,$(ECO_TOP)),$(METAL_MAKE) -j1 equiv,$(CI_SUBMAKE) eco-equiv LEVEL=$*))
+	$(call ci_step,equiv-$*,$(if $(filter $*,$(ECO_TOP)),$(CI_SUBMAKE) metal-unit-equiv,$(CI_SUBMAKE) eco-equiv LEVEL=$*))
 so-step-equiv-base-%: so-step-eco-%
 	$(call ci_step,equiv-base-$*,$(CI_SUBMAKE) eco-equiv-base LEVEL=$*)
 so-step-macro-power-%: so-step-signoff-%
@@ -234,19 +234,19 @@ so-step-equiv-rvq_top: so-step-metal
 
 # the metal-only ECO on release 1.5's top, then the unit's checks on the delivered design from its root
 so-step-metal-rtl: so-step-eco-rtl
-	$(call ci_step,metal-rtl,$(CI_SUBMAKE) metal-rtl)
+	$(call ci_step,metal-rtl,$(CI_SUBMAKE) metal-root)
 so-step-metal: so-step-eco-rvq_top so-step-metal-rtl
 	$(call ci_step,metal,$(CI_SUBMAKE) metal-top)
 so-step-clock: so-step-metal
-	$(call ci_step,clock,$(METAL_MAKE) -j1 check-clock)
+	$(call ci_step,clock,$(CI_SUBMAKE) metal-unit-check-clock)
 so-step-flat-timing: so-step-metal
-	$(call ci_step,flat-timing,$(METAL_MAKE) -j1 flat-timing)
+	$(call ci_step,flat-timing,$(CI_SUBMAKE) metal-unit-flat-timing)
 so-step-budgets: so-step-flat-timing
-	$(call ci_step,budgets,$(METAL_MAKE) -j1 check-budgets)
+	$(call ci_step,budgets,$(CI_SUBMAKE) metal-unit-check-budgets)
 so-step-flat-bench: so-step-metal
-	$(call ci_step,flat-bench,$(METAL_MAKE) -j1 flat-bench)
+	$(call ci_step,flat-bench,$(CI_SUBMAKE) metal-unit-flat-bench)
 so-step-bench-checks: so-step-flat-bench
-	$(call ci_step,bench-checks,$(METAL_MAKE) -j1 bench-checks)
+	$(call ci_step,bench-checks,$(CI_SUBMAKE) metal-unit-bench-checks)
 so-step-eco-check-shift: so-step-eco-rvq_top
 	$(call ci_step,eco-check-shift,$(CI_SUBMAKE) eco-check-shift SHIFT_LEVELS="$(ECO_LEVELS)")
 so-step-metal-check-shift: so-step-metal
@@ -272,7 +272,7 @@ so-step-result-set-mutants: so-step-metal-rtl
 so-step-check-faults: so-step-budgets so-step-clock so-step-checks-rvq_stage so-step-flow-rvq_top
 	$(call ci_step,check-faults,$(CI_SUBMAKE) check-faults FLAT_BUILD=$(METAL_DIR)/flat)
 so-step-handoff-unit: so-step-budgets so-step-clock so-step-check-scan-exit so-step-bench-checks
-	$(call ci_step,handoff-unit,$(METAL_MAKE) -j1 handoff-unit handoff-load-check $(METAL_HANDOFF))
+	$(call ci_step,handoff-unit,$(CI_SUBMAKE) metal-handoff)
 
 # each SRAM of the level's sign-off power run against the specification's estimate
 MACRO_POWER_CONFIG ?= signoff/$(LEVEL).toml

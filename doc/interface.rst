@@ -115,7 +115,8 @@ beat   bits                                contents
 1      [32j+31:32j], j = 0 to 7            code path of subvector 8 + j
 2      [15:0]                              scale (BF16)
 2      [16]                                half: 0 key, 1 value
-2      [255:17]                            0
+2      [17]                                set: 0 A, 1 B
+2      [255:18]                            0
 =====  ==================================  ===================================
 
 ``m_axis_tlast`` is 1 on beat 2 only. A code path holds the stage 1 code in
@@ -128,7 +129,10 @@ Each stage holds two sets, A and B, of a key and a value codebook. Reset makes
 set A active. Neither set holds a defined codebook after reset, so the host
 loads set B and swaps before its first vector. A vector is in flight of its set
 from the acceptance of its last beat until the packer has taken its sixteenth
-subvector from stage 4.
+subvector from stage 4. Bit [17] of a result's beat 2 names the set that
+encoded its vector, the one active when the vector's last beat was accepted.
+A host that swaps sets while vectors are in flight decodes each result with
+the set that it names.
 
 ======================================  ======================================
 case                                    outcome

@@ -244,8 +244,3 @@ eco-correlation-path:
 	  ECO_DATABASE=$(ECO_TOP_BUILD)/6_final.odb ECO_DEF=$(ECO_TOP_BUILD)/final.def \
 	  ECO_SPEF=$(ECO_TOP_BUILD)/correlation.spef ECO_SIGNOFF=$(ECO_CORRELATION_SIGNOFF) ECO_PATH_TO='$(ECO_PATH_TO)' ECO_PATH_FROM='$(ECO_PATH_FROM)' $(ECO_TOP_VIEWS) \
 	  $(call PNR,flow/eco_timing_path.tcl,$(ECO_PATH_LOG))
-
-# hand-off package of the delivered design, from the ECO's root
-ECO_HANDOFF = HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_ROUTED_WITH=$(CURDIR)/build \
-  HANDOFF_SHIFT_LOG=build/checks/shift/rvq_top/scan_shift.log \
-  HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) with their spare groups (release 1.5) and the database of rvq_top laid out again on their views with the trunk clock and its own spare groups (release 1.5)'

@@ -117,3 +117,10 @@ metal-check-spares:
 METAL_HANDOFF = HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_ROUTED_WITH=$(CURDIR)/build \
   HANDOFF_SHIFT_LOG=build/checks/shift/$(ECO_TOP)/scan_shift.log \
   HANDOFF_ORIGIN='the ECO databases of rvq_stage and rvq_front (release 1.3) with their spare groups (release 1.5) and the database of rvq_top of release 1.5 with the metal-only ECO of release 1.5.1 on its spares'
+
+# a target of the root, run from here with the ECO's settings (make metal-unit-check-clock)
+metal-unit-%: metal-root
+	@$(METAL_MAKE) -j1 $*
+
+metal-handoff: metal-root
+	@$(METAL_MAKE) -j1 handoff-unit handoff-load-check $(METAL_HANDOFF)
