@@ -64,7 +64,6 @@
       "+test=reset_traffic +cases=build/metal/tests/cases",
       "+test=reset_state +cases=build/metal/tests/cases",
       "+test=mixed +cases=build/metal/tests/cases",
-      "+test=scan_hold +cases=build/metal/tests/cases",
       "+test=result_set +cases=build/metal/tests/cases"
     ]
   },

@@ -31,11 +31,8 @@ METAL_CHECKS = CHECK_SPARE_FLOPS='$(METAL_SPARE_FLOPS)' SPARE_CHECK_USED_$(ECO_T
 # the runs of the ECO's bench, the locked ones and its own, for the bench checks and the flat netlist
 METAL_TESTS := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(run.split()[0].split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(METAL_DESIGN))
 
-# the scan run is left to sign-off's bench, as in release 1.5, since the unit's checks hold scan_en at 0
-METAL_UNIT_TESTS = $(filter-out scan_hold,$(METAL_TESTS))
-
 METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_ROOT) TOP_CLOCK=trunk LEVEL=$(ECO_TOP) PARTITIONS= METAL_STAGE=1 \
-  $(METAL_CHECKS) FLAT_TESTS="$(METAL_UNIT_TESTS)" BENCH_TESTS="$(METAL_UNIT_TESTS)"
+  $(METAL_CHECKS) FLAT_TESTS="$(METAL_TESTS)" BENCH_TESTS="$(METAL_TESTS)"
 
 metal-top: metal-root
 	@$(METAL_MAKE) metal-layout synth metal-timing
