@@ -64,23 +64,41 @@ $(BUILD)/final.v: $(BUILD)/6_3_final.sha flow/gds.py $(GDS_LIBRARIES)
 
 metal-layout: $(BUILD)/final.v
 
-# paths through the used spares' outputs in each mode at SS and FF, on the final stage's sign-off
-# extraction; each must keep the unit's 5 ps
+# paths through the used spares' outputs, and the data pins of every flop on the leaves that their flops
+# joined, in each mode at SS and FF on the final stage's sign-off extraction; each must keep the unit's 5 ps
 METAL_TIMING_CASES := func:slow func:fast shift:slow shift:fast
 METAL_THROUGH = $(foreach name,$(METAL_SPARES_USED),$(name)/$(if $(findstring _sdfh_,$(name)),QN,Y))
+METAL_LEAVES = $(filter %_sdfh_0,$(METAL_SPARES_USED))
+METAL_TIMING_DIR ?= $(BUILD)/reports
+
+# $(1) mode:corner, $(2) folder, $(3) pins to time through
+define metal_timing_case
+BUILD_DIR=$(BUILD) ECO_MODE=$(word 1,$(subst :, ,$(1))) ECO_CORNER=$(word 2,$(subst :, ,$(1))) ECO_SPEF=$(BUILD)/final.spef \
+  ECO_THROUGH="$(3)" ECO_LEAVES="$(METAL_LEAVES)" ECO_REPORT=$(2)/metal_timing.$(subst :,.,$(1)).txt \
+  $(call PNR,flow/eco_timing_report.tcl,$(2)/metal_timing.$(subst :,.,$(1)).log) > /dev/null \
+  || { tail -3 $(2)/metal_timing.$(subst :,.,$(1)).log; exit 1; }
+endef
 
 metal-timing:
-	@mkdir -p $(BUILD)/reports
-	@$(foreach case,$(METAL_TIMING_CASES),BUILD_DIR=$(BUILD) ECO_MODE=$(word 1,$(subst :, ,$(case))) \
-	  ECO_CORNER=$(word 2,$(subst :, ,$(case))) ECO_SPEF=$(BUILD)/final.spef ECO_THROUGH="$(METAL_THROUGH)" \
-	  ECO_REPORT=$(BUILD)/reports/metal_timing.$(subst :,.,$(case)).txt \
-	  $(call PNR,flow/eco_timing_report.tcl,$(LOGS)/metal_timing.$(subst :,.,$(case)).log) > /dev/null \
-	  || { tail -20 $(LOGS)/metal_timing.$(subst :,.,$(case)).log; exit 1; } &&) true
-	@cat $(foreach case,$(METAL_TIMING_CASES),$(BUILD)/reports/metal_timing.$(subst :,.,$(case)).txt) \
-	  | tee $(BUILD)/reports/metal_timing.txt
-	@awk '/through the new cells, worst slack/ { if ($$(NF - 1) + 0 < $(ECO_TIMING_MARGIN)) bad++ } \
-	  END { if (bad) { print "FAIL " bad " checks of the used spares under $(ECO_TIMING_MARGIN) ps"; exit 1 } \
-	  else print "the used spares keep at least $(ECO_TIMING_MARGIN) ps in every mode at SS and FF" }' $(BUILD)/reports/metal_timing.txt
+	@mkdir -p $(METAL_TIMING_DIR)
+	@$(foreach case,$(METAL_TIMING_CASES),$(call metal_timing_case,$(case),$(METAL_TIMING_DIR),$(METAL_THROUGH)) &&) true
+	@cat $(foreach case,$(METAL_TIMING_CASES),$(METAL_TIMING_DIR)/metal_timing.$(subst :,.,$(case)).txt) \
+	  | tee $(METAL_TIMING_DIR)/metal_timing.txt
+	@awk '/worst slack/ { lines++; if ($$(NF - 1) + 0 < $(ECO_TIMING_MARGIN)) bad++ } \
+	  END { if (lines != 4 * $(words $(METAL_TIMING_CASES))) { print "FAIL " lines " slack lines, " 4 * $(words $(METAL_TIMING_CASES)) " expected"; exit 1 } \
+	  if (bad) { print "FAIL " bad " checks of the change under $(ECO_TIMING_MARGIN) ps"; exit 1 } \
+	  print "the used spares and the joined leaves keep at least $(ECO_TIMING_MARGIN) ps in every mode at SS and FF" }' \
+	  $(METAL_TIMING_DIR)/metal_timing.txt
+
+# fault case: a pin of the list that the layout lacks must stop the check
+metal-timing-fault:
+	@mkdir -p $(BUILD)/reports/fault
+	@if ( $(call metal_timing_case,func:slow,$(BUILD)/reports/fault,$(METAL_THROUGH) spare_g99_inv_0/Y) ) \
+	  > $(BUILD)/reports/fault/metal_timing.out 2>&1; then \
+	  echo "fault metal_timing_pin_missing: FAIL (the check passed)"; exit 1; fi
+	@grep -q 'pins of ECO_THROUGH found' $(BUILD)/reports/fault/metal_timing.func.slow.log \
+	  && echo "fault metal_timing_pin_missing: PASS (the check stopped on the missing pin)" \
+	  || { echo "fault metal_timing_pin_missing: FAIL (it failed for another reason)"; exit 1; }
 endif
 
 # scan shift at the top, with every chain, and the exit from scan test on the ECO's netlists
@@ -121,3 +139,8 @@ metal-unit-%: metal-root
 
 metal-handoff: metal-root
 	@$(METAL_MAKE) -j1 handoff-unit handoff-load-check $(METAL_HANDOFF)
+
+# picture of the change for its run record: the cells around it and the wires of the touched nets
+metal-picture:
+	@PYTHONPATH=flow $(PYTHON_EXE) flow/metal_picture.py --def $(METAL_DIR)/$(ECO_TOP)/final.def --lefs $(CELL_LEFS) \
+	  --edits $(METAL_EDITS) --nets $(METAL_DIR)/$(ECO_TOP)/reports/metal_edits.txt --png runs/rvq_top_metal.png

@@ -71,9 +71,20 @@ while {[gets $edits line] >= 0} {
   set name [$inst getName]
   set net [edit_net [lrange $words 1 end]]
 
-  # only a spare cell takes new connections; another cell may move an input to a spare's net
-  if {![string match spare_* $name] && ![$iterm isInputSignal]} {
-    error "$name is no spare, and only its inputs may move"
+  # only a spare cell takes new connections; another cell may move an input to a new net or a spare's
+  if {![string match spare_* $name]} {
+    if {![$iterm isInputSignal]} {
+      error "$name is no spare, and only its inputs may move"
+    }
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match spare_* [[$other getInst] getName]]} {
+        set driven 1
+      }
+    }
+    if {[lindex $words 1] ne "new" && !$driven} {
+      error "$name/[[$iterm getMTerm] getName] may move only to a new net or one that a spare drives"
+    }
   }
   if {[string match spare_* $name]} {
     $inst setDoNotTouch 0
@@ -109,16 +120,32 @@ puts $log "nets touched: [llength $touched]"
 puts $log "  [join $touched "\n  "]"
 close $log
 
+# the detailed router takes the level's own layers, since it draws anew every net with wire above its
+# top layer, so the touched nets are held below the frozen layers by a setting of their own; on their
+# guides alone it took M5 to M7 for four of them
 source $::env(PNR_NET_LAYERS)
 hold_net_layers [get_nets $touched] $::env(MIN_ROUTING_LAYER)-$::env(METAL_TOP_LAYER)
 
 global_route -end_incremental -verbose -congestion_report_file $reports/metal_congestion.rpt
-# the detailed router takes the level's own layers, since it draws anew every net with wire above its
-# top layer; the touched nets follow their guides below the frozen layers
 detailed_route -output_drc $reports/metal_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-check_antennas -report_file $reports/metal_antenna.rpt
+if {[file size $reports/metal_route_drc.rpt] > 0} {
+  error "the router left violations, $reports/metal_route_drc.rpt"
+}
+if {[check_antennas -report_file $reports/metal_antenna.rpt] > 0} {
+  error "antenna violations, $reports/metal_antenna.rpt"
+}
 check_placement -verbose
+
+# the used spares and the tie nets stay out of later repairs, as every spare does
+foreach name $used {
+  [$block findInst $name] setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[string match spare_g*_tie_lo [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 write_db $build/6_2_metal.odb
 write_def $build/6_2_metal.def
