@@ -129,8 +129,9 @@ Each stage holds two sets, A and B, of a key and a value codebook. Reset makes
 set A active. Neither set holds a defined codebook after reset, so the host
 loads set B and swaps before its first vector. A vector is in flight of its set
 from the acceptance of its last beat until the packer has taken its sixteenth
-subvector from stage 4. Bit [17] of a result's beat 2 names the set that
-encoded its vector, the one active when the vector's last beat was accepted.
+subvector from stage 4. From release 1.5.1, bit [17] of a result's beat 2
+names the set that encoded its vector, the one active when the vector's last
+beat was accepted; earlier releases give 0 there.
 A host that swaps sets while vectors are in flight decodes each result with
 the set that it names.
 

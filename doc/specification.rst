@@ -1165,8 +1165,8 @@ A spare flop is not on a scan chain. A fix that uses it as a register cuts
 the link between two chain flops on the leaf net that the spare joins, wires
 the first one's QN to the spare's SI and the spare's QN to the second one's
 SI, and joins SE to the nearest branch of ``scan_en``. Flops on one leaf
-share their clock arrival, so the new links see no skew; the fix times
-them in shift mode. Since the flop has only QN, every register after it on the chain is loaded
+have nearly the same clock arrival, and the fix times the new links in
+shift mode. Since the flop has only QN, every register after it on the chain is loaded
 in the other polarity: the chain map, the scan shift check and the
 sequence that leaves scan test take the new map.
 
@@ -1214,8 +1214,8 @@ RTL
 
 The packer gains two registers, ``entry_set[1:0]``, written with
 ``entry_kv`` when an entry takes its sixteenth subvector, from
-``current_set``, which holds the set that came with the vector's first
-subvector. Beat 2 is ``{1, 238'b0, entry_set[send_entry],
+``current_set``, which loads the set of each subvector as it starts. All
+sixteen subvectors of a vector carry its set. Beat 2 is ``{1, 238'b0, entry_set[send_entry],
 entry_kv[send_entry], entry_scale[send_entry]}``. The RTL of release 1.2 stays
 frozen, and the change is a patch in ``eco/result_set`` that the build applies
 after release 1.3's to a copy, with the bench, model and case patch beside it.
@@ -1255,24 +1255,29 @@ as the net of another pin, and the stage reads it in order.
 
 Each register joins the gated clock leaf of the ``entry_kv`` flop of its
 entry, whose clock gate has the register's own load enable, so neither needs
-a mux (Spare cells, Ties and the spare flop). The buffered leaves of the
-entries' last path words have the same enable, but reach their flops about
-30 ps later than these, and the data from ``current_set`` then missed hold
-by 31 ps. On the ``entry_kv`` leaves the near group's flop sits 6.6 um from
-its clock gate and the far one's 20 um. The far flop went first to entry
-1's leaf and moved that leaf's sinks 8 ps later, leaving ``entry_kv[1]`` 5.1
-ps of hold at FF, so it went to entry 0's leaf, whose sinks had 4 to 10 ps
-more. Its own data from ``current_set`` then had 3.8 ps of hold, and passes
-two more stages of its group to keep 16.9 ps.
+a mux (Spare cells, Ties and the spare flop). The near group's flop is on
+entry 1's leaf, 6.6 um from its clock gate, and the far one's on entry 0's,
+20 um from its gate, because that leaf's sinks had the more hold slack to
+give. The far flop's data from ``current_set`` passes two more stages of its
+group for hold. The buffered leaves of the entries' last path words have the
+same enable but come about 30 ps later, which the data from ``current_set``
+cannot meet (run record "Release 1.5.1 result set ECO").
+
+The change spans two groups 21 um apart, so four nets run longer than the
+plan's 25 um for a spare's net: ``eco_entry_set_0_n`` 27.5 um, the
+``current_set`` output 33 um, the ``scan_en`` branch 35.8 um and entry 0's
+gated leaf 23.8 um. Their timing is checked with the rest (Checks below).
 
 Each register is cut into the chain link that enters its ``entry_kv`` flop,
 from ``entry_scale[15]`` and ``entry_scale[31]``, on the same leaf. Both
 links are on chain 77 of the top, which grows from 502 to 504 flops and
 keeps its polarity at ``scan_out``, since each new flop inverts once. The
-chain map, the scan shift check and the exit from scan test take the
-traced chains. The spare flop pattern of these checks leaves the two used
-flops out by their path at the top (``!spare_g34_sdfh_0``), so that the
-stage's flops of the same names stay spares.
+new flops stand at positions 330 and 336 of the chain map, so the five
+flops between them load in the other polarity, and every flop after
+position 329 moves by one or two places. The chain map, the scan shift check and the exit from scan
+test take the traced chains. The spare flop pattern of these checks leaves
+the two used flops out by their path at the top (``!spare_g34_sdfh_0``), so
+that the stage's flops of the same names stay spares.
 
 Layout
 ~~~~~~
@@ -1280,11 +1285,13 @@ Layout
 A scripted stage (``flow/metal_stage.tcl``) reads release 1.5's final
 database, moves the 33 pins of the connection list, removes the wires of
 every net that it touched and routes those nets again with the
-incremental global and detailed routers, held to M2 to M4. The detailed
-router keeps the level's own top layer, since it draws anew every net with
-wire above its top layer, and left to the guides alone it took M5 to M7
-for four of the nets. Nothing is placed, and the fill stays. The final stage
-then runs on the result as on the base top.
+incremental global and detailed routers. The detailed router keeps the
+level's own top layer, since it draws anew every net with wire above its top
+layer, and the touched nets are held to M2 to M4 by the layout tool's
+per-net layer range (tools/). Nothing is placed, and the fill stays. The
+stage stops on a router or antenna violation, and sets the used spares and
+the tie nets do-not-touch again. The final stage then runs on the result as
+on the base top.
 
 The top's ECO sign-off configuration (``rvq_top.metal``) holds a frozen
 table against release 1.5's top: base layers (every cell, fill included, in
@@ -1311,6 +1318,15 @@ patched RTL (sign-off ``equiv`` and ``rtl``). Against release 1.5's top,
 every register but four equal with ``scan_en`` at 0. The four are the two new
 registers and the output and skid registers of bit 17, whose next state
 takes the new bit. ``make metal-timing`` times every path through the used
-spares' outputs at SS and FF in both modes, and each keeps 5 ps. The unit's
+spares' outputs and every data pin of the flops on the two joined leaves,
+the new chain links among them, at SS and FF in both modes, and each must
+keep 5 ps; it fails when a named pin or a slack line is missing. The unit's
 clock, port budget, flat timing, bench and hand-off checks run on the
 delivered unit with the ECO's top.
+
+Sign-off's bench takes at most twelve runs, and the locked eleven and
+release 1.3's ``scan_hold`` already made twelve. The new run ``result_set``
+therefore carries the scan hold sequence of ``scan_hold`` after its own
+rounds, from its own reset, and the ECO's design description lists the
+eleven locked runs and ``result_set``. The ``scan_hold`` case itself is
+unchanged.

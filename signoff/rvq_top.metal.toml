@@ -1,8 +1,8 @@
 include = "signoff/rvq_top.common.toml"
 design = "designs/rvq_top.metal.json"
 
-# release 1.5's top with spare cells of its own rewired in the layers below M5, from the patched copy's
-# synthesis (specification, Result set ECO)
+# release 1.5's top with spare cells of its own rewired in the layers below M5 (specification, Result
+# set ECO); the patched copy's synthesis is only what equivalence compares with
 [files]
 synth = "build/metal/rvq_top/synth.v"
 def = "build/metal/rvq_top/final.def"

@@ -1,8 +1,8 @@
 # pin                               net: a new one, one by name, or the net on another pin
 
 # entry_set[0], group 34's flop, on entry 0's gated leaf and in the chain link from entry_scale[15]
-# to entry_kv[0] on that leaf; its clock comes 20 um later than its neighbours', so its data passes
-# two more stages of the group (the NOR2 with its inputs joined) to keep the hold margin
+# to entry_kv[0] on that leaf; its clock wire runs 20 um further than its neighbours', so its data
+# passes two more stages of the group (the NOR2 with its inputs joined) to keep the hold margin
 spare_g34_inv_0/A                   u_packer.current_set$_DFFE_PP_/QN
 spare_g34_inv_0/Y                   new eco_current_set_0
 spare_g34_inv_1/A                   eco_current_set_0
