@@ -633,7 +633,7 @@ run that covers each.
      - medium
      - ``make check-spares`` fails on the first real fix, and its fault case
        tests one condition.
-     - A fix lists its used spares (``SPARE_CHECK_USED``), which the check
+     - A fix lists its used spares (``SPARE_CHECK_USED_LEVEL``), which the check
        leaves out of the tie and load checks; a second fault case moves a
        logic cell beyond every group.
      - fault cases ``spares_input_untied`` and ``spares_cell_uncovered``
@@ -653,3 +653,115 @@ run that covers each.
        it. The top's own power target is the project's, release 1.3.1's
        figure, and stands in ``signoff/pending``.
      - ``signoff/pending``; README, open items
+
+Review of the result set ECO
+----------------------------
+
+The result set ECO of release 1.5.1 was read by one reviewer who had not
+taken part in it: the specification's Result set ECO and Spare cells, the
+interface manual, the patches, the connection list, the metal stage and the
+sign-off configuration, against the statement of work and the plan. The
+reviewer also evaluated the ECO's bit 17 against the patched RTL over all
+512 states of its nine flops, traced both clock gates' enables and the chain
+links in the netlists, and compared the two DEFs, and found the connections
+and the logic right. Its fourteen findings were on the checks and the
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - ``make metal-timing`` passed on a mode and corner with no path, and on
+       a pin name that matched nothing.
+     - The report stops when a named pin is missing, and the check fails
+       unless every case gives its four slack lines; a fault case names a
+       pin that the layout lacks.
+     - ``make metal-timing``, ``metal-timing-fault``
+   * - R2
+     - medium
+     - The new chain links and the sinks whose clock the joins moved were
+       timed only through the level's worst slack.
+     - The check also times the data pins of every flop on the two joined
+       leaves, SI included.
+     - ``make metal-timing``
+   * - R3
+     - low
+     - The plan said flops on one leaf share their arrival, while the far
+       flop sits 20 um down its leaf.
+     - The plan now says nearly the same arrival, and the fix times the
+       links.
+     - specification, Spare cells
+   * - R4
+     - medium
+     - Four nets run past the plan's 25 um for a spare's net, unmentioned.
+     - The specification gives their lengths and why: the change spans two
+       groups 21 um apart; their timing passes.
+     - specification, Result set ECO; ``make metal-timing``
+   * - R5
+     - low
+     - The specification quoted a hold figure of an earlier build and did not
+       name the worst path.
+     - Figures moved to the run record, from the delivered build.
+     - run record "Release 1.5.1 result set ECO"
+   * - R6
+     - medium
+     - No run record, and the specification carried the history of the
+       builds.
+     - The run record holds the builds, the failing paths and the timing
+       before and after; the specification keeps the choices.
+     - run record "Release 1.5.1 result set ECO"
+   * - R7
+     - low
+     - The chain's new polarities were not stated.
+     - The specification gives the new flops' positions and the five flops
+       between them that load in the other polarity.
+     - specification, Result set ECO; ``make metal-check-scan-exit``
+   * - R8
+     - low
+     - ``current_set`` was said to hold the first subvector's set; it loads at
+       every start.
+     - Reworded; all sixteen subvectors carry the vector's set.
+     - specification, Result set ECO
+   * - R9
+     - low
+     - The interface manual did not say which release carries the bit.
+     - It says from release 1.5.1, and that earlier releases give 0.
+     - interface manual, Codebook sets and in-flight vectors
+   * - R10
+     - medium
+     - The metal stage cleared do-not-touch on the used spares and tie nets
+       and left it so.
+     - The stage sets it again after the edits.
+     - ``flow/metal_stage.tcl``
+   * - R11
+     - low
+     - The stage let another cell's input move to any net, and did not stop
+       on router or antenna violations.
+     - Such an input may move only to a new net or a spare's; the stage
+       stops on a violation.
+     - ``flow/metal_stage.tcl``
+   * - R12
+     - low
+     - The specification did not name the step that holds the touched nets
+       below M5.
+     - It names the layout tool's per-net layer range, and the script says
+       what the guides alone did.
+     - specification, Result set ECO
+   * - R13
+     - low
+     - The sign-off configuration's comment read as if the layout came from
+       the patched synthesis.
+     - Reworded.
+     - ``signoff/rvq_top.metal.toml``
+   * - R14
+     - low
+     - The connection list spoke of a clock 20 um later.
+     - It speaks of the clock wire.
+     - ``eco/result_set/connections.txt``
