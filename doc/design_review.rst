@@ -676,7 +676,7 @@ documents.
      - failing case
      - fix, or reason for none
      - covered by
-   * - R1
+   * - M1
      - high
      - ``make metal-timing`` passed on a mode and corner with no path, and on
        a pin name that matched nothing.
@@ -684,83 +684,83 @@ documents.
        unless every case gives its four slack lines; a fault case names a
        pin that the layout lacks.
      - ``make metal-timing``, ``metal-timing-fault``
-   * - R2
+   * - M2
      - medium
      - The new chain links and the sinks whose clock the joins moved were
        timed only through the level's worst slack.
      - The check also times the data pins of every flop on the two joined
        leaves, SI included.
      - ``make metal-timing``
-   * - R3
+   * - M3
      - low
      - The plan said flops on one leaf share their arrival, while the far
        flop sits 20 um down its leaf.
      - The plan now says nearly the same arrival, and the fix times the
        links.
      - specification, Spare cells
-   * - R4
+   * - M4
      - medium
      - Four nets run past the plan's 25 um for a spare's net, unmentioned.
      - The specification gives their lengths and why: the change spans two
        groups 21 um apart; their timing passes.
      - specification, Result set ECO; ``make metal-timing``
-   * - R5
+   * - M5
      - low
      - The specification quoted a hold figure of an earlier build and did not
        name the worst path.
      - Figures moved to the run record, from the delivered build.
      - run record "Release 1.5.1 result set ECO"
-   * - R6
+   * - M6
      - medium
      - No run record, and the specification carried the history of the
        builds.
      - The run record holds the builds, the failing paths and the timing
        before and after; the specification keeps the choices.
      - run record "Release 1.5.1 result set ECO"
-   * - R7
+   * - M7
      - low
      - The chain's new polarities were not stated.
      - The specification gives the new flops' positions and the five flops
        between them that load in the other polarity.
      - specification, Result set ECO; ``make metal-check-scan-exit``
-   * - R8
+   * - M8
      - low
      - ``current_set`` was said to hold the first subvector's set; it loads at
        every start.
      - Reworded; all sixteen subvectors carry the vector's set.
      - specification, Result set ECO
-   * - R9
+   * - M9
      - low
      - The interface manual did not say which release carries the bit.
      - It says from release 1.5.1, and that earlier releases give 0.
      - interface manual, Codebook sets and in-flight vectors
-   * - R10
+   * - M10
      - medium
      - The metal stage cleared do-not-touch on the used spares and tie nets
        and left it so.
      - The stage sets it again after the edits.
      - ``flow/metal_stage.tcl``
-   * - R11
+   * - M11
      - low
      - The stage let another cell's input move to any net, and did not stop
        on router or antenna violations.
      - Such an input may move only to a new net or a spare's; the stage
        stops on a violation.
      - ``flow/metal_stage.tcl``
-   * - R12
+   * - M12
      - low
      - The specification did not name the step that holds the touched nets
        below M5.
      - It names the layout tool's per-net layer range, and the script says
        what the guides alone did.
      - specification, Result set ECO
-   * - R13
+   * - M13
      - low
      - The sign-off configuration's comment read as if the layout came from
        the patched synthesis.
      - Reworded.
      - ``signoff/rvq_top.metal.toml``
-   * - R14
+   * - M14
      - low
      - The connection list spoke of a clock 20 um later.
      - It speaks of the clock wire.
