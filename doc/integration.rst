@@ -392,9 +392,12 @@ A late fix in metal alone goes as follows:
 #. Destroy the wires of every changed net and route them again with the
    router held to M1 to M4, so that M5 to M9 and the fill stay as they are.
 #. Extract and time the level in both modes at every corner, and run the
-   spare check with the used cells listed (``SPARE_CHECK_USED``), the clock
-   and port budget checks, the scan shift check on the new chain map, and
-   equivalence against the changed RTL.
+   spare check with the used cells listed (``SPARE_CHECK_USED_LEVEL``), the
+   clock and port budget checks, the scan shift check on the new chain map,
+   and equivalence against the changed RTL.
+
+Release 1.5.1 made its fix this way (below), and the steps are its
+``flow/metal_stage.tcl`` and ``eco/result_set/connections.txt``.
 
 The partitions' spares were added in their fill, so the release 1.3 ECO's
 cells and wires are otherwise unchanged and the partitions' abstracts, pins
@@ -402,28 +405,52 @@ and timing arcs are release 1.2's. The top was laid out again with its
 spares, so a chip that integrated release 1.4.1 takes the new GDS, netlist,
 parasitics, constraints, chain map and spare maps.
 
+Release 1.5.1 result set ECO
+----------------------------
+
+Release 1.5.1 puts the codebook set of each vector into bit [17] of output
+beat 2 (interface manual, Output beats) by a metal-only ECO of release 1.5's
+top (specification, Result set ECO). Nine spares of groups 34 and 36 beside
+the packer were rewired, and 21 nets of the top were routed again in M2 to
+M4. Every cell, fill cell and place, the wires and vias of M5 to M9, the
+ports, pins, pin order and outline, and the partitions are release 1.5's. A
+chip that integrated release 1.5 takes the top's new GDS layers M1 to M4 and
+V1 to V3, netlist, parasitics and scan chain map, and the top's spare map,
+which marks the nine cells used:
+
+- The output stream changes in bit 17 of beat 2 alone; a host that reads
+  only bits [16:0] of beat 2 sees no change.
+- Chain 77 of the top holds 504 flops (502 before). Its two new flops stand
+  at positions 330 and 336, the five flops between them load in the other
+  polarity, and every later flop of that chain moves by one or two places.
+  ``scan_out`` keeps its polarity.
+- The port timing, the clock figures and the flat timing are release 1.5's
+  (run record "Release 1.5.1 result set ECO").
+
 Hand-off package
 ----------------
 
-The package is built from the ECO's databases: the partitions' ECO layouts and
-views and the top laid out again on them. Its manifest says
-so in its ``built from`` line. It is built into ``build/eco/package`` after
-every level is routed, the ECO applied and the unit timed flat:
+The package is built from the delivered databases: the partitions' ECO
+layouts and views with their spares, and release 1.5's top with the metal-only
+ECO of release 1.5.1. Its manifest says so in its ``built from`` line. It is
+built into ``build/metal/package`` after every level is routed, the ECOs
+applied and the unit timed flat:
 
 #. ``make handoff LEVEL=rvq_top`` routes every level as release 1.2 and writes
    the partition views (the top brings its partitions up to date first).
 #. ``make eco-partition eco-timing LEVEL=rvq_stage`` and the same for
    ``rvq_front`` apply the ECO, and ``make eco-top LEVEL=rvq_top`` lays the
-   top out again on them from the delivered design's project root,
-   ``build/eco/root`` (``make eco-root``), from which the unit's steps below
-   run.
-#. ``make flat-timing`` times the unit flat in both modes at three corners.
-#. ``make handoff-unit`` copies and derives the views. It fails if a
+   top out again on them (release 1.5).
+#. ``make metal-top`` applies the metal-only ECO to that top, in the
+   delivered design's project root ``build/metal/root``, from which the
+   unit's steps below run (``make metal-unit-TARGET``).
+#. ``make metal-unit-flat-timing`` times the unit flat in both modes at three
+   corners.
+#. ``make metal-handoff`` copies and derives the views and loads the package
+   alone with the kit's Liberty in four sessions (functional and shift, SS
+   and FF), which must reproduce the flat slack within 0.5 ps. It fails if a
    partition's abstract differs from the one the top was routed with, or if a
    source changes while the package is made.
-#. ``make handoff-load-check`` loads the package alone with the kit's Liberty
-   in four sessions (functional and shift, SS and FF) and must reproduce the
-   flat slack within 0.5 ps.
 
 ``make signoff`` runs all of these. The ECO leaves the release 1.2 RTL and
 scripts as they are, so the same checkout also rebuilds release 1.2's
@@ -461,7 +488,8 @@ file                                      contents
 ``LEVEL/LEVEL.pins.tsv``                  partition pins
 ``LEVEL/LEVEL.spares.tsv``                spare cell map of the level (the
                                           top's too): instance, group, role,
-                                          cell, place, orientation
+                                          cell, place, orientation, and
+                                          whether a fix used it
 ``LEVEL/LEVEL.budgets.txt``               port budgets and their use in each
                                           slot
 ``timing/flat_timing.rpt``                flat totals, crossings and clock
@@ -507,7 +535,8 @@ Open items
 #. The top's own power rose from 3.84 to 5.43 mW in release 1.4, in its
    clock network, release 1.4.1 brought it to 4.76 mW (run record
    "Release 1.4.1 clock"), and release 1.5's new layout of the top took it
-   to 5.25 mW (run record "Release 1.5 spare cells").
+   to 5.25 mW (run record "Release 1.5 spare cells"); release 1.5.1's
+   change leaves it at 5.25 mW.
 #. The flat timing is the project's own script, not part of the sign-off
    command. Slew, capacitance and fanout were not judged flat, and the bench
    on the flat netlist runs without delays.
