@@ -44,7 +44,7 @@ CI_ENDS := layout-rvq_stage function-rvq_top layout-rvq_top layout-rvq_front fun
   $(foreach level,rvq_stage rvq_front rvq_top,early-$(level) checks-$(level) equiv-$(level)) \
   handoff-faults check-scan-exit-fault check-faults eco-equiv-fault eco-check-shift-base equiv-fault bench-faults \
   model-tests model-cases macro-power-fault spares metal-equiv-base metal-equiv-fault metal-check-shift-fault \
-  result-set-mutants
+  result-set-mutants metal-timing-fault
 ci-steps: $(addprefix ci-step-,$(CI_ENDS))
 
 # model and cases; model-cases-eco also makes the patched copy of the sources that later steps read
@@ -131,6 +131,8 @@ ci-step-metal-equiv-base: ci-step-metal
 	$(call ci_step,metal-equiv-base,$(CI_SUBMAKE) metal-equiv-base LEVEL=rvq_top)
 ci-step-metal-equiv-fault: ci-step-metal-equiv-base
 	$(call ci_step,metal-equiv-fault,$(CI_SUBMAKE) metal-equiv-base-fault LEVEL=rvq_top)
+ci-step-metal-timing-fault: ci-step-metal
+	$(call ci_step,metal-timing-fault,$(CI_SUBMAKE) metal-unit-metal-timing-fault)
 ci-step-result-set-mutants: ci-step-model-cases-metal
 	$(call ci_step,result-set-mutants,$(CI_SUBMAKE) check-result-set-mutants check-result-set-mutants-fault)
 
@@ -199,7 +201,7 @@ signoff:
 
 SO_ENDS := signoff-rvq_top eco-correlation signoff-rvq_stage signoff-rvq_front flat-bench bench-checks eco-shift-power \
   handoff-unit check-scan-exit eco-check-shift-base spares check-faults metal-equiv-base metal-check-shift-fault \
-  result-set-mutants \
+  result-set-mutants metal-timing-fault \
   $(foreach level,$(SIGNOFF_LEVELS),checks-$(level) equiv-$(level)) \
   $(foreach level,$(ECO_LEVELS),equiv-base-$(level)) $(foreach level,$(MACRO_POWER_LEVELS),macro-power-$(level))
 so-steps: $(addprefix so-step-,$(SO_ENDS))
@@ -267,6 +269,8 @@ so-step-spares: so-step-metal
 	$(call ci_step,spares,$(CI_SUBMAKE) metal-check-spares)
 so-step-metal-equiv-base: so-step-metal
 	$(call ci_step,metal-equiv-base,$(CI_SUBMAKE) metal-equiv-base metal-equiv-base-fault LEVEL=rvq_top)
+so-step-metal-timing-fault: so-step-metal
+	$(call ci_step,metal-timing-fault,$(CI_SUBMAKE) metal-unit-metal-timing-fault)
 so-step-result-set-mutants: so-step-metal-rtl
 	$(call ci_step,result-set-mutants,$(CI_SUBMAKE) check-result-set-mutants check-result-set-mutants-fault)
 so-step-check-faults: so-step-budgets so-step-clock so-step-checks-rvq_stage so-step-flow-rvq_top
