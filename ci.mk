@@ -201,7 +201,7 @@ signoff:
 
 SO_ENDS := signoff-rvq_top eco-correlation signoff-rvq_stage signoff-rvq_front flat-bench bench-checks eco-shift-power \
   handoff-unit check-scan-exit eco-check-shift-base spares check-faults metal-equiv-base metal-check-shift-fault \
-  result-set-mutants metal-timing-fault \
+  result-set-mutants metal-timing-fault metal-equiv-rename-fault \
   $(foreach level,$(SIGNOFF_LEVELS),checks-$(level) equiv-$(level)) \
   $(foreach level,$(ECO_LEVELS),equiv-base-$(level)) $(foreach level,$(MACRO_POWER_LEVELS),macro-power-$(level))
 so-steps: $(addprefix so-step-,$(SO_ENDS))
@@ -271,6 +271,8 @@ so-step-metal-equiv-base: so-step-metal
 	$(call ci_step,metal-equiv-base,$(CI_SUBMAKE) metal-equiv-base metal-equiv-base-fault LEVEL=rvq_top)
 so-step-metal-timing-fault: so-step-metal
 	$(call ci_step,metal-timing-fault,$(CI_SUBMAKE) metal-unit-metal-timing-fault)
+so-step-metal-equiv-rename-fault: so-step-equiv-rvq_top
+	$(call ci_step,metal-equiv-rename-fault,$(CI_SUBMAKE) metal-unit-metal-equiv-rename-fault)
 so-step-result-set-mutants: so-step-metal-rtl
 	$(call ci_step,result-set-mutants,$(CI_SUBMAKE) check-result-set-mutants check-result-set-mutants-fault)
 so-step-check-faults: so-step-budgets so-step-clock so-step-checks-rvq_stage so-step-flow-rvq_top

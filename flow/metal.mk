@@ -5,6 +5,7 @@ METAL_DIR := build/metal
 METAL_ROOT := $(METAL_DIR)/root
 METAL_PATCHES := eco/result_set/rtl.patch eco/result_set/tb.patch
 METAL_EDITS := eco/result_set/connections.txt
+METAL_REGISTERS := eco/result_set/registers.txt
 METAL_TOP_LAYER := M4
 METAL_DESIGN := designs/rvq_top.metal.json
 
@@ -32,7 +33,7 @@ METAL_CHECKS = CHECK_SPARE_FLOPS='$(METAL_SPARE_FLOPS)' SPARE_CHECK_USED_$(ECO_T
 METAL_TESTS := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(run.split()[0].split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(METAL_DESIGN))
 
 METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_ROOT) TOP_CLOCK=trunk LEVEL=$(ECO_TOP) PARTITIONS= METAL_STAGE=1 \
-  $(METAL_CHECKS) FLAT_TESTS="$(METAL_TESTS)" BENCH_TESTS="$(METAL_TESTS)"
+  $(METAL_CHECKS) FLAT_TESTS="$(METAL_TESTS)" BENCH_TESTS="$(METAL_TESTS)" EQUIV_RENAME=$(METAL_REGISTERS)
 
 metal-top: metal-root
 	@$(METAL_MAKE) metal-layout synth metal-timing
@@ -89,6 +90,25 @@ metal-timing:
 	  if (bad) { print "FAIL " bad " checks of the change under $(ECO_TIMING_MARGIN) ps"; exit 1 } \
 	  print "the used spares and the joined leaves keep at least $(ECO_TIMING_MARGIN) ps in every mode at SS and FF" }' \
 	  $(METAL_TIMING_DIR)/metal_timing.txt
+
+# fault case of the names that the equivalence job gives the used spare flops: with the two names
+# swapped the checker must find no proof
+METAL_SWAPPED = $(BUILD)/equiv/registers_swapped.txt
+
+metal-equiv-rename-run: override EQUIV_RENAME = $(METAL_SWAPPED)
+metal-equiv-rename-run:
+	@mkdir -p $(dir $(METAL_SWAPPED))
+	@awk '!/^#/ && NF == 2 { instance[++count] = $$1; register[count] = $$2 } \
+	  END { if (count < 2) exit 1; for (i = 1; i <= count; i++) print instance[i], register[i % count + 1] }' \
+	  $(METAL_REGISTERS) > $(METAL_SWAPPED)
+	$(call equiv_run,$(BUILD)/equiv/rename_fault,,0,equivalence with the registers' names swapped,$(BUILD)/equiv/rename_fault.txt)
+
+metal-equiv-rename-fault:
+	@if $(MAKE) --no-print-directory metal-equiv-rename-run > $(BUILD)/equiv/rename_fault.log 2>&1; then \
+	  echo "fault metal_registers_swapped: FAIL (the check passed)"; exit 1; fi
+	@grep -q 'INCONCLUSIVE\|NOT-EQUIVALENT' $(BUILD)/equiv/rename_fault.log \
+	  && echo "fault metal_registers_swapped: PASS (no proof with the names swapped)" \
+	  || { tail -5 $(BUILD)/equiv/rename_fault.log; echo "fault metal_registers_swapped: FAIL (it failed for another reason)"; exit 1; }
 
 # fault case: a pin of the list that the layout lacks must stop the check
 metal-timing-fault:

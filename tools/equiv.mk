@@ -5,6 +5,8 @@ EQUIV_WALL ?= 900
 EQUIV_LAYOUT ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.odb)))
 EQUIV_STAGE = $(basename $(notdir $(EQUIV_LAYOUT)))
 EQUIV_HINTS = $(BUILD)/equivalence
+# cells that a metal-only change made into registers, renamed in the candidate's copy (tools/README.rst)
+EQUIV_RENAME ?=
 EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
 # scan
@@ -22,6 +24,8 @@ define equiv_run
 	@EQUIV_LAYOUT=$(EQUIV_LAYOUT) EQUIV_FAULT=$(2) EQUIV_NETLIST=$(1)/$(EQUIV_STAGE).v EQUIV_CANDIDATE=$(1)/in/net.v \
 	  EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED)" $(call PNR,flow/equiv_netlist.tcl,$(1)/netlist.log) > /dev/null \
 	  || { tail -20 $(1)/netlist.log; echo "FAIL $(4): no netlist from $(EQUIV_LAYOUT)"; exit 1; }
+	@$(if $(EQUIV_RENAME),$(PYTHON) tools/equiv.py rename --netlist $(1)/in/net.v --names $(EQUIV_RENAME) > $(1)/rename.log \
+	  || { cat $(1)/rename.log; echo "FAIL $(4): no renamed netlist"; exit 1; },true)
 
 	@$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
 	  $(addprefix -G ,$(PARAMETERS)) $(addprefix --remove-port ,$(EQUIV_REMOVED)) --threads $(EQUIV_THREADS) \

@@ -426,6 +426,30 @@ def summarize(arguments):
     sys.exit(0 if passed else 1)
 
 
+def rename(arguments):
+    """Give cells of the candidate the names of the registers that they hold, so that the checker pairs them.
+
+    The checker matches registers by name first; a spare flop that a metal-only change made into an RTL
+    register keeps its spare name in the layout, and without this the search found no relation at all.
+    A wrong name leaves the pair unmatched, and the check then ends without a proof.
+    """
+    path = Path(arguments.netlist)
+    text = path.read_text()
+    for line in Path(arguments.names).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2:
+            sys.exit(f"{arguments.names}: not 'instance register': {line}")
+        old, new = words
+        pattern = re.compile(rf"(?<=\s){re.escape(old)}(?=\s*\()")
+        if len(pattern.findall(text)) != 1:
+            sys.exit(f"{arguments.netlist}: {len(pattern.findall(text))} instances named {old}, one wanted")
+        text = pattern.sub(lambda match: f"\\{new} ", text)
+        print(f"{old} named {new}")
+    path.write_text(text)
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
@@ -457,6 +481,10 @@ netlist_job.add_argument("--leave-out-outputs", nargs="*", help="output bits tha
 netlist_job.add_argument("--leave-out-registers", nargs="*",
                          help="flip-flops whose outputs become inputs of both sides")
 
+renames = commands.add_parser("rename")
+renames.add_argument("--netlist", required=True)
+renames.add_argument("--names", required=True, help="lines of an instance and the register name that it takes")
+
 summary = commands.add_parser("summary")
 summary.add_argument("--folder", required=True)
 summary.add_argument("--name", required=True)
@@ -466,7 +494,9 @@ summary.add_argument("--difference", help="compare point at which a fault case m
 summary.add_argument("--left-out", action="store_true", help="list the points that the job left out")
 
 arguments = parser.parse_args()
-if arguments.command == "job":
+if arguments.command == "rename":
+    rename(arguments)
+elif arguments.command == "job":
     write_job(arguments)
 elif arguments.command == "netlist-job":
     write_netlist_job(arguments)
