@@ -260,8 +260,7 @@ so-step-eco-check-shift-base: so-step-flow-rvq_top
 so-step-check-scan-exit: so-step-metal-check-shift so-step-eco-check-shift
 	$(call ci_step,check-scan-exit,$(CI_SUBMAKE) metal-check-scan-exit metal-check-scan-exit-fault)
 so-step-eco-shift-power: so-step-metal so-step-flow-rvq_top
-	$(call ci_step,eco-shift-power,$(CI_SUBMAKE) eco-shift-power SHIFT_RELEASE_eco=$(METAL_DIR) \
-	  SHIFT_BUILD=$(METAL_DIR)/checks $(METAL_CHECKS))
+	$(call ci_step,eco-shift-power,$(CI_SUBMAKE) metal-shift-power)
 so-step-eco-correlation: so-step-signoff-rvq_top
 	$(call ci_step,eco-correlation,$(CI_SUBMAKE) eco-correlation LEVEL=rvq_top ECO_TOP_BUILD=$(METAL_DIR)/$(ECO_TOP) \
 	  ECO_CORRELATION_SIGNOFF=build/signoff/$(DELIVERED_rvq_top))

@@ -122,7 +122,8 @@ metal-timing-fault:
 endif
 
 # scan shift at the top, with every chain, and the exit from scan test on the ECO's netlists
-.PHONY: metal-check-shift metal-check-shift-fault metal-check-scan-exit metal-check-scan-exit-fault metal-check-spares
+.PHONY: metal-check-shift metal-check-shift-fault metal-check-scan-exit metal-check-scan-exit-fault metal-check-spares \
+  metal-shift-power
 
 metal-check-shift:
 	@$(MAKE) --no-print-directory shift-eco-$(ECO_TOP) SHIFT_RELEASE_eco=$(METAL_DIR) SHIFT_BUILD=$(METAL_DIR)/checks $(METAL_CHECKS)
@@ -144,6 +145,10 @@ metal-check-scan-exit:
 
 metal-check-scan-exit-fault:
 	@$(MAKE) --no-print-directory check-scan-exit-fault $(METAL_EXIT)
+
+# shift power of release 1.2's netlists and the delivered ones
+metal-shift-power:
+	@$(MAKE) --no-print-directory eco-shift-power SHIFT_RELEASE_eco=$(METAL_DIR) SHIFT_BUILD=$(METAL_DIR)/checks $(METAL_CHECKS)
 
 metal-check-spares:
 	@$(MAKE) --no-print-directory check-spares SPARE_CHECK_RELEASE=$(METAL_DIR) SPARE_CHECK_BUILD=$(METAL_DIR)/checks/spares $(METAL_CHECKS)
