@@ -1329,4 +1329,7 @@ release 1.3's ``scan_hold`` already made twelve. The new run ``result_set``
 therefore carries the scan hold sequence of ``scan_hold`` after its own
 rounds, from its own reset, and the ECO's design description lists the
 eleven locked runs and ``result_set``. The ``scan_hold`` case itself is
-unchanged.
+unchanged. The unit's bench checks run ``result_set`` on the RTL and the
+flat netlist too, and their handoff checks stand down at a boundary from a
+scan shift until a reset after it, since the shift moves arbitrary values
+through the sequencers of the netlist.

@@ -162,6 +162,13 @@ What failed or went unchecked
   the register loads three cycles after a start). Both are argued
   unobservable at the ports; neither was proved. The set register written
   on every cycle stands in their place and is killed.
+- The first sign-off run, of commit ``bdd3e93``, failed the bench checks on
+  the flat netlist in ``result_set``: its scan hold shifts arbitrary values
+  through the sequencers, which the handoff checks took for handoffs of 0
+  cycles and loads with no list before them. The RTL has no chains, so the
+  RTL bench checks had passed. The checks of the patched bench now stand
+  down at a boundary from a shift until a reset after it, and the run was
+  stopped and made again on the fixed commit.
 - Sign-off's bench takes at most twelve runs, so ``result_set`` carries
   release 1.3's scan hold sequence after its own rounds, and the sign-off
   bench no longer runs ``scan_hold`` alone.

@@ -40,6 +40,8 @@ rvq_stage   final, 1.5    +6.3      0.0       +6.8       --        0           4
 rvq_front   final, 1.5    +7.0      0.0       +6.9       --        0           1,898
 rvq_top     final, 1.5    +34.2     0.0       +8.2       3         0           3,216
 unit flat   final, 1.5    +6.33     0.0       +6.82      --        --          --
+rvq_top     final, 1.5.1  +34.2     0.0       +8.2       --        0           3,216
+unit flat   final, 1.5.1  +6.33     0.0       +6.82      --        --          --
 ==========  ============  ========  ========  =========  ========  ==========  ==========
 
 Rows marked 15ps follow the stage's 15 ps setup margin, which the flat
@@ -67,7 +69,10 @@ record "Release 1.4.1 clock". The rows marked 1.5 are release 1.5's sign-off
 run (commit ``b905f88``): the partitions with their spares, routed
 incrementally on the release 1.3 ECO's layout (no global route of their
 own), and the top laid out again on them with its own spares (run record
-"Release 1.5 spare cells").
+"Release 1.5 spare cells"). The rows marked 1.5.1 are release 1.5.1's
+sign-off run (commit ``e8c4812``): release 1.5's top with the metal-only ECO,
+whose 21 nets were routed incrementally, and the unit on it (run record
+"Release 1.5.1 result set ECO").
 
 The test command's runs, each ``.ci/run`` on a clean clone with an empty
 ``HOME`` and ``build/`` a fresh link:
@@ -91,6 +96,9 @@ commit                     length      steps       note
                                                    the top's release run for 16 minutes
 ``c628362``                21:05       42 of 42    release 1.5's design and records; beside
                                                    the three release runs
+``4a1c813``                24:41       47 of 48    release 1.5.1's ECO; the project's own
+                                                   equivalence of its top with the patched RTL
+                                                   ended without a proof
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
@@ -112,4 +120,6 @@ hold accounting), ``clock_1.4.1.rst`` (release 1.4.1: the clock power by
 part, the attempts, the four builds against the enforced clock check, the
 hold buffers by cause, the correlation and the common-path credit),
 ``spares_1.5.rst`` (release 1.5: the spares of each level, the builds of the
-top, the top against release 1.4.1 and the causes of its rises).
+top, the top against release 1.4.1 and the causes of its rises),
+``metal_1.5.1.rst`` (release 1.5.1: the spares used, the rewired nets, the
+builds and the timing before and after).

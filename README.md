@@ -20,24 +20,25 @@ is frozen at these outlines (specification, Floorplan).
 
 ## Current release
 
-The current release is 1.5, commit `c0465af`, tagged `v1.5`; the
+The current release is 1.5.1, commit `@RELEASE@`, tagged `v1.5.1`; the
 [release history](doc/releases.rst) gives every release's commits and tags.
-It puts spare cells into the base layers of every level, so that a late
-functional fix can be made in metal alone: groups of two inverters, a NAND2,
-a NOR2, an AOI21, an OAI21, an AO22, a scan flop and two tie cells, 50 in the
-stage master, 20 in the front end and 40 in the top, every logic cell within
-25 um of a whole group (specification, Spare cells). The partitions' spares
-stand in the fill of their release 1.3 ECO databases with nothing else moved;
-the top is laid out again as release 1.4.1 lays it out, on the spare
-partitions' views, with its own groups. The RTL, the outlines, the
-partitions' places, pins and budgets and the unit's pins are unchanged. One
-`make signoff` from a clean checkout of commit `b905f88`, beside the locked
-limits, gave SIGNOFF PASS at `rvq_stage.spare`, `rvq_front.spare` and
-`rvq_top.spare`, every project script passed, and `signoff run --release`
-passed at all three on its build. The top's own power misses its target and
-stands in `signoff/pending` with the two four-build figures of release 1.4.1
-(open items). The test command passed 42 of 42 steps in 21:05 on commit
-`c628362`, beside the stage's and the top's release runs.
+Bit [17] of output beat 2 now carries the codebook set that encoded each
+vector, 0 for A and 1 for B, so that a host which swaps sets while vectors
+are in flight knows which set decodes each result (interface manual, Output
+beats). The change is a metal-only ECO of release 1.5's top: nine spare
+cells of two groups beside the packer were rewired and 21 nets routed again
+in M2 to M4, with no cell added, moved, removed or resized and the wires and
+vias of M5 to M9 unchanged (specification, Result set ECO). The RTL of
+release 1.2 and the bench stay locked; the RTL, model, bench and case
+changes are patches in `eco/result_set` that make applies to a copy. The
+partitions are release 1.5's. One `make signoff` from a clean checkout of
+commit `e8c4812`, beside the locked limits, built release 1.5 and then this
+ECO and gave SIGNOFF PASS at `rvq_stage.spare`, `rvq_front.spare` and
+`rvq_top.metal`, every project script passed, and `signoff run --release`
+passed at all three on its build. The top's own power still misses its
+target and stands in `signoff/pending` with the two four-build figures of
+release 1.4.1 (open items). The test command passed @CI@.
+Release 1.5 stays buildable from its own commit, `c0465af`.
 
 ## Targets and results
 
