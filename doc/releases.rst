@@ -11,6 +11,9 @@ run record "Sign-off run" describes the sign-off run of every release.
 =======  ===============  ============  ============  =============================================
 release  commit           tag           sign-off run  result
 =======  ===============  ============  ============  =============================================
+1.5.1    ``@RELEASE@``      ``v1.5.1``    ``e8c4812``   SIGNOFF PASS at both spare partitions and
+                                                      ``rvq_top.metal``, and in the release runs;
+                                                      the top's own power in ``signoff/pending``
 1.5      ``c0465af``      ``v1.5``      ``b905f88``   SIGNOFF PASS at all three spare
                                                       configurations and in the release runs;
                                                       the top's own power in ``signoff/pending``
@@ -32,6 +35,44 @@ release  commit           tag           sign-off run  result
 1.0      tagged ``v1.0``  ``v1.0``      ``889b613``   SIGNOFF PASS at every level, and in the
                                                       release runs
 =======  ===============  ============  ============  =============================================
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 puts the codebook set that encoded each vector into bit [17]
+of output beat 2, so that a host which swaps sets while vectors are in
+flight knows which set decodes each result (interface manual, Output
+beats). It is a metal-only ECO of release 1.5's top (specification, Result
+set ECO): two packer registers and their logic are made of nine spare cells
+of groups 34 and 36, the registers join the gated clock leaves of
+``entry_kv`` and are cut into its chain links, and 21 nets are routed again
+in M2 to M4 by a scripted stage on release 1.5's routed database. No cell
+is added, moved, removed or resized, the wires and vias of M5 to M9 are
+release 1.5's, and the partitions, ports, pins and outline are unchanged.
+The RTL and the bench of release 1.2 stay locked; the RTL, model, bench and
+case changes are patches in ``eco/result_set``, and the new run
+``result_set`` puts results of both sets back to back under back-pressure
+and carries release 1.3's scan hold, since sign-off's bench takes twelve
+runs.
+
+The top's sign-off configuration ``rvq_top.metal`` holds a frozen table
+against release 1.5's top, base layers and M5 to M9 included, and goals of
+no cell added, moved or removed and at most the 21 rewired nets. The
+project adds the ECO's equivalence against release 1.5's top with bit 17
+and the changed registers left out, the timing of the used spares and the
+leaves they joined, the mutants of the new logic, the scan checks with the
+used spare flops on their chain, and a spare map that marks the used cells,
+each with a fault case. The handoff checks of the patched bench stand down
+from a scan shift until the reset after it.
+
+One ``make signoff`` on commit ``e8c4812`` built release 1.5 and then the
+ECO and passed all @STEPS@ steps, with SIGNOFF PASS at every delivered
+configuration. The top's timing, clock figures, cell area and the flat
+timing are release 1.5's; its own power is @TOPPOWER@ mW and stays in
+``signoff/pending``. The run record is "Release 1.5.1 result set ECO";
+design review rows M1 to M14 come from one reading of the change. The
+release is commit ``@RELEASE@``, tagged ``v1.5.1``; release 1.5 stays
+buildable from ``c0465af``.
 
 Release 1.5
 -----------
