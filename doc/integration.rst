@@ -546,10 +546,10 @@ Open items
    1.5 the top's flow writes each output delay against its reference
    register as sign-off reads it, which put an output path within 0.4 ps of
    sign-off (run record "Release 1.5 spare cells").
-#. The design is far below the plan's cell count, with 113,807 synthesized
+#. The design is far below the plan's cell count, with 113,724 synthesized
    cells over all levels against about 290,000 (specification, Sizing; the
-   sign-off command's ``all_levels_cells`` at ``rvq_top.spare`` in the
-   sign-off run of release 1.5).
+   sign-off command's ``all_levels_cells`` at ``rvq_top.metal`` in the
+   sign-off run of release 1.5.1).
 #. The top-level mutant score is at its bar, 26 of 30 with a bar of 26 (run
    record "Bench checks inside the unit").
 #. The package holds no abstract or timing view of the unit itself, only of

@@ -66,9 +66,9 @@ each with a fault case. The handoff checks of the patched bench stand down
 from a scan shift until the reset after it.
 
 One ``make signoff`` on commit ``e8c4812`` built release 1.5 and then the
-ECO and passed all @STEPS@ steps, with SIGNOFF PASS at every delivered
+ECO and passed all 41 steps, with SIGNOFF PASS at every delivered
 configuration. The top's timing, clock figures, cell area and the flat
-timing are release 1.5's; its own power is @TOPPOWER@ mW and stays in
+timing are release 1.5's; its own power is 5.25 mW and stays in
 ``signoff/pending``. The run record is "Release 1.5.1 result set ECO";
 design review rows M1 to M14 come from one reading of the change. The
 release is commit ``@RELEASE@``, tagged ``v1.5.1``; release 1.5 stays

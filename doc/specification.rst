@@ -57,9 +57,12 @@ its synthesized cells (48,000 for the stage, 18,000 for the front end and
 plan. Each level's die area is held at its frozen outline (Floorplan, RTL
 freeze).
 
-The delivered unit synthesizes to 113,807 cells over all levels, the
-sign-off command's ``all_levels_cells`` at ``rvq_top.spare`` in the sign-off
-run of release 1.5 (commit ``b905f88``).
+The delivered unit synthesizes to 113,724 cells over all levels, the
+sign-off command's ``all_levels_cells`` at ``rvq_top.metal`` in the sign-off
+run of release 1.5.1 (commit ``e8c4812``). That count takes the top from the
+synthesis of the patched RTL, 9,854 cells, with which equivalence compares
+the layout; the delivered top's netlist is release 1.5's, from a synthesis of
+9,937 cells, with the metal-only change (Result set ECO).
 
 Front end
 ---------

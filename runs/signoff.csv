@@ -74,6 +74,21 @@ rvq_top,setup_slack_ns,0.022418
 rvq_top,synth_cells,9928
 rvq_top,timed_endpoints,22956
 rvq_top,wire_length_um,233106
+rvq_top.metal,bench_cycles_per_vector,2112
+rvq_top.metal,bench_power_from_ns,7192
+rvq_top.metal,bench_power_to_ns,19255
+rvq_top.metal,cell_area_um2,3025.87
+rvq_top.metal,core_area_um2,66244.1
+rvq_top.metal,die_area_um2,66244.1
+rvq_top.metal,excepted_endpoints,0
+rvq_top.metal,exceptions,4
+rvq_top.metal,hold_slack_ns,0.008205
+rvq_top.metal,period_ns,0.714
+rvq_top.metal,power_mw,199.033
+rvq_top.metal,setup_slack_ns,0.034218
+rvq_top.metal,synth_cells,9854
+rvq_top.metal,timed_endpoints,22964
+rvq_top.metal,wire_length_um,228753
 rvq_top.spare,bench_cycles_per_vector,2112
 rvq_top.spare,bench_power_from_ns,7192
 rvq_top.spare,bench_power_to_ns,19255

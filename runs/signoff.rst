@@ -1,6 +1,105 @@
 Sign-off run
 ============
 
+Release 1.5.1 is signed off by one ``make signoff SIGNOFF_FLAGS=--record``
+on a clean clone of commit ``e8c4812`` beside the locked limits, with
+``build/`` a fresh link. It ran from 11:56 to 13:14 UTC on 25 December (77
+minutes 45 seconds) and passed all 41 of its steps. It rebuilt every level
+as release 1.2, applied the release 1.3 ECO and the spare stage to both
+partitions, built release 1.3.1's top and release 1.5's top on the spare
+partitions' views, applied the metal-only ECO to the latter, and ran the
+sign-off command on the delivered configurations. ``--record`` wrote the rows
+of ``rvq_top.metal`` into ``runs/signoff.csv``. Release 1.5's top and the
+ECO's top of this run equal the development build's byte for byte. A first
+run, of commit ``bdd3e93``, was stopped after its bench checks on the flat
+netlist failed (run record "Release 1.5.1 result set ECO").
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.spare``         ``SIGNOFF PASS rvq_stage.spare: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_front.spare``         ``SIGNOFF PASS rvq_front.spare: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_top.metal``           ``SIGNOFF PASS rvq_top.metal: 30 passed; not applicable:
+                            antenna, rebuilt, faults, record``
+==========================  ================================================================
+
+The partitions' figures are release 1.5's. At the top:
+
+==============================  ================================================
+figure                          ``rvq_top.metal``
+==============================  ================================================
+setup slack, SS (ps)            +34.2, as release 1.5
+hold slack (ps)                 +8.2, as release 1.5
+cell area (um2)                 3,025.9, as release 1.5
+power at the workload (mW)      5.25 own (5.2535, release 1.5 5.2532), 199.03
+                                unit
+IR drop (%)                     1.62
+frozen                          against release 1.5's top: base layers, ports,
+                                pins, pin order, outline, M5 to M9 and V4 to V9
+cells added, moved, removed     0, 0, 0 (0 resized)
+nets rerouted                   21 (at most 21)
+mutants, all / control (%)      86.7/85
+coverage, lines/branches (%)    100/99.7
+synthesized cells               9,854 (the patched RTL's synthesis, which
+                                equivalence compares with); 113,724 over all
+                                levels
+==============================  ================================================
+
+The project's own scripts in the same run, on the delivered unit:
+
+==================================  ===============================================================
+step                                result
+==================================  ===============================================================
+metal-only ECO                      21 nets rerouted in M2 to M4, 0 router and antenna violations;
+                                    through the used spares setup +230.4 ps at SS and hold +10.4 ps
+                                    at FF, on the joined leaves hold +10.0 ps; its fault case stops
+                                    on a missing pin
+equivalence                         the partitions' ECO netlists equal the patched RTL and release
+                                    1.2's; the top's equals the patched RTL (its two used spare flops
+                                    named after their registers; with the names swapped no proof, as
+                                    its fault case requires) and release 1.5's top but for bit 17 and
+                                    four registers, with both fault cases failing where they must
+spares                              PASS at every level, the top's nine used cells left out
+clock distribution                  PASS on every limit and bound, as release 1.5 but the top's mean
+                                    +2.7 ps from the aim at FF (+2.6)
+flat timing                         PASS: func SS setup +6.33 ps, FF hold +6.82 ps; the same in
+                                    shift; 258 spare flops' tied clocks counted apart
+port budgets                        PASS, as release 1.5
+bench on the flat netlist           12 of 12 runs pass, ``result_set`` among them, 2,112 cycles per
+                                    vector
+bench checks, RTL and flat          12 of 12 runs, 4 cycles at all five handoff boundaries
+mutants of the new logic            8 of 8 killed; an unchanged copy survives, so the check fails
+scan shift, every macro watched     PASS at the partitions and the unit: 80 chains, 31,682 flops;
+                                    with the used flops taken for spares it fails, as it must
+scan exit                           all 4,096 codebook words kept; its fault case fails on every seed
+fault cases                         every case fails its check
+shift power                         23.20 mW (release 1.2 netlists 23.40), estimate
+timing correlation                  PASS: func SS setup -0.061 ps, FF hold -0.002 ps, shift SS setup
+                                    -0.080 ps, FF hold -0.002 ps
+hand-off package and load check     built from the spare partitions and the ECO's top, the top's
+                                    spare map marking the used cells; the load gives every flat
+                                    slack back
+==================================  ===============================================================
+
+The release runs, ``signoff run --release`` on each delivered configuration
+with its own ``--out`` on this run's build, the partitions' beside the top's
+sign-off run and the top's from 13:20 UTC:
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.spare``         ``SIGNOFF PASS rvq_stage.spare: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_front.spare``         ``SIGNOFF PASS rvq_front.spare: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_top.metal``           @TOPRELEASE@
+==========================  ================================================================
+
+Release 1.5
+-----------
+
 Release 1.5 is signed off by one ``make signoff SIGNOFF_FLAGS=--record`` on
 a clean clone of commit ``b905f88`` beside the locked limits, with ``build/``
 a fresh link. It ran from 07:19 to 08:24 UTC on 25 December (65 minutes 8

@@ -61,8 +61,8 @@ Release 1.5's figure follows in parentheses where this release moved it.
 | | | front end setup +11.6 ps, hold +7.2 ps | sign-off `rvq_front.spare` |
 | | | top setup +34.2 ps, hold +8.2 ps, as release 1.5, partitions by their views | sign-off `rvq_top.metal` |
 | | | unit flat: setup +6.33 ps at SS, hold +6.82 ps at FF, both modes | `flat` |
-| power | unit at most 205.0 mW at the workload | @UNITPOWER@ mW (199.03); stage 44.44, front end 16.04, top's own @TOPPOWER@ (5.25) | sign-off `power` at `rvq_top.metal` |
-| top's own power | at most 3.84 mW, release 1.3.1's | @TOPPOWER@ mW (5.25); missed | sign-off `power`; [run record "Release 1.5 spare cells"](runs/spares_1.5.rst) |
+| power | unit at most 205.0 mW at the workload | 199.03 mW (199.03); stage 44.44, front end 16.04, top's own 5.25 (5.25) | sign-off `power` at `rvq_top.metal` |
+| top's own power | at most 3.84 mW, release 1.3.1's | 5.25 mW (5.25); missed | sign-off `power`; [run record "Release 1.5 spare cells"](runs/spares_1.5.rst) |
 | area | unit standard cells at most 23,700 um2, spares in | 23,673.6 um2, as release 1.5: stage 4,696.3 x 4, front end 1,862.5, top 3,025.9 | sign-off `cell_area_um2` |
 | top's hold buffers | reported against release 1.4.1's 2,788 | 3,264, release 1.5's; 2,791 when the same flow runs on release 1.4.1's partition views | run record "Release 1.5 spare cells" |
 | clock distribution | partitions' registers within 14 ps, slew under 30 ps, port registers within 10 ps of the aim, the top's mean within 5 ps of it, partition drivers within 45 ps | 2.1 / 12.5 ps (SS / FF); 12.3 ps; 5.3 / 7.2 ps; -0.2 / +2.7 ps (+2.6); 25.8 / 18.3 ps | `make check-clock` |
@@ -77,7 +77,7 @@ Release 1.5's figure follows in parentheses where this release moved it.
 | throughput | 2,112 cycles per vector | 2,112 (RTL and flat netlist) | bench `test=workload`, `make flat-bench` |
 | handoff | 4 cycles at every boundary | 4 at all five boundaries, RTL and flat netlist | `make bench-checks` |
 | function | bench passes | 12 of 12 runs at every level (11 locked with `scan_hold` at the partitions and `result_set` at the top); 12 of 12 on the flat netlist | sign-off `bench`, `gatesim`, `make flat-bench` |
-| coverage, mutants | 90% lines and branches; 85% and 70% mutants | stage 100/100%, 96.7/80%; front 100/99.4%, 96.7/90%; top @TOPCOV@ | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90% lines and branches; 85% and 70% mutants | stage 100/100%, 96.7/80%; front 100/99.4%, 96.7/90%; top 100/99.7%, 86.7/85% | sign-off `coverage`, `mutants` |
 | SLVT share | at most 28% | stage 5.9%, front end 6.8%, top 4.2% | flow final reports |
 | IR drop | 3% per rail (1% partition, 2% top) | stage 0.54%, front end 0.89%, top 1.62% (1.67%) at its bump array | sign-off `ir` |
 | SRAM power | 5 mW per 256x64, 4 mW per two-port | 5.06 mW each 256x64; two-port 4.0 and 6.75 mW | `make check-macro-power` |
@@ -112,7 +112,7 @@ of the design and its checks.
 | partition clock insertion | each tree padded at its root to 280 ps at SS | the tree builder's estimate; a later tree is not corrected | specification, Clock distribution |
 | top-level mutants | 26 of 30, exactly at the bar | the survivors are argued unobservable at the unit's ports | [run record "Bench checks inside the unit"](runs/bench_checks.rst) |
 | checks inside the unit | the input store's two assertions and the handoff checks run only in the project's bench checks | sign-off's design check refuses a bench that reaches inside the design | run record "Bench checks inside the unit" |
-| size | @CELLS@ synthesized cells over all levels (sign-off `all_levels_cells` at `rvq_top.metal`, run of `e8c4812`), against the plan's 290,000 | the arithmetic needs fewer cells than the plan assumed | specification, Sizing |
+| size | 113,724 synthesized cells over all levels (sign-off `all_levels_cells` at `rvq_top.metal`, run of `e8c4812`; the top from the patched RTL's synthesis, whose layout is release 1.5's of 9,937 synthesized cells), against the plan's 290,000 | the arithmetic needs fewer cells than the plan assumed | specification, Sizing |
 | estimates | SRAM power, every path through an SRAM and the unit's power; SRAM 0 checked at 6.75 mW against 4 mW | typical-only SRAM models | [integration notes](doc/integration.rst), Estimates |
 | test patterns | no ATPG patterns | the scan checks cover the shift and the exit from scan test only | integration notes, Open items |
 
