@@ -1235,21 +1235,21 @@ inverted by ``_16078_`` to the skid register and the port register's mux.
 The spares compute the new bit and take over that inverter's input, so
 only that pin and the two SI pins of the chain links move on existing cells:
 
-==================  ====================  ===================================================
-function            spare                 connections
-==================  ====================  ===================================================
-``entry_set[0]``    ``spare_g34_sdfh_0``  CLK on ``entry_kv[0]``'s gated leaf, SE and SI
-                                          from ``entry_kv[0]``, QN to ``entry_kv[0]``'s SI
-its data            ``spare_g34_inv_0``,  ``current_set`` from its QN through three
-                    ``inv_1``, ``nor2_0``  inversions (the NOR2's inputs joined)
-``entry_set[1]``    ``spare_g36_sdfh_0``  likewise on ``entry_kv[1]``'s leaf
-its data            ``spare_g36_inv_0``   ``current_set`` from its QN
-set of the sent     ``spare_g36_ao22_0``  ``~sel = send_entry & ~entry_set[1] |
-entry, inverted                           ~send_entry & ~entry_set[0]``
-new bit             ``spare_g36_oai21_0`` ``~((~beat[1] | ~sel) & _10864_)``, the old bit or
-                                          ``beat[1] & sel``
-its inverse         ``spare_g36_inv_1``   to ``_16078_``'s input, whose output is the bit
-==================  ====================  ===================================================
+==================  =======================  ===================================================
+function            spare                    connections
+==================  =======================  ===================================================
+``entry_set[0]``    ``spare_g34_sdfh_0``     CLK on ``entry_kv[0]``'s gated leaf, SE and SI
+                                             from ``entry_kv[0]``, QN to ``entry_kv[0]``'s SI
+its data            ``spare_g34_inv_0``,     ``current_set`` from its QN through three
+                    ``inv_1``, ``nor2_0``    inversions (the NOR2's inputs joined)
+``entry_set[1]``    ``spare_g36_sdfh_0``     likewise on ``entry_kv[1]``'s leaf
+its data            ``spare_g36_inv_0``      ``current_set`` from its QN
+set of the sent     ``spare_g36_ao22_0``     ``~sel = send_entry & ~entry_set[1] |
+entry, inverted                              ~send_entry & ~entry_set[0]``
+new bit             ``spare_g36_oai21_0``    ``~((~beat[1] | ~sel) & _10864_)``, the old bit
+                                             or ``beat[1] & sel``
+its inverse         ``spare_g36_inv_1``      to ``_16078_``'s input, whose output is the bit
+==================  =======================  ===================================================
 
 ``beat[1]`` stands for beat 2, since the beat counter never reaches 3, and
 the RTL's ``default`` arm gives the same value there. The connection list

@@ -6,9 +6,9 @@ beat 2 by a metal-only ECO of release 1.5's routed top (specification, Result
 set ECO). Nine spare cells of two groups beside the packer were rewired, and
 21 nets were routed again in M2 to M4. No cell was added, moved, removed or
 resized, and the wires and vias of M5 to M9 are release 1.5's. The figures
-below come from the dev build that preceded the sign-off run; the sign-off
-run of the release commit reproduced the same layout byte for byte (section
-Sign-off).
+below come from the development build that preceded the sign-off run, whose
+build of commit ``e8c4812`` reproduced the same layouts byte for byte (run
+record "Sign-off run").
 
 .. image:: rvq_top_metal.png
 

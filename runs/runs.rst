@@ -99,6 +99,8 @@ commit                     length      steps       note
 ``4a1c813``                24:41       47 of 48    release 1.5.1's ECO; the project's own
                                                    equivalence of its top with the patched RTL
                                                    ended without a proof
+``e0b2c17``                20:45       49 of 49    release 1.5.1's design and records; beside
+                                                   the top's release run
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,

@@ -94,7 +94,8 @@ level                       verdict line
                             antenna, rebuilt, levels, faults``
 ``rvq_front.spare``         ``SIGNOFF PASS rvq_front.spare: 30 passed; not applicable:
                             antenna, rebuilt, levels, faults``
-``rvq_top.metal``           @TOPRELEASE@
+``rvq_top.metal``           ``SIGNOFF PASS rvq_top.metal: 31 passed; not applicable:
+                            antenna, rebuilt, faults``
 ==========================  ================================================================
 
 Release 1.5

@@ -20,7 +20,7 @@ is frozen at these outlines (specification, Floorplan).
 
 ## Current release
 
-The current release is 1.5.1, commit `@RELEASE@`, tagged `v1.5.1`; the
+The current release is 1.5.1, tagged `v1.5.1`; the
 [release history](doc/releases.rst) gives every release's commits and tags.
 Bit [17] of output beat 2 now carries the codebook set that encoded each
 vector, 0 for A and 1 for B, so that a host which swaps sets while vectors
@@ -37,8 +37,9 @@ ECO and gave SIGNOFF PASS at `rvq_stage.spare`, `rvq_front.spare` and
 `rvq_top.metal`, every project script passed, and `signoff run --release`
 passed at all three on its build. The top's own power still misses its
 target and stands in `signoff/pending` with the two four-build figures of
-release 1.4.1 (open items). The test command passed @CI@.
-Release 1.5 stays buildable from its own commit, `c0465af`.
+release 1.4.1 (open items). The test command passed 49 of 49 steps in
+20:45 on commit `e0b2c17`, beside the top's release run. Release 1.5 stays
+buildable from its own commit, `c0465af`.
 
 ## Targets and results
 
@@ -128,7 +129,7 @@ CI, and its failures are the next work.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, about @CIMIN@ minutes on 15 cores: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the port budgets, the hand-off package, the bench checks and every fault case, as one graph of steps with their times in `build/ci` |
+| `make ci` | the test command, about 21 minutes on 15 cores: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the port budgets, the hand-off package, the bench checks and every fault case, as one graph of steps with their times in `build/ci` |
 | `make handoff LEVEL=rvq_stage` | one level to GDS, netlist, SPEF, SDC and (partitions) LEF and Liberty views |
 | `make signoff` | every level from a clean checkout as release 1.2, the ECO and the spare stage of both partitions, release 1.3.1's top, release 1.5's top laid out again on the spare partitions and the metal-only ECO on it, the sign-off command in full on the delivered configurations, and the project's own scripts; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make flat-timing`, `make flat-bench` | flat timing of the unit and the bench on the flat netlist |
