@@ -11,7 +11,7 @@ run record "Sign-off run" describes the sign-off run of every release.
 =======  ===============  ============  ============  =============================================
 release  commit           tag           sign-off run  result
 =======  ===============  ============  ============  =============================================
-1.5.1    this release     ``v1.5.1``    ``e8c4812``   SIGNOFF PASS at both spare partitions and
+1.5.1    ``3ddb63a``      ``v1.5.1``    ``e8c4812``   SIGNOFF PASS at both spare partitions and
                                                       ``rvq_top.metal``, and in the release runs;
                                                       the top's own power in ``signoff/pending``
 1.5      ``c0465af``      ``v1.5``      ``b905f88``   SIGNOFF PASS at all three spare
@@ -71,7 +71,7 @@ configuration. The top's timing, clock figures, cell area and the flat
 timing are release 1.5's; its own power is 5.25 mW and stays in
 ``signoff/pending``. The run record is "Release 1.5.1 result set ECO";
 design review rows M1 to M14 come from one reading of the change. The
-release is the commit tagged ``v1.5.1``; release 1.5 stays
+release is commit ``3ddb63a``, tagged ``v1.5.1``; release 1.5 stays
 buildable from ``c0465af``.
 
 Release 1.5

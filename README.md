@@ -20,7 +20,7 @@ is frozen at these outlines (specification, Floorplan).
 
 ## Current release
 
-The current release is 1.5.1, tagged `v1.5.1`; the
+The current release is 1.5.1, commit `3ddb63a`, tagged `v1.5.1`; the
 [release history](doc/releases.rst) gives every release's commits and tags.
 Bit [17] of output beat 2 now carries the codebook set that encoded each
 vector, 0 for A and 1 for B, so that a host which swaps sets while vectors
