@@ -4,9 +4,9 @@ import argparse
 import re
 
 import klayout.db as db
-import klayout.lay as lay
 
 import cells
+from picture import component_boxes, save_picture
 
 KINDS = [
     ("cell", 0xc8c8c8, 0),
@@ -61,14 +61,7 @@ def main():
     layers = [layout.layer(index + 1, 0) for index in range(len(KINDS))]
     names = [label for label, _, _ in KINDS]
 
-    boxes = {}
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for name, master, x, y, orientation in COMPONENT.findall(components):
-        width, height = sizes.get(master, (0.0, 0.0))
-        if orientation in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        x, y = int(x), int(y)
-        boxes[name.replace("\\", "")] = (master, db.Box(x, y, x + round(width * units), y + round(height * units)))
+    boxes = {name.replace("\\", ""): (master, box) for name, master, box in component_boxes(text, sizes, units, COMPONENT)}
 
     # the window around every cell of the connection list
     missing = sorted(name for name in edited if name not in boxes)
@@ -113,24 +106,9 @@ def main():
     if drawn != touched:
         raise SystemExit(f"touched nets without wires in the layout: {', '.join(sorted(touched - drawn))}")
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    index = view.create_layout(True)
-    view.active_cellview().layout().assign(layout)
-    view.active_cellview().cell = view.active_cellview().layout().top_cell()
-    for number, (label, colour, solid) in enumerate(KINDS):
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{number + 1}/0@{index + 1}"
-        properties.name = label
-        properties.frame_color = colour
-        properties.fill_color = colour
-        properties.dither_pattern = 0 if solid else 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(db.DBox(window.left / units, window.bottom / units, window.right / units, window.top / units))
     height = int(options.width * window.height() / window.width())
-    view.save_image(options.png, options.width, height)
+    box = db.DBox(window.left / units, window.bottom / units, window.right / units, window.top / units)
+    save_picture(layout, KINDS, options.png, options.width, height, box)
     print(f"{len(drawn)} nets and {len(edited)} cells drawn in ({window.left / units:.1f}, {window.bottom / units:.1f}) "
           f"to ({window.right / units:.1f}, {window.top / units:.1f}) um")
 

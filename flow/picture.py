@@ -30,6 +30,43 @@ def kind_of(master):
     return len(KINDS) - 2
 
 
+def component_boxes(text, sizes, units, pattern):
+    """Name, master and box of every component of a DEF that the pattern reads (name, master, x, y and
+    orientation), in database units."""
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for name, master, x, y, orientation in pattern.findall(components):
+        width, height = sizes.get(master, (0.0, 0.0))
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(x), int(y)
+        yield name, master, db.Box(x, y, x + round(width * units), y + round(height * units))
+
+
+def save_picture(layout, styles, png, width, height, window=None):
+    """Draws layers 1, 2, ... of a layout, each a (label, colour, solid) style in that order, into a PNG of the
+    window (in um) or of the whole layout."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.create_layout(True)
+    view.active_cellview().layout().assign(layout)
+    view.active_cellview().cell = view.active_cellview().layout().top_cell()
+    for number, (label, colour, solid) in enumerate(styles):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number + 1}/0@{index + 1}"
+        properties.name = label
+        properties.frame_color = colour
+        properties.fill_color = colour
+        properties.dither_pattern = 0 if solid else 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    if window is None:
+        view.zoom_fit()
+    else:
+        view.zoom_box(window)
+    view.save_image(png, width, height)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -50,13 +87,7 @@ def main():
     layers = [layout.layer(index + 1, 0) for index in range(len(KINDS))]
     top.shapes(layers[0]).insert(db.Box(*die))
 
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for name, master, x, y, orientation in COMPONENT.findall(components):
-        width, height = sizes.get(master, (0.0, 0.0))
-        if orientation in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        x, y = int(x), int(y)
-        box = db.Box(x, y, x + round(width * units), y + round(height * units))
+    for _, master, box in component_boxes(text, sizes, units, COMPONENT):
         top.shapes(layers[kind_of(master)]).insert(box)
 
     pins = text[text.index("\nPINS"):text.index("END PINS")]
@@ -64,24 +95,8 @@ def main():
         half = units // 4
         top.shapes(layers[-1]).insert(db.Box(int(x) - half, int(y) - half, int(x) + half, int(y) + half))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    index = view.create_layout(True)
-    view.active_cellview().layout().assign(layout)
-    view.active_cellview().cell = view.active_cellview().layout().top_cell()
-    for number, (label, colour, _) in enumerate(KINDS):
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{number + 1}/0@{index + 1}"
-        properties.name = label
-        properties.frame_color = colour
-        properties.fill_color = colour
-        properties.dither_pattern = 1 if label == "die" else 0
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_fit()
     height = int(options.width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(options.png, options.width, height)
+    save_picture(layout, [(label, colour, label != "die") for label, colour, _ in KINDS], options.png, options.width, height)
 
 
 if __name__ == "__main__":
