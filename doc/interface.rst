@@ -133,16 +133,21 @@ subvector from stage 4. From release 1.5.1, bit [17] of a result's beat 2
 names the set that encoded its vector, the one active when the vector's last
 beat was accepted; earlier releases give 0 there.
 A host that swaps sets while vectors are in flight decodes each result with
-the set that it names.
+the words that the set it names held when the vector's last beat was
+accepted. A load of that set can be written before the result leaves the
+unit, so the host keeps the old words until the result has arrived.
 
 ======================================  ======================================
 case                                    outcome
 ======================================  ======================================
-codebook beat while the standby set     the beat waits at the input
-has vectors in flight                   (``s_axis_tready`` is 0) until they
-                                        are done; beats behind it wait too
-codebook beat while only the active     written at once; vectors in flight are
-set has vectors in flight               not affected
+codebook beat while the standby set     the beat is taken into the input
+has vectors in flight                   queue and waits at its head until they
+                                        are done; beats behind it wait too,
+                                        and ``s_axis_tready`` falls once the
+                                        queue is full
+codebook beat while only the active     written once the beats ahead of it
+set has vectors in flight               have left the input queue; vectors in
+                                        flight are not affected
 set swap at any time                    takes effect at once; vectors already
                                         accepted keep their set
 swap or codebook beat between the       acts as if it came before the vector,
@@ -151,14 +156,19 @@ two swaps in a row                      the first set is active again
 writes of one codeword twice            the later write holds
 ======================================  ======================================
 
-A codebook beat is written to all four SRAM words of its pairs before any
-vector accepted after it reads that stage.
+An accepted codebook beat has been written 64 cycles after the later of its
+acceptance and the first result beat of every vector accepted before it. It
+is written to all four SRAM words of its pairs before any vector accepted
+after it reads that stage.
 
 Back-pressure
 -------------
 
-``s_axis_tready`` falls when the front end's input store is full or a codebook
-beat must wait. ``m_axis_tready`` may stay 0 for any time: results queue in
+``s_axis_tready`` falls while the unit's input queue of four beats is full.
+Beats leave the queue in stream order: a vector beat at most once every four
+cycles and only while the front end has room for it, a codebook beat in two
+cycles once its set has no vector in flight, and any other beat in one cycle.
+``m_axis_tready`` may stay 0 for any time: results queue in
 the packer (two vectors), then in the front end, and then the input stops. No
 beat is lost or reordered, and processing resumes from where it stopped.
 
@@ -176,7 +186,13 @@ signal                                   behaviour
                                          F + 6, so the first beat can be
                                          transferred at edge F + 7
 ``m_axis_tvalid``                        0 from edge 2 on, until a new
-                                         result exists
+                                         result exists; it can still be 1 in
+                                         the cycles after edges 0 and 1,
+                                         which differs from AXI4-Stream's
+                                         TVALID low during reset, and a beat
+                                         that the write queue takes then
+                                         belongs to a result that the reset
+                                         discards
 beats transferred at edges 0 to 2        discarded
 vectors, results and held beats          discarded
 active set                               A
@@ -313,6 +329,11 @@ port                   width  dir    meaning
 
 Every partition port is registered inside the partition.
 
+A stage registers ``rst_n`` once, so its logic is in reset from edge 1 to
+edge F, with edges 0 and F as in Reset, counted at the stage's ``rst_n``.
+``out_start`` and ``out_valid`` are 0 from edge 1 on until the outputs of a
+new start, and ``in_start`` and ``cb_write`` are taken again from edge F + 1.
+
 Codebook writes
 ~~~~~~~~~~~~~~~
 
@@ -321,6 +342,11 @@ A cycle with ``cb_write`` = 1 writes ``cb_even`` to the even SRAM and
 {``cb_kv``, ``cb_pair``}. The top turns codebook beat m into two such cycles,
 pairs 2m and 2m + 1, in that order, and never writes a set that a vector in
 flight reads.
+
+``cb_write`` must not name the set of a subvector at the edges from the one
+that samples its ``in_start`` to 1024 / LANES - 1 edges after it, since a
+write takes the memory port from that subvector's read. A write sampled
+earlier is read by the subvector, and one sampled later is not.
 
 Handoff bus
 ~~~~~~~~~~~

@@ -264,6 +264,10 @@ whose beats are each accepted at least four cycles after the one before finds
 the queue empty, so its input queue span is 3 cycles and its latency 3,696
 cycles.
 
+With the output ready and no codebook beat waiting, a vector that finds the
+unit busy gives its first result beat no later than the later of 3,709 cycles
+after its last beat and 2,112 cycles after the previous result's first beat.
+
 Reset
 -----
 
@@ -1244,8 +1248,8 @@ its data            ``spare_g34_inv_0``,     ``current_set`` from its QN through
                     ``inv_1``, ``nor2_0``    inversions (the NOR2's inputs joined)
 ``entry_set[1]``    ``spare_g36_sdfh_0``     likewise on ``entry_kv[1]``'s leaf
 its data            ``spare_g36_inv_0``      ``current_set`` from its QN
-set of the sent     ``spare_g36_ao22_0``     ``~sel = send_entry & ~entry_set[1] |
-entry, inverted                              ~send_entry & ~entry_set[0]``
+set of the sent     ``spare_g36_ao22_0``     ``~sel = send_entry & ~entry_set[1]``
+entry, inverted                              ``| ~send_entry & ~entry_set[0]``
 new bit             ``spare_g36_oai21_0``    ``~((~beat[1] | ~sel) & _10864_)``, the old bit
                                              or ``beat[1] & sel``
 its inverse         ``spare_g36_inv_1``      to ``_16078_``'s input, whose output is the bit

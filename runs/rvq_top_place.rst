@@ -10,15 +10,15 @@ partition but for the top's M6 corridors.
 Floorplan
 ---------
 
-==========  ==========  ===================
+==========  ===========  ===================
 instance    origin (um)  outline (um)
-==========  ==========  ===================
-u_front     13.824      29.376 x 120.96
-u_stage1    53.568      86.4 x 120.96
-u_stage2    150.336     86.4 x 120.96
-u_stage3    247.104     86.4 x 120.96
-u_stage4    343.872     86.4 x 120.96
-==========  ==========  ===================
+==========  ===========  ===================
+u_front     13.824       29.376 x 120.96
+u_stage1    53.568       86.4 x 120.96
+u_stage2    150.336      86.4 x 120.96
+u_stage3    247.104      86.4 x 120.96
+u_stage4    343.872      86.4 x 120.96
+==========  ===========  ===================
 
 The unit is 452.736 x 129.6 um (3.49:1), with channels of 10.368 um, an 8.64
 um south strip and partition origins on the 1.728 um and 8.64 um grids. It is
