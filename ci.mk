@@ -79,13 +79,19 @@ CI_LAYOUT_CHECKS_rvq_stage := $(CI_LAYOUT_CHECKS),frozen
 CI_LAYOUT_CHECKS_rvq_front := $(CI_LAYOUT_CHECKS),frozen
 CI_LAYOUT_CHECKS_rvq_top := $(CI_LAYOUT_CHECKS),frozen
 
+# the project's checks of each level's base layout; at the top also the partitions' input minimums that
+# its hold aims read
+CHECKS_rvq_stage := check-floorplan check-scan check-reset
+CHECKS_rvq_front := $(CHECKS_rvq_stage)
+CHECKS_rvq_top := $(CHECKS_rvq_stage) check-port-minimums
+
 ci-step-flow-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
 ci-step-early-%: ci-step-flow-%
 	$(call ci_step,early-$*,$(SIGNOFF) run signoff/$*.toml --early build/$*/3_2_place.def --out build/signoff/$*.early \
 	  -j $(CI_CORES_EARLY))
 ci-step-checks-%: ci-step-flow-%
-	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
+	$(call ci_step,checks-$*,$(CI_SUBMAKE) $(CHECKS_$*) LEVEL=$*)
 ci-step-eco-%: ci-step-flow-% ci-step-model-cases-eco
 	$(call ci_step,eco-$*,$(CI_SUBMAKE) $(if $(filter $*,$(ECO_LEVELS)),eco-partition eco-timing,eco-top) LEVEL=$*)
 ci-step-equiv-%: ci-step-eco-%
@@ -213,7 +219,7 @@ so-steps: $(addprefix so-step-,$(SO_ENDS))
 so-step-flow-%:
 	$(call ci_step,flow-$*,$(CI_SUBMAKE) handoff LEVEL=$*)
 so-step-checks-%: so-step-flow-%
-	$(call ci_step,checks-$*,$(CI_SUBMAKE) check-floorplan check-scan check-reset LEVEL=$*)
+	$(call ci_step,checks-$*,$(CI_SUBMAKE) $(CHECKS_$*) LEVEL=$*)
 so-step-eco-rtl:
 	$(call ci_step,eco-rtl,$(CI_SUBMAKE) eco-rtl)
 so-step-eco-%: so-step-flow-% so-step-eco-rtl

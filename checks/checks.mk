@@ -151,12 +151,23 @@ check-budgets:
 	@mkdir -p $(CHECK_BUDGET_TABLES)
 	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(call check_budget,$(level)) || failed=1;) test $$failed -eq 0
 
+# minimum input delays of the partitions' inputs, as the top's hold aims read them from the constraints
+# (flow/port_minimums.tcl): every input pin of each partition's abstract takes one or is its clock or
+# held by case analysis
+TCLSH ?= tclsh
+CHECK_PORT_MINIMUM_FOLDER := constraints
+CHECK_PORT_MINIMUM_LEFS := build/rvq_stage/views/rvq_stage.lef build/rvq_front/views/rvq_front.lef
+
+.PHONY: check-port-minimums
+check-port-minimums:
+	@$(TCLSH) checks/port_minimums.tcl $(CHECK_PORT_MINIMUM_FOLDER) $(CHECK_PORT_MINIMUM_LEFS)
+
 # fault cases
 # each case makes a bad copy of a stage input under build/checks/faults, and the check must fail on it
 # with the line that names the fault; a copy equal to the good input means the case no longer applies
 CHECK_FAULTS := floorplan_macro_flipped floorplan_pin_moved floorplan_corridor_wire floorplan_scan_link_cut \
   scan_input_cut scan_inputs_swapped reset_removed clock_driver_weak clock_relay_hop_late budget_late_arrival \
-  budget_early_margin view_arc_moved
+  budget_early_margin view_arc_moved port_minimum_missing
 FAULT_DIR := $(CHECK_BUILD)/faults
 FAULT_STAGE_DEF := build/rvq_stage/3_2_place.def
 FAULT_STAGE_NETLIST := $(CHECK_BUILD)/rvq_stage/netlist.v
@@ -231,6 +242,14 @@ FAULT_MAKE_view_arc_moved = sed '0,/related_pin : "clk"/s//related_pin : "scan_e
 FAULT_CHECK_view_arc_moved = $(PYTHON) checks/view_arcs.py --base build/rvq_front/views/rvq_front_slow.lib \
   --new $(FAULT_DIR)/view_arc_moved.lib
 FAULT_EXPECT_view_arc_moved = arc scan_en -> clk (min_pulse_width ) added
+
+# the front end's constraints without the minimum of issue_credit
+FAULT_MAKE_port_minimum_missing = rm -rf $(FAULT_DIR)/port_minimum_missing && mkdir -p $(FAULT_DIR)/port_minimum_missing && \
+  cp constraints/*.sdc $(FAULT_DIR)/port_minimum_missing/ && \
+  sed -f tests/faults/port_minimum_missing.sed constraints/rvq_front.sdc > $(FAULT_DIR)/port_minimum_missing/rvq_front.sdc && \
+  ! cmp -s constraints/rvq_front.sdc $(FAULT_DIR)/port_minimum_missing/rvq_front.sdc
+FAULT_CHECK_port_minimum_missing = $(CHECK_MAKE) check-port-minimums CHECK_PORT_MINIMUM_FOLDER=$(FAULT_DIR)/port_minimum_missing
+FAULT_EXPECT_port_minimum_missing = FAIL rvq_front: 1 inputs without a minimum: issue_credit
 
 check-faults:
 	@failed=0; for fault in $(CHECK_FAULTS); do \

@@ -11,12 +11,14 @@ import re
 import sys
 from pathlib import Path
 
-DELAY = re.compile(r"^set_(input|output)_delay (\S+) .*-(max|min)\b.*\[get_ports \{(.+)\}\]$")
-CLOCK = re.compile(r"^create_clock -name (\S+) -period (\S+) \[get_ports \{(.+)\}\]$")
+# a port list of get_ports, braced or one bare name, as the line's last group
+PORTS = r"\[get_ports (?:\{(.+)\}|([^\s{}\[\]]+))\]$"
+DELAY = re.compile(r"^set_(input|output)_delay (\S+) .*-(max|min)\b.*" + PORTS)
+CLOCK = re.compile(r"^create_clock -name (\S+) -period (\S+) " + PORTS)
 UNCERTAINTY = re.compile(r"^set_clock_uncertainty -(setup|hold) (\S+) ")
-CASE = re.compile(r"^set_case_analysis (\S+) \[get_ports \{(.+)\}\]$")
-DRIVER = re.compile(r"^set_driving_cell .*-lib_cell (\S+) .*\[get_ports \{(.+)\}\]$")
-LOAD = re.compile(r"^set_load -pin_load (\S+) \[get_ports \{(.+)\}\]$")
+CASE = re.compile(r"^set_case_analysis (\S+) " + PORTS)
+DRIVER = re.compile(r"^set_driving_cell .*-lib_cell (\S+) .*" + PORTS)
+LOAD = re.compile(r"^set_load -pin_load (\S+) " + PORTS)
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{(.+?)\}\]")
 IGNORED = ("#", "current_design", "set_propagated_clock", "set_timing_derate", "set_max_", "set_min_")
 SHOWN = 8
@@ -24,6 +26,12 @@ SHOWN = 8
 
 class Failure(Exception):
     pass
+
+
+def ports(match):
+    """The ports of a line that PORTS ends, braced or bare."""
+    braced, bare = match.groups()[-2:]
+    return (braced if braced is not None else bare).split()
 
 
 def port_group(port):
@@ -40,24 +48,24 @@ def read_budget(path):
         if not line.strip() or line.startswith(IGNORED):
             continue
         if match := DELAY.match(line):
-            direction, value, side, ports = match.groups()
-            for port in ports.split():
+            direction, value, side = match.groups()[:3]
+            for port in ports(match):
                 entry = budget["ports"].setdefault(port, {"direction": direction})
                 entry[side] = float(value)
             if reference := REFERENCE.search(line):
                 budget["references"].add(reference.group(1))
         elif match := CLOCK.match(line):
-            budget["clock"], budget["period"], budget["clock_port"] = match.group(1), float(match.group(2)), match.group(3)
+            budget["clock"], budget["period"], budget["clock_port"] = match.group(1), float(match.group(2)), " ".join(ports(match))
         elif match := UNCERTAINTY.match(line):
             budget["uncertainty"][match.group(1)] = float(match.group(2))
         elif match := CASE.match(line):
-            for port in match.group(2).split():
+            for port in ports(match):
                 budget["case"][port] = match.group(1)
         elif match := DRIVER.match(line):
-            for port in match.group(2).split():
+            for port in ports(match):
                 budget["driver"][port] = match.group(1)
         elif match := LOAD.match(line):
-            for port in match.group(2).split():
+            for port in ports(match):
                 budget["load"][port] = float(match.group(1))
         else:
             raise Failure(f"{path}: a line that the budget check does not read: {line[:100]}")

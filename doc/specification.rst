@@ -590,8 +590,13 @@ minimum plus the top's margin below, at FF: ahead of each hold repair,
 ``flow/port_hold.tcl`` gives every such input a minimum delay that raises its
 requirement from the partition's own hold check to that aim, with 5 ps more
 for the change from the stage's parasitics to the routed layout's at the
-clock and global route stages and 1 ps after detailed routing. The feed
-hops' nets, kept as built against repair, are opened to that repair alone.
+clock and global route stages and 1 ps after detailed routing. It reads
+each partition's minimums from the partition's constraints
+(``flow/port_minimums.tcl``), and an input pin that takes none, and is neither
+the clock nor held by case analysis, stops the stage; ``make
+check-port-minimums`` holds the same for every input pin of the partitions'
+abstracts. The feed hops' nets, kept as built against repair, are opened to
+that repair alone.
 An input that another partition launches is a plain wire from that
 partition's facing output pin (Port budgets), so the top adds nothing there.
 

@@ -10,25 +10,7 @@
 
 source flow/clock_views.tcl
 
-# minimum input delays of a partition master, from its own constraints: port pattern and value (ps)
-proc port_minimums {master} {
-  set found {}
-  foreach path [list constraints/$master.sdc constraints/$master.func.sdc] {
-    set file [open $path]
-    foreach line [split [read $file] \n] {
-      if {[regexp {^set_input_delay .* -min (\S+) \[get_ports \{?([^\]\}]+)\}?\]} $line -> value ports]} {
-        foreach port $ports {
-          dict set found [string map {[ \\[ ] \\]} $port] $value
-        }
-      }
-    }
-    close $file
-  }
-  if {![dict size $found]} {
-    error "no minimum input delay in the constraints of $master"
-  }
-  return $found
-}
+source flow/port_minimums.tcl
 
 namespace eval port_hold {
   variable pins {}
@@ -39,12 +21,13 @@ proc port_hold_aims {corner margin} {
   set block [ord::get_db_block]
   set aims [dict create]
   set targets {}
+  set missing {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set master [[$inst getMaster] getName]
-    set minimums [port_minimums $master]
+    set constraints [port_constraints $master]
     set clock_pin ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -56,20 +39,33 @@ proc port_hold_aims {corner margin} {
     }
     set clock [expr {[clock_at [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]] $corner] + \
       [partition_insertion $clock_pin $corner]}]
+    set aimed 0
+    set held 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} {
         continue
       }
       set port [[$iterm getMTerm] getName]
-      dict for {pattern value} $minimums {
-        if {[string match $pattern $port]} {
-          set name [$inst getName]/$port
-          dict set aims $name [expr {$clock + $value}]
-          lappend targets [get_pins $name]
-          break
-        }
+      if {[catch {pin_minimum $constraints $master $port} value]} {
+        lappend missing [$inst getName]/$port
+        continue
+      }
+      if {$value eq ""} {
+        incr held
+      } else {
+        set name [$inst getName]/$port
+        dict set aims $name [expr {$clock + $value}]
+        lappend targets [get_pins $name]
+        incr aimed
       }
     }
+    puts [format "port hold aims at %s: %s (%s) %d inputs aimed, %d held by case analysis" \
+      $corner [$inst getName] $master $aimed $held]
+  }
+  # an input that no minimum names would get no aim, so the step stops
+  if {[llength $missing]} {
+    error "port hold aims: [llength $missing] partition inputs have no minimum input delay in their\
+      constraints: [lrange $missing 0 19]"
   }
   set raised 0
   set shortfalls [dict create]

@@ -97,7 +97,7 @@ CLOCK_TAP_DRIVER_BOUND := 40
 # layout's (flow/port_hold.tcl); inputs that another partition launches are plain wires
 PORT_HOLD_MARGIN_TOP := 22
 PORT_HOLD_ALLOWANCE := 5
-PORT_HOLD_FILES := flow/port_hold.tcl flow/clock_views.tcl $(foreach level,$(BLACKBOXES),constraints/$(level).sdc constraints/$(level).func.sdc)
+PORT_HOLD_FILES := flow/port_hold.tcl flow/port_minimums.tcl flow/clock_views.tcl $(foreach level,$(BLACKBOXES),constraints/$(level).sdc constraints/$(level).func.sdc)
 PORT_HOLD_SETTINGS = $(PORT_HOLD_MARGIN_TOP) $(PORT_HOLD_ALLOWANCE) $(HOLD_PADDING)
 # the hold repairs at the clock stage and at global route pad narrow endpoints against coupling as the
 # timer's repair does by itself (on), or keep their margin alone (off); the repair on sign-off's
