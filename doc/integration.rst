@@ -427,6 +427,17 @@ which marks the nine cells used:
 - The port timing, the clock figures and the flat timing are release 1.5's
   (run record "Release 1.5.1 result set ECO").
 
+Release 1.5.2 hold aims
+-----------------------
+
+Release 1.5.2 mends how the top's hold repairs read the partitions' minimum
+input delays, so that the front end's ``vec_kv``, ``vec_set``, ``vec_last``
+and ``vec_valid`` take their aim too. The top laid out again with the mended
+aims, and its metal-only ECO, equal the top that the unmended flow builds on
+the same partitions, DEF for DEF at every stage, with the same netlist and
+parasitics, so a chip that integrated release 1.5.1 takes no new layout,
+netlist or parasitics (run record "Release 1.5.2 hold aims").
+
 Hand-off package
 ----------------
 
@@ -549,7 +560,7 @@ Open items
 #. The design is far below the plan's cell count, with 113,724 synthesized
    cells over all levels against about 290,000 (specification, Sizing; the
    sign-off command's ``all_levels_cells`` at ``rvq_top.metal`` in the
-   sign-off run of release 1.5.1).
+   sign-off run of release 1.5.2).
 #. The top-level mutant score is at its bar, 26 of 30 with a bar of 26 (run
    record "Bench checks inside the unit").
 #. The package holds no abstract or timing view of the unit itself, only of
