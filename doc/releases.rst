@@ -11,6 +11,9 @@ run record "Sign-off run" describes the sign-off run of every release.
 =======  ===============  ============  ============  =============================================
 release  commit           tag           sign-off run  result
 =======  ===============  ============  ============  =============================================
+1.5.2    ``v1.5.2``       ``v1.5.2``    ``b037e0c``   SIGNOFF PASS at both spare partitions and
+                                                      ``rvq_top.metal``, and in the release runs;
+                                                      the top's own power in ``signoff/pending``
 1.5.1    ``3ddb63a``      ``v1.5.1``    ``e8c4812``   SIGNOFF PASS at both spare partitions and
                                                       ``rvq_top.metal``, and in the release runs;
                                                       the top's own power in ``signoff/pending``
@@ -35,6 +38,30 @@ release  commit           tag           sign-off run  result
 1.0      tagged ``v1.0``  ``v1.0``      ``889b613``   SIGNOFF PASS at every level, and in the
                                                       release runs
 =======  ===============  ============  ============  =============================================
+
+Release 1.5.2
+-------------
+
+Release 1.5.2 mends the top's hold aims. The script that reads each
+partition's minimum input delays for the top's three hold repairs stopped at
+the first ``]`` of a port list, so the front end's ``vec_kv``, ``vec_set``,
+``vec_last`` and ``vec_valid`` took no aim. ``flow/port_minimums.tcl`` now
+reads whole port lists, braced or bare, an input pin without a minimum stops
+the stage, and ``make check-port-minimums`` holds every input pin of the
+partitions' abstracts so, with a fault case. The top was laid out again with
+the mended aims and came out byte for byte as the unmended flow's, since the
+four pins already stood 27.9 ps or more above their aim; the metal-only ECO
+of release 1.5.1 applies to it unchanged, so the delivered design and its
+figures are release 1.5.1's. The interface manual and the specification
+state the input queue and its rates, when an accepted codebook beat has been
+written, which words decode a result, reset and the codebook write window at
+a stage's ports, ``m_axis_tvalid`` on entering reset against AXI4-Stream, and
+the latency of a vector that finds the unit busy.
+
+One ``make signoff`` on commit ``b037e0c`` passed all of its steps,
+with SIGNOFF PASS at every delivered configuration. The run record is
+"Release 1.5.2 hold aims". The release is tagged ``v1.5.2``; release 1.5.1
+stays buildable from ``3ddb63a``.
 
 Release 1.5.1
 -------------

@@ -59,7 +59,7 @@ freeze).
 
 The delivered unit synthesizes to 113,724 cells over all levels, the
 sign-off command's ``all_levels_cells`` at ``rvq_top.metal`` in the sign-off
-run of release 1.5.1 (commit ``e8c4812``). That count takes the top from the
+run of release 1.5.2 (commit ``b037e0c``). That count takes the top from the
 synthesis of the patched RTL, 9,854 cells, with which equivalence compares
 the layout; the delivered top's netlist is release 1.5's, from a synthesis of
 9,937 cells, with the metal-only change (Result set ECO).

@@ -72,7 +72,9 @@ own), and the top laid out again on them with its own spares (run record
 "Release 1.5 spare cells"). The rows marked 1.5.1 are release 1.5.1's
 sign-off run (commit ``e8c4812``): release 1.5's top with the metal-only ECO,
 whose 21 nets were routed incrementally, and the unit on it (run record
-"Release 1.5.1 result set ECO").
+"Release 1.5.1 result set ECO"). Release 1.5.2's sign-off run (commit
+``b037e0c``) laid the top out again with the mended hold aims, and every
+figure equals those rows (run record "Release 1.5.2 hold aims").
 
 The test command's runs, each ``.ci/run`` on a clean clone with an empty
 ``HOME`` and ``build/`` a fresh link:
@@ -101,6 +103,9 @@ commit                     length      steps       note
                                                    ended without a proof
 ``e0b2c17``                20:45       49 of 49    release 1.5.1's design and records; beside
                                                    the top's release run
+``6788cd2``                41:48       49 of 49    release 1.5.2's mended hold aims and the
+                                                   top's new check; beside the top's release
+                                                   run for 40 minutes
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,
@@ -124,4 +129,6 @@ hold buffers by cause, the correlation and the common-path credit),
 ``spares_1.5.rst`` (release 1.5: the spares of each level, the builds of the
 top, the top against release 1.4.1 and the causes of its rises),
 ``metal_1.5.1.rst`` (release 1.5.1: the spares used, the rewired nets, the
-builds and the timing before and after).
+builds and the timing before and after), ``hold_aims_1.5.2.rst`` (release
+1.5.2: the hold aims' fault, its mend, the check that stops on it and the
+top laid out again).

@@ -1,6 +1,59 @@
 Sign-off run
 ============
 
+Release 1.5.2 is signed off by one ``make signoff SIGNOFF_FLAGS=--record``
+on a clean clone of commit ``b037e0c`` beside the locked limits, with
+``build/`` a fresh link. It ran from 22:03 on 25 December to 00:11 UTC on 26
+December (127 minutes 53 seconds) and passed all 41 of its steps. It was
+longer than release 1.5.1's run because the unmended flow's top was built
+from a copy of its build beside it, and both partitions' release runs ran
+beside the top's sign-off run; the stage's sign-off step took 52 minutes and
+the top's 60. It rebuilt every level as release 1.2, applied the release 1.3
+ECO and the spare stage to both partitions, built release 1.3.1's top, laid
+release 1.5's top out again on the spare partitions' views with the mended
+hold aims, applied the metal-only ECO to it, and ran the sign-off command on
+the delivered configurations. ``--record`` found no figure moved, and
+``runs/signoff.csv`` is unchanged. The top and its metal-only ECO equal those
+of the unmended flow DEF for DEF (run record "Release 1.5.2 hold aims").
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.spare``         ``SIGNOFF PASS rvq_stage.spare: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_front.spare``         ``SIGNOFF PASS rvq_front.spare: 29 passed; not applicable:
+                            antenna, rebuilt, levels, faults, record``
+``rvq_top.metal``           ``SIGNOFF PASS rvq_top.metal: 30 passed; not applicable:
+                            antenna, rebuilt, faults, record``
+==========================  ================================================================
+
+Every figure of the three levels and every result of the project's own
+scripts equals release 1.5.1's run below: top setup +34.2 ps at SS and hold
++8.2 ps, cell area 3,025.9 um2, unit power 199.03 mW, flat timing +6.33 ps
+setup and +6.82 ps hold, the clock check's top mean +2.7 ps from the aim at
+FF, the port budgets' 21,240 and 2,190 arrivals within, the timing
+correlation's -0.061, -0.002, -0.080 and -0.002 ps. The top's checks step
+also ran ``make check-port-minimums``, which passed, and the fault cases
+include ``port_minimum_missing``, which failed its check as it must.
+
+The release runs, ``signoff run --release`` on each delivered configuration
+with its own ``--out`` on this run's build, the partitions' beside the top's
+sign-off run and the top's from 00:12 UTC:
+
+==========================  ================================================================
+level                       verdict line
+==========================  ================================================================
+``rvq_stage.spare``         ``SIGNOFF PASS rvq_stage.spare: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_front.spare``         ``SIGNOFF PASS rvq_front.spare: 30 passed; not applicable:
+                            antenna, rebuilt, levels, faults``
+``rvq_top.metal``           ``SIGNOFF PASS rvq_top.metal: 31 passed; not applicable:
+                            antenna, rebuilt, faults``
+==========================  ================================================================
+
+Release 1.5.1
+-------------
+
 Release 1.5.1 is signed off by one ``make signoff SIGNOFF_FLAGS=--record``
 on a clean clone of commit ``e8c4812`` beside the locked limits, with
 ``build/`` a fresh link. It ran from 11:56 to 13:14 UTC on 25 December (77
@@ -133,10 +186,14 @@ cell area (um2)                 4,696.3         1,862.5         3,025.9
 power at the workload (mW)      44.44           16.04           5.25 own,
                                                                 199.03 unit
 IR drop (%)                     0.54            0.89            1.62 (1.67)
-frozen                          against the release 1.3 ECO's   against release
-                                filled layout: ports, pins,     1.3.1's top:
-                                pin order, outline, clock       ports, pins, pin
-                                tree, placement kept            order, outline
+frozen                          release 1.3     release 1.3     release
+                                ECO's filled    ECO's filled    1.3.1's top:
+                                layout: ports,  layout, the     ports, pins,
+                                pins, pin       same kept       pin order,
+                                order,                          outline
+                                outline, clock
+                                tree,
+                                placement kept
 cells added, moved              450, 0          180, 0          --
 nets rerouted                   85 (at most     31 (at most     --
                                 100)            40)

@@ -20,35 +20,45 @@ is frozen at these outlines (specification, Floorplan).
 
 ## Current release
 
-The current release is 1.5.1, commit `3ddb63a`, tagged `v1.5.1`; the
+The current release is 1.5.2, tagged `v1.5.2`; the
 [release history](doc/releases.rst) gives every release's commits and tags.
-Bit [17] of output beat 2 now carries the codebook set that encoded each
-vector, 0 for A and 1 for B, so that a host which swaps sets while vectors
-are in flight knows which set decodes each result (interface manual, Output
-beats). The change is a metal-only ECO of release 1.5's top: nine spare
-cells of two groups beside the packer were rewired and 21 nets routed again
-in M2 to M4, with no cell added, moved, removed or resized and the wires and
-vias of M5 to M9 unchanged (specification, Result set ECO). The RTL of
-release 1.2 and the bench stay locked; the RTL, model, bench and case
-changes are patches in `eco/result_set` that make applies to a copy. The
-partitions are release 1.5's. One `make signoff` from a clean checkout of
-commit `e8c4812`, beside the locked limits, built release 1.5 and then this
-ECO and gave SIGNOFF PASS at `rvq_stage.spare`, `rvq_front.spare` and
+The top's hold repairs now aim every partition input that the top launches:
+the script that reads the partitions' minimum input delays had passed over
+the front end's `vec_kv`, `vec_set`, `vec_last` and `vec_valid`, and now
+reads whole port lists and stops on an input pin with no minimum (`make
+check-port-minimums`). The top was laid out again with the mended aims and
+came out DEF for DEF at every stage as the unmended flow builds it, since
+the four pins already stood 27.9 ps or more above their aim
+([run record "Release 1.5.2 hold aims"](runs/hold_aims_1.5.2.rst)). The
+delivered layout is therefore release 1.5.1's: bit [17] of output beat 2
+carries the codebook set that encoded each vector, made by a metal-only ECO
+of release 1.5's top, whose nine spare cells of two groups beside the packer
+were rewired and 21 nets routed again in M2 to M4, with no cell added,
+moved, removed or resized and the wires and vias of M5 to M9 unchanged
+(specification, Result set ECO). The interface manual and the specification
+now state the input queue and its rates, when an accepted codebook beat has
+been written, which words decode a result, reset and the codebook write
+window at a stage's ports, `m_axis_tvalid` on entering reset, and the
+latency of a vector that finds the unit busy. The RTL of release 1.2 and the
+bench stay locked; the RTL, model, bench and case changes of the result set
+are patches in `eco/result_set` that make applies to a copy. One `make
+signoff` from a clean checkout of commit `b037e0c`, beside the locked
+limits, gave SIGNOFF PASS at `rvq_stage.spare`, `rvq_front.spare` and
 `rvq_top.metal`, every project script passed, and `signoff run --release`
 passed at all three on its build. The top's own power still misses its
 target and stands in `signoff/pending` with the two four-build figures of
 release 1.4.1 (open items). The test command passed 49 of 49 steps in
-20:45 on commit `e0b2c17`, beside the top's release run. Release 1.5 stays
-buildable from its own commit, `c0465af`.
+41:48 on commit `6788cd2`, beside the top's release run. Release 1.5.1 stays
+buildable from its own commit, `3ddb63a`.
 
 ## Targets and results
 
-Every figure is from the sign-off run of `e8c4812`. Sign-off rows name the
+Every figure is from the sign-off run of `b037e0c`. Sign-off rows name the
 check of `signoff run` on the level's delivered configuration, the
 partitions' spare configurations and the top's `rvq_top.metal`, and `flat`
 is the project's flat timing of the whole unit
 ([run record "Flat timing and the unit's clock"](runs/flat_timing.rst)).
-Release 1.5's figure follows in parentheses where this release moved it.
+Release 1.5's figure follows in parentheses where release 1.5.1 moved it; release 1.5.2 moved none.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -74,6 +84,7 @@ Release 1.5's figure follows in parentheses where this release moved it.
 | top's abstract | ports, pins, pin order and outline as release 1.5, which kept release 1.3.1's | all four kept | sign-off `frozen` at `rvq_top.metal` |
 | functional mode unchanged | ECO netlists equal release 1.2's with `scan_en` at 0 | proved at both partitions | `make eco-equiv-base` |
 | shift power | recorded | 23.20 mW (release 1.2 netlists 23.40), estimate | `make metal-shift-power` |
+| hold aims | each of the top's three hold repairs aims every partition input that the top launches at its minimum input delay plus 22 ps | 2,334 of 2,830 partition inputs timed and 890 raised to their aim at each repair, the front end's 270 inputs all aimed and `scan_en` held; every input pin of both abstracts finds its minimum | the top's flow logs ([run record "Release 1.5.2 hold aims"](runs/hold_aims_1.5.2.rst)); `make check-port-minimums` |
 | port budgets | every arrival of every slot within its partition's budget by its launching register's margin (22 ps top, 16 ps partition) | 21,240 arrivals of the stage's four slots and 2,190 of the front end, all within | `make check-budgets` |
 | throughput | 2,112 cycles per vector | 2,112 (RTL and flat netlist) | bench `test=workload`, `make flat-bench` |
 | handoff | 4 cycles at every boundary | 4 at all five boundaries, RTL and flat netlist | `make bench-checks` |
@@ -90,8 +101,8 @@ Release 1.5's figure follows in parentheses where this release moved it.
 ## Open items
 
 `signoff/pending` lists, with their figures, the top's own power and the two
-four-build figures of release 1.4.1, which neither release 1.5 nor 1.5.1
-measured again. Every step of `make signoff` passed. The other rows are known limits
+four-build figures of release 1.4.1, which releases 1.5, 1.5.1 and 1.5.2
+did not measure again. Every step of `make signoff` passed. The other rows are known limits
 of the design and its checks.
 
 | item | figure | cause | where recorded |
@@ -113,7 +124,7 @@ of the design and its checks.
 | partition clock insertion | each tree padded at its root to 280 ps at SS | the tree builder's estimate; a later tree is not corrected | specification, Clock distribution |
 | top-level mutants | 26 of 30, exactly at the bar | the survivors are argued unobservable at the unit's ports | [run record "Bench checks inside the unit"](runs/bench_checks.rst) |
 | checks inside the unit | the input store's two assertions and the handoff checks run only in the project's bench checks | sign-off's design check refuses a bench that reaches inside the design | run record "Bench checks inside the unit" |
-| size | 113,724 synthesized cells over all levels (sign-off `all_levels_cells` at `rvq_top.metal`, run of `e8c4812`; the top from the patched RTL's synthesis, whose layout is release 1.5's of 9,937 synthesized cells), against the plan's 290,000 | the arithmetic needs fewer cells than the plan assumed | specification, Sizing |
+| size | 113,724 synthesized cells over all levels (sign-off `all_levels_cells` at `rvq_top.metal`, run of `b037e0c`; the top from the patched RTL's synthesis, whose layout is release 1.5's of 9,937 synthesized cells), against the plan's 290,000 | the arithmetic needs fewer cells than the plan assumed | specification, Sizing |
 | estimates | SRAM power, every path through an SRAM and the unit's power; SRAM 0 checked at 6.75 mW against 4 mW | typical-only SRAM models | [integration notes](doc/integration.rst), Estimates |
 | test patterns | no ATPG patterns | the scan checks cover the shift and the exit from scan test only | integration notes, Open items |
 
@@ -137,6 +148,7 @@ CI, and its failures are the next work.
 | `make clock-moves CLOCK_MOVE_BUILDS="a=... b=..."` | the clock check's figures of several builds side by side, failing on a move past the specification's bounds |
 | `make check-budgets` | every arrival at every partition pin of the flat timing, in every slot, mode and corner, against the partitions' port budgets by the margin of its launching register |
 | `make bench-checks` | the bench with the input store's assertions and the handoff checks, on the RTL and the flat netlist |
+| `make check-port-minimums` | every input pin of the partitions' abstracts against the minimum input delays that the top's hold aims read from the partitions' constraints |
 | `make handoff-unit`, `make handoff-load-check` | the hand-off package and its load into the timer |
 | `make accounting` | routed buffers by origin and power by group, from the build and its sign-off |
 | `make picture-floorplan` | the floorplan picture above, from the placed levels |
