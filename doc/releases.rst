@@ -11,7 +11,7 @@ run record "Sign-off run" describes the sign-off run of every release.
 =======  ===============  ============  ============  =============================================
 release  commit           tag           sign-off run  result
 =======  ===============  ============  ============  =============================================
-1.5.2    ``v1.5.2``       ``v1.5.2``    ``b037e0c``   SIGNOFF PASS at both spare partitions and
+1.5.2    ``9c5782a``      ``v1.5.2``    ``b037e0c``   SIGNOFF PASS at both spare partitions and
                                                       ``rvq_top.metal``, and in the release runs;
                                                       the top's own power in ``signoff/pending``
 1.5.1    ``3ddb63a``      ``v1.5.1``    ``e8c4812``   SIGNOFF PASS at both spare partitions and
@@ -60,8 +60,8 @@ the latency of a vector that finds the unit busy.
 
 One ``make signoff`` on commit ``b037e0c`` passed all of its steps,
 with SIGNOFF PASS at every delivered configuration. The run record is
-"Release 1.5.2 hold aims". The release is tagged ``v1.5.2``; release 1.5.1
-stays buildable from ``3ddb63a``.
+"Release 1.5.2 hold aims". The release is commit ``9c5782a``, tagged
+``v1.5.2``; release 1.5.1 stays buildable from ``3ddb63a``.
 
 Release 1.5.1
 -------------

@@ -20,7 +20,7 @@ is frozen at these outlines (specification, Floorplan).
 
 ## Current release
 
-The current release is 1.5.2, tagged `v1.5.2`; the
+The current release is 1.5.2, commit `9c5782a`, tagged `v1.5.2`; the
 [release history](doc/releases.rst) gives every release's commits and tags.
 The top's hold repairs now aim every partition input that the top launches:
 the script that reads the partitions' minimum input delays had passed over
