@@ -106,6 +106,9 @@ commit                     length      steps       note
 ``6788cd2``                41:48       49 of 49    release 1.5.2's mended hold aims and the
                                                    top's new check; beside the top's release
                                                    run for 40 minutes
+``80ae8f6``                36:56       49 of 49    release 1.5.2 named by commit; machine
+                                                   otherwise idle, the stage's layout checks
+                                                   15:36 and its ECO 9:28
 =========================  ==========  ==========  ============================================
 
 Records: ``rvq_stage_place.rst``, ``rvq_front_place.rst``,

@@ -140,7 +140,7 @@ CI, and its failures are the next work.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, about 21 minutes on 15 cores: model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the port budgets, the hand-off package, the bench checks and every fault case, as one graph of steps with their times in `build/ci` |
+| `make ci` | the test command, 21 to 37 minutes on 15 cores (runs table): model tests, sign-off function checks, the flow to hand-off views at every level, early sign-off, the project's checks, equivalence, the sign-off layout and timing checks, the unit's clock, flat timing, the port budgets, the hand-off package, the bench checks and every fault case, as one graph of steps with their times in `build/ci` |
 | `make handoff LEVEL=rvq_stage` | one level to GDS, netlist, SPEF, SDC and (partitions) LEF and Liberty views |
 | `make signoff` | every level from a clean checkout as release 1.2, the ECO and the spare stage of both partitions, release 1.3.1's top, release 1.5's top laid out again on the spare partitions and the metal-only ECO on it, the sign-off command in full on the delivered configurations, and the project's own scripts; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make flat-timing`, `make flat-bench` | flat timing of the unit and the bench on the flat netlist |
